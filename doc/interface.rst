@@ -63,7 +63,7 @@ releases them through its own synchronizer.
        partition p, and partition p's controller stream stages at both levels
      - 16 ``phy<p>_tsv_clk`` cycles, with all clocks running
 
-The minimum lengths cover three-stage synchronizers in the slowest domain
+The minimum lengths cover the two-stage synchronizers in the slowest domain
 that each reset reaches, and the pipelines of the stream stages and the
 configuration bus, which all clear synchronously in their own domain.
 
@@ -76,8 +76,11 @@ port accepts a transfer:
   ``phy<p>_wdata<g>`` is 0 during ``phy<p>_rst_n``.
 * ``ctl<p>_wr_ready`` is 0 from the assertion of ``phy<p>_rst_n`` until the
   TSV side of partition p has finished the work below and its ready flag has
-  crossed into the core domain. Beats held in the controller stream stages of
-  partition p when ``phy<p>_rst_n`` is asserted are discarded.
+  crossed into the core domain. Write beats held in the write stream stages
+  of partition p at either level when ``phy<p>_rst_n`` is asserted are
+  discarded. Read beats already joined and held in the read stages are kept
+  and delivered, because a beat offered on ``ctl<p>_rd_valid`` is never
+  withdrawn.
 
 After its own reset the TSV side of a partition first sends a loopback-off
 command (``LOOP`` with code 0) on ``phy_cmd_*``, then raises its ready flag.
@@ -88,10 +91,19 @@ synchronized into the TSV domain, is asserted, and until that command has
 been sent. The calibration-lost flag is also set by every ``phy_rst_n``,
 since the PHY then holds codes that no sweep has checked.
 
-When ``phy_rst_n`` reaches the core side of a partition during its drain or
-sweep, the partition sets ``STATUS.sweep_aborted`` and ``seq_abort``, leaves
-the sweep, and ignores broadcast commands until the next ``DRAIN``. The
-sequencer drops it from the sweep and carries on with the others.
+The sweep-active flag is set on the TSV clock on which any ``LOOP`` command
+with code bit 0 set is sent on ``phy_cmd_*``, and cleared on the clock on
+which any ``LOOP`` command with bit 0 clear is sent, whatever queued it.
+
+A partition aborts its sweep when, at any time from the ``DRAIN`` command
+reaching its pins until its ``SWEEP_END`` work is done, its PHY-side reset
+as synchronized into the core domain is asserted or its TSV ready flag is 0.
+It then sets ``STATUS.sweep_aborted`` and ``seq_abort``, leaves the sweep,
+returns to traffic mode once its TSV side is ready, and ignores broadcast
+commands until the next ``DRAIN``. ``seq_abort`` is a level, cleared by the
+next ``DRAIN`` or by ``rst_core_n``. The sequencer drops an aborting
+partition from the sweep, releases its hold on that partition's
+``ctl<p>_wr_ready`` at once, and carries on with the others.
 
 A register write is never lost to a PHY-side reset. A ``PHY_CMD`` write whose
 command cannot be queued because the TSV side is in reset or not ready is
@@ -247,7 +259,8 @@ stream (0), the pattern stream (1), or a fixed level (2) on every lane with
 ``WSEL`` holds. ``WINV`` inverts single lanes in all three cases. The
 pattern stream carries words only during a sweep. A write-stream beat is
 consumed for both groups at once, so a group that is not set to traffic
-discards its half.
+discards its half, and with neither group set to traffic every beat is
+accepted and discarded. ``WSEL`` source 3 acts as 2.
 
 Read path
 ---------
@@ -268,9 +281,11 @@ different beat numbers.
 
 In traffic mode, joined beats go to ``ctl_rd_*`` in order through a
 two-entry stage. With beats arriving on both groups at one a nanosecond, the
-controller may hold ``ctl_rd_ready`` at 0 for up to 8 ``clk_core`` cycles at
-a time (``ctl<p>_rd_ready`` at the top), with at least as many cycles of 1
-between stalls, and no beat is lost.
+controller may hold ``ctl_rd_ready`` at 0 for up to 6 ``clk_core`` cycles at
+a time (``ctl<p>_rd_ready`` at the top), with at least 12 cycles of 1
+between stalls, and no beat is lost. Join losses are counted whatever their
+cause, including halves left unpaired when one strobe domain leaves reset a
+beat before the other.
 
 Drift tracking
 --------------
@@ -283,8 +298,9 @@ where it is 0 (early). A count that reaches ``+TRACK.threshold`` asks for an
 for a ``DEC``. The count returns to 0 when its nudge is taken by the PHY
 command arbiter, and holds at the threshold while another nudge of its group
 is waiting. The lowest such lane goes first. After ``TRACK.dwell`` valid
-beats of any die, the tracker clears all counts and moves to the next die,
-wrapping from 7 to 0.
+beats of any die, the tracker clears all counts, withdraws a nudge that is
+still waiting, and moves to the next die, wrapping from 7 to 0. ``DRAIN``
+clears all counts too.
 
 A nudge waits for a TSV clock on which the arbiter has no other command. It
 is dropped and counted (``NUDGE_DROPS``) if the partition starts to drain
@@ -355,18 +371,22 @@ nudges (group 0 before group 1).
 
 Loopback, as this design expects it of the PHY and as the testbench models
 it: while loopback is on, each write beat on lane i returns on read lane i
-of the same group after a fixed latency of at most 16 TSV clocks. The swept
+of the same group after a fixed latency of at most 8 TSV clocks. The swept
 lanes (write lanes for the write eye, read lanes for the read eye) use the
 sweep code. Only the 256 beats that follow a ``FRAME`` command, counted by
 ``phy_wvalid<g>``, return with ``phy_rvalid<g>`` 1, and all 256 come back
-with the selected die in ``phy_rdie<g>``.
+with the selected die in ``phy_rdie<g>``. A ``FRAME`` command starts a new
+frame whatever the last one received, and ``LOOP`` off ends any frame. The
+PHY needs 12 TSV clocks after a ``SET_ALL_W`` or ``SET_ALL_R`` before the
+first beat that uses the new code.
 
 Sweep
 -----
 
 The top's sequencer drives sweeps through the broadcast command port. All
 commands reach the eight partitions on the same cycle, and the top sets
-``bc_op`` to 0 for a partition outside the sweep-enable mask. The pattern and
+``bc_op``, ``bc_w_valid`` and ``bc_e_valid`` to 0 for a partition outside
+the sweep-enable mask or dropped from the sweep. The pattern and
 expected words travel on the same register tree and keep their cycle
 alignment with ``bc_op``.
 
@@ -382,7 +402,8 @@ alignment with ``bc_op``.
      -
      - drop ``ctl_wr_ready``, stop trackers, wait until the write path is
        empty, wait ``DRAIN_WAIT`` cycles, wait until the read FIFOs and the
-       read stage are empty, enter sweep mode and raise ``seq_ready``
+       read stage are empty, enter sweep mode and raise ``seq_ready``.
+       Clear the trackers' counts.
    * - 2
      - ``DIE``
      - [2:0] die
@@ -413,8 +434,9 @@ alignment with ``bc_op``.
      - ``PASS_END``
      -
      - drop ``seq_ready``, send the window's records, queue a ``SET_LANE``
-       with each lane's centre code, and raise ``seq_ready`` once every one
-       has been sent on ``phy_cmd_*``
+       with each lane's centre code, and raise ``seq_ready`` once the last
+       record has been taken on ``rec_*`` and the last ``SET_LANE`` has been
+       sent on ``phy_cmd_*``
    * - 9
      - ``SWEEP_END``
      -
@@ -432,27 +454,51 @@ The sequencer's loop, for each partition in the mask:
    pass of ``4 / SLICES`` (rounded up): ``PASS``. For each code from
    ``CODES.start`` while not above ``CODES.stop``, in ``CODES.step``:
    ``CODE``, ``TIMING.settle`` cycles, the 256 pattern words with ``FRAME``
-   on the first, the 256 expected words, ``TIMING.tail`` cycles, and
-   ``STEP_END``. After the last code, ``PASS_END``, and it waits for
+   on the first, the 256 expected words, ``TIMING.tail`` cycles after the
+   last expected word, and ``STEP_END``. After the last code, ``PASS_END``, and it waits for
    ``seq_ready`` as in step 2.
 #. ``SWEEP_END``, then ``SWEEP_CTRL.done``.
 
 Pattern and expected words go out at two words in three cycles. The
 expected stream starts when ``READ_LAT[die] - 4`` pattern words have been
 sent (or with the first, if that is not positive), so that a few expected
-words wait in the partition when the first read beat returns. The sequencer
-looks at ``seq_ready`` no earlier than 8 cycles after it sends ``DRAIN`` or
-``PASS_END``.
+words wait in the partition when the first read beat returns.
+``READ_LAT[die]`` is the round trip in TSV clocks from a pattern word
+reaching the partition's pins to the pop of its read beat: the PHY's
+loopback latency plus the partition's own share of 14 TSV clocks (play-out
+fill, crossing, launch, capture and the return crossing), within 3 either
+way. Codes count in a 9-bit loop variable from ``start`` while not above
+``stop``, so a sweep never wraps, and ``SWEEP_DIES`` with first above last
+covers no die. The sequencer looks at ``seq_ready`` no earlier than 12
+cycles after it sends ``DRAIN`` or ``PASS_END``, and a partition drops
+``seq_ready`` within 3 cycles of the command reaching its pins.
+``seq_ready`` is 0 outside the sweep mode.
 
-The TSV side plays pattern words out once its pattern FIFO holds 4, one a
-TSV clock, and sends ``FRAME`` on the clock on which the marked word is
-launched. During a step, each joined read beat pops one expected word. A
-lane's error count is the number of beats in which its bit differed from
-the expected bit (after ``WINV``, which applies to both), saturating at 255.
-A step is valid when exactly 256 beats were popped and no pattern or
-expected FIFO overflowed or underflowed, otherwise ``STATUS.invalid_step``
-is set. At ``STEP_END`` a lane passes when the step is valid and its count
-is at most ``ERR_LIMIT``.
+With the default ``TIMING`` and ``READ_LAT`` of 22 (a PHY latency of 8), the
+sequencer's step is 12 + 384 + 27 + 12 cycles plus one cycle each for
+``CODE`` and ``STEP_END``, 437 core cycles or about 291 TSV clocks. A step
+is one code of one pass, and ``STEPS`` counts them. The throughput figure
+is the mean interval between consecutive ``FRAME`` commands within a pass,
+times the passes that 128 lanes need.
+
+The pattern FIFO has 16 entries. The TSV side waits for a marked word at
+its head, discarding any unmarked word (an overflow), and once its view of
+the FIFO holds 4 words it plays out exactly 256 words, one a TSV clock,
+sending ``FRAME`` on the clock on which the marked word is launched. A word
+that is missing on its clock is an underflow: that clock carries
+``phy_wvalid<g>`` 0 and the frame goes on.
+
+The checker opens its window at ``FRAME`` and, during it, each joined read
+beat pops one expected word. A lane's error count is the number of beats in
+which its received bit, inverted where its ``WINV`` bit is 1, differs from
+the expected bit, saturating at 255. The window closes at the 256th pop.
+``STEP_END`` closes a window that is still open and marks the step invalid.
+A read beat that arrives with the window closed sets
+``STATUS.expected_underflow`` and marks the pass invalid. A step is valid
+when its window closed on the 256th pop and no pattern or expected FIFO
+overflowed or underflowed during it, otherwise ``STATUS.invalid_step`` is
+set. When the window closes, a lane passes if the step is valid and its
+count is at most ``ERR_LIMIT``.
 
 Across the codes of a pass each lane keeps the widest run of passing codes,
 the earliest on a tie. Its centre is the mean of the run's ends, rounded
@@ -563,13 +609,17 @@ unlisted address returns 0, and a write to it does nothing.
      - WO
      - [2:0] op, [15:8] lane, [23:16] code: queues one PHY command
 
-``STATUS.calibration_lost`` follows the TSV side's flag, and writing 1 to it
-clears that flag through the command queue. A completed ``SWEEP_END`` clears
-it too. When a write and a hardware update meet on one register in one
+``STATUS.calibration_lost`` follows the TSV side's flag, which every
+``phy_rst_n`` sets, so it reads 1 after power-up. Writing 1 to it clears
+that flag through the command queue, and the write is dropped, with
+``STATUS.cmd_dropped`` set, while the TSV side is not ready. A completed
+``SWEEP_END`` clears it too. A ``PHY_CMD`` write always completes with
+status 0. When a write and a hardware update meet on one register in one
 cycle: a sticky ``STATUS`` bit that hardware sets stays 1, a counter cleared
 by ``CTRL.clear`` in the cycle of an increment reads 0 afterwards, and a
 ``WSEL``, ``WINV`` or ``TRACK`` write during traffic takes effect on some
-beat within 4 clocks of the domain that uses it, the order being free.
+beat within 8 clocks, of the domain that uses it, after the response, the
+order being free.
 
 Packets and top registers
 -------------------------
@@ -630,12 +680,17 @@ order, held until ``pkt_out_ready`` is 1.
      - [9:2] word, [1:0] record
 
 ``PAT_WR`` parts 0 to 2 are held in a staging register, and part 3 writes
-the whole word. Parts 0 to 2 for a later word replace the staged ones. A
+{part 3, staged part 2, staged part 1, staged part 0} to its own word
+address. The staging is not tied to a word: each part replaces the staged
+one of its number. A
 ``PAT_WR`` or ``PAT_RD`` while a sweep is running is refused (status 1) and
 changes nothing. An ``EYE_RD`` waits while records are being written into
 that SRAM, and then returns the record as stored. A packet's register
-access to a partition waits for that partition's response. Eye SRAM words
-not yet written read as 0.
+access to a partition waits for that partition's response. After
+``rst_core_n`` the top writes 0 to every eye SRAM word, which takes 256
+cycles, and ``pkt_in_ready`` stays 0 until that is done. Words that no sweep
+has written since then read as 0. A register read of an unlisted address
+returns status 0 and data 0.
 
 .. list-table::
    :header-rows: 1
@@ -672,18 +727,18 @@ not yet written read as 0.
    * - 0x018
      - ``TIMING``
      - RW
-     - [7:0] settle cycles (18), [15:8] tail cycles (40)
+     - [7:0] settle cycles (12), [15:8] tail cycles (12)
    * - 0x020 to 0x03C
      - ``READ_LAT0`` to ``READ_LAT7``
      - RW
-     - [7:0] loopback latency of die d in TSV clocks (16)
+     - [7:0] round trip of die d in TSV clocks (22)
    * - 0x040
      - ``STEPS``
      - RO
      - steps completed by the last sweep
 
 A register write to the top while a sweep is running takes effect at the
-next sweep start, except ``SWEEP_CTRL``. A sweep with an empty mask ends at
+next sweep start, except ``SWEEP_CTRL``, and reads back as written. A sweep with an empty mask ends at
 once with ``done`` set.
 
 A packet during a reset: ``pkt_in_ready`` is 0 during ``rst_core_n`` and
