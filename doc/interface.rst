@@ -282,7 +282,7 @@ different beat numbers.
 In traffic mode, joined beats go to ``ctl_rd_*`` in order through a
 two-entry stage. With beats arriving on both groups at one a nanosecond, the
 controller may hold ``ctl_rd_ready`` at 0 for up to 6 ``clk_core`` cycles at
-a time (``ctl<p>_rd_ready`` at the top), with at least 12 cycles of 1
+a time (``ctl<p>_rd_ready`` at the top), with at least 18 cycles of 1
 between stalls, and no beat is lost. Join losses are counted whatever their
 cause, including halves left unpaired when one strobe domain leaves reset a
 beat before the other.

@@ -1,0 +1,157 @@
+Bryony-TCAL design review
+=========================
+
+Before design work started, the plan was reviewed against the requirements
+by readers who had no part in it. They worked concrete cases through the
+plan step by step and recomputed its budgets, and each finding below comes
+with the case that fails. The plan in the Bryony-TCAL specification and the
+interface specification carry the fixes. Cases found later were worked the
+same way and added with their fixes (the last five rows). Each serious
+finding names the testbench run or sign-off check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 36 16
+
+   * - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - The controller holds ``ctl_rd_ready`` low until both read FIFOs fill.
+       Each strobe domain sees the freed entry through its own synchronizer,
+       and with strobe 1 about 0.6 ns behind strobe 0, group 0 drops one beat
+       more than group 1. From then on each word joins beat n of one group
+       with beat n + 1 of the other.
+     - serious
+     - The PHY's beat number travels with each beat and counts dropped beats.
+       The join pairs only equal numbers, discards the older head otherwise
+       and counts the loss. The longest stall that loses nothing is stated.
+     - ``test=stalls``
+   * - A pass that returns 255 beats leaves one expected word behind, and
+       every later pass compares beat k with word k - 1 without any flag.
+       Beats looped while the code settles pop expected words as well.
+     - serious
+     - Each step is framed. ``FRAME`` on ``phy_cmd_*`` marks the launch of
+       beat 0, and the PHY marks exactly the 256 looped beats valid. The
+       expected FIFO and beat count are cleared at each frame, and a step
+       without 256 beats is marked invalid.
+     - ``test=frames``
+   * - Entering a sweep from traffic loses data in flight. Up to 8 read
+       beats a group are checked against expected words, accepted writes
+       are launched after a sweep of about 1.2 ms, and a nudge still
+       crossing arrives after the sweep has set all read codes.
+     - serious
+     - A drain phase. ``ctl_wr_ready`` drops, trackers stop, the write path
+       and read FIFOs empty, and only then does ``seq_ready`` rise. The
+       sequencer starts when every enabled partition is ready.
+     - ``test=drain``
+   * - ``rst_core_n`` alone during a read-eye step leaves the PHY in
+       loopback at a sweep code, and no logic remains to undo it. Later
+       controller writes come back as read data.
+     - serious
+     - The TSV side keeps a sweep-active flag. When the core reset reaches
+       it with the flag set, it sends loopback-off, which restores the table
+       codes, and sets calibration-lost. ``ctl_wr_ready`` stays 0 until
+       that is done.
+     - ``test=resets``
+   * - With ``phy3_rst_n`` alone asserted, the skid stages at the top and in
+       the partition still take four write beats, which are launched after
+       the reset ends.
+     - serious
+     - ``phy<p>_rst_n`` is synchronized into the core domain at both levels
+       and clears partition p's stream stages. ``ctl<p>_wr_ready`` stays 0
+       until the TSV side's ready flag has crossed back.
+     - ``test=resets``
+   * - Sweep commands reach all eight partitions alike, so no lane is set to
+       its own centre. After a write-eye sweep every write lane is left at
+       the last swept code.
+     - serious
+     - Each partition computes its lanes' centres from its own edges and
+       programs them with single-lane commands through its own arbiter. A
+       register path lets software load codes too.
+     - ``test=centres``
+   * - With SLICES = 2 and the pass loop inside the code loop, slice 0 adds
+       lanes 0 to 31 to edge state last updated for lanes 64 to 95.
+     - serious
+     - The loop order is die, direction, pass and then code, and each pass
+       streams the records of its own window.
+     - ``make bench-slices`` (SLICES = 1 and 2, outside sign-off)
+   * - The write window cannot close. With 30 ps setup and 8 ps hold
+       uncertainty on the forwarded clock the 60 ps window shrinks to 22 ps,
+       and 5% derates on about 135 ps of launch path at SS take 13.5 ps from
+       each side.
+     - serious
+     - The forwarded clocks carry no uncertainty, since data and clock leave
+       on one TSV edge and share its jitter. The 30 ps window is the skew
+       budget, and the sign-off limits state it.
+     - sign-off timing of the write groups at both corners, and the per-lane
+       skew report
+   * - SLICES = 3 needs two passes, so a step over 128 lanes takes 600 TSV
+       clocks where 400 would be proportional.
+     - minor
+     - SLICES is chosen among 1, 2 and 4. The RTL still accepts 3, and the
+       specification says that it is slower than proportional.
+     - throughput goal on ``test=workload``
+   * - The workload cannot run traffic beside a sweep, because a sweep takes
+       every partition.
+     - minor
+     - A sweep-enable mask. Partitions outside it ignore the broadcast and
+       keep traffic and drift tracking.
+     - ``test=workload``
+   * - The core domain, about three quarters of the partition's cell area,
+       does not fit in the north half at 68% utilization.
+     - minor
+     - The core region is sized from the first synthesis, about the
+       northern 50 um.
+     - placed-design floorplan check
+   * - "Top to M7" could be read as a cap on the top's supply, which would
+       leave no layer to cross the keep-out, where nothing may run below M8.
+     - minor
+     - None needed. It is read as the top's signal and clock layers, and the
+       limits bind top signals to M7 and partition supply to M5.
+     - routing-layer check
+   * - Read hold is met only while the strobe's insertion to the capture
+       flops stays under about 220 ps at SS, well below the 380 ps target.
+     - minor
+     - The strobe spine is built short, or the data paths get a matching
+       delay.
+     - sign-off timing of the read groups at both corners, and the per-lane
+       skew report
+   * - The forwarded clock never stops, so the PHY cannot tell a write beat
+       from an idle TSV clock, nor two equal beats from one held beat.
+     - serious
+     - ``phy_wvalid<g>`` per group, launched with the data from the same
+       spine and held to the same 30 ps window.
+     - ``test=wvalid``
+   * - A drift nudge goes to whichever die was selected last, not to the
+       die that was read, so one die's votes move another die's codes.
+     - serious
+     - ``phy_rdie<g>[2:0]`` comes with each read beat. The tracker counts
+       votes for one die at a time in rotation and sends that die in
+       ``phy_cmd_code[7:5]`` with each nudge.
+     - ``test=drift``
+   * - After a reset the partition's beat counts restart on different beats
+       in the two groups, and after unequal drops the counts alias modulo
+       16, so the join can pair halves of different beats.
+     - serious
+     - The PHY numbers the beats (``phy_rseq<g>[3:0]``, equal in both
+       groups), the join discards the older head, and after any drop both
+       groups refuse beats until the join has emptied both FIFOs.
+     - ``test=stalls``
+   * - ``phy_rst_n`` during a sweep leaves loopback on and the pass
+       unfinished, and the other partitions wait for it indefinitely.
+     - serious
+     - After every ``phy_rst_n`` the TSV side sends loopback-off before its
+       ready flag and sets calibration-lost. A partition hit during a sweep
+       raises ``seq_abort`` and leaves, and the sequencer goes on without
+       it.
+     - ``test=resets``
+   * - The 128 single-lane centre commands of a pass take 128 TSV clocks,
+       and nothing holds back the next die select, so codes land in the
+       wrong die's table. Loading at sweep end instead would need storage
+       for 2,048 codes.
+     - serious
+     - Codes are loaded after each pass. ``seq_ready`` drops at
+       ``PASS_END`` and rises once the last code has been sent, and the
+       sequencer waits for it.
+     - ``test=centres``
