@@ -293,6 +293,9 @@ module tcal_top (
 
   logic                   clk;
   logic                   rst_n;
+  logic                   rst_mid_n;        // decoder, registers, sequencer, pattern store
+  logic [1:0]             rst_hub_n;        // west and east broadcast hubs
+  logic [7:0]             rst_part_n;       // stream stages and eye writer of partition p
   logic [7:0]             phy_rst_n;
   logic [7:0]             phy_rst_core_n;   // phy<p>_rst_n in the core domain
   logic [7:0]             stage_rst_n;
@@ -415,7 +418,32 @@ module tcal_top (
       .rst_out_n (phy_rst_core_n[p])
     );
 
-    assign stage_rst_n[p] = rst_n & phy_rst_core_n[p];
+    assign stage_rst_n[p] = rst_part_n[p] & phy_rst_core_n[p];
+  end
+
+  // RESET DISTRIBUTION
+  // One synchronizer cannot release every register of a 1.2 mm strip in one cycle. Each
+  // region gets the same number of register stages, so all regions leave reset together.
+  tcal_rst_pipe u_rst_mid (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .rst_out_n (rst_mid_n)
+  );
+
+  for (genvar h = 0; h < 2; h++) begin : gen_hub_rst
+    tcal_rst_pipe u_rst_hub (
+      .clk       (clk),
+      .rst_in_n  (rst_n),
+      .rst_out_n (rst_hub_n[h])
+    );
+  end
+
+  for (genvar p = 0; p < 8; p++) begin : gen_part_rst
+    tcal_rst_pipe u_rst_part (
+      .clk       (clk),
+      .rst_in_n  (rst_n),
+      .rst_out_n (rst_part_n[p])
+    );
   end
 
   // SCAN
@@ -527,7 +555,7 @@ module tcal_top (
 
   tcal_pkt_decoder u_decoder (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (rst_mid_n),
     .pkt_in_valid  (pkt_in_valid),
     .pkt_in_ready  (pkt_in_ready),
     .pkt_in_data   (pkt_in_data),
@@ -559,7 +587,7 @@ module tcal_top (
 
   tcal_top_regs u_regs (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (rst_mid_n),
     .write      (reg_write),
     .addr       (reg_addr),
     .wdata      (reg_wdata),
@@ -583,7 +611,7 @@ module tcal_top (
 
   tcal_cfg_bus u_cfg_bus (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (rst_mid_n),
     .req_valid      (dec_cfg_valid),
     .req_eye        (dec_cfg_eye),
     .req_write      (dec_cfg_write),
@@ -610,7 +638,7 @@ module tcal_top (
   // SWEEP SEQUENCER
   tcal_sweep_seq u_seq (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (rst_mid_n),
     .start      (start),
     .mask       (mask),
     .die_first  (die_first),
@@ -645,7 +673,7 @@ module tcal_top (
   // make four cycles from the read, the same for every partition.
   tcal_pat_store u_pattern (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (rst_mid_n),
     .seq_op      (seq_op),
     .seq_arg     (seq_arg),
     .seq_w_valid (seq_w_valid),
@@ -667,7 +695,7 @@ module tcal_top (
 
   tcal_bc_hub u_bc_hub_w (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (rst_hub_n[0]),
     .mask       (sweep_active[3:0]),
     .in_w_valid (pat_w_valid),
     .in_w_data  (pat_w_data),
@@ -685,7 +713,7 @@ module tcal_top (
 
   tcal_bc_hub u_bc_hub_e (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (rst_hub_n[1]),
     .mask       (sweep_active[7:4]),
     .in_w_valid (pat_w_valid),
     .in_w_data  (pat_w_data),
@@ -1171,7 +1199,7 @@ module tcal_top (
 
   tcal_eye_writer u_eye_0 (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (rst_part_n[0]),
     .rec_valid  (rec_valid[0]),
     .rec_ready  (rec_ready[0]),
     .rec_addr   (rec_addr[0]),
@@ -1185,7 +1213,7 @@ module tcal_top (
 
   tcal_eye_writer u_eye_1 (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (rst_part_n[1]),
     .rec_valid  (rec_valid[1]),
     .rec_ready  (rec_ready[1]),
     .rec_addr   (rec_addr[1]),
@@ -1199,7 +1227,7 @@ module tcal_top (
 
   tcal_eye_writer u_eye_2 (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (rst_part_n[2]),
     .rec_valid  (rec_valid[2]),
     .rec_ready  (rec_ready[2]),
     .rec_addr   (rec_addr[2]),
@@ -1213,7 +1241,7 @@ module tcal_top (
 
   tcal_eye_writer u_eye_3 (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (rst_part_n[3]),
     .rec_valid  (rec_valid[3]),
     .rec_ready  (rec_ready[3]),
     .rec_addr   (rec_addr[3]),
@@ -1227,7 +1255,7 @@ module tcal_top (
 
   tcal_eye_writer u_eye_4 (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (rst_part_n[4]),
     .rec_valid  (rec_valid[4]),
     .rec_ready  (rec_ready[4]),
     .rec_addr   (rec_addr[4]),
@@ -1241,7 +1269,7 @@ module tcal_top (
 
   tcal_eye_writer u_eye_5 (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (rst_part_n[5]),
     .rec_valid  (rec_valid[5]),
     .rec_ready  (rec_ready[5]),
     .rec_addr   (rec_addr[5]),
@@ -1255,7 +1283,7 @@ module tcal_top (
 
   tcal_eye_writer u_eye_6 (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (rst_part_n[6]),
     .rec_valid  (rec_valid[6]),
     .rec_ready  (rec_ready[6]),
     .rec_addr   (rec_addr[6]),
@@ -1269,7 +1297,7 @@ module tcal_top (
 
   tcal_eye_writer u_eye_7 (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (rst_part_n[7]),
     .rec_valid  (rec_valid[7]),
     .rec_ready  (rec_ready[7]),
     .rec_addr   (rec_addr[7]),

@@ -58,23 +58,17 @@ module tcal_eye_writer (
 
   // PACKING
   // Records arrive in lane order, so the fourth record of a word writes it with the three held ones.
-  // The record registers are reset because they hold the zeros that clear the SRAMs after reset.
   assign in_last = in_addr[1:0] == 2'd3;
   assign in_group = in_addr[6];
   assign in_word = {in_data[28], in_addr[9:7], in_addr[5:2]};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      in_data <= '0;
-      held <= '0;
-    end else begin
-      if (rec_valid && rec_ready) begin
-        in_data <= rec_data;
-      end
-      for (int i = 0; i < 3; i++) begin
-        if (in_valid && in_addr[1:0] == 2'(i)) begin
-          held[i] <= in_data;
-        end
+    if (rec_valid && rec_ready) begin
+      in_data <= rec_data;
+    end
+    for (int i = 0; i < 3; i++) begin
+      if (in_valid && in_addr[1:0] == 2'(i)) begin
+        held[i] <= in_data;
       end
     end
   end
@@ -127,7 +121,7 @@ module tcal_eye_writer (
 
   // SRAM PORTS
   assign sram_addr = clearing ? clear_addr : (in_valid ? in_word : pend_addr[9:2]);
-  assign sram_wdata = {in_data, held[2], held[1], held[0]};
+  assign sram_wdata = clearing ? 128'd0 : {in_data, held[2], held[1], held[0]};
   assign read_word = sram_rdata[read_group];
 
   for (genvar g = 0; g < 2; g++) begin : gen_group
