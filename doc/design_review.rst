@@ -75,7 +75,7 @@ finding names the testbench run or sign-off check that covers it.
      - serious
      - The loop order is die, direction, pass and then code, and each pass
        streams the records of its own window.
-     - ``make bench-slices`` (SLICES = 1 and 2, outside sign-off)
+     - ``make bench-slices`` (SLICES = 2 and 4, outside sign-off; sign-off runs SLICES = 1)
    * - The write window cannot close. With 30 ps setup and 8 ps hold
        uncertainty on the forwarded clock the 60 ps window shrinks to 22 ps,
        and 5% derates on about 135 ps of launch path at SS take 13.5 ps from

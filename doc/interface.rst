@@ -465,8 +465,8 @@ sent (or with the first, if that is not positive), so that a few expected
 words wait in the partition when the first read beat returns.
 ``READ_LAT[die]`` is the round trip in TSV clocks from a pattern word
 reaching the partition's pins to the pop of its read beat: the PHY's
-loopback latency plus the partition's own share of 14 TSV clocks (play-out
-fill, crossing, launch, capture and the return crossing), within 3 either
+loopback latency plus the partition's own share of 12 TSV clocks (play-out
+fill, crossing, launch, capture and the return crossing), within 1 either
 way. Codes count in a 9-bit loop variable from ``start`` while not above
 ``stop``, so a sweep never wraps, and ``SWEEP_DIES`` with first above last
 covers no die. The sequencer looks at ``seq_ready`` no earlier than 12
@@ -474,9 +474,9 @@ cycles after it sends ``DRAIN`` or ``PASS_END``, and a partition drops
 ``seq_ready`` within 3 cycles of the command reaching its pins.
 ``seq_ready`` is 0 outside the sweep mode.
 
-With the default ``TIMING`` and ``READ_LAT`` of 22 (a PHY latency of 8), the
-sequencer's step is 12 + 384 + 27 + 12 cycles plus one cycle each for
-``CODE`` and ``STEP_END``, 437 core cycles or about 291 TSV clocks. A step
+With the default ``TIMING`` and ``READ_LAT`` of 20 (a PHY latency of 8), the
+sequencer's step is 12 + 384 + 24 + 12 cycles plus one cycle each for
+``CODE`` and ``STEP_END``, 434 core cycles or about 289 TSV clocks. A step
 is one code of one pass, and ``STEPS`` counts them. The throughput figure
 is the mean interval between consecutive ``FRAME`` commands within a pass,
 times the passes that 128 lanes need.
@@ -731,7 +731,7 @@ returns status 0 and data 0.
    * - 0x020 to 0x03C
      - ``READ_LAT0`` to ``READ_LAT7``
      - RW
-     - [7:0] round trip of die d in TSV clocks (22)
+     - [7:0] round trip of die d in TSV clocks (20)
    * - 0x040
      - ``STEPS``
      - RO

@@ -156,6 +156,7 @@ module tcal_part #(
   logic [3:0]   pattern_underflows;
   logic         expected_overflow;
   logic         expected_underflow;
+  logic         late_beat;
   logic         aborted_event;
   logic         cmd_dropped_event;
   logic         invalid_step_event;
@@ -195,7 +196,7 @@ module tcal_part #(
     .pattern_overflow       (pattern_overflow),
     .pattern_underflows     (pattern_underflows),
     .expected_overflow      (expected_overflow),
-    .expected_underflow     (expected_underflow),
+    .expected_underflow     (expected_underflow || late_beat),
     .aborted_event          (aborted_event),
     .cmd_dropped_event      (cmd_dropped_event),
     .invalid_step_event     (invalid_step_event),
@@ -240,8 +241,10 @@ module tcal_part #(
   logic         pattern_frame;
   logic         pattern_full;
   logic         expected_write;
-  logic [8:0]   beat_count;
+  logic [3:0]   pattern_discards;
+  logic         window_done;
   logic         frame;
+  logic         step_end;
   logic         pass_start;
   logic         step_eval;
   logic         step_valid;
@@ -291,11 +294,14 @@ module tcal_part #(
     .pattern_full       (pattern_full),
     .pattern_overflow   (pattern_overflow),
     .pattern_underflows (pattern_underflows),
+    .pattern_discards   (pattern_discards),
     .expected_write     (expected_write),
     .expected_overflow  (expected_overflow),
     .expected_underflow (expected_underflow),
-    .beat_count         (beat_count),
+    .window_done        (window_done),
+    .late_beat          (late_beat),
     .frame              (frame),
+    .step_end           (step_end),
     .pass_start         (pass_start),
     .step_eval          (step_eval),
     .step_valid         (step_valid),
@@ -368,6 +374,7 @@ module tcal_part #(
   logic [4:0]   pattern_count;
   logic         pattern_pop;
   logic         underflow_event;
+  logic         discard_event;
 
   tcal_afifo #(.WIDTH(129), .ADDR_BITS(4)) u_pattern_fifo (
     .wr_clk   (clk_c),
@@ -391,6 +398,15 @@ module tcal_part #(
     .dst_clk   (clk_c),
     .dst_rst_n (core_both_n),
     .dst_delta (pattern_underflows)
+  );
+
+  tcal_event_cross u_discard_cross (
+    .src_clk   (clk_t),
+    .src_rst_n (tsv_both_n),
+    .src_event (discard_event),
+    .dst_clk   (clk_c),
+    .dst_rst_n (core_both_n),
+    .dst_delta (pattern_discards)
   );
 
   // WRITE SELECT AND LAUNCH
@@ -423,6 +439,7 @@ module tcal_part #(
     .pattern_count   (pattern_count),
     .pattern_pop     (pattern_pop),
     .underflow_event (underflow_event),
+    .discard_event   (discard_event),
     .sel_valid       (sel_valid),
     .sel_data        (sel_data),
     .sel_frame       (sel_frame)
@@ -653,6 +670,7 @@ module tcal_part #(
   tcal_read_join u_join (
     .clk         (clk_c),
     .rst_n       (core_both_n),
+    .out_rst_n   (core_rst_n),
     .head0_valid (head0_valid),
     .head0_seq   (head0_seq),
     .head0_data  (head0_data),
@@ -673,11 +691,13 @@ module tcal_part #(
   );
 
   // In a sweep every joined beat goes to the checker, which never stalls.
+  // Joined beats stay through a PHY-side reset, because a beat offered on
+  // ctl_rd_valid is never withdrawn.
   assign join_ready = sweep_mode || rd_stage_ready;
 
   tcal_skid #(.WIDTH(128)) u_rd_stage (
     .clk       (clk_c),
-    .rst_n     (core_both_n),
+    .rst_n     (core_rst_n),
     .enable    (1'b1),
     .in_valid  (join_valid && !sweep_mode),
     .in_ready  (rd_stage_ready),
@@ -750,7 +770,7 @@ module tcal_part #(
   logic         err_valid;
   logic [127:0] err;
 
-  tcal_expected_fifo #(.WIDTH(128), .DEPTH(24)) u_expected (
+  tcal_expected_fifo #(.WIDTH(128), .DEPTH(8)) u_expected (
     .clk       (clk_c),
     .rst_n     (core_rst_n),
     .clear     (frame),
@@ -766,6 +786,7 @@ module tcal_part #(
     .clk          (clk_c),
     .rst_n        (core_rst_n),
     .frame        (frame),
+    .step_end     (step_end),
     .beat_valid   (join_valid && sweep_mode),
     .beat_data    (join_data),
     .expected     (expected_data),
@@ -773,10 +794,11 @@ module tcal_part #(
     .expected_pop (expected_pop),
     .err_valid    (err_valid),
     .err          (err),
-    .beat_count   (beat_count)
+    .window_done  (window_done),
+    .late_beat    (late_beat)
   );
 
-  logic [4:0] read_lane;
+  logic [SLICES-1:0] read_next;
   logic [7:0] read_low [SLICES];
   logic [7:0] read_high [SLICES];
   logic       read_none [SLICES];
@@ -794,7 +816,7 @@ module tcal_part #(
       .step_valid (step_valid),
       .code       (sweep_code),
       .err_limit  (err_limit),
-      .read_lane  (read_lane),
+      .read_next  (read_next[s]),
       .read_low   (read_low[s]),
       .read_high  (read_high[s]),
       .read_none  (read_none[s])
@@ -811,7 +833,7 @@ module tcal_part #(
     .read_eye     (read_eye),
     .pass_invalid (pass_invalid),
     .busy         (records_busy),
-    .read_lane    (read_lane),
+    .read_next    (read_next),
     .read_low     (read_low),
     .read_high    (read_high),
     .read_none    (read_none),

@@ -4,7 +4,7 @@ package tcal_pkg;
 `ifdef TCAL_SLICES
   localparam int SLICES = `TCAL_SLICES;
 `else
-  localparam int SLICES = 4;
+  localparam int SLICES = 1;
 `endif
 
   localparam int LANES = 128;

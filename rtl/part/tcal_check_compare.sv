@@ -1,8 +1,9 @@
-// Compare stage: each swept read beat against the next expected word.
+// Compare stage: each read beat of a step's window against the next expected word.
 module tcal_check_compare (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         frame,
+  input  logic         step_end,
   input  logic         beat_valid,
   input  logic [127:0] beat_data,
   input  logic [127:0] expected,
@@ -10,31 +11,51 @@ module tcal_check_compare (
   output logic         expected_pop,
   output logic         err_valid,
   output logic [127:0] err,
-  output logic [8:0]   beat_count
+  output logic         window_done,
+  output logic         late_beat
 );
 
-  // The invert mask was applied to the launched pattern, so it applies to
-  // the expected word too.
-  assign expected_pop = beat_valid;
+  logic       window_open;
+  logic [7:0] beat_count;
 
+  assign expected_pop = beat_valid && window_open;
+
+  // WINDOW
+  // The window opens at the frame and closes at its 256th pop, or early at
+  // the step end, which leaves window_done low and the step invalid.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      err_valid <= 1'b0;
+      window_open <= 1'b0;
+      window_done <= 1'b0;
       beat_count <= '0;
+      err_valid <= 1'b0;
+      late_beat <= 1'b0;
     end else begin
-      err_valid <= beat_valid;
+      err_valid <= expected_pop;
+      late_beat <= beat_valid && !window_open;
       if (frame) begin
+        window_open <= 1'b1;
+        window_done <= 1'b0;
         beat_count <= '0;
-      end else if (beat_valid && !beat_count[8]) begin
-        beat_count <= beat_count + 1'b1;
-      end else if (beat_valid) begin
-        beat_count <= 9'h1FF;
+      end else begin
+        if (expected_pop) begin
+          beat_count <= beat_count + 1'b1;
+        end
+        if (expected_pop && (beat_count == 8'd255)) begin
+          window_open <= 1'b0;
+          window_done <= 1'b1;
+        end else if (step_end) begin
+          window_open <= 1'b0;
+        end
       end
     end
   end
 
+  // ERRORS
+  // The invert mask was applied to the launched pattern, so it applies to
+  // the received word too.
   always_ff @(posedge clk) begin
-    if (beat_valid) begin
+    if (expected_pop) begin
       err <= beat_data ^ expected ^ invert;
     end
   end

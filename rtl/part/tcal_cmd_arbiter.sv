@@ -71,8 +71,8 @@ module tcal_cmd_arbiter (
   );
 
   assign {queue_no_send, queue_clear_lost, queue_op, queue_lane, queue_code} = queue_data;
-  assign pending0 = (request0 != nudge0_ack);
-  assign pending1 = (request1 != nudge1_ack);
+  assign pending0 = request0 && !nudge0_ack;
+  assign pending1 = request1 && !nudge1_ack;
   assign core_reset_hit = !core_rst_n && sweep_active;
 
   // PRIORITY
@@ -175,10 +175,14 @@ module tcal_cmd_arbiter (
       nudge1_sent <= send_nudge1;
       nudge_dropped <= drop_nudge0 || drop_nudge1;
       if (send_nudge0 || drop_nudge0) begin
-        nudge0_ack <= request0;
+        nudge0_ack <= 1'b1;
+      end else if (!request0) begin
+        nudge0_ack <= 1'b0;
       end
       if (send_nudge1 || drop_nudge1) begin
-        nudge1_ack <= request1;
+        nudge1_ack <= 1'b1;
+      end else if (!request1) begin
+        nudge1_ack <= 1'b0;
       end
     end
   end

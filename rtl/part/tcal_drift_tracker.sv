@@ -44,7 +44,7 @@ module tcal_drift_tracker #(
   logic              nudge_done;
   logic              clear_sent;
   logic [5:0]        sent_lane;
-  logic [1:0]        quiet;
+  logic [3:0]        quiet;
 
   tcal_sync u_run_sync (
     .clk (clk),
@@ -159,30 +159,34 @@ module tcal_drift_tracker #(
   end
 
   // NUDGE HANDSHAKE
-  // After a count is cleared the two encoder stages still show it, so no
-  // nudge is taken for three cycles.
-  assign nudge_done = waiting && (ack_sync == nudge_request);
+  // The request is a level that the arbiter answers with a level. A die
+  // switch withdraws a waiting request, and the arbiter may still take it
+  // on its way out, so no new request is raised for 8 clocks, which covers
+  // an acknowledge still in the synchronizers. The same wait also covers
+  // the two encoder stages, which still show a count just cleared.
+  assign nudge_done = waiting && ack_sync;
   assign clear_sent = nudge_done && (nudge_code[7:5] == die);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       waiting <= 1'b0;
       nudge_request <= 1'b0;
-      quiet <= 2'd3;
+      quiet <= 4'd8;
       sent_lane <= '0;
       nudge_lane <= '0;
       nudge_code <= '0;
     end else begin
       if (nudge_done || clear_all) begin
-        quiet <= 2'd3;
-      end else if (quiet != 2'd0) begin
+        quiet <= 4'd8;
+      end else if (quiet != '0) begin
         quiet <= quiet - 1'b1;
       end
-      if (nudge_done) begin
+      if (nudge_done || (waiting && dwell_done)) begin
         waiting <= 1'b0;
-      end else if (!waiting && pick_valid && (quiet == 2'd0) && run) begin
+        nudge_request <= 1'b0;
+      end else if (!waiting && !ack_sync && pick_valid && (quiet == '0) && run) begin
         waiting <= 1'b1;
-        nudge_request <= !nudge_request;
+        nudge_request <= 1'b1;
         sent_lane <= pick_lane;
         nudge_lane <= {1'b0, 1'(GROUP), pick_lane};
         nudge_code <= {die, 4'd0, pick_up};

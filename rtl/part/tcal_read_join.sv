@@ -2,6 +2,7 @@
 module tcal_read_join (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         out_rst_n,
 
   input  logic         head0_valid,
   input  logic [3:0]   head0_seq,
@@ -72,8 +73,9 @@ module tcal_read_join (
   end
 
   // OUTPUT REGISTER
+  // A joined beat is kept through a PHY-side reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!out_rst_n) begin
       out_valid <= 1'b0;
     end else if (out_free) begin
       out_valid <= pair;

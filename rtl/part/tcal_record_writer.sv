@@ -12,7 +12,7 @@ module tcal_record_writer #(
   input  logic             pass_invalid,
   output logic             busy,
 
-  output logic [4:0]       read_lane,
+  output logic [SLICES-1:0] read_next,
   input  logic [7:0]       read_low [SLICES],
   input  logic [7:0]       read_high [SLICES],
   input  logic             read_none [SLICES],
@@ -38,6 +38,7 @@ module tcal_record_writer #(
 
   writer_state_t         state;
   logic [SLICE_BITS-1:0] slice;
+  logic [4:0]            read_lane;
   logic [1:0]            fetch_wait;
   logic [2:0]            block;
   logic [2:0]            next_block;
@@ -65,6 +66,14 @@ module tcal_record_writer #(
                      ((32'(slice) == SLICES - 1) || (next_block > 3'd3));
   assign busy = (state != WRITER_IDLE) || rec_valid || cmd_valid;
 
+  // Each sent lane turns its slice's ring by one, so 32 lanes bring it back
+  // to lane 0.
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      read_next[s] = (state == WRITER_SEND) && (32'(slice) == s);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
       state <= WRITER_IDLE;
@@ -90,7 +99,7 @@ module tcal_record_writer #(
           end
         end
         WRITER_FETCH: begin
-          // two cycles through the slice's read registers
+          // two cycles for the turned ring and the last record's handshake
           fetch_wait <= fetch_wait + 1'b1;
           if ((fetch_wait == 2'd2) && rec_done && cmd_done) begin
             fetch_wait <= '0;

@@ -32,12 +32,15 @@ module tcal_sweep_ctrl (
   input  logic        pattern_full,
   output logic        pattern_overflow,
   input  logic [3:0]  pattern_underflows,
+  input  logic [3:0]  pattern_discards,
   output logic        expected_write,
   input  logic        expected_overflow,
   input  logic        expected_underflow,
-  input  logic [8:0]  beat_count,
+  input  logic        window_done,
+  input  logic        late_beat,
 
   output logic        frame,
+  output logic        step_end,
   output logic        pass_start,
   output logic        step_eval,
   output logic        step_valid,
@@ -100,6 +103,8 @@ module tcal_sweep_ctrl (
   logic         lost_pending;
   logic         lost_push;
   logic         leave;
+  logic         phy_down;
+  logic         sweep_entry;
   logic [7:0]   step_code;
 
   tcal_sync u_tsv_ready_sync (
@@ -108,8 +113,12 @@ module tcal_sweep_ctrl (
     .q   (tsv_ready)
   );
 
+  // A PHY-side reset, or a TSV side that is not ready, ends the drain or
+  // sweep for as long as it lasts.
   assign in_sweep = (state == SWEEP);
-  assign leave = (state != TRAFFIC) && !phy_rst_n;
+  assign phy_down = !phy_rst_n || !tsv_ready;
+  assign leave = (state != TRAFFIC) && phy_down;
+  assign sweep_entry = (state == DRAIN_READ) && read_path_empty;
 
   // MODE FLAGS
   always_ff @(posedge clk) begin
@@ -121,7 +130,7 @@ module tcal_sweep_ctrl (
       track_run <= 1'b0;
     end else begin
       write_enable <= (state == TRAFFIC) && phy_rst_n && tsv_ready;
-      sweep_mode <= (state >= SWEEP) && !leave;
+      sweep_mode <= ((state >= SWEEP) || sweep_entry) && !leave;
       draining <= (state >= DRAIN_START) && (state <= DRAIN_READ) && !leave;
       stop_nudges <= (state != TRAFFIC) && !leave;
       track_run <= (state == TRAFFIC) && track;
@@ -190,7 +199,9 @@ module tcal_sweep_ctrl (
     end else begin
       cmd_dropped_event <= (bc_wants_queue && !queue_accept) ||
                            (reg_cmd_write && (!tsv_ready || (reg_pending && !reg_push))) ||
-                           (reg_pending && !tsv_ready);
+                           (reg_pending && !tsv_ready) ||
+                           (reg_clear_lost && !tsv_ready) ||
+                           (lost_pending && !tsv_ready);
       if (reg_cmd_write && tsv_ready && (!reg_pending || reg_push)) begin
         reg_pending <= 1'b1;
         reg_entry <= {2'b00, reg_cmd_op, reg_cmd_lane, reg_cmd_code};
@@ -233,7 +244,10 @@ module tcal_sweep_ctrl (
       end else begin
         case (state)
           TRAFFIC: begin
-            if (bc_op == BC_DRAIN) begin
+            if ((bc_op == BC_DRAIN) && phy_down) begin
+              seq_abort <= 1'b1;
+              aborted_event <= 1'b1;
+            end else if (bc_op == BC_DRAIN) begin
               state <= DRAIN_START;
               seq_abort <= 1'b0;
               wait_count <= 16'd3;
@@ -284,7 +298,7 @@ module tcal_sweep_ctrl (
               BC_PASS_END: begin
                 state <= PASS_SETTLE;
                 seq_ready <= 1'b0;
-                wait_count <= 16'd8;
+                wait_count <= 16'd40;
               end
               BC_SWEEP_END: begin
                 state <= END_SEND;
@@ -296,7 +310,8 @@ module tcal_sweep_ctrl (
             endcase
           end
           PASS_SETTLE: begin
-            // the last step's edge update is still in the slices
+            // the slices rotate their 32 lanes through the edge update after
+            // the last step
             wait_count <= wait_count - 1'b1;
             if (wait_count == '0) begin
               state <= PASS_RECORDS;
@@ -341,12 +356,13 @@ module tcal_sweep_ctrl (
 
   // STEP CHECK
   // The code of a step is taken with its STEP_END, since the next CODE can
-  // follow at once. STEP_END is delayed past the compare, select and count stages, so that
-  // the last beat of the step has been counted when the edges are updated.
+  // follow at once. The edge update waits past the compare, select and count
+  // stages, so that the last beat of the step has been counted.
   assign pattern_write = in_sweep && bc_w_valid;
   assign pattern_frame = (bc_op == BC_FRAME);
   assign expected_write = in_sweep && bc_e_valid;
   assign frame = in_sweep && (bc_op == BC_FRAME);
+  assign step_end = in_sweep && (bc_op == BC_STEP_END);
   assign pass_start = in_sweep && (bc_op == BC_PASS);
   assign step_eval = step_end_delay[3];
 
@@ -359,15 +375,15 @@ module tcal_sweep_ctrl (
       pass_invalid <= 1'b0;
       invalid_step_event <= 1'b0;
     end else begin
-      step_end_delay <= {step_end_delay[2:0], in_sweep && (bc_op == BC_STEP_END)};
-      pattern_overflow <= pattern_write && pattern_full;
+      step_end_delay <= {step_end_delay[2:0], step_end};
+      pattern_overflow <= (pattern_write && pattern_full) || (pattern_discards != '0);
       step_error <= (step_error && !frame) || pattern_overflow || (pattern_underflows != '0) ||
                     expected_overflow || expected_underflow;
-      step_valid <= (beat_count == 9'd256) && !step_error;
+      step_valid <= window_done && !step_error;
       invalid_step_event <= step_eval && !step_valid;
       if (pass_start) begin
         pass_invalid <= 1'b0;
-      end else if (step_eval && !step_valid) begin
+      end else if ((step_eval && !step_valid) || late_beat) begin
         pass_invalid <= 1'b1;
       end
     end

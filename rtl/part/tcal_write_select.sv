@@ -15,6 +15,7 @@ module tcal_write_select (
   input  logic [4:0]   pattern_count,
   output logic         pattern_pop,
   output logic         underflow_event,
+  output logic         discard_event,
 
   output logic [1:0]   sel_valid,
   output logic [127:0] sel_data,
@@ -26,8 +27,11 @@ module tcal_write_select (
 
   logic       sweep;
   logic       playing;
-  logic       framed;
-  logic [8:0] played;
+  logic       head_marked;
+  logic       frame_start;
+  logic       discard;
+  logic       launch;
+  logic [7:0] words_left;
   logic [1:0] source [2];
   logic       level [2];
 
@@ -38,34 +42,33 @@ module tcal_write_select (
   );
 
   // PATTERN PLAY-OUT
-  // Play-out starts once four words are held and stops after the 256th word
-  // of a step. Running dry before that is an underflow.
-  assign pattern_pop = playing && !pattern_empty;
+  // A frame starts on a marked word at the head once four words are seen,
+  // and then takes one word a clock for 256 clocks. An unmarked word at the
+  // head between frames is discarded, and a clock of the frame that finds
+  // no word sends nothing.
+  assign head_marked = !pattern_empty && pattern_data[128];
+  assign frame_start = !playing && head_marked && (pattern_count >= 5'd4);
+  assign discard = !playing && !pattern_empty && !pattern_data[128];
+  assign launch = frame_start || (playing && !pattern_empty);
+  assign pattern_pop = launch || discard;
   assign stream_pop = !sweep && !stream_empty;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       playing <= 1'b0;
-      framed <= 1'b0;
-      played <= '0;
+      words_left <= '0;
       underflow_event <= 1'b0;
+      discard_event <= 1'b0;
     end else begin
-      underflow_event <= playing && pattern_empty && framed;
-      if (!playing) begin
-        playing <= (pattern_count >= 5'd4);
-      end else if (pattern_empty) begin
-        playing <= 1'b0;
-        framed <= 1'b0;
-      end else begin
-        if (pattern_data[128]) begin
-          played <= 9'd1;
-          framed <= 1'b1;
-        end else begin
-          played <= played + 1'b1;
-        end
-        if (framed && !pattern_data[128] && (played == 9'd255)) begin
+      underflow_event <= playing && pattern_empty;
+      discard_event <= discard;
+      if (frame_start) begin
+        playing <= 1'b1;
+        words_left <= 8'd255;
+      end else if (playing) begin
+        words_left <= words_left - 1'b1;
+        if (words_left == 8'd1) begin
           playing <= 1'b0;
-          framed <= 1'b0;
         end
       end
     end
@@ -83,16 +86,16 @@ module tcal_write_select (
       sel_frame <= 1'b0;
       sel_data <= '0;
     end else begin
-      sel_frame <= pattern_pop && pattern_data[128];
+      sel_frame <= frame_start;
       for (int g = 0; g < 2; g++) begin
         sel_valid[g] <= ((source[g] == SRC_STREAM) && stream_pop) ||
-                        ((source[g] == SRC_PATTERN) && pattern_pop);
+                        ((source[g] == SRC_PATTERN) && launch);
         if (source[g] == SRC_STREAM) begin
           if (stream_pop) begin
             sel_data[64*g +: 64] <= stream_data[64*g +: 64] ^ invert[64*g +: 64];
           end
         end else if (source[g] == SRC_PATTERN) begin
-          if (pattern_pop) begin
+          if (launch) begin
             sel_data[64*g +: 64] <= pattern_data[64*g +: 64] ^ invert[64*g +: 64];
           end
         end else begin

@@ -42,7 +42,7 @@ module tcal_top_regs (
       settle <= 8'd12;
       tail <= 8'd12;
       for (int d = 0; d < 8; d++) begin
-        read_lat[d] <= 8'd22;
+        read_lat[d] <= 8'd20;
       end
     end else begin
       start <= write && addr == TOP_SWEEP_CTRL && wdata[0];
