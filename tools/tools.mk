@@ -1,0 +1,18 @@
+# SYNTHESIS
+SYNTH_EXE ?= gatesyn
+SYNTH_SCRIPT := $(abspath tools/synth.tcl)
+SYNTH_EFFORT ?= medium
+
+# synthesize netlist,reports,top,sources,libraries,dont_use,sdc
+define synthesize
+	mkdir -p $(dir $(1)) $(2)
+	SYNTH_TOP='$(3)' SYNTH_SOURCES='$(4)' SYNTH_LIBS='$(5)' SYNTH_DONT_USE='$(6)' \
+	SYNTH_SDC='$(7)' SYNTH_NETLIST='$(1)' SYNTH_REPORTS='$(2)' \
+	SYNTH_THREADS=$(NUM_CORES) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	$(SYNTH_EXE) $(SYNTH_SCRIPT) > $(2)/synth.log 2>&1 || (tail -30 $(2)/synth.log; exit 1)
+	grep -E 'FLOW-04[0-2]|PROOF-001' $(2)/synth.log || true
+endef
+
+# PLACE AND ROUTE
+# The router runs the stock flow's OpenROAD scripts in place of openroad.
+PNR_EXE ?= /usr/local/bin/laypnr
