@@ -1,0 +1,168 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+BUILD := $(abspath build)
+
+include tools/tools.mk
+
+.PHONY: all part part-synth part-floorplan part-place part-cts part-route part-final part-abstract \
+        part-check part-check-test part-picture FORCE
+all: part
+
+# PARTITION SOURCES
+PART_SHARED_RTL := $(filter-out rtl/tcal_pkg.sv rtl/tcal_part.sv rtl/tcal_top.sv rtl/tcal_sram_%.sv,$(sort $(wildcard rtl/tcal_*.sv)))
+PART_RTL := rtl/tcal_pkg.sv $(PART_SHARED_RTL) $(sort $(wildcard rtl/part/*.sv)) rtl/tcal_part.sv
+PART_SDC := constraints/tcal_part.func.sdc
+
+# LIBRARIES
+# The fast corner leaves out the newer SIMPLE library, which repeats the cells of the older one.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+ASAP7_LIB := $(PLATFORM_DIR)/lib/NLDM
+PART_SLOW_LIBS := $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
+PART_FAST_LIBS := $(filter-out %_250407.lib.gz,$(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_$(vt)_FF_nldm_2*.lib*))))
+PART_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Cells without a scan twin (DFFHQx4, DFFLQx4), clock gates, and the smallest cells, which
+# crowd the pins. Synthesis also leaves the scan flops to the scan swap.
+PART_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
+PART_SYNTH_DONT_USE := $(PART_DONT_USE) SDF*
+
+# BUILD FOLDERS
+PART_BUILD := $(BUILD)/part
+PART_RESULTS := $(PART_BUILD)/results/asap7/tcal_part/base
+PART_REPORTS := $(PART_BUILD)/reports/asap7/tcal_part/base
+PART_STAMPS := $(PART_BUILD)/stamps
+PART_NETLIST := $(PART_BUILD)/synth/tcal_part.v
+
+PART_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/part/config.mk) WORK_HOME=$(PART_BUILD) \
+	NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(PNR_EXE) \
+	DONT_USE_CELLS='$(PART_DONT_USE)' \
+	-o $(PART_RESULTS)/1_2_yosys.v -o $(PART_RESULTS)/1_2_yosys.sdc
+
+
+# part_report stage,corner,libraries: timing by clock at one corner, and a DEF of the stage
+define part_report
+	RESULTS_DIR=$(PART_RESULTS) REPORTS_DIR=$(PART_REPORTS) PLATFORM_DIR=$(PLATFORM_DIR) STAGE=$(1) \
+	STAGE_SDC=$(abspath $(PART_SDC)) CORNER_NAME=$(2) CORNER_LIBS='$(3)' \
+	$(PNR_EXE) -exit -threads $(NUM_CORES) flow/common/report_placed.tcl > $(PART_REPORTS)/$(1)_report_$(2).log 2>&1 \
+		|| (tail -20 $(PART_REPORTS)/$(1)_report_$(2).log; exit 1)
+	cat $(PART_REPORTS)/$(1)_timing_$(2).txt
+endef
+
+# CONTENT STAMPS
+# A stage reruns when the hash of its inputs changes, whatever their dates. Each hash takes
+# in the one of the stage before, so a change reruns every later stage.
+define stage_hash
+$(PART_STAMPS)/$(1).sha: $(filter %.sha,$(2)) FORCE
+	@mkdir -p $$(@D)
+	@{ cat $(2); echo '$(3)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call stage_hash,synth,$(PART_RTL) $(PART_SDC) tools/synth.tcl tools/tools.mk,$(PART_RTL) $(PART_SYNTH_DONT_USE) $(PART_SLOW_LIBS) $(SYNTH_EFFORT)))
+$(eval $(call stage_hash,floorplan,$(PART_STAMPS)/synth.sha flow/part/config.mk flow/part/pins.tcl \
+	flow/part/floorplan.tcl flow/part/pdn.tcl flow/part/port_flops.tcl flow/common/scan_swap.tcl,$(PART_DONT_USE)))
+$(eval $(call stage_hash,place,$(PART_STAMPS)/floorplan.sha flow/part/stitch.tcl flow/common/scan_stitch.tcl))
+$(eval $(call stage_hash,cts,$(PART_STAMPS)/place.sha flow/common/post_cts.tcl))
+$(eval $(call stage_hash,route,$(PART_STAMPS)/cts.sha))
+$(eval $(call stage_hash,final,$(PART_STAMPS)/route.sha))
+
+# SYNTHESIS
+part-synth: $(PART_STAMPS)/synth.done
+
+$(PART_STAMPS)/synth.done: $(PART_STAMPS)/synth.sha
+	$(call synthesize,$(PART_NETLIST),$(PART_BUILD)/synth,tcal_part,$(abspath $(PART_RTL)),$(PART_SLOW_LIBS),$(PART_SYNTH_DONT_USE),$(abspath $(PART_SDC)))
+	mkdir -p $(PART_RESULTS)
+	cp $(PART_NETLIST) $(PART_RESULTS)/1_2_yosys.v
+	cp $(PART_SDC) $(PART_RESULTS)/1_2_yosys.sdc
+	python3 scripts/count_cells.py $(PART_NETLIST) | tee $(PART_BUILD)/synth/cell_count.txt
+	touch $@
+
+# LAYOUT
+part-floorplan: $(PART_STAMPS)/floorplan.done
+part-place: $(PART_STAMPS)/place.done
+part-cts: $(PART_STAMPS)/cts.done
+part-route: $(PART_STAMPS)/route.done
+part-final: $(PART_STAMPS)/final.done
+
+$(PART_STAMPS)/floorplan.done: $(PART_STAMPS)/floorplan.sha | $(PART_STAMPS)/synth.done
+	$(PART_FLOW) do-1_synth do-floorplan
+	$(call part_report,2_floorplan,slow,$(PART_SLOW_LIBS))
+	touch $@
+
+$(PART_STAMPS)/place.done: $(PART_STAMPS)/place.sha | $(PART_STAMPS)/floorplan.done
+	$(PART_FLOW) do-place
+	$(call part_report,3_place,slow,$(PART_SLOW_LIBS))
+	touch $@
+
+$(PART_STAMPS)/cts.done: $(PART_STAMPS)/cts.sha | $(PART_STAMPS)/place.done
+	$(PART_FLOW) do-cts
+	$(call part_report,4_cts,slow,$(PART_SLOW_LIBS))
+	$(call part_report,4_cts,fast,$(PART_FAST_LIBS))
+	touch $@
+
+$(PART_STAMPS)/route.done: $(PART_STAMPS)/route.sha | $(PART_STAMPS)/cts.done
+	$(PART_FLOW) do-5_1_grt
+	$(call part_report,5_1_grt,slow,$(PART_SLOW_LIBS))
+	$(call part_report,5_1_grt,fast,$(PART_FAST_LIBS))
+	$(PART_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(PART_STAMPS)/final.done: $(PART_STAMPS)/final.sha | $(PART_STAMPS)/route.done
+	$(PART_FLOW) do-finish
+	mkdir -p $(PART_BUILD)/final
+	cp $(PART_RESULTS)/6_final.def $(PART_BUILD)/final/tcal_part.def
+	cp $(PART_RESULTS)/6_final.gds $(PART_BUILD)/final/tcal_part.gds
+	touch $@
+
+# VIEWS FOR THE TOP
+# The views come from the latest stage with a clock tree, and from constraints without the
+# driving cells, which the timing model would otherwise count into every arc.
+PART_ABSTRACT_SOURCE ?= 4_cts
+PART_VIEWS := $(PART_BUILD)/abstract
+
+$(eval $(call stage_hash,abstract,$(PART_STAMPS)/cts.sha flow/common/write_views.tcl,$(PART_ABSTRACT_SOURCE)))
+
+part-abstract: $(PART_STAMPS)/abstract.done
+
+$(PART_STAMPS)/abstract.done: $(PART_STAMPS)/abstract.sha | $(PART_STAMPS)/cts.done
+	mkdir -p $(PART_VIEWS)
+	grep -v '^set_driving_cell' $(PART_SDC) > $(PART_VIEWS)/tcal_part.views.sdc
+	$(foreach corner,slow fast,RESULTS_DIR=$(PART_RESULTS) VIEWS_DIR=$(PART_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
+		STAGE=$(PART_ABSTRACT_SOURCE) CORNER_NAME=$(corner) VIEWS_SDC=$(PART_VIEWS)/tcal_part.views.sdc \
+		CORNER_LIBS='$(if $(filter slow,$(corner)),$(PART_SLOW_LIBS),$(PART_FAST_LIBS))' \
+		$(PNR_EXE) -exit -threads $(NUM_CORES) flow/common/write_views.tcl > $(PART_VIEWS)/$(corner).log 2>&1 \
+		|| (tail -20 $(PART_VIEWS)/$(corner).log; exit 1);)
+	ls -l $(PART_VIEWS)
+	touch $@
+
+part: part-place
+
+# FLOORPLAN CHECK
+PART_CHECK = TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef SC_LEFS='$(PART_LEFS)' \
+	CHECK_CONFIG=flow/part/config.mk openroad -exit -no_splash -no_init scripts/check_floorplan.tcl
+
+part-check: $(PART_STAMPS)/place.done
+	CHECK_STAGE=floorplan CHECK_DEF=$(PART_RESULTS)/2_floorplan.def $(PART_CHECK)
+	CHECK_STAGE=placed CHECK_DEF=$(PART_RESULTS)/3_place.def $(PART_CHECK)
+
+# The check must fail on a placed partition with a swapped lane and a misplaced flop.
+part-check-test: $(PART_STAMPS)/place.done
+	CHECK_STAGE=placed CHECK_DEF=$(PART_RESULTS)/3_place.def CHECK_EDIT=tests/cases/bad_floorplan.tcl \
+		$(PART_CHECK) > $(PART_REPORTS)/check_bad_case.log 2>&1; test $$? -ne 0
+	grep -E '^(FAIL|PASS)' $(PART_REPORTS)/check_bad_case.log
+	grep -q 'FAIL PHY pins in lane order' $(PART_REPORTS)/check_bad_case.log
+	grep -q 'FAIL launch and capture flops' $(PART_REPORTS)/check_bad_case.log
+
+# LAYOUT PICTURE
+PART_DIE = $(shell sed -n 's/^export DIE_AREA ?= *//p' flow/part/config.mk)
+
+part-picture: $(PART_STAMPS)/place.done
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef SC_LEFS='$(PART_LEFS)' \
+	IMAGE_DEF=$(PART_RESULTS)/3_place.def IMAGE_AREA='$(PART_DIE)' IMAGE_WIDTH=3000 \
+	IMAGE_PNG=$(PART_REPORTS)/3_place_full.png openroad -exit -no_splash flow/common/save_image.tcl
+	convert $(PART_REPORTS)/3_place_full.png -resize 760x -colors 32 PNG8:runs/part_placed.png
+
+FORCE:
+
+-include flow/top/top.mk

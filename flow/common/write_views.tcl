@@ -1,0 +1,25 @@
+set results $::env(RESULTS_DIR)
+set views $::env(VIEWS_DIR)
+set stage $::env(STAGE)
+set corner $::env(CORNER_NAME)
+
+# One corner a session: with several loaded, the fast model takes the slow clock-to-output.
+foreach lib $::env(CORNER_LIBS) {
+    read_liberty $lib
+}
+read_db $results/$stage.odb
+
+set ::clock_tree_built 1
+read_sdc $::env(VIEWS_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+if {[string match {[56]_*} $stage]} {
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
+
+write_timing_model -library_name tcal_part_$corner $views/tcal_part_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $views/tcal_part.lef
+}

@@ -1,0 +1,57 @@
+export PART_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export PART_FLOW := $(PART_ROOT)/flow/part
+export COMMON_FLOW := $(PART_ROOT)/flow/common
+
+export DESIGN_NAME = tcal_part
+export DESIGN_NICKNAME = tcal_part
+export PLATFORM = asap7
+
+# SYNTHESIS
+# The netlist comes from the synthesis step of the root Makefile and is copied into the
+# results folder, so the stock synthesis never runs.
+export VERILOG_FILES = $(PART_ROOT)/rtl/tcal_part.sv
+export SYNTH_NETLIST_FILES = $(PART_ROOT)/build/part/synth/tcal_part.v
+export SDC_FILE = $(PART_ROOT)/constraints/tcal_part.func.sdc
+
+# LIBRARIES AND CORNERS
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# FLOORPLAN
+# The core holds the 7,466 um2 of cells after the scan swap at 68%, as 272 rows of 2,760
+# sites, and the 1.08 um margin makes the outline exactly 2:1.
+export DIE_AREA ?= 0 0 151.200 75.600
+export CORE_AREA ?= 1.080 1.080 150.120 74.520
+export FOOTPRINT_TCL = $(PART_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(PART_FLOW)/floorplan.tcl
+export PDN_TCL = $(PART_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(PART_FLOW)/port_flops.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export MIN_CLK_ROUTING_LAYER = M4
+
+# PLACEMENT
+export PLACE_DENSITY = 0.74
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PART_FLOW)/stitch.tcl
+export SCAN_CHAINS = 4
+
+# REPAIR
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 100
+
+# CLOCK TREE
+# The stock flow unsets SDC_FILE before the tree, so the constraints go under a name of their own.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
+export POST_CTS_SDC = $(SDC_FILE)
+
+# REPORTS
+# The root clock muxes select the clock by a port ahead of the reference pin of the port
+# budgets, and the stock metric reports then never finish.
+export SKIP_REPORT_METRICS = 1

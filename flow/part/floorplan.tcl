@@ -1,0 +1,1 @@
+source $::env(COMMON_FLOW)/scan_swap.tcl

@@ -1,0 +1,194 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc single_input {inst} {
+    set inputs [lmap iterm [$inst getITerms] {
+        expr {[$iterm isInputSignal] ? $iterm : [continue]}
+    }]
+    if {[llength $inputs] == 1} {
+        return [lindex $inputs 0]
+    }
+    return NULL
+}
+
+proc single_output {inst} {
+    set outputs [lmap iterm [$inst getITerms] {
+        expr {[$iterm isOutputSignal] ? $iterm : [continue]}
+    }]
+    if {[llength $outputs] == 1} {
+        return [lindex $outputs 0]
+    }
+    return NULL
+}
+
+# The flop that drives an output port, through buffers and inverters.
+proc launch_flop {net} {
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return NULL
+        }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isSequential]} {
+            return $inst
+        }
+        set input [single_input $inst]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return NULL
+        }
+        set net [$input getNet]
+    }
+}
+
+# The flops whose data pin an input port reaches, through buffers and inverters.
+proc capture_flops {net} {
+    set flops {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential]} {
+            if {[[$iterm getMTerm] getName] eq "D"} {
+                lappend flops $inst
+            }
+        } elseif {[single_input $inst] ne "NULL"} {
+            set output [single_output $inst]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend flops {*}[capture_flops [$output getNet]]
+            }
+        }
+    }
+    return $flops
+}
+
+proc pin_x {bterm} {
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+# FLOPS AND THEIR PINS
+# Launch flops drive phy_wdata and phy_wvalid, capture flops take phy_rdata, phy_redge,
+# phy_rvalid, phy_rseq and phy_rdie on D. Both are traced from the ports.
+set targets {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {[regexp {^phy_(wdata|wvalid)[01]} $name]} {
+        set flop [launch_flop $net]
+        set flops [expr {$flop eq "NULL" ? {} : [list $flop]}]
+    } elseif {[regexp {^phy_(rdata|redge|rvalid|rseq|rdie)[01]} $name]} {
+        set flops [capture_flops $net]
+    } else {
+        continue
+    }
+    if {![llength $flops]} {
+        utl::warn FLW 920 "No register found at port $name."
+    }
+    foreach flop $flops {
+        if {![dict exists $targets $flop]} {
+            dict set targets $flop [pin_x $bterm]
+        }
+    }
+}
+
+# STRIP ROWS
+# The strip is the lowest rows of the core. Each row keeps its taken spans, the taps first.
+set strip_rows 8
+set rows [lrange [lsort -command {apply {{a b} {
+    expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}
+}}} [$block getRows]] 0 [expr {$strip_rows - 1}]]
+
+set taken {}
+foreach row $rows {
+    set box [$row getBBox]
+    set spans {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+        set cell [$inst getBBox]
+        if {[$cell yMin] < [$box yMax] && [$cell yMax] > [$box yMin]} {
+            lappend spans [list [$cell xMin] [$cell xMax]]
+        }
+    }
+    dict set taken $row $spans
+}
+
+# Cells may not sit under the M3 supply straps, which cross every row of the strip.
+set straps {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia] || [$sbox getWireShapeType] ne "STRIPE"} continue
+            if {[[$sbox getTechLayer] getName] eq "M3"} {
+                lappend straps [list [$sbox xMin] [$sbox xMax]]
+            }
+        }
+    }
+}
+set straps [lsort -unique $straps]
+foreach row $rows {
+    dict set taken $row [concat [dict get $taken $row] $straps]
+}
+
+# The start of the free stretch of at least width nearest to target, and its distance.
+proc nearest_gap {row spans target width} {
+    set box [$row getBBox]
+    set origin [$box xMin]
+    set site [[$row getSite] getWidth]
+    set best {}
+    set left $origin
+    foreach span [concat [lsort -integer -index 0 $spans] [list [list [$box xMax] [$box xMax]]]] {
+        lassign $span start end
+        set right $start
+        set x [expr {max($left, min($target, $right - $width))}]
+        set x [expr {$origin + (($x - $origin + $site - 1) / $site) * $site}]
+        if {$x + $width <= $right} {
+            set distance [expr {abs($x - $target)}]
+            if {![llength $best] || $distance < [lindex $best 1]} {
+                set best [list $x $distance]
+            }
+        }
+        set left [expr {max($left, $end)}]
+    }
+    return $best
+}
+
+# PLACEMENT
+# Flops go in pin order. Each takes the row where it lands nearest its pin, counting one
+# row height as much as one micron of sideways distance.
+set row_cost [expr {$dbu}]
+set order [lsort -integer -stride 2 -index 1 $targets]
+foreach {flop pin} $order {
+    set width [[$flop getMaster] getWidth]
+    set target [expr {$pin - $width / 2}]
+    set chosen {}
+    set level 0
+    foreach row $rows {
+        set gap [nearest_gap $row [dict get $taken $row] $target $width]
+        if {[llength $gap]} {
+            set cost [expr {[lindex $gap 1] + $level * $row_cost}]
+            if {![llength $chosen] || $cost < [lindex $chosen 2]} {
+                set chosen [list $row [lindex $gap 0] $cost]
+            }
+        }
+        incr level
+    }
+    if {![llength $chosen]} {
+        utl::error FLW 921 "No room in the south strip for [$flop getName]."
+    }
+    lassign $chosen row x
+    $flop setOrient [$row getOrient]
+    $flop setLocation $x [[$row getBBox] yMin]
+    $flop setPlacementStatus FIRM
+    dict lappend taken $row [list $x [expr {$x + $width}]]
+}
+
+utl::info FLW 922 "Placed [dict size $targets] launch and capture flops in the south strip."

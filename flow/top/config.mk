@@ -1,0 +1,58 @@
+export TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export TOP_FLOW_DIR := $(TOP_ROOT)/flow/top
+
+export DESIGN_NAME = tcal_top
+export DESIGN_NICKNAME = tcal_top
+export PLATFORM = asap7
+
+# SYNTHESIS
+# The netlist comes from the synthesis step of the root Makefile and is copied into the
+# results folder, so the stock synthesis never runs.
+export VERILOG_FILES = $(TOP_ROOT)/rtl/tcal_top.sv
+export SYNTH_NETLIST_FILES = $(RESULTS_DIR)/1_2_yosys.v
+export SDC_FILE = $(TOP_ROOT)/constraints/tcal_top.func.sdc
+export TOP_SDC = $(SDC_FILE)
+
+# MACROS
+# The partition's views come from its own flow; TOP_PART_LEF and the two Liberty files are
+# set by the root Makefile. The SRAM has a typical view alone, used at both corners.
+export SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export ADDITIONAL_LEFS = $(SRAM_LEF) $(TOP_PART_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIB) $(TOP_PART_SLOW_LIB)
+
+# LIBRARIES AND CORNERS
+export ASAP7_USE_VT = LVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(TOP_PART_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(TOP_PART_FAST_LIB)
+
+# FLOORPLAN
+# The die follows from the partition's LEF, so die.tcl sets DIE_AREA and CORE_AREA.
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/die.tcl
+export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# REPAIR
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 100
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# REPORTS
+# The root clock mux selects the clock by a port ahead of the reference pin of the port
+# budgets, and the stock metric reports then never finish.
+export SKIP_REPORT_METRICS = 1

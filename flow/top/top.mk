@@ -1,0 +1,122 @@
+.PHONY: top top-synth top-floorplan top-place top-cts top-route top-final top-picture top-power-sources top-early
+
+# TOP SOURCES
+TOP_SHARED_RTL := $(filter-out rtl/tcal_pkg.sv rtl/tcal_part.sv rtl/tcal_top.sv,$(sort $(wildcard rtl/tcal_*.sv)))
+TOP_RTL := rtl/tcal_pkg.sv $(TOP_SHARED_RTL) $(sort $(wildcard rtl/top/*.sv)) rtl/tcal_top.sv
+TOP_SDC := constraints/tcal_top.func.sdc
+TOP_SHIFT_SDC := constraints/tcal_top.shift.sdc
+
+# PARTITION VIEWS
+# The partition's abstract from its own flow; until it exists, placeholder views of the planned
+# size in the build folder stand in.
+TOP_PART_VIEWS ?= $(PART_BUILD)/abstract
+TOP_PART_STANDIN := $(BUILD)/top_shell
+TOP_PART_DIR := $(if $(wildcard $(TOP_PART_VIEWS)/tcal_part.lef),$(TOP_PART_VIEWS),$(TOP_PART_STANDIN))
+TOP_PART_LEF := $(TOP_PART_DIR)/tcal_part.lef
+TOP_PART_SLOW_LIB := $(TOP_PART_DIR)/tcal_part_slow.lib
+TOP_PART_FAST_LIB := $(TOP_PART_DIR)/tcal_part_fast.lib
+TOP_SRAM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+
+# LIBRARIES
+TOP_SLOW_LIBS := $(foreach vt,LVT RVT,$(sort $(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
+TOP_MACRO_SLOW_LIBS := $(TOP_SRAM_LIB) $(TOP_PART_SLOW_LIB)
+TOP_DONT_USE := $(PART_DONT_USE)
+TOP_SYNTH_DONT_USE := $(TOP_DONT_USE) SDF*
+
+# BUILD FOLDERS
+TOP_BUILD := $(BUILD)/top
+TOP_RESULTS := $(TOP_BUILD)/results/asap7/tcal_top/base
+TOP_REPORTS := $(TOP_BUILD)/reports/asap7/tcal_top/base
+TOP_LOGS := $(TOP_BUILD)/logs/asap7/tcal_top/base
+TOP_STAMPS := $(TOP_BUILD)/stamps
+TOP_NETLIST := $(TOP_BUILD)/synth/tcal_top.v
+
+TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/top/config.mk) WORK_HOME=$(TOP_BUILD) \
+	NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(PNR_EXE) \
+	DONT_USE_CELLS='$(TOP_DONT_USE)' SYNTH_NETLIST_FILES=$(TOP_NETLIST) \
+	TOP_PART_LEF=$(TOP_PART_LEF) TOP_PART_SLOW_LIB=$(TOP_PART_SLOW_LIB) TOP_PART_FAST_LIB=$(TOP_PART_FAST_LIB) \
+	$(TOP_FLOW_OVERRIDES) \
+	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+
+# CONTENT STAMPS
+# As for the partition: a stage reruns when the hash of its inputs, and of the stage before, changes.
+define top_stage_hash
+$(TOP_STAMPS)/$(1).sha: FORCE
+	@mkdir -p $$(@D)
+	@{ cat $(2); echo '$(3)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call top_stage_hash,synth,$(TOP_RTL) $(TOP_SDC) $(TOP_PART_SLOW_LIB) tools/synth_top.tcl tools/tools.mk,$(TOP_SYNTH_DONT_USE) $(TOP_SLOW_LIBS) $(SYNTH_EFFORT)))
+$(eval $(call top_stage_hash,floorplan,$(TOP_STAMPS)/synth.sha $(TOP_PART_LEF) $(TOP_PART_FAST_LIB) flow/top/config.mk \
+	flow/top/plan.tcl flow/top/die.tcl flow/top/floorplan.tcl flow/top/pdn.tcl,$(TOP_DONT_USE) $(TOP_FLOW_OVERRIDES)))
+$(eval $(call top_stage_hash,place,$(TOP_STAMPS)/floorplan.sha flow/top/report_placed.tcl))
+$(eval $(call top_stage_hash,cts,$(TOP_STAMPS)/place.sha))
+$(eval $(call top_stage_hash,route,$(TOP_STAMPS)/cts.sha))
+$(eval $(call top_stage_hash,final,$(TOP_STAMPS)/route.sha))
+
+# SYNTHESIS
+top-synth: $(TOP_STAMPS)/synth.done
+
+$(TOP_STAMPS)/synth.done: SYNTH_SCRIPT := $(abspath tools/synth_top.tcl)
+$(TOP_STAMPS)/synth.done: export SYNTH_MACRO_LIBS := $(TOP_MACRO_SLOW_LIBS)
+$(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.sha
+	$(call synthesize,$(TOP_NETLIST),$(TOP_BUILD)/synth,tcal_top,$(abspath $(TOP_RTL)),$(TOP_SLOW_LIBS),$(TOP_SYNTH_DONT_USE),$(abspath $(TOP_SDC)))
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	python3 scripts/count_cells.py $(TOP_NETLIST) | tee $(TOP_BUILD)/synth/cell_count.txt
+	touch $@
+
+# LAYOUT
+top-floorplan: $(TOP_STAMPS)/floorplan.done
+top-place: $(TOP_STAMPS)/place.done
+top-cts: $(TOP_STAMPS)/cts.done
+top-route: $(TOP_STAMPS)/route.done
+top-final: $(TOP_STAMPS)/final.done
+
+$(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.sha | $(TOP_STAMPS)/synth.done
+	$(TOP_FLOW) do-1_synth do-floorplan
+	touch $@
+
+# Setup is repaired right after detailed placement, and the repaired database becomes the placed
+# one, so that placement is judged on repaired paths.
+$(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.sha | $(TOP_STAMPS)/floorplan.done
+	$(TOP_FLOW) do-place do-3_6_place_repair_timing
+	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
+	RESULTS_DIR=$(TOP_RESULTS) REPORTS_DIR=$(TOP_REPORTS) STAGE=3_place STAGE_SDC=$(TOP_RESULTS)/3_place.sdc \
+	SLOW_LIBS='$(TOP_SLOW_LIBS) $(TOP_MACRO_SLOW_LIBS)' PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	$(PNR_EXE) -exit -threads $(NUM_CORES) flow/top/report_placed.tcl > $(TOP_REPORTS)/3_place_timing.log 2>&1 \
+		|| (tail -20 $(TOP_REPORTS)/3_place_timing.log; exit 1)
+	cat $(TOP_REPORTS)/3_place_timing.txt
+	touch $@
+
+$(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.sha | $(TOP_STAMPS)/place.done
+	$(TOP_FLOW) do-cts
+	touch $@
+
+$(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sha | $(TOP_STAMPS)/cts.done
+	$(TOP_FLOW) do-route
+	touch $@
+
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.sha | $(TOP_STAMPS)/route.done
+	$(TOP_FLOW) do-finish
+	touch $@
+
+top: top-place
+
+# PICTURE AND SUPPLY FEED POINTS
+top-picture: $(TOP_STAMPS)/place.done
+	mkdir -p runs
+	QT_QPA_PLATFORM=offscreen TOP_DEF=$(TOP_RESULTS)/3_place.def TOP_IMAGE=runs/top_placed.png \
+	TOP_LEFS='$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_[LR]_1x_220121a.lef) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(TOP_PART_LEF)' \
+	openroad -exit -no_splash -no_init flow/top/picture.tcl
+
+top-power-sources: $(TOP_STAMPS)/floorplan.done
+	RESULTS_DIR=$(TOP_RESULTS) $(PNR_EXE) -exit flow/top/power_sources.tcl > $(TOP_REPORTS)/power_sources.log 2>&1
+	cp $(TOP_RESULTS)/power_sources.toml flow/top/power_sources.toml
+
+# EARLY SIGN-OFF
+top-early: $(TOP_STAMPS)/place.done
+	signoff run signoff/tcal_top.toml --early $(TOP_RESULTS)/3_place.def --out $(BUILD)/signoff_early_top
