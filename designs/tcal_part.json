@@ -1,0 +1,46 @@
+{
+  "top": "tcal_part",
+  "files": [
+    "rtl/tcal_pkg.sv",
+    "rtl/tcal_sync.sv",
+    "rtl/tcal_rst_sync.sv",
+    "rtl/tcal_clk_mux.sv",
+    "rtl/tcal_clk_fwd.sv",
+    "rtl/part/*.sv",
+    "rtl/tcal_part.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 0.6666, "target_ns": 0.6666},
+    {"port": "phy_tsv_clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "phy_rstrobe0", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "phy_rstrobe1", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "phy_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "tcal_tb",
+    "files": [
+      "rtl/tcal_sram_256x128.sv",
+      "model/fakeram_256x128.sv",
+      "rtl/top/*.sv",
+      "rtl/tcal_top.sv",
+      "model/*.sv",
+      "tb/*.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_part_0",
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/tcal_ref_pkg.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {"config": "flow/part/config.mk", "sdc": ["constraints/tcal_part.func.sdc"]},
+  "goal": {"figure": "sweep_step_slice_clocks", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
