@@ -166,3 +166,4 @@ part-picture: $(PART_STAMPS)/place.done
 FORCE:
 
 -include flow/top/top.mk
+-include ci.mk
