@@ -9,8 +9,14 @@ module tcal_rst_pipe #(
 
   logic [STAGES-1:0] stage;
 
-  always_ff @(posedge clk) begin
-    stage <= {stage[STAGES-2:0], rst_in_n};
+  // Assertion passes through at once, so every region is in reset from the first edge.
+  // Release follows rst_in_n by STAGES edges in every region alike.
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      stage <= '0;
+    end else begin
+      stage <= {stage[STAGES-2:0], 1'b1};
+    end
   end
 
   assign rst_out_n = stage[STAGES-1];
