@@ -250,7 +250,8 @@ A beat of the write stream is accepted on a ``clk_core`` edge with
 ``ctl_wr_valid`` and ``ctl_wr_ready`` both 1. Accepted beats leave on the
 write lanes in order, bits 63:0 on group 0 and 127:64 on group 1, each with
 ``phy_wvalid<g>`` 1 for exactly one TSV clock. A TSV clock with no beat has
-``phy_wvalid<g>`` 0 and the lanes at their last value. The PHY captures a
+``phy_wvalid<g>`` 0 and the lanes at their last value, except that
+``phy_rst_n`` clears the lanes to 0. The PHY captures a
 beat on the rising edge of ``phy_wclk<g>`` that follows its launch.
 
 ``WSEL`` chooses for each group what it sends in traffic mode: the write
