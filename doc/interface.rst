@@ -107,7 +107,14 @@ partition from the sweep, releases its hold on that partition's
 
 A register write is never lost to a PHY-side reset. A ``PHY_CMD`` write whose
 command cannot be queued because the TSV side is in reset or not ready is
-dropped, and ``STATUS.cmd_dropped`` is set.
+dropped, and ``STATUS.cmd_dropped`` is set. Commands that are queued but not
+yet sent when ``phy_rst_n`` is asserted are lost with the queue, and
+``STATUS.cmd_dropped`` is set too.
+
+Outputs come from flops with synchronous resets, so a port reaches its reset
+value on the first rising edge of its clock after the reset is asserted, and
+a transfer on that edge may still complete. A reset asserted in the same
+instant as a clock edge takes effect on the next edge.
 
 Modes
 -----

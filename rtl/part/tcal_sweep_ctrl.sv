@@ -92,6 +92,8 @@ module tcal_sweep_ctrl (
   logic [3:0]   step_end_delay;
   logic         in_sweep;
   logic         queue_accept;
+  logic         phy_reset_seen;      // PHY-side reset on the last edge
+  logic         queue_held;          // command queue held an entry on the last edge
   logic         bc_push;
   logic [20:0]  bc_entry;
   logic         bc_wants_queue;
@@ -196,8 +198,15 @@ module tcal_sweep_ctrl (
       reg_entry <= '0;
       lost_pending <= 1'b0;
       cmd_dropped_event <= 1'b0;
+      phy_reset_seen <= 1'b0;
+      queue_held <= 1'b0;
     end else begin
-      cmd_dropped_event <= (bc_wants_queue && !queue_accept) ||
+      phy_reset_seen <= !phy_rst_n;
+      queue_held <= !queue_empty;
+
+      // A PHY-side reset empties the command queue, so entries not yet sent are lost.
+      cmd_dropped_event <= (!phy_rst_n && !phy_reset_seen && queue_held) ||
+                           (bc_wants_queue && !queue_accept) ||
                            (reg_cmd_write && (!tsv_ready || (reg_pending && !reg_push))) ||
                            (reg_pending && !tsv_ready) ||
                            (reg_clear_lost && !tsv_ready) ||
