@@ -22,7 +22,8 @@ set_design_rules -same_polarity
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # BUILD
-synthesize -effort $::env(SYNTH_EFFORT)
+# The inner stages guide the equivalence proof and leave the netlist as it is.
+synthesize -effort $::env(SYNTH_EFFORT) -stages $::env(SYNTH_REPORTS)/stages
 
 report_results > $::env(SYNTH_REPORTS)/synth_results.rpt
 report_cell_usage -flat > $::env(SYNTH_REPORTS)/synth_cells.rpt

@@ -16,3 +16,6 @@ endef
 # PLACE AND ROUTE
 # The router runs the stock flow's OpenROAD scripts in place of openroad.
 PNR_EXE ?= /usr/local/bin/laypnr
+# Its tree builder takes a bound on skew, routing reserve included, that OpenROAD's lacks.
+# 40 ps holds every clock of the partition inside the TSV and strobe limit of 60 ps.
+PNR_CTS_ARGS := -max_skew 40
