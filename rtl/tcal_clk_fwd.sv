@@ -4,6 +4,11 @@ module tcal_clk_fwd (
   output logic clk_out
 );
 
-  assign clk_out = clk_in;
+  // A kit buffer keeps a real cell on the forwarded clock. The layout moves it onto the
+  // group's launch spine and pads it to the launch flops' clock-to-output.
+  BUFx2_ASAP7_75t_R u_cell (
+    .A (clk_in),
+    .Y (clk_out)
+  );
 
 endmodule
