@@ -4,7 +4,7 @@ BUILD := $(abspath build)
 
 include tools/tools.mk
 
-.PHONY: all part part-synth part-floorplan part-place part-cts part-route part-final part-abstract \
+.PHONY: all part part-synth part-floorplan part-place part-cts part-grt part-route part-final part-abstract \
         part-check part-check-test part-picture FORCE
 all: part
 
@@ -19,6 +19,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 ASAP7_LIB := $(PLATFORM_DIR)/lib/NLDM
 PART_SLOW_LIBS := $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
 PART_FAST_LIBS := $(filter-out %_250407.lib.gz,$(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_$(vt)_FF_nldm_2*.lib*))))
+PART_TYPICAL_LIBS := $(filter-out %_250407.lib.gz,$(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*))))
 PART_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 # Cells without a scan twin (DFFHQx4, DFFLQx4), clock gates, and the smallest cells, which
@@ -35,7 +36,7 @@ PART_NETLIST := $(PART_BUILD)/synth/tcal_part.v
 
 PART_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/part/config.mk) WORK_HOME=$(PART_BUILD) \
-	NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(PNR_EXE) \
+	NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(PNR_EXE) PNR_CTS_ARGS='$(PNR_CTS_ARGS)' \
 	DONT_USE_CELLS='$(PART_DONT_USE)' \
 	-o $(PART_RESULTS)/1_2_yosys.v -o $(PART_RESULTS)/1_2_yosys.sdc
 
@@ -43,10 +44,10 @@ PART_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # part_report stage,corner,libraries: timing by clock at one corner, and a DEF of the stage
 define part_report
 	RESULTS_DIR=$(PART_RESULTS) REPORTS_DIR=$(PART_REPORTS) PLATFORM_DIR=$(PLATFORM_DIR) STAGE=$(1) \
-	STAGE_SDC=$(abspath $(PART_SDC)) CORNER_NAME=$(2) CORNER_LIBS='$(3)' \
+	STAGE_SDC=$(abspath $(PART_SDC)) CORNER_NAME=$(2) CORNER_LIBS='$(3)' STAGE_REPORT_TCL=flow/part/report_groups.tcl \
 	$(PNR_EXE) -exit -threads $(NUM_CORES) flow/common/report_placed.tcl > $(PART_REPORTS)/$(1)_report_$(2).log 2>&1 \
 		|| (tail -20 $(PART_REPORTS)/$(1)_report_$(2).log; exit 1)
-	cat $(PART_REPORTS)/$(1)_timing_$(2).txt
+	cat $(PART_REPORTS)/$(1)_timing_$(2).txt $(PART_REPORTS)/$(1)_groups_$(2).txt
 endef
 
 # CONTENT STAMPS
@@ -61,11 +62,13 @@ endef
 
 $(eval $(call stage_hash,synth,$(PART_RTL) $(PART_SDC) tools/synth.tcl tools/tools.mk,$(PART_RTL) $(PART_SYNTH_DONT_USE) $(PART_SLOW_LIBS) $(SYNTH_EFFORT)))
 $(eval $(call stage_hash,floorplan,$(PART_STAMPS)/synth.sha flow/part/config.mk flow/part/pins.tcl \
-	flow/part/floorplan.tcl flow/part/pdn.tcl flow/part/port_flops.tcl flow/common/scan_swap.tcl,$(PART_DONT_USE)))
+	flow/part/floorplan.tcl flow/part/pdn.tcl flow/part/port_flops.tcl flow/part/keep_cells.tcl flow/part/lanes.tcl \
+	flow/common/scan_swap.tcl,$(PART_DONT_USE)))
 $(eval $(call stage_hash,place,$(PART_STAMPS)/floorplan.sha flow/part/stitch.tcl flow/common/scan_stitch.tcl))
-$(eval $(call stage_hash,cts,$(PART_STAMPS)/place.sha flow/common/post_cts.tcl))
-$(eval $(call stage_hash,route,$(PART_STAMPS)/cts.sha))
-$(eval $(call stage_hash,final,$(PART_STAMPS)/route.sha))
+$(eval $(call stage_hash,cts,$(PART_STAMPS)/place.sha flow/part/clock_spines.tcl flow/common/post_cts.tcl))
+$(eval $(call stage_hash,grt,$(PART_STAMPS)/cts.sha))
+$(eval $(call stage_hash,route,$(PART_STAMPS)/grt.sha))
+$(eval $(call stage_hash,final,$(PART_STAMPS)/route.sha flow/common/report_placed.tcl flow/part/report_groups.tcl))
 
 # SYNTHESIS
 part-synth: $(PART_STAMPS)/synth.done
@@ -82,6 +85,7 @@ $(PART_STAMPS)/synth.done: $(PART_STAMPS)/synth.sha
 part-floorplan: $(PART_STAMPS)/floorplan.done
 part-place: $(PART_STAMPS)/place.done
 part-cts: $(PART_STAMPS)/cts.done
+part-grt: $(PART_STAMPS)/grt.done
 part-route: $(PART_STAMPS)/route.done
 part-final: $(PART_STAMPS)/final.done
 
@@ -101,42 +105,51 @@ $(PART_STAMPS)/cts.done: $(PART_STAMPS)/cts.sha | $(PART_STAMPS)/place.done
 	$(call part_report,4_cts,fast,$(PART_FAST_LIBS))
 	touch $@
 
-$(PART_STAMPS)/route.done: $(PART_STAMPS)/route.sha | $(PART_STAMPS)/cts.done
+# Global routing is judged, at both corners, before the detailed router runs.
+$(PART_STAMPS)/grt.done: $(PART_STAMPS)/grt.sha | $(PART_STAMPS)/cts.done
 	$(PART_FLOW) do-5_1_grt
 	$(call part_report,5_1_grt,slow,$(PART_SLOW_LIBS))
 	$(call part_report,5_1_grt,fast,$(PART_FAST_LIBS))
+	touch $@
+
+$(PART_STAMPS)/route.done: $(PART_STAMPS)/route.sha | $(PART_STAMPS)/grt.done
 	$(PART_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
+# The sign-off reads the final layout as DEF and GDS at fixed paths.
 $(PART_STAMPS)/final.done: $(PART_STAMPS)/final.sha | $(PART_STAMPS)/route.done
-	$(PART_FLOW) do-finish
+	$(PART_FLOW) do-finish do-gds
+	$(call part_report,6_final,slow,$(PART_SLOW_LIBS))
+	$(call part_report,6_final,fast,$(PART_FAST_LIBS))
 	mkdir -p $(PART_BUILD)/final
 	cp $(PART_RESULTS)/6_final.def $(PART_BUILD)/final/tcal_part.def
 	cp $(PART_RESULTS)/6_final.gds $(PART_BUILD)/final/tcal_part.gds
 	touch $@
 
 # VIEWS FOR THE TOP
-# The views come from the latest stage with a clock tree, and from constraints without the
-# driving cells, which the timing model would otherwise count into every arc.
-PART_ABSTRACT_SOURCE ?= 4_cts
-PART_VIEWS := $(PART_BUILD)/abstract
+# The views come from the routed partition, one session a corner, and from constraints
+# without the driving cells, which the timing model would otherwise count into every arc.
+PART_ABSTRACT_SOURCE ?= 6_final
+PART_VIEWS := $(PART_BUILD)/views
+part_corner_libs = $(if $(filter slow,$(1)),$(PART_SLOW_LIBS),$(if $(filter fast,$(1)),$(PART_FAST_LIBS),$(PART_TYPICAL_LIBS)))
 
-$(eval $(call stage_hash,abstract,$(PART_STAMPS)/cts.sha flow/common/write_views.tcl,$(PART_ABSTRACT_SOURCE)))
+$(eval $(call stage_hash,abstract,$(PART_STAMPS)/final.sha flow/common/write_views.tcl,$(PART_ABSTRACT_SOURCE)))
 
 part-abstract: $(PART_STAMPS)/abstract.done
 
-$(PART_STAMPS)/abstract.done: $(PART_STAMPS)/abstract.sha | $(PART_STAMPS)/cts.done
+$(PART_STAMPS)/abstract.done: $(PART_STAMPS)/abstract.sha | $(PART_STAMPS)/final.done
 	mkdir -p $(PART_VIEWS)
 	grep -v '^set_driving_cell' $(PART_SDC) > $(PART_VIEWS)/tcal_part.views.sdc
-	$(foreach corner,slow fast,RESULTS_DIR=$(PART_RESULTS) VIEWS_DIR=$(PART_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(foreach corner,slow typical fast,RESULTS_DIR=$(PART_RESULTS) VIEWS_DIR=$(PART_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
 		STAGE=$(PART_ABSTRACT_SOURCE) CORNER_NAME=$(corner) VIEWS_SDC=$(PART_VIEWS)/tcal_part.views.sdc \
-		CORNER_LIBS='$(if $(filter slow,$(corner)),$(PART_SLOW_LIBS),$(PART_FAST_LIBS))' \
+		CORNER_LIBS='$(call part_corner_libs,$(corner))' \
 		$(PNR_EXE) -exit -threads $(NUM_CORES) flow/common/write_views.tcl > $(PART_VIEWS)/$(corner).log 2>&1 \
 		|| (tail -20 $(PART_VIEWS)/$(corner).log; exit 1);)
+	grep -c 'related_pin : "phy_tsv_clk"' $(PART_VIEWS)/tcal_part_slow.lib
 	ls -l $(PART_VIEWS)
 	touch $@
 
-part: part-place
+part: part-abstract
 
 # FLOORPLAN CHECK
 PART_CHECK = TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef SC_LEFS='$(PART_LEFS)' \
@@ -157,11 +170,12 @@ part-check-test: $(PART_STAMPS)/place.done
 # LAYOUT PICTURE
 PART_DIE = $(shell sed -n 's/^export DIE_AREA ?= *//p' flow/part/config.mk)
 
-part-picture: $(PART_STAMPS)/place.done
+# A save_image session once hung for half an hour, so it gets a time limit.
+part-picture: $(PART_STAMPS)/final.done
 	QT_QPA_PLATFORM=offscreen TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef SC_LEFS='$(PART_LEFS)' \
-	IMAGE_DEF=$(PART_RESULTS)/3_place.def IMAGE_AREA='$(PART_DIE)' IMAGE_WIDTH=3000 \
-	IMAGE_PNG=$(PART_REPORTS)/3_place_full.png openroad -exit -no_splash flow/common/save_image.tcl
-	convert $(PART_REPORTS)/3_place_full.png -resize 760x -colors 32 PNG8:runs/part_placed.png
+	IMAGE_DEF=$(PART_BUILD)/final/tcal_part.def IMAGE_AREA='$(PART_DIE)' IMAGE_WIDTH=3000 \
+	IMAGE_PNG=$(PART_REPORTS)/6_final_full.png timeout 900 openroad -exit -no_splash flow/common/save_image.tcl
+	convert $(PART_REPORTS)/6_final_full.png -resize 760x -colors 32 PNG8:runs/part_routed.png
 
 FORCE:
 

@@ -1,4 +1,5 @@
 set_units -time ps -capacitance fF
+source /opt/signoff/sdc.tcl
 
 set scan_period 10000.0
 
@@ -23,10 +24,13 @@ set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports scan_clk]
 set_load 4 [all_outputs]
 
 # SCAN CHAINS
-set_input_delay -clock clk_scan -max 2000 [get_ports scan_in[*]]
-set_input_delay -clock clk_scan -min 0 [get_ports scan_in[*]]
-set_output_delay -clock clk_scan -max 2000 [get_ports scan_out[*]]
-set_output_delay -clock clk_scan -min 0 [get_ports scan_out[*]]
+# As in functional mode, the tester's edge is taken at the mean clock arrival of the
+# registers, which in shift lie behind all four trees.
+set scan_outside [at_mean_arrival clk_scan]
+set_input_delay {*}$scan_outside -max 2000 [get_ports scan_in[*]]
+set_input_delay {*}$scan_outside -min 0 [get_ports scan_in[*]]
+set_output_delay {*}$scan_outside -max 2000 [get_ports scan_out[*]]
+set_output_delay {*}$scan_outside -min 0 [get_ports scan_out[*]]
 
 # FUNCTIONAL PORTS
 # The tester holds the functional inputs and ignores the functional outputs while shifting.
@@ -34,10 +38,10 @@ set_output_delay -clock clk_scan -min 0 [get_ports scan_out[*]]
 # The forwarded clock ports carry the scan clock as data.
 set functional_inputs [get_ports {ctl_wr_valid ctl_wr_data[*] ctl_rd_ready bc_* cfg_req_* rec_ready phy_rdata* phy_redge* phy_rvalid* phy_rseq* phy_rdie*}]
 set functional_outputs [get_ports {ctl_wr_ready ctl_rd_valid ctl_rd_data[*] cfg_rsp_* rec_valid rec_addr[*] rec_data[*] seq_ready seq_abort phy_wclk* phy_wdata* phy_wvalid* phy_cmd_*}]
-set_input_delay -clock clk_scan -max 2000 $functional_inputs
-set_input_delay -clock clk_scan -min 0 $functional_inputs
-set_output_delay -clock clk_scan -max 2000 $functional_outputs
-set_output_delay -clock clk_scan -min 0 $functional_outputs
+set_input_delay {*}$scan_outside -max 2000 $functional_inputs
+set_input_delay {*}$scan_outside -min 0 $functional_inputs
+set_output_delay {*}$scan_outside -max 2000 $functional_outputs
+set_output_delay {*}$scan_outside -min 0 $functional_outputs
 
 # RESETS
 # The resets are held released while shifting and reach only synchronizers, so they are

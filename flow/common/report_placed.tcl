@@ -20,7 +20,12 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if {$built} {
     set_propagated_clock [all_clocks]
 }
-if {[string match 5_* $stage]} {
+# The timer sees extracted wires only once they are read back as SPEF.
+if {[string match 6_* $stage]} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $reports/${stage}_$corner.spef
+    read_spef $reports/${stage}_$corner.spef
+} elseif {[string match 5_* $stage]} {
     estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement
@@ -57,3 +62,8 @@ report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -dig
 report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} -digits 1 > $reports/${stage}_hold_paths_$corner.rpt
 report_checks -path_delay max -path_group clk_core -group_path_count 30 -format end > $reports/${stage}_core_ends_$corner.rpt
 report_design_area
+
+# Figures of the design's own, such as the skew of port groups.
+if {[info exists ::env(STAGE_REPORT_TCL)]} {
+    source $::env(STAGE_REPORT_TCL)
+}

@@ -13,7 +13,15 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
-if {[string match {[56]_*} $stage]} {
+
+# PARASITICS
+# A detailed-routed stage is extracted, earlier stages are estimated. The timer sees
+# extracted wires only once they are read back as SPEF.
+if {[string match {5_[23]_*} $stage] || [string match 5_route $stage] || [string match 6_* $stage]} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $views/tcal_part_$corner.spef
+    read_spef $views/tcal_part_$corner.spef
+} elseif {[string match 5_* $stage]} {
     estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement

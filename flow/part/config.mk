@@ -25,6 +25,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 # sites, and the 1.08 um margin makes the outline exactly 2:1.
 export DIE_AREA ?= 0 0 151.200 75.600
 export CORE_AREA ?= 1.080 1.080 150.120 74.520
+export PRE_FLOORPLAN_TCL = $(PART_FLOW)/keep_cells.tcl
 export FOOTPRINT_TCL = $(PART_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(PART_FLOW)/floorplan.tcl
 export PDN_TCL = $(PART_FLOW)/pdn.tcl
@@ -46,6 +47,19 @@ export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 
 # CLOCK TREE
+# The spines of the write and read groups are built ahead of the trees, which balance them as
+# branches. PNR_CTS_ARGS holds the router's own options, such as its skew bound.
+export PRE_CTS_TCL = $(PART_FLOW)/clock_spines.tcl
+export CTS_ARGS = $(PNR_CTS_ARGS) -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+export PORT_INPUT_BUFFER = BUFx4_ASAP7_75t_SL
+export SPINE_BUFFER = BUFx12f_ASAP7_75t_SL
+export SPINE_SEGMENTS = 4
+export SEGMENT_BUFFER = BUFx8_ASAP7_75t_SL
+export WRITE_PORT_BUFFER = BUFx4f_ASAP7_75t_SL
+export WRITE_LANE_INVERTER = INVx2_ASAP7_75t_SL
+# Cells of the forwarded clock between its spine and its forward cell, which takes the port
+# buffer's master. Their delay matches clock to output and inverter of the launch flops.
+export WRITE_CLOCK_CELLS = BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL
 # The stock flow unsets SDC_FILE before the tree, so the constraints go under a name of their own.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl

@@ -1,73 +1,7 @@
+source $::env(PART_FLOW)/lanes.tcl
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-
-proc single_input {inst} {
-    set inputs [lmap iterm [$inst getITerms] {
-        expr {[$iterm isInputSignal] ? $iterm : [continue]}
-    }]
-    if {[llength $inputs] == 1} {
-        return [lindex $inputs 0]
-    }
-    return NULL
-}
-
-proc single_output {inst} {
-    set outputs [lmap iterm [$inst getITerms] {
-        expr {[$iterm isOutputSignal] ? $iterm : [continue]}
-    }]
-    if {[llength $outputs] == 1} {
-        return [lindex $outputs 0]
-    }
-    return NULL
-}
-
-# The flop that drives an output port, through buffers and inverters.
-proc launch_flop {net} {
-    while {1} {
-        set driver [driver_of $net]
-        if {$driver eq "NULL"} {
-            return NULL
-        }
-        set inst [$driver getInst]
-        if {[[$inst getMaster] isSequential]} {
-            return $inst
-        }
-        set input [single_input $inst]
-        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-            return NULL
-        }
-        set net [$input getNet]
-    }
-}
-
-# The flops whose data pin an input port reaches, through buffers and inverters.
-proc capture_flops {net} {
-    set flops {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] isSequential]} {
-            if {[[$iterm getMTerm] getName] eq "D"} {
-                lappend flops $inst
-            }
-        } elseif {[single_input $inst] ne "NULL"} {
-            set output [single_output $inst]
-            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-                lappend flops {*}[capture_flops [$output getNet]]
-            }
-        }
-    }
-    return $flops
-}
 
 proc pin_x {bterm} {
     set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]

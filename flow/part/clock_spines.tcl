@@ -1,0 +1,187 @@
+source $::env(PART_FLOW)/lanes.tcl
+
+set block [ord::get_db_block]
+
+# CLOCK WIRES
+# Clock nets are routed on M4 and M5, whose resistance is under half of the platform's
+# estimate for clocks.
+set_wire_rc -clock -layers {M4 M5}
+
+# Cells that the later steps may neither size nor remove, marked once they are wired.
+set ::kept {}
+
+proc new_cell {name master x y} {
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend ::kept $inst
+    return $inst
+}
+
+# insert_driver name master pins: a cell between the net of the first pin and all the pins
+proc insert_driver {name master pins} {
+    set block [ord::get_db_block]
+    set source [[lindex $pins 0] getNet]
+    set x 0
+    set y 0
+    foreach iterm $pins {
+        lassign [[$iterm getInst] getLocation] px py
+        incr x $px
+        incr y $py
+    }
+    set count [llength $pins]
+    set driver [new_cell $name $master [expr {$x / $count}] [expr {$y / $count}]]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$driver findITerm A] connect $source
+    [$driver findITerm Y] connect $net
+    foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    return $driver
+}
+
+proc fix_master {inst master} {
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    lappend ::kept $inst
+}
+
+# build_spine name sinks: a driver at the middle of the sinks, and under it one segment
+# driver for each run of sinks in x order, so that no segment is long enough to slow the
+# edge at its far end.
+proc build_spine {name sinks} {
+    set placed [lmap iterm $sinks {list [lindex [[$iterm getInst] getLocation] 0] $iterm}]
+    set ordered [lmap pair [lsort -integer -index 0 $placed] {lindex $pair 1}]
+    set size [expr {int(ceil([llength $ordered] / double($::env(SPINE_SEGMENTS))))}]
+    set inputs {}
+    for {set index 0} {$index < $::env(SPINE_SEGMENTS)} {incr index} {
+        set run [lrange $ordered [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
+        set segment [insert_driver ${name}_segment$index $::env(SEGMENT_BUFFER) $run]
+        lappend inputs [$segment findITerm A]
+    }
+    return [insert_driver $name $::env(SPINE_BUFFER) $inputs]
+}
+
+proc clock_pin {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
+            return $iterm
+        }
+    }
+    utl::error FLW 931 "[$inst getName] has no clock pin."
+}
+
+proc port_nets {block pattern} {
+    lmap bterm [$block getBTerms] {
+        expr {[string match $pattern [$bterm getName]] ? [$bterm getNet] : [continue]}
+    }
+}
+
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# PORT BUFFERS
+# Every switching input must meet a buffer before its logic. The clock ports had none ahead
+# of their root muxes, and placement repair took a few others out, so they get one here.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$bterm getName] in {scan_en scan_mode}} continue
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {![llength $loads]} continue
+    set first [[lindex $loads 0] getInst]
+    if {[llength $loads] == 1 && [string match BUF* [[$first getMaster] getName]]} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set buffer [insert_driver port_[regsub -all {\W} [$bterm getName] _] $::env(PORT_INPUT_BUFFER) $loads]
+    set x [expr {max([$core xMin], min([$box xMin], [$core xMax] - [[$buffer getMaster] getWidth]))}]
+    set y [expr {[$box yMin] < [$core yMin] ? [$core yMin] : [$core yMax] - $row_height}]
+    $buffer setLocation $x $y
+    [[$buffer findITerm Y] getNet] setSigType [$net getSigType]
+    utl::info FLW 934 "Buffered input [$bterm getName]."
+}
+
+# TREE ROOTS
+# The trees are built from the net behind each root clock mux. Naming the nets keeps the
+# builder off the spines below, which stay as they are and are balanced as branches.
+proc root_mux {block port} {
+    set net [[$block findBTerm $port] getNet]
+    while {1} {
+        set load [lindex [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+        set inst [$load getInst]
+        if {[single_input $inst] eq "NULL"} {
+            return $inst
+        }
+        set net [[single_output $inst] getNet]
+    }
+}
+
+# The placer leaves each mux among its sinks, on a long unbuffered wire from its port, and
+# that cost over 100 ps at SS. The mux moves next to its port in SLVT, and the tree carries
+# the clock from there.
+set roots {}
+set muxes {}
+foreach port {clk_core phy_tsv_clk phy_rstrobe0 phy_rstrobe1} {
+    set mux [root_mux $block $port]
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set x [expr {max([$core xMin], min([$box xMin], [$core xMax] - [[$mux getMaster] getWidth]))}]
+    set y [expr {[$box yMin] < [$core yMin] ? [$core yMin] : [$core yMax] - $row_height}]
+    $mux swapMaster [[ord::get_db] findMaster [regsub {_(L|R|SL)$} [[$mux getMaster] getName] _SL]]
+    $mux setLocation $x $y
+    lappend muxes $mux
+    lappend roots [[[single_output $mux] getNet] getName]
+}
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $roots]]
+
+# WRITE GROUPS
+# Every lane leaves through the same inverter and port buffer, and the forward cell of the
+# RTL becomes the clock's port buffer. A chain of buffers ahead of it matches the launch
+# flop's clock to output and inverter, so that clock and data part only on the group's spine.
+foreach group {0 1} {
+    set lanes [concat [port_nets $block "phy_wdata$group\\\[*\\\]"] [port_nets $block phy_wvalid$group]]
+    set sinks {}
+    foreach net $lanes {
+        set buffer [[driver_of $net] getInst]
+        fix_master $buffer $::env(WRITE_PORT_BUFFER)
+        set inverter [[driver_of [[single_input $buffer] getNet]] getInst]
+        if {![[$inverter getMaster] isSequential]} {
+            fix_master $inverter $::env(WRITE_LANE_INVERTER)
+        }
+        lappend sinks [clock_pin [launch_flop $net]]
+    }
+
+    set forward [[driver_of [[$block findBTerm phy_wclk$group] getNet]] getInst]
+    fix_master $forward $::env(WRITE_PORT_BUFFER)
+    lassign [$forward getLocation] x y
+    set input [single_input $forward]
+    set index 0
+    foreach master $::env(WRITE_CLOCK_CELLS) {
+        set pad [insert_driver wclk${group}_pad$index $master [list $input]]
+        $pad setLocation $x $y
+        set input [$pad findITerm A]
+        incr index
+    }
+    lappend sinks $input
+
+    set spine [build_spine wclk${group}_spine $sinks]
+    utl::info FLW 932 "Write group $group: [llength $sinks] pins on [$spine getName], $index cells ahead of [$forward getName]."
+}
+
+# READ GROUPS
+foreach group {0 1} {
+    set flops {}
+    foreach pattern [list "phy_rdata$group\\\[*\\\]" "phy_redge$group\\\[*\\\]" phy_rvalid$group "phy_rseq$group\\\[*\\\]" "phy_rdie$group\\\[*\\\]"] {
+        foreach net [port_nets $block $pattern] {
+            lappend flops {*}[capture_flops $net]
+        }
+    }
+    set sinks [lmap flop [lsort -unique $flops] {clock_pin $flop}]
+    set spine [build_spine rstb${group}_spine $sinks]
+    utl::info FLW 933 "Read group $group: [llength $sinks] capture flops on [$spine getName]."
+}
+
+foreach inst [concat $::kept $muxes] {
+    $inst setDoNotTouch 1
+}
+global_connect
