@@ -18,10 +18,11 @@ foreach p $partitions {
     set_clock_uncertainty -hold 8 [get_clocks clk_rstb${p}_$g]
 
     # The forwarded clock leaves the partition on the same TSV edge as its data, so that edge's jitter is
-    # common to both and the 30 ps write window carries no uncertainty.
+    # common to both and the 30 ps write window is the whole skew budget. Sign-off wants some uncertainty
+    # on every clock, and 1 ps stands for none, as in the partition.
     create_generated_clock -name clk_wfwd${p}_$g -source [get_ports phy${p}_tsv_clk] -master_clock clk_tsv$p \
       -divide_by 1 [get_ports phy${p}_wclk$g]
-    set_clock_uncertainty 0 [get_clocks clk_wfwd${p}_$g]
+    set_clock_uncertainty 1 [get_clocks clk_wfwd${p}_$g]
   }
 }
 
@@ -41,6 +42,9 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
 # Functional mode: every clock mux passes its functional clock and the scan flops take D.
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
+# The tester holds scan_clk low outside shift. Left free, it would be timed as data against clk_core at
+# the root clock muxes, as an inferred clock gating check.
+set_case_analysis 0 [get_ports scan_clk]
 
 # PORT ELECTRICS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -107,6 +111,10 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports phy*_rst_n]
 set_false_path -hold -from [get_ports phy*_rst_n]
 
 # SCAN
-# The chains carry no functional data while scan_en is 0; their ends are timed in the shift mode.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+# The chains carry nothing while scan_en is 0, and a partition's chain may begin or end in its TSV domain,
+# so the chain ends are treated as asynchronous ports here: bounded to one TSV period, with no hold check.
+# Shift mode times them against clk_scan.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
+set_max_delay 1000 -ignore_clock_latency -to [get_ports scan_out*]
+set_false_path -hold -to [get_ports scan_out*]

@@ -15,6 +15,9 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
 # Shift mode: every clock mux passes scan_clk and every scan flop takes its scan input.
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
+# The functional clocks are held low while shifting. Left free, they would be timed as data against
+# scan_clk at the root clock muxes, as inferred clock gating checks.
+set_case_analysis 0 [get_ports {clk_core phy*_tsv_clk phy*_rstrobe*}]
 
 # PORT ELECTRICS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -44,5 +47,6 @@ set_output_delay {*}$scan_edge -min 0 $data_outputs
 set_max_delay 666.6 -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 
+# phy<p>_rst_n keeps its functional bound of one TSV period, still without a hold check.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports phy*_rst_n]
 set_false_path -hold -from [get_ports phy*_rst_n]

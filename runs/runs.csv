@@ -5,3 +5,14 @@ part_place_1,part,working tree,3_place,26.0,0.0,,,,,four slices (72386 cells); s
 part_place_2,part,working tree,3_place,47.1,0.0,,,,7736,one slice (41572 cells); core 149.04 x 73.44 um at 68.0%; floorplan check passes; write groups -58 ps with ideal forwarded clocks
 part_place_3,part,working tree,3_place,44.7,0.0,,,,7736,41504 cells; as part_place_2 with scan_clk held at 0 in func mode and the functional clocks at 0 in shift mode
 part_grt_1,part,working tree,5_1_grt,11.5,0.0,9.4,14,,,stock clock tree without skew bound; scan_clk held at 0 in func mode; write groups -53 ps at SS and -19 ps at FF
+part_cts_2,part,working tree,4_cts,1.1,0.0,10.1,,,7945,group spines and forward cells on their own branches; 40 ps skew bound; root muxes at their ports; clock ports buffered; write windows met at SS and FF
+part_grt_2,part,working tree,5_1_grt,7.3,0.0,11.7,0,,7997,as part_cts_2; three gcell edges over the adjusted capacity with free tracks; 1626 hold buffers in all
+part_route_1,part,working tree,6_final,9.5,0.0,9.6,0,0,7997,extracted SPEF; clk_core +16.8 ps at SS; write skew at most 23.2 ps at SS; read offsets within 3.1 ps of the group mean; sign-off hold fails in shift (-62 ps) and on one scan input (-14 ps)
+top_place_3,top,working tree,3_place,-9.3,-9.3,32.4,,,,partition abstract of the stock tree (151.2 x 75.6 um); one end: east configuration bus registers into u_part_7
+top_place_4,top,working tree,3_place,26.0,0.0,33.0,,,,bus registers in the hub regions by side; scan swapped before the regions; four top chains stitched
+top_place_5,top,working tree,3_place,-282.2,-24880.2,34.4,,,,regional reset stages now asynchronous (no scan twin); repair strung 23 repeaters on u_part_7/seq_abort
+top_place_6,top,working tree,3_place,-40.5,-3374.3,34.0,,,,handshake registers by side; hubs into partitions 0 and 7 fail; scan_out bound of one core period spends the repair
+top_place_7,top,working tree,3_place,-29.2,-49.1,36.4,,,6742,scan ports bounded by one TSV period without hold; hubs at 0.56 of the way out; write groups -74.2 ps
+top_place_8,top,working tree,3_place,16.2,0.0,36.0,,,6789,routed partition views; scan_en tree rebuilt by location (274 buffers); write groups -14.9 ps setup and -17.8 ps hold
+top_cts_1,top,working tree,4_cts,-66.0,-96240.4,-6.1,,,,stock tree; partitions on the port's tree and registers behind the root mux share two levels (11 ps credit); SRAMs on register leaves; 9098 hold buffers
+top_grt_1,top,working tree,5_1_grt,-357.9,-311161.5,4.3,20,,,repair after global route buffered 28799 nets (21443 for crosstalk over the partitions); not routed in detail

@@ -44,12 +44,24 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# SCAN
+# The floorplan swaps the flops; the top's four chains (scan_in[35:32]) are stitched by location
+# after global placement, where scan_en also gets its buffer tree.
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/stitch.tcl
+export SCAN_CHAINS = 4
+export SCAN_FIRST_PORT = 32
+
 # REPAIR
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 
 # CLOCK TREE
+# The partitions' clock pins are sinks with the insertion that their views give. Port budgets follow
+# the tree, so the constraints are read again before repair.
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+export POST_CTS_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # REPORTS

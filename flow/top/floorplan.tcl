@@ -98,9 +98,14 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
   create_obstruction -region $keepout -layer $layer
 }
 
+# SCAN FLOPS
+# Flops become scan flops before the regions are made, because a swapped flop is a new instance and
+# would leave its region.
+source $::env(TOP_ROOT)/flow/common/scan_swap.tcl
+
 # REGIONS
 # Patterns match instance names with the escapes of the netlist taken out.
-proc ::plan::region {name box pattern} {
+proc ::plan::region {name box patterns} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set region [odb::dbRegion_create $block $name]
@@ -108,23 +113,48 @@ proc ::plan::region {name box pattern} {
   $region setRegionType INCLUSIVE
   set group [odb::dbGroup_create $region $name]
   foreach inst [$block getInsts] {
-    if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
-      $group addInst $inst
+    set plain [string map {\\ {}} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $plain]} {
+        $group addInst $inst
+        break
+      }
     }
   }
   puts "Region $name: [llength [$group getInsts]] cells in [lmap value $box { format %.1f $value }]"
 }
 
+# The configuration bus keeps one register set a side, each for the four partitions and eye writers on
+# that side, and its bits are packed by side in the netlist's names (hub_addr[12] is bit 0 of the east set).
+# The sweep handshake registers of a partition go to its side too, which halves the way from the outer
+# partitions to the sequencer.
+proc ::plan::bus_side_patterns {side} {
+  set index [expr {$side eq "w" ? 0 : 1}]
+  set patterns {}
+  foreach {register width} {hub_write 1 hub_addr 12 hub_wdata 32 hub_rsp_valid 1 hub_rsp_data 32} {
+    for {set bit [expr {$index * $width}]} {$bit < ($index + 1) * $width} {incr bit} {
+      lappend patterns "u_cfg_bus.$register\\\[$bit\\\]*"
+    }
+  }
+  foreach register {part_valid eye_valid seq_ready seq_abort} {
+    for {set bit [expr {$index * 4}]} {$bit < ($index + 1) * 4} {incr bit} {
+      lappend patterns "u_cfg_bus.$register\\\[$bit\\\]*"
+    }
+  }
+  return $patterns
+}
+
 # The placer would pull each hub against the pattern SRAMs, which leaves its second stage 500 um long.
+# The configuration bus registers of a side share the hub's region for the same reason.
 foreach side {w e} {
-  ::plan::region hub_$side [::plan::hub_box $side] "u_bc_hub_$side.*"
+  ::plan::region hub_$side [::plan::hub_box $side] [list "u_bc_hub_$side.*" {*}[::plan::bus_side_patterns $side]]
 }
 
 # The stream stages take the controller's inputs with 330 ps of the cycle gone, so they sit right
 # below the partition's north pins, above the SRAMs and the keep-out, and only their register-to-register
 # paths run down to the partition.
 foreach p $::plan::partitions {
-  ::plan::region stage_$p [::plan::stage_box $p] "gen_stage\\\[$p\\\].*"
+  ::plan::region stage_$p [::plan::stage_box $p] [list "gen_stage\\\[$p\\\].*"]
 }
 
 # PHY PINS

@@ -8,6 +8,7 @@ namespace eval ::plan {
   variable keepout_lift 40.0    ;# from the partitions' north edge to the keep-out
   variable keepout_clearance 5.0
   variable pin_window 50.0      ;# packets, clocks and the top's chains, centred on the north edge
+  variable hub_share 0.56       ;# of the way from the pattern SRAMs to the outer partition's centre
 
   # Partition origins snap to a grid common to the M3, M5 and M7 tracks, so that their pins sit on the top's tracks.
   variable track_grid 0.576
@@ -125,9 +126,11 @@ proc ::plan::pattern_pair_centre {} {
 }
 
 # HUBS
-# Each hub sits midway between the pattern SRAMs and the farthest partition it feeds, so that neither
-# of its two broadcast stages crosses more than about 350 um.
+# Each hub sits between the pattern SRAMs and the farthest partition it feeds, so that neither of its two
+# broadcast stages crosses more than about 350 um. It stands a little past the midpoint, because its second
+# stage ends in a partition whose own clock insertion (about 200 ps in its view) comes off that stage.
 proc ::plan::hub_box {side} {
+  variable hub_share
   set part_h [get part_h]
   set centre [pattern_pair_centre]
   if {$side eq "w"} {
@@ -135,7 +138,7 @@ proc ::plan::hub_box {side} {
   } else {
     set far [expr {[part_x 7] + [get part_w] / 2}]
   }
-  set x [expr {($centre + $far) / 2}]
+  set x [expr {$centre + $hub_share * ($far - $centre)}]
   set top [expr {min([lindex [get keepout] 1], [get sram_y]) - 2}]
   return [list [expr {$x - 30}] [expr {$part_h + 3}] [expr {$x + 30}] $top]
 }

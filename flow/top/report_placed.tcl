@@ -1,19 +1,36 @@
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
+set mode $::env(TIMING_MODE)
+set name [expr {$mode eq "func" ? $::env(STAGE) : "$::env(STAGE)_$mode"}]
 
 # DESIGN AT SS
 foreach lib $::env(SLOW_LIBS) {
   read_liberty $lib
 }
 read_db $results/$::env(STAGE).odb
+
+# After the tree, port budgets count from the mean arrival at the registers.
+if {$::env(STAGE) ne "3_place"} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(STAGE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$::env(STAGE) ne "3_place"} {
+  set_wire_rc -clock -layer M5
+  set_propagated_clock [all_clocks]
+}
+if {$::env(STAGE) eq "5_1_grt"} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
-write_def $results/$::env(STAGE).def
+if {$mode eq "func"} {
+  write_def $results/$::env(STAGE).def
+}
 
 # SLACK BY CLOCK
-set summary [open $reports/$::env(STAGE)_timing.txt w]
+set summary [open $reports/${name}_timing.txt w]
 puts $summary [format "%-12s %10s %12s %8s %10s" clock wns_ps tns_ps failing hold_ps]
 foreach clock [lsort -dictionary [lmap clock [all_clocks] { get_name $clock }]] {
   set failing [find_timing_paths -path_group $clock -group_path_count 100000 -sort_by_slack -slack_max 0]
@@ -28,18 +45,62 @@ foreach clock [lsort -dictionary [lmap clock [all_clocks] { get_name $clock }]] 
   puts $summary [format "%-12s %10s %12.1f %8d %10s" $clock $wns $tns [llength $failing] $hold]
 }
 close $summary
-puts [exec cat $reports/$::env(STAGE)_timing.txt]
+puts [exec cat $reports/${name}_timing.txt]
 
 # WORST PATHS
-report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1 > $reports/$::env(STAGE)_paths.rpt
-report_checks -path_delay max -path_group clk_core -group_path_count 40 -format end > $reports/$::env(STAGE)_core_ends.rpt
-report_checks -path_delay min -group_path_count 3 -digits 1 > $reports/$::env(STAGE)_hold_paths.rpt
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1 > $reports/${name}_paths.rpt
+report_checks -path_delay max -path_group clk_core -group_path_count 40 -format end > $reports/${name}_core_ends.rpt
+report_checks -path_delay min -group_path_count 3 -digits 1 > $reports/${name}_hold_paths.rpt
 
 # BROADCAST STAGES
 # Stage 2 runs from the register beside the pattern SRAMs to a hub, stage 3 from a hub into a partition.
-set hub_cells [get_cells {u_bc_hub_w.* u_bc_hub_e.*}]
-report_checks -to $hub_cells -path_delay max -group_path_count 4 -digits 1 > $reports/$::env(STAGE)_broadcast.rpt
-report_checks -from $hub_cells -path_delay max -group_path_count 4 -digits 1 >> $reports/$::env(STAGE)_broadcast.rpt
+if {$mode eq "func"} {
+  set hub_cells [get_cells {u_bc_hub_w.* u_bc_hub_e.*}]
+  report_checks -to $hub_cells -path_delay max -group_path_count 4 -digits 1 > $reports/${name}_broadcast.rpt
+  report_checks -from $hub_cells -path_delay max -group_path_count 4 -digits 1 >> $reports/${name}_broadcast.rpt
+}
+
+# SCAN ENABLE TREE
+# Cells between the port and the scan flops, the most of them in series, the largest fanout and the
+# slowest slew at a scan enable pin. Case analysis holds scan_en, so it is lifted to see the slews.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set nets [list [get_nets -of_objects [get_ports scan_en]]]
+  set depth 0
+  set cells 0
+  set widest 0
+  set flops 0
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      set loads [get_pins -of_objects $net -filter "direction == input"]
+      set widest [expr {max($widest, [llength $loads])}]
+      foreach pin $loads {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $pin lib_pin_name] eq "SE"} {
+          incr flops
+        } elseif {[llength [get_pins -of_objects $cell -filter "direction == input"]] == 1} {
+          incr cells
+          lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        }
+      }
+    }
+    set nets $next
+    if {[llength $nets]} {
+      incr depth
+    }
+  }
+  set slew 0.0
+  foreach pin [get_pins -hierarchical */SE] {
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  set summary [open $reports/${name}_scan_enable.txt w]
+  puts $summary [format "scan_en: %d scan flops under %d cells, at most %d in series, fanout at most %d, slew at most %.1f ps" \
+    $flops $cells $depth $widest $slew]
+  close $summary
+  puts [exec cat $reports/${name}_scan_enable.txt]
+  set_case_analysis 1 [get_ports scan_en]
+}
 
 report_tns -digits 1
 report_wns -digits 1

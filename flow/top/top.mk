@@ -1,4 +1,4 @@
-.PHONY: top top-synth top-floorplan top-place top-cts top-route top-final top-picture top-power-sources top-early
+.PHONY: top top-synth top-floorplan top-place top-cts top-grt top-route top-final top-picture top-power-sources top-early
 
 # TOP SOURCES
 TOP_SHARED_RTL := $(filter-out rtl/tcal_pkg.sv rtl/tcal_part.sv rtl/tcal_top.sv,$(sort $(wildcard rtl/tcal_*.sv)))
@@ -7,9 +7,9 @@ TOP_SDC := constraints/tcal_top.func.sdc
 TOP_SHIFT_SDC := constraints/tcal_top.shift.sdc
 
 # PARTITION VIEWS
-# The partition's abstract from its own flow; until it exists, placeholder views of the planned
-# size in the build folder stand in.
-TOP_PART_VIEWS ?= $(PART_BUILD)/abstract
+# The partition's routed views when they exist, else the abstract from its clock tree stage; until
+# either exists, placeholder views of the planned size in the build folder stand in.
+TOP_PART_VIEWS ?= $(patsubst %/,%,$(dir $(firstword $(wildcard $(PART_BUILD)/views/tcal_part.lef $(PART_BUILD)/abstract/tcal_part.lef))))
 TOP_PART_STANDIN := $(BUILD)/top_shell
 TOP_PART_DIR := $(if $(wildcard $(TOP_PART_VIEWS)/tcal_part.lef),$(TOP_PART_VIEWS),$(TOP_PART_STANDIN))
 TOP_PART_LEF := $(TOP_PART_DIR)/tcal_part.lef
@@ -42,7 +42,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # CONTENT STAMPS
 # As for the partition: a stage reruns when the hash of its inputs, and of the stage before, changes.
 define top_stage_hash
-$(TOP_STAMPS)/$(1).sha: FORCE
+$(TOP_STAMPS)/$(1).sha: $(filter %.sha,$(2)) FORCE
 	@mkdir -p $$(@D)
 	@{ cat $(2); echo '$(3)'; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
@@ -50,11 +50,20 @@ endef
 
 $(eval $(call top_stage_hash,synth,$(TOP_RTL) $(TOP_SDC) $(TOP_PART_SLOW_LIB) tools/synth_top.tcl tools/tools.mk,$(TOP_SYNTH_DONT_USE) $(TOP_SLOW_LIBS) $(SYNTH_EFFORT)))
 $(eval $(call top_stage_hash,floorplan,$(TOP_STAMPS)/synth.sha $(TOP_PART_LEF) $(TOP_PART_FAST_LIB) flow/top/config.mk \
-	flow/top/plan.tcl flow/top/die.tcl flow/top/floorplan.tcl flow/top/pdn.tcl,$(TOP_DONT_USE) $(TOP_FLOW_OVERRIDES)))
-$(eval $(call top_stage_hash,place,$(TOP_STAMPS)/floorplan.sha flow/top/report_placed.tcl))
-$(eval $(call top_stage_hash,cts,$(TOP_STAMPS)/place.sha))
+	flow/top/plan.tcl flow/top/die.tcl flow/top/floorplan.tcl flow/top/pdn.tcl flow/common/scan_swap.tcl,$(TOP_DONT_USE) $(TOP_FLOW_OVERRIDES)))
+$(eval $(call top_stage_hash,place,$(TOP_STAMPS)/floorplan.sha flow/top/report_placed.tcl flow/top/stitch.tcl \
+	flow/top/scan_stitch.tcl flow/top/scan_enable.tcl $(TOP_SHIFT_SDC)))
+$(eval $(call top_stage_hash,cts,$(TOP_STAMPS)/place.sha flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/common/post_cts.tcl))
 $(eval $(call top_stage_hash,route,$(TOP_STAMPS)/cts.sha))
 $(eval $(call top_stage_hash,final,$(TOP_STAMPS)/route.sha))
+
+# top_report stage,mode,sdc: timing by clock at SS, and in the functional mode a DEF of the stage
+define top_report
+	RESULTS_DIR=$(TOP_RESULTS) REPORTS_DIR=$(TOP_REPORTS) STAGE=$(1) TIMING_MODE=$(2) STAGE_SDC=$(3) \
+	SLOW_LIBS='$(TOP_SLOW_LIBS) $(TOP_MACRO_SLOW_LIBS)' PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	$(PNR_EXE) -exit -threads $(NUM_CORES) flow/top/report_placed.tcl > $(TOP_REPORTS)/$(1)_timing_$(2).log 2>&1 \
+		|| (tail -20 $(TOP_REPORTS)/$(1)_timing_$(2).log; exit 1)
+endef
 
 # SYNTHESIS
 top-synth: $(TOP_STAMPS)/synth.done
@@ -85,15 +94,24 @@ $(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.sha | $(TOP_STAMPS)/synth.
 $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.sha | $(TOP_STAMPS)/floorplan.done
 	$(TOP_FLOW) do-place do-3_6_place_repair_timing
 	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
-	RESULTS_DIR=$(TOP_RESULTS) REPORTS_DIR=$(TOP_REPORTS) STAGE=3_place STAGE_SDC=$(TOP_RESULTS)/3_place.sdc \
-	SLOW_LIBS='$(TOP_SLOW_LIBS) $(TOP_MACRO_SLOW_LIBS)' PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	$(PNR_EXE) -exit -threads $(NUM_CORES) flow/top/report_placed.tcl > $(TOP_REPORTS)/3_place_timing.log 2>&1 \
-		|| (tail -20 $(TOP_REPORTS)/3_place_timing.log; exit 1)
-	cat $(TOP_REPORTS)/3_place_timing.txt
+	$(call top_report,3_place,func,$(TOP_RESULTS)/3_place.sdc)
+	$(call top_report,3_place,shift,$(abspath $(TOP_SHIFT_SDC)))
+	cat $(TOP_REPORTS)/3_place_timing.txt $(TOP_REPORTS)/3_place_shift_timing.txt
 	touch $@
 
 $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.sha | $(TOP_STAMPS)/place.done
 	$(TOP_FLOW) do-cts
+	$(call top_report,4_cts,func,$(abspath $(TOP_SDC)))
+	cat $(TOP_REPORTS)/4_cts_timing.txt
+	touch $@
+
+# Global route alone, judged for overflow and timing before the detailed route
+top-grt: $(TOP_STAMPS)/grt.done
+
+$(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/route.sha | $(TOP_STAMPS)/cts.done
+	$(TOP_FLOW) do-5_1_grt
+	$(call top_report,5_1_grt,func,$(abspath $(TOP_SDC)))
+	cat $(TOP_REPORTS)/5_1_grt_timing.txt
 	touch $@
 
 $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sha | $(TOP_STAMPS)/cts.done
@@ -109,9 +127,10 @@ top: top-place
 # PICTURE AND SUPPLY FEED POINTS
 top-picture: $(TOP_STAMPS)/place.done
 	mkdir -p runs
-	QT_QPA_PLATFORM=offscreen TOP_DEF=$(TOP_RESULTS)/3_place.def TOP_IMAGE=runs/top_placed.png \
+	QT_QPA_PLATFORM=offscreen TOP_DEF=$(TOP_RESULTS)/3_place.def TOP_IMAGE=$(TOP_REPORTS)/3_place_full.png \
 	TOP_LEFS='$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_[LR]_1x_220121a.lef) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(TOP_PART_LEF)' \
-	openroad -exit -no_splash -no_init flow/top/picture.tcl
+	timeout 600 openroad -exit -no_splash -no_init flow/top/picture.tcl
+	convert $(TOP_REPORTS)/3_place_full.png -colors 32 PNG8:runs/top_placed.png
 
 top-power-sources: $(TOP_STAMPS)/floorplan.done
 	RESULTS_DIR=$(TOP_RESULTS) $(PNR_EXE) -exit flow/top/power_sources.tcl > $(TOP_REPORTS)/power_sources.log 2>&1

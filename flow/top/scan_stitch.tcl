@@ -1,0 +1,197 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set chain_count $::env(SCAN_CHAINS)
+set first_port $::env(SCAN_FIRST_PORT)
+set band [expr {8 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set south [[$block getCoreArea] yMin]
+set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc only_input {inst} {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend inputs $iterm
+        }
+    }
+    return [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : "NULL"}]
+}
+
+# The net at the root of a clock tree: the first one, going back through buffers and
+# inverters, that a port or a cell of several inputs (the root clock mux) drives.
+proc tree_root {net} {
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            return $net
+        }
+        set input [only_input [$driver getInst]]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return $net
+        }
+        set net [$input getNet]
+    }
+}
+
+# The flop that drives a net, through buffers and inverters.
+proc source_flop {net} {
+    while {$net ne "NULL"} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            return NULL
+        }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isSequential]} {
+            return $inst
+        }
+        set input [only_input $inst]
+        if {$input eq "NULL"} {
+            return NULL
+        }
+        set net [$input getNet]
+    }
+    return NULL
+}
+
+proc output_net {block inst pin} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_$pin"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+proc center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# SCAN FLOPS AND THEIR TREES
+set flops {}
+set tree_of {}
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    lappend flops $inst
+    dict set tree_of $inst [[tree_root [[$inst findITerm CLK] getNet]] getName]
+}
+
+# A synchronizer's first stage is a flop whose data comes from a flop of another tree, or the
+# first register of a synchronizer wrapper, whose data may come from a port.
+set first_stage {}
+foreach inst $flops {
+    set from [source_flop [[$inst findITerm D] getNet]]
+    if {$from ne "NULL" && [dict exists $tree_of $from] && [dict get $tree_of $from] ne [dict get $tree_of $inst]} {
+        dict set first_stage $inst 1
+    }
+    if {[regexp {\.meta(\[|\$|$)} [string map {\\ {}} [$inst getName]]]} {
+        dict set first_stage $inst 1
+    }
+}
+
+set tree_size {}
+dict for {inst tree} $tree_of {
+    dict incr tree_size $tree
+}
+set trees [lmap entry [lsort -integer -decreasing -index 1 [lmap {tree size} $tree_size {list $tree $size}]] {lindex $entry 0}]
+
+# CHAINS
+# Chains take equal shares of the flops from west to east. A lockup latch clocked by the tree
+# that is left joins two trees, so no chain depends on the skew between them.
+set by_x [lsort -integer -index 1 [lmap inst $flops {list $inst [lindex [center $inst] 0]}]]
+set total [llength $by_x]
+set latches 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set first [expr {$chain * $total / $chain_count}]
+    set last [expr {($chain + 1) * $total / $chain_count - 1}]
+    set members [lmap entry [lrange $by_x $first $last] {lindex $entry 0}]
+
+    # Order: tree by tree, then bands of eight rows from north to south, turning at each band.
+    # Bands count from the core's south edge, so the strip of port flops is one band.
+    set order {}
+    foreach tree $trees {
+        set keyed {}
+        foreach inst $members {
+            if {[dict get $tree_of $inst] ne $tree} continue
+            lassign [center $inst] x y
+            set row [expr {-(($y - $south) / $band)}]
+            set along [expr {($row % 2) ? -$x : $x}]
+            lappend keyed [list $inst $row $along]
+        }
+        foreach entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {
+            lappend order [lindex $entry 0]
+        }
+    }
+
+    # A chain must not end on a synchronizer's first stage, whose output may be metastable.
+    set end [expr {[llength $order] - 1}]
+    while {$end > 0 && [dict exists $first_stage [lindex $order $end]]} {
+        incr end -1
+    }
+    if {$end < [llength $order] - 1} {
+        set tail [lindex $order $end]
+        set order [lreplace $order $end $end]
+        lappend order $tail
+    }
+
+    # Wiring: scan_in, each flop's QN to the next one's SI, the last QN to scan_out. The top's own
+    # scan inputs reach no cell in the netlist, so their nets are made here.
+    set port [expr {$first_port + $chain}]
+    set scan_in [$block findBTerm "scan_in\[$port\]"]
+    set net [$scan_in getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_in_$port"]
+        $scan_in connect $net
+    }
+    set previous NULL
+    foreach inst $order {
+        if {$previous ne "NULL" && [dict get $tree_of $previous] ne [dict get $tree_of $inst]} {
+            set latch [odb::dbInst_create $block $latch_master "scan_lockup_${port}_$latches"]
+            [$latch findITerm D] connect $net
+            [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
+            set net [odb::dbNet_create $block "scan_lockup_${port}_${latches}_q"]
+            [$latch findITerm Q] connect $net
+            $latch setLocation {*}[$previous getLocation]
+            $latch setPlacementStatus PLACED
+            incr latches
+        }
+        [$inst findITerm SI] connect $net
+        set net [output_net $block $inst QN]
+        set previous $inst
+    }
+
+    # The RTL ties scan_out low: the tie cell goes and a buffer drives the port.
+    set port_net [[$block findBTerm "scan_out\[$port\]"] getNet]
+    set driver [net_driver $port_net]
+    if {$driver ne "NULL"} {
+        set tie [$driver getInst]
+        $driver disconnect
+        set used 0
+        foreach iterm [$tie getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set used 1
+            }
+        }
+        if {!$used} {
+            odb::dbInst_destroy $tie
+        }
+    }
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$port"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    $buffer setLocation {*}[$previous getLocation]
+    $buffer setPlacementStatus PLACED
+
+    utl::info FLW 930 "Scan chain $port: [llength $order] flops from scan_in\[$port\] to scan_out\[$port\]."
+}
+utl::info FLW 931 "Scan chains: $total flops in $chain_count chains, $latches lockup latches, [dict size $first_stage] synchronizer first stages kept off the chain ends."
