@@ -1,0 +1,126 @@
+include tools/equiv.mk
+
+.PHONY: ci ci-bench-part ci-bench-top part-ci top-ci part-ci-test part-early ci-top-early \
+        part-eqcheck top-eqcheck bench-slices
+
+CI_BUILD := $(BUILD)/ci
+
+ci:
+	bash scripts/ci.sh
+
+# BENCH
+# Coverage joins at RTL freeze: set CI_COVERAGE = coverage then.
+CI_COVERAGE ?=
+CI_PART_CHECKS := lock,design,bench,mutants$(if $(CI_COVERAGE),$(comma)$(CI_COVERAGE))
+CI_TOP_CHECKS := lock,design,bench$(if $(CI_COVERAGE),$(comma)$(CI_COVERAGE))
+
+ci-bench-part:
+	signoff run -j $(NUM_CORES) signoff/tcal_part.toml --only $(CI_PART_CHECKS) --out $(CI_BUILD)/bench_part
+
+ci-bench-top:
+	signoff run -j $(NUM_CORES) signoff/tcal_top.toml --only $(CI_TOP_CHECKS) --out $(CI_BUILD)/bench_top
+
+# FLOW AT FULL SIZE
+# The last stage that each level reaches today: the partition routes, the top is placed.
+CI_PART_STAGE ?= final
+CI_TOP_STAGE ?= place
+ci_stage_file = $(patsubst floorplan,2_floorplan,$(patsubst place,3_place,$(patsubst cts,4_cts,$(patsubst route,5_route,$(patsubst final,6_final,$(1))))))
+
+CI_PART_DB := $(PART_RESULTS)/$(call ci_stage_file,$(CI_PART_STAGE))
+CI_TOP_DB := $(TOP_RESULTS)/$(call ci_stage_file,$(CI_TOP_STAGE))
+CI_PART_TIMING ?= $(wildcard $(PART_REPORTS)/$(call ci_stage_file,$(CI_PART_STAGE))_timing_*.txt)
+CI_TOP_TIMING ?= $(TOP_REPORTS)/$(call ci_stage_file,$(CI_TOP_STAGE))_timing.txt
+CI_ROUTED = $(if $(filter route final,$(1)),1,0)
+
+# audit_layout level,database,libraries,constraints,stage,edit
+define audit_layout
+	mkdir -p $(CI_BUILD)
+	AUDIT_LIBS='$(3)' AUDIT_DB=$(2).odb AUDIT_SDC='$(4)' AUDIT_ROUTED=$(call CI_ROUTED,$(5)) AUDIT_EDIT='$(6)' \
+	$(PNR_EXE) -exit -threads $(NUM_CORES) scripts/audit_layout.tcl > $(CI_BUILD)/$(1)_audit.log 2>&1 \
+		|| (tail -20 $(CI_BUILD)/$(1)_audit.log; exit 1)
+endef
+
+part-ci: part-$(CI_PART_STAGE)
+	$(call audit_layout,part,$(CI_PART_DB),$(PART_SLOW_LIBS),$(abspath $(PART_SDC)),$(CI_PART_STAGE))
+	python3 scripts/check_flow.py --level part --stage $(CI_PART_STAGE) --audit $(CI_BUILD)/part_audit.log \
+		--timing $(CI_PART_TIMING) --logs $(PART_BUILD)/logs/asap7/tcal_part/base \
+		--reports $(wildcard $(PART_REPORTS)/$(call ci_stage_file,$(CI_PART_STAGE))_report_*.log)
+
+top-ci: top-$(CI_TOP_STAGE)
+	$(call audit_layout,top,$(CI_TOP_DB),$(TOP_SLOW_LIBS) $(TOP_MACRO_SLOW_LIBS),$(abspath $(TOP_SDC)),$(CI_TOP_STAGE))
+	python3 scripts/check_flow.py --level top --stage $(CI_TOP_STAGE) --audit $(CI_BUILD)/top_audit.log \
+		--timing $(CI_TOP_TIMING) --logs $(TOP_LOGS) \
+		--reports $(wildcard $(TOP_REPORTS)/$(call ci_stage_file,$(CI_TOP_STAGE))_timing.log)
+
+# The check must fail on a placed partition with an open supply, a cell off its row, a constraint
+# that matches nothing, an unconstrained output and negative slack, with nothing pending.
+part-ci-test: part-place
+	$(call audit_layout,part_bad,$(PART_RESULTS)/3_place,$(PART_SLOW_LIBS),$(abspath $(PART_SDC)) $(abspath tests/cases/bad_constraints.sdc),place,tests/cases/bad_layout.tcl)
+	python3 scripts/check_flow.py --level part --stage place --audit $(CI_BUILD)/part_bad_audit.log \
+		--timing tests/cases/bad_timing.txt --logs $(PART_BUILD)/logs/asap7/tcal_part/base \
+		--pending /dev/null > $(CI_BUILD)/part_bad_check.log; test $$? -eq 1
+	cat $(CI_BUILD)/part_bad_check.log
+	grep -A3 '^FAIL part_place_supply' $(CI_BUILD)/part_bad_check.log | grep -q 'DFF_[^ ]* VDD'
+	grep -q '^FAIL part_place_placement' $(CI_BUILD)/part_bad_check.log
+	grep -A3 '^FAIL part_place_constraints' $(CI_BUILD)/part_bad_check.log | grep -q phy_no_such_lane
+	grep -A1 '^FAIL part_place_unconstrained' $(CI_BUILD)/part_bad_check.log | grep -q ci_bad_out
+	grep -A1 '^FAIL part_place_slack' $(CI_BUILD)/part_bad_check.log | grep -q 'clk_core setup -12.5'
+
+# EARLY SIGN-OFF
+# The top's own target writes elsewhere; CI keeps both levels' runs under its folder.
+part-early: part-$(CI_PART_STAGE)
+	signoff run -j $(NUM_CORES) signoff/tcal_part.toml --early $(CI_PART_DB).def --out $(CI_BUILD)/early_part
+
+ci-top-early: top-$(CI_TOP_STAGE)
+	signoff run -j $(NUM_CORES) signoff/tcal_top.toml --early $(CI_TOP_DB).def --out $(CI_BUILD)/early_top
+
+# EQUIVALENCE
+# The last netlist of the flow, with the scan chains stitched, against the RTL. The RTL ties the
+# scan outputs off, so they leave both sides, and scan_en is held low.
+CI_PART_EQUIV := $(CI_BUILD)/eqcheck_part
+CI_TOP_EQUIV := $(CI_BUILD)/eqcheck_top
+PART_CLOCKS := clk_core phy_tsv_clk phy_rstrobe0 phy_rstrobe1 scan_clk
+
+# write_netlist database,folder,ports left out of the copy
+define write_netlist
+	mkdir -p $(2)
+	NETLIST_DB=$(1).odb NETLIST_OUT=$(2)/full.v NETLIST_COPY=$(2)/net.v NETLIST_DROP_PORTS='$(3)' \
+	$(PNR_EXE) -exit scripts/write_netlist.tcl > $(2)/netlist.log 2>&1 || (tail -20 $(2)/netlist.log; exit 1)
+endef
+
+part-eqcheck: part-$(CI_PART_STAGE)
+	$(call write_netlist,$(CI_PART_DB),$(CI_PART_EQUIV),scan_out*)
+	$(call equivalence,$(CI_PART_EQUIV),tcal_part,$(abspath $(PART_RTL)),$(PART_SLOW_LIBS),$(PART_CLOCKS),scan_en=0,scan_out,$(PART_BUILD)/synth/stages)
+
+# At the top the partitions stand as cells of their own timing views and are compared at their pins.
+TOP_CLOCKS := clk_core scan_clk $(foreach phy,0 1 2 3 4 5 6 7,phy$(phy)_tsv_clk phy$(phy)_rstrobe0 phy$(phy)_rstrobe1)
+
+top-eqcheck: top-$(CI_TOP_STAGE)
+	$(call write_netlist,$(CI_TOP_DB),$(CI_TOP_EQUIV),scan_out*)
+	$(call equivalence,$(CI_TOP_EQUIV),tcal_top,$(abspath $(TOP_RTL)),$(TOP_SLOW_LIBS) $(TOP_MACRO_SLOW_LIBS),$(TOP_CLOCKS),scan_en=0,scan_out,$(TOP_BUILD)/synth/stages)
+
+# BENCH AT OTHER SLICE COUNTS
+# The package reads TCAL_SLICES, so one define rebuilds the whole design at another count.
+SLICE_COUNTS ?= 2 4
+SLICE_TESTS ?= workload centres
+SLICE_PERIOD_NS := 0.6666
+BENCH_FILES = $(shell python3 scripts/bench_files.py designs/tcal_top.json)
+BENCH_TOP = $(shell python3 -c "import json; print(json.load(open('designs/tcal_top.json'))['bench']['top'])")
+# Kit cells that the RTL instantiates come from the platform's own models.
+BENCH_CELLS := $(addprefix -v ,$(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v))
+
+bench-slices:
+	$(MAKE) --no-print-directory -k $(addprefix bench-slices-,$(SLICE_COUNTS))
+
+bench-slices-%:
+	rm -rf $(CI_BUILD)/slices_$*
+	mkdir -p $(CI_BUILD)/slices_$*
+	verilator --binary --timing -j $(NUM_CORES) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+		--top-module $(BENCH_TOP) +define+TCAL_SLICES=$* --Mdir $(CI_BUILD)/slices_$* -o bench $(BENCH_CELLS) $(BENCH_FILES) \
+		> $(CI_BUILD)/slices_$*/build.log 2>&1 || (tail -20 $(CI_BUILD)/slices_$*/build.log; exit 1)
+	status=0; for test in $(SLICE_TESTS); do \
+		$(CI_BUILD)/slices_$*/bench $$(python3 scripts/bench_files.py designs/tcal_top.json --plusargs $$test) \
+			+period_ns=$(SLICE_PERIOD_NS) > $(CI_BUILD)/slices_$*/$$test.log 2>&1; \
+		if tail -1 $(CI_BUILD)/slices_$*/$$test.log | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $(CI_BUILD)/slices_$*/$$test.log; \
+		then echo "slices $*, $$test: pass"; else echo "slices $*, $$test: FAIL"; tail -5 $(CI_BUILD)/slices_$*/$$test.log; status=1; fi; \
+	done; exit $$status
