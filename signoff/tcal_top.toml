@@ -1,4 +1,4 @@
-include = "signoff/tcal_top.limits.toml"
+include = ["signoff/tcal_top.limits.toml", "flow/top/power_sources.toml"]
 design = "designs/tcal_top.json"
 
 [files]
@@ -29,3 +29,15 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
+
+# drivers and loads of every port, and the scan clock's budgets in shift mode
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
