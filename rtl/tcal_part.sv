@@ -446,8 +446,9 @@ module tcal_part #(
   );
 
   tcal_write_launch u_launch0 (
-    .clk_tsv    (clk_t),
-    .rst_n      (tsv_rst_n),
+    .clk_tsv     (clk_t),
+    .rst_n       (tsv_rst_n),
+    .valid_rst_n (tsv_both_n),
     .sel_valid  (sel_valid[0]),
     .sel_data   (sel_data[63:0]),
     .phy_wclk   (phy_wclk0),
@@ -456,8 +457,9 @@ module tcal_part #(
   );
 
   tcal_write_launch u_launch1 (
-    .clk_tsv    (clk_t),
-    .rst_n      (tsv_rst_n),
+    .clk_tsv     (clk_t),
+    .rst_n       (tsv_rst_n),
+    .valid_rst_n (tsv_both_n),
     .sel_valid  (sel_valid[1]),
     .sel_data   (sel_data[127:64]),
     .phy_wclk   (phy_wclk1),
