@@ -384,7 +384,9 @@ lanes (write lanes for the write eye, read lanes for the read eye) use the
 sweep code. Only the 256 beats that follow a ``FRAME`` command, counted by
 ``phy_wvalid<g>``, return with ``phy_rvalid<g>`` 1, and all 256 come back
 with the selected die in ``phy_rdie<g>``. A ``FRAME`` command starts a new
-frame whatever the last one received, and ``LOOP`` off ends any frame. The
+frame whatever the last one received, and ``LOOP`` off ends any frame.
+The PHY takes ``phy_rst_n`` too: it turns loopback off, ends any frame and
+returns no looped beat after the reset. The
 PHY needs 12 TSV clocks after a ``SET_ALL_W`` or ``SET_ALL_R`` before the
 first beat that uses the new code.
 
