@@ -56,9 +56,19 @@ module tcal_record_writer #(
   assign next_slice = slice + 1'b1;
   assign next_block = 3'(SLICES * window) + 3'(next_slice);
   assign lane = {block[1:0], read_lane};
-  assign low = read_low[slice];
-  assign high = read_high[slice];
-  assign none = read_none[slice];
+  // With SLICES = 1 the slice counter still has a bit, so an index could leave the array.
+  always_comb begin
+    low = read_low[0];
+    high = read_high[0];
+    none = read_none[0];
+    for (int s = 1; s < SLICES; s++) begin
+      if (32'(slice) == s) begin
+        low = read_low[s];
+        high = read_high[s];
+        none = read_none[s];
+      end
+    end
+  end
   assign sum = {1'b0, low} + {1'b0, high};
   assign rec_done = !rec_valid || rec_ready;
   assign cmd_done = !cmd_valid || cmd_ready;
