@@ -12,6 +12,8 @@ all: part
 PART_SHARED_RTL := $(filter-out rtl/tcal_pkg.sv rtl/tcal_part.sv rtl/tcal_top.sv rtl/tcal_sram_%.sv,$(sort $(wildcard rtl/tcal_*.sv)))
 PART_RTL := rtl/tcal_pkg.sv $(PART_SHARED_RTL) $(sort $(wildcard rtl/part/*.sv)) rtl/tcal_part.sv
 PART_SDC := constraints/tcal_part.func.sdc
+PART_SHIFT_SDC := constraints/tcal_part.shift.sdc
+PART_VIEWS_SDC := constraints/tcal_part.views.sdc
 
 # LIBRARIES
 # The fast corner leaves out the newer SIMPLE library, which repeats the cells of the older one.
@@ -65,7 +67,8 @@ $(eval $(call stage_hash,floorplan,$(PART_STAMPS)/synth.sha flow/part/config.mk 
 	flow/part/floorplan.tcl flow/part/pdn.tcl flow/part/port_flops.tcl flow/part/keep_cells.tcl flow/part/lanes.tcl \
 	flow/common/scan_swap.tcl,$(PART_DONT_USE)))
 $(eval $(call stage_hash,place,$(PART_STAMPS)/floorplan.sha flow/part/stitch.tcl flow/common/scan_stitch.tcl))
-$(eval $(call stage_hash,cts,$(PART_STAMPS)/place.sha flow/part/clock_spines.tcl flow/common/post_cts.tcl))
+$(eval $(call stage_hash,cts,$(PART_STAMPS)/place.sha flow/part/clock_spines.tcl flow/common/post_cts.tcl \
+	flow/common/shift_mode.tcl $(PART_SHIFT_SDC)))
 $(eval $(call stage_hash,grt,$(PART_STAMPS)/cts.sha))
 $(eval $(call stage_hash,route,$(PART_STAMPS)/grt.sha))
 $(eval $(call stage_hash,final,$(PART_STAMPS)/route.sha flow/common/report_placed.tcl flow/part/report_groups.tcl))
@@ -129,23 +132,25 @@ $(PART_STAMPS)/final.done: $(PART_STAMPS)/final.sha | $(PART_STAMPS)/route.done
 # VIEWS FOR THE TOP
 # The views come from the routed partition, one session a corner, and from constraints
 # without the driving cells, which the timing model would otherwise count into every arc.
+# They serve the top's shift mode too, so the case analysis goes and the scan clock joins.
 PART_ABSTRACT_SOURCE ?= 6_final
 PART_VIEWS := $(PART_BUILD)/views
 part_corner_libs = $(if $(filter slow,$(1)),$(PART_SLOW_LIBS),$(if $(filter fast,$(1)),$(PART_FAST_LIBS),$(PART_TYPICAL_LIBS)))
 
-$(eval $(call stage_hash,abstract,$(PART_STAMPS)/final.sha flow/common/write_views.tcl,$(PART_ABSTRACT_SOURCE)))
+$(eval $(call stage_hash,abstract,$(PART_STAMPS)/final.sha flow/common/write_views.tcl $(PART_VIEWS_SDC),$(PART_ABSTRACT_SOURCE)))
 
 part-abstract: $(PART_STAMPS)/abstract.done
 
 $(PART_STAMPS)/abstract.done: $(PART_STAMPS)/abstract.sha | $(PART_STAMPS)/final.done
 	mkdir -p $(PART_VIEWS)
-	grep -v '^set_driving_cell' $(PART_SDC) > $(PART_VIEWS)/tcal_part.views.sdc
+	{ grep -v -e '^set_driving_cell' -e '^set_case_analysis' $(PART_SDC); cat $(PART_VIEWS_SDC); } > $(PART_VIEWS)/tcal_part.views.sdc
 	$(foreach corner,slow typical fast,RESULTS_DIR=$(PART_RESULTS) VIEWS_DIR=$(PART_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
 		STAGE=$(PART_ABSTRACT_SOURCE) CORNER_NAME=$(corner) VIEWS_SDC=$(PART_VIEWS)/tcal_part.views.sdc \
 		CORNER_LIBS='$(call part_corner_libs,$(corner))' \
 		$(PNR_EXE) -exit -threads $(NUM_CORES) flow/common/write_views.tcl > $(PART_VIEWS)/$(corner).log 2>&1 \
 		|| (tail -20 $(PART_VIEWS)/$(corner).log; exit 1);)
 	grep -c 'related_pin : "phy_tsv_clk"' $(PART_VIEWS)/tcal_part_slow.lib
+	grep -c 'related_pin : "scan_clk"' $(PART_VIEWS)/tcal_part_slow.lib
 	ls -l $(PART_VIEWS)
 	touch $@
 

@@ -16,3 +16,4 @@ top_place_7,top,working tree,3_place,-29.2,-49.1,36.4,,,6742,scan ports bounded 
 top_place_8,top,working tree,3_place,16.2,0.0,36.0,,,6789,routed partition views; scan_en tree rebuilt by location (274 buffers); write groups -14.9 ps setup and -17.8 ps hold
 top_cts_1,top,working tree,4_cts,-66.0,-96240.4,-6.1,,,,stock tree; partitions on the port's tree and registers behind the root mux share two levels (11 ps credit); SRAMs on register leaves; 9098 hold buffers
 top_grt_1,top,working tree,5_1_grt,-357.9,-311161.5,4.3,20,,,repair after global route buffered 28799 nets (21443 for crosstalk over the partitions); not routed in detail
+part_route_2,part,working tree,6_final,9.7,0.0,4.3,0,0,8167,shift constraints loaded for hold repair; scan clock driven at each root mux; scan inputs delayed; sign-off hold fails only in shift (-33.2 ps at FF on 74 synchronizer first stages); read offsets -12.0 to +27.8 ps at SS

@@ -183,3 +183,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     utl::info FLW 930 "Scan chain $chain: [llength $order] flops from scan_in\[$chain\] to scan_out\[$chain\]."
 }
 utl::info FLW 931 "Scan chains: $total flops in $chain_count chains, $latches lockup latches, [dict size $first_stage] synchronizer first stages kept off the chain ends."
+
+# The latches and port buffers join the supplies that the grid already serves.
+global_connect

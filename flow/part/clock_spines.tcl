@@ -134,6 +134,36 @@ foreach port {clk_core phy_tsv_clk phy_rstrobe0 phy_rstrobe1} {
 }
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $roots]]
 
+# SCAN CLOCK
+# scan_clk enters on the north edge and three of its muxes stand on the south one. A repair
+# buffer on that wire left 105 ps of slew at the strobe muxes, which put the strobe trees
+# 70 ps behind the mean arrival in shift. Each mux gets a driver of its own beside it, and
+# the nets are kept from repair, which sees no clock on them in functional mode.
+set scan_loads [lmap iterm [[[$block findBTerm scan_clk] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set scan_buffer [[lindex $scan_loads 0] getInst]
+fix_master $scan_buffer $::env(SPINE_BUFFER)
+set scan_net [[single_output $scan_buffer] getNet]
+foreach port {clk_core phy_tsv_clk phy_rstrobe0 phy_rstrobe1} mux $muxes {
+    set pins [lmap iterm [$mux getITerms] {expr {[$iterm getNet] eq $scan_net ? $iterm : [continue]}}]
+    set driver [insert_driver scan_clk_$port $::env(SEGMENT_BUFFER) $pins]
+    [[single_output $driver] getNet] setDoNotTouch 1
+}
+$scan_net setDoNotTouch 1
+
+# SCAN INPUTS
+# Sign-off times each chain's first flop against a reference register that it picks at each
+# corner, and the flow cannot see that choice. Chain 0 missed hold in functional mode by up to
+# 14 ps at FF after the flow had repaired it, so each scan input passes a delay cell behind
+# its port buffer. The scan inputs have a whole period for setup.
+foreach bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]]} continue
+    set loads [lmap iterm [[$bterm getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set net [[single_output [[lindex $loads 0] getInst]] getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set delay [insert_driver scan_in_delay_[regsub -all {\W} [$bterm getName] _] $::env(SCAN_IN_DELAY_CELL) $loads]
+    [[single_output $delay] getNet] setSigType SIGNAL
+}
+
 # WRITE GROUPS
 # Every lane leaves through the same inverter and port buffer, and the forward cell of the
 # RTL becomes the clock's port buffer. A chain of buffers ahead of it matches the launch

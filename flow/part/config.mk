@@ -12,6 +12,7 @@ export PLATFORM = asap7
 export VERILOG_FILES = $(PART_ROOT)/rtl/tcal_part.sv
 export SYNTH_NETLIST_FILES = $(PART_ROOT)/build/part/synth/tcal_part.v
 export SDC_FILE = $(PART_ROOT)/constraints/tcal_part.func.sdc
+export SHIFT_SDC = $(PART_ROOT)/constraints/tcal_part.shift.sdc
 
 # LIBRARIES AND CORNERS
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -42,9 +43,11 @@ export POST_GLOBAL_PLACE_TCL = $(PART_FLOW)/stitch.tcl
 export SCAN_CHAINS = 4
 
 # REPAIR
+# From the tree on, hold is repaired in shift mode too (common/shift_mode.tcl).
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
+export PRE_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/shift_mode.tcl
 
 # CLOCK TREE
 # The spines of the write and read groups are built ahead of the trees, which balance them as
@@ -57,6 +60,8 @@ export SPINE_SEGMENTS = 4
 export SEGMENT_BUFFER = BUFx8_ASAP7_75t_SL
 export WRITE_PORT_BUFFER = BUFx4f_ASAP7_75t_SL
 export WRITE_LANE_INVERTER = INVx2_ASAP7_75t_SL
+# About 30 ps at FF and 60 at SS behind each scan input's port buffer.
+export SCAN_IN_DELAY_CELL = HB3xp67_ASAP7_75t_R
 # Cells of the forwarded clock between its spine and its forward cell, which takes the port
 # buffer's master. Their delay matches clock to output and inverter of the launch flops.
 export WRITE_CLOCK_CELLS = BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL
