@@ -19,3 +19,12 @@ PNR_EXE ?= /usr/local/bin/laypnr
 # Its tree builder takes a bound on skew, routing reserve included, that OpenROAD's lacks.
 # 40 ps holds every clock of the partition inside the TSV and strobe limit of 60 ps.
 PNR_CTS_ARGS := -max_skew 40
+
+# The top's tree is bounded at half the core clock's skew limit of 120 ps, which leaves the rest to
+# routing and the fast corner.
+PNR_TOP_CTS_ARGS := -max_skew 60
+
+# The router's repair also buffers every net into or over a hardened block for crosstalk, which no
+# limit asks for. At the top that took 21,443 nets after global route and overflowed, so a hook turns
+# it off before global route.
+PNR_TOP_SETTINGS := PRE_GLOBAL_ROUTE_TCL=$(abspath tools/top_pre_grt.tcl)
