@@ -730,9 +730,11 @@ module tcal_top (
   );
 
   // PARTITIONS
+  // Each partition's core clock is taken after the root mux, so that its pin hangs on the registers'
+  // tree. In shift mode the partition clocks its flops from its own scan_clk pin.
 
   tcal_part u_part_0 (
-    .clk_core      (clk_core),
+    .clk_core      (clk),
     .rst_core_n    (rst_core_n),
     .scan_clk      (scan_clk),
     .scan_en       (scan_en),
@@ -790,7 +792,7 @@ module tcal_top (
   );
 
   tcal_part u_part_1 (
-    .clk_core      (clk_core),
+    .clk_core      (clk),
     .rst_core_n    (rst_core_n),
     .scan_clk      (scan_clk),
     .scan_en       (scan_en),
@@ -848,7 +850,7 @@ module tcal_top (
   );
 
   tcal_part u_part_2 (
-    .clk_core      (clk_core),
+    .clk_core      (clk),
     .rst_core_n    (rst_core_n),
     .scan_clk      (scan_clk),
     .scan_en       (scan_en),
@@ -906,7 +908,7 @@ module tcal_top (
   );
 
   tcal_part u_part_3 (
-    .clk_core      (clk_core),
+    .clk_core      (clk),
     .rst_core_n    (rst_core_n),
     .scan_clk      (scan_clk),
     .scan_en       (scan_en),
@@ -964,7 +966,7 @@ module tcal_top (
   );
 
   tcal_part u_part_4 (
-    .clk_core      (clk_core),
+    .clk_core      (clk),
     .rst_core_n    (rst_core_n),
     .scan_clk      (scan_clk),
     .scan_en       (scan_en),
@@ -1022,7 +1024,7 @@ module tcal_top (
   );
 
   tcal_part u_part_5 (
-    .clk_core      (clk_core),
+    .clk_core      (clk),
     .rst_core_n    (rst_core_n),
     .scan_clk      (scan_clk),
     .scan_en       (scan_en),
@@ -1080,7 +1082,7 @@ module tcal_top (
   );
 
   tcal_part u_part_6 (
-    .clk_core      (clk_core),
+    .clk_core      (clk),
     .rst_core_n    (rst_core_n),
     .scan_clk      (scan_clk),
     .scan_en       (scan_en),
@@ -1138,7 +1140,7 @@ module tcal_top (
   );
 
   tcal_part u_part_7 (
-    .clk_core      (clk_core),
+    .clk_core      (clk),
     .rst_core_n    (rst_core_n),
     .scan_clk      (scan_clk),
     .scan_en       (scan_en),
