@@ -17,3 +17,6 @@ top_place_8,top,working tree,3_place,16.2,0.0,36.0,,,6789,routed partition views
 top_cts_1,top,working tree,4_cts,-66.0,-96240.4,-6.1,,,,stock tree; partitions on the port's tree and registers behind the root mux share two levels (11 ps credit); SRAMs on register leaves; 9098 hold buffers
 top_grt_1,top,working tree,5_1_grt,-357.9,-311161.5,4.3,20,,,repair after global route buffered 28799 nets (21443 for crosstalk over the partitions); not routed in detail
 part_route_2,part,working tree,6_final,9.7,0.0,4.3,0,0,8167,shift constraints loaded for hold repair; scan clock driven at each root mux; scan inputs delayed; sign-off hold fails only in shift (-33.2 ps at FF on 74 synchronizer first stages); read offsets -12.0 to +27.8 ps at SS
+top_place_9,top,working tree,3_place,-17.2,-1221.8,34.0,,,,partitions' clk_core from the root clock mux; write lanes don't-touch; stage 6 ready into out_data fails
+top_cts_2,top,working tree,4_cts,-125.7,-212091.3,8.8,,,,one tree for registers and partition pins (564 to 690 ps at SS; 125 ps skew); 13455 hold buffers; port paths miss setup and hold together; FF hold -9.6
+top_grt_2,top,working tree,5_1_grt,-90.1,-152175.1,-3.1,13,,,crosstalk buffering off (2 repair buffers); 13 edges over adjusted capacity with free tracks at (928.0 76.4); 10541 more hold buffers; FF hold -34.9; write groups -26.7/-31.8 SS and -2.2/-10.0 FF

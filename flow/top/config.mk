@@ -57,8 +57,11 @@ export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 
 # CLOCK TREE
-# The partitions' clock pins are sinks with the insertion that their views give. Port budgets follow
-# the tree, so the constraints are read again before repair.
+# One tree behind the root clock mux feeds the registers and the partitions' clock pins, which are
+# sinks with the insertion that their views give. PNR_TOP_CTS_ARGS holds the router's own options.
+export CTS_ARGS = $(PNR_TOP_CTS_ARGS)
+
+# Port budgets follow the tree, so the constraints are read again before repair.
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export POST_CTS_SDC = $(SDC_FILE)

@@ -257,3 +257,8 @@ foreach name $names {
   }
 }
 ::plan::spread_pins $sorted {*}$middle
+
+# WRITE LANES
+# The write lanes and forwarded clocks run straight from the partitions' south pins to their ports and
+# stay as the partition matched them. Hold repair would pad single lanes and only move their windows.
+set_dont_touch [get_nets -of_objects [get_ports {phy*_wdata* phy*_wvalid* phy*_wclk*}]]

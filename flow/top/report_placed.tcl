@@ -1,10 +1,14 @@
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set mode $::env(TIMING_MODE)
+set corner $::env(CORNER_NAME)
 set name [expr {$mode eq "func" ? $::env(STAGE) : "$::env(STAGE)_$mode"}]
+if {$corner ne "slow"} {
+  append name _$corner
+}
 
-# DESIGN AT SS
-foreach lib $::env(SLOW_LIBS) {
+# DESIGN AT ONE CORNER
+foreach lib $::env(CORNER_LIBS) {
   read_liberty $lib
 }
 read_db $results/$::env(STAGE).odb
@@ -19,13 +23,18 @@ if {$::env(STAGE) ne "3_place"} {
   set_wire_rc -clock -layer M5
   set_propagated_clock [all_clocks]
 }
-if {$::env(STAGE) eq "5_1_grt"} {
+# The timer sees extracted wires only once they are read back as SPEF.
+if {[string match 6_* $::env(STAGE)]} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $reports/${name}.spef
+  read_spef $reports/${name}.spef
+} elseif {[string match 5_* $::env(STAGE)]} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }
 
-if {$mode eq "func"} {
+if {$mode eq "func" && $corner eq "slow"} {
   write_def $results/$::env(STAGE).def
 }
 
@@ -51,6 +60,21 @@ puts [exec cat $reports/${name}_timing.txt]
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1 > $reports/${name}_paths.rpt
 report_checks -path_delay max -path_group clk_core -group_path_count 40 -format end > $reports/${name}_core_ends.rpt
 report_checks -path_delay min -group_path_count 3 -digits 1 > $reports/${name}_hold_paths.rpt
+
+# WRITE GROUPS
+# Worst setup and hold slack of each write group against its forwarded clock.
+if {$mode eq "func"} {
+  set windows [open $reports/${name}_write_groups.txt w]
+  puts $windows [format "%-12s %10s %10s" group setup_ps hold_ps]
+  foreach port [lsort -dictionary [lmap port [get_ports phy*_wclk*] { get_name $port }]] {
+    regexp {phy(\d)_wclk(\d)} $port -> partition group
+    set lanes [get_ports "phy${partition}_wdata${group}* phy${partition}_wvalid$group"]
+    set setup [get_property [lindex [find_timing_paths -to $lanes -path_delay max -sort_by_slack] 0] slack]
+    set hold [get_property [lindex [find_timing_paths -to $lanes -path_delay min -sort_by_slack] 0] slack]
+    puts $windows [format "%-12s %10.1f %10.1f" clk_wfwd${partition}_$group $setup $hold]
+  }
+  close $windows
+}
 
 # BROADCAST STAGES
 # Stage 2 runs from the register beside the pattern SRAMs to a hub, stage 3 from a hub into a partition.
@@ -106,3 +130,15 @@ report_tns -digits 1
 report_wns -digits 1
 report_worst_slack -min -digits 1
 report_design_area
+
+# CORE CLOCK TREE
+# Insertion and skew of clk_core at the top's registers and SRAMs and, through the views' own insertion,
+# at the partitions' registers: first with the derates, then without them, as built.
+if {$mode eq "func" && $::env(STAGE) ne "3_place"} {
+  report_clock_latency -include_internal_latency -clock clk_core > $reports/${name}_clock.rpt
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+  set_timing_derate -cell_delay -early 1.0 [get_lib_cells */fakeram_256x128]
+  set_timing_derate -cell_delay -late 1.0 [get_lib_cells */fakeram_256x128]
+  report_clock_latency -include_internal_latency -clock clk_core >> $reports/${name}_clock.rpt
+}

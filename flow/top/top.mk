@@ -19,7 +19,9 @@ TOP_SRAM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 
 # LIBRARIES
 TOP_SLOW_LIBS := $(foreach vt,LVT RVT,$(sort $(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
+TOP_FAST_LIBS := $(filter-out %_250407.lib.gz,$(foreach vt,LVT RVT,$(sort $(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_$(vt)_FF_nldm_2*.lib*))))
 TOP_MACRO_SLOW_LIBS := $(TOP_SRAM_LIB) $(TOP_PART_SLOW_LIB)
+TOP_MACRO_FAST_LIBS := $(TOP_SRAM_LIB) $(TOP_PART_FAST_LIB)
 TOP_DONT_USE := $(PART_DONT_USE)
 TOP_SYNTH_DONT_USE := $(TOP_DONT_USE) SDF*
 
@@ -33,7 +35,7 @@ TOP_NETLIST := $(TOP_BUILD)/synth/tcal_top.v
 
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/top/config.mk) WORK_HOME=$(TOP_BUILD) \
-	NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(PNR_EXE) \
+	NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(PNR_EXE) PNR_TOP_CTS_ARGS='$(PNR_TOP_CTS_ARGS)' $(PNR_TOP_SETTINGS) \
 	DONT_USE_CELLS='$(TOP_DONT_USE)' SYNTH_NETLIST_FILES=$(TOP_NETLIST) \
 	TOP_PART_LEF=$(TOP_PART_LEF) TOP_PART_SLOW_LIB=$(TOP_PART_SLOW_LIB) TOP_PART_FAST_LIB=$(TOP_PART_FAST_LIB) \
 	$(TOP_FLOW_OVERRIDES) \
@@ -57,12 +59,14 @@ $(eval $(call top_stage_hash,cts,$(TOP_STAMPS)/place.sha flow/top/pre_cts.tcl fl
 $(eval $(call top_stage_hash,route,$(TOP_STAMPS)/cts.sha))
 $(eval $(call top_stage_hash,final,$(TOP_STAMPS)/route.sha))
 
-# top_report stage,mode,sdc: timing by clock at SS, and in the functional mode a DEF of the stage
+# top_report stage,mode,sdc[,fast]: timing by clock at SS, or at FF, and in the functional mode at SS a
+# DEF of the stage
 define top_report
 	RESULTS_DIR=$(TOP_RESULTS) REPORTS_DIR=$(TOP_REPORTS) STAGE=$(1) TIMING_MODE=$(2) STAGE_SDC=$(3) \
-	SLOW_LIBS='$(TOP_SLOW_LIBS) $(TOP_MACRO_SLOW_LIBS)' PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	$(PNR_EXE) -exit -threads $(NUM_CORES) flow/top/report_placed.tcl > $(TOP_REPORTS)/$(1)_timing_$(2).log 2>&1 \
-		|| (tail -20 $(TOP_REPORTS)/$(1)_timing_$(2).log; exit 1)
+	CORNER_NAME=$(if $(4),fast,slow) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	CORNER_LIBS='$(if $(4),$(TOP_FAST_LIBS) $(TOP_MACRO_FAST_LIBS),$(TOP_SLOW_LIBS) $(TOP_MACRO_SLOW_LIBS))' \
+	$(PNR_EXE) -exit -threads $(NUM_CORES) flow/top/report_placed.tcl > $(TOP_REPORTS)/$(1)_timing_$(2)$(4).log 2>&1 \
+		|| (tail -20 $(TOP_REPORTS)/$(1)_timing_$(2)$(4).log; exit 1)
 endef
 
 # SYNTHESIS
@@ -102,7 +106,8 @@ $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.sha | $(TOP_STAMPS)/floorplan.done
 $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.sha | $(TOP_STAMPS)/place.done
 	$(TOP_FLOW) do-cts
 	$(call top_report,4_cts,func,$(abspath $(TOP_SDC)))
-	cat $(TOP_REPORTS)/4_cts_timing.txt
+	$(call top_report,4_cts,func,$(abspath $(TOP_SDC)),_fast)
+	cat $(TOP_REPORTS)/4_cts_timing.txt $(TOP_REPORTS)/4_cts_fast_timing.txt
 	touch $@
 
 # Global route alone, judged for overflow and timing before the detailed route
@@ -111,15 +116,25 @@ top-grt: $(TOP_STAMPS)/grt.done
 $(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/route.sha | $(TOP_STAMPS)/cts.done
 	$(TOP_FLOW) do-5_1_grt
 	$(call top_report,5_1_grt,func,$(abspath $(TOP_SDC)))
-	cat $(TOP_REPORTS)/5_1_grt_timing.txt
+	$(call top_report,5_1_grt,func,$(abspath $(TOP_SDC)),_fast)
+	cat $(TOP_REPORTS)/5_1_grt_timing.txt $(TOP_REPORTS)/5_1_grt_fast_timing.txt
 	touch $@
 
-$(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sha | $(TOP_STAMPS)/cts.done
-	$(TOP_FLOW) do-route
+$(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sha | $(TOP_STAMPS)/grt.done
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
+# The sign-off reads the final layout as DEF and GDS at fixed paths.
 $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.sha | $(TOP_STAMPS)/route.done
-	$(TOP_FLOW) do-finish
+	$(TOP_FLOW) do-finish do-gds
+	$(call top_report,6_final,func,$(abspath $(TOP_SDC)))
+	$(call top_report,6_final,func,$(abspath $(TOP_SDC)),_fast)
+	$(call top_report,6_final,shift,$(abspath $(TOP_SHIFT_SDC)))
+	$(call top_report,6_final,shift,$(abspath $(TOP_SHIFT_SDC)),_fast)
+	cat $(TOP_REPORTS)/6_final_timing.txt $(TOP_REPORTS)/6_final_fast_timing.txt
+	mkdir -p $(TOP_BUILD)/final
+	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final/tcal_top.def
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final/tcal_top.gds
 	touch $@
 
 top: top-place
