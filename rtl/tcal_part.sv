@@ -695,13 +695,28 @@ module tcal_part #(
   // In a sweep every joined beat goes to the checker, which never stalls.
   // Joined beats stay through a PHY-side reset, because a beat offered on
   // ctl_rd_valid is never withdrawn.
-  assign join_ready = sweep_mode || rd_stage_ready;
+  // A looped beat can still sit in the join when an abort ends the sweep, so
+  // beats are swallowed after a sweep until the join is empty and the PHY side
+  // is out of reset; traffic cannot return before then.
+  logic read_swallow;
+
+  always_ff @(posedge clk_c) begin
+    if (!core_rst_n) begin
+      read_swallow <= 1'b0;
+    end else if (sweep_mode) begin
+      read_swallow <= 1'b1;
+    end else if (!join_valid && core_phy_rst_n) begin
+      read_swallow <= 1'b0;
+    end
+  end
+
+  assign join_ready = sweep_mode || read_swallow || rd_stage_ready;
 
   tcal_skid #(.WIDTH(128)) u_rd_stage (
     .clk       (clk_c),
     .rst_n     (core_rst_n),
     .enable    (1'b1),
-    .in_valid  (join_valid && !sweep_mode),
+    .in_valid  (join_valid && !sweep_mode && !read_swallow),
     .in_ready  (rd_stage_ready),
     .in_data   (join_data),
     .out_valid (ctl_rd_valid),
