@@ -31,7 +31,8 @@ proc insert_driver {name master pins} {
     }
     set count [llength $pins]
     set driver [new_cell $name $master [expr {$x / $count}] [expr {$y / $count}]]
-    set net [odb::dbNet_create $block $name]
+    # The net takes a name of its own: a netlist cannot hold a wire and a cell of one name.
+    set net [odb::dbNet_create $block ${name}_out]
     $net setSigType CLOCK
     [$driver findITerm A] connect $source
     [$driver findITerm Y] connect $net

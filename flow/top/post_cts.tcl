@@ -34,7 +34,7 @@ foreach entry $::sram_clocks {
   }
   set driver [odb::dbInst_create $block $sram_master clk_sram_[llength [$block getInsts]]]
   [$driver findITerm A] connect $net
-  set output [odb::dbNet_create $block [$driver getName]]
+  set output [odb::dbNet_create $block [$driver getName]_out]
   $output setSigType CLOCK
   [$driver findITerm Y] connect $output
   $pin connect $output
