@@ -451,10 +451,10 @@ package tcal_ref_pkg;
       code_start = 8'd0;
       code_stop = 8'd255;
       code_step = 8'd1;
-      settle = 8'd18;
-      tail = 8'd40;
+      settle = 8'd12;
+      tail = 8'd12;
       foreach (read_lat[i]) begin
-        read_lat[i] = 8'd16;
+        read_lat[i] = 8'd20;
       end
     endfunction
 

@@ -18,6 +18,10 @@ package tcal_bench_pkg;
   bit phy_reset_active[8] = '{8{1'b0}};
   realtime optional_until[8] = '{8{0.0}};
 
+  // Set before the reset is driven, so that a clock edge in the same instant is never counted.
+  realtime core_reset_time = 0.0;
+  realtime phy_reset_time[8] = '{8{0.0}};
+
   function automatic void fail(string what);
     errors++;
     if (errors == 1) begin
@@ -266,7 +270,7 @@ package tcal_bench_pkg;
     function new(int part_in);
       part = part_in;
       for (int d = 0; d < 8; d++) begin
-        loop_latency[d] = 16;
+        loop_latency[d] = 8 - (3 * d) % 4;
         for (int dir = 0; dir < 2; dir++) begin
           for (int i = 0; i < 128; i++) begin
             make_eye(d, dir, i);
@@ -347,7 +351,7 @@ package tcal_bench_pkg;
       end
     endfunction
 
-    // PHY reset: the PHY restarts from its power-up codes.
+    // PHY reset: loopback off, no frame, nothing in flight returns, and the power-up codes back.
     function void reset_assert();
       in_reset = 1'b1;
       need_loop_off = 1'b1;

@@ -79,6 +79,13 @@ module tcal_ctl_model #(
       msg = rref[PART].deliver(rd_data, cfg.allow_loss);
       cfg.delivered++;
       if (msg != "") begin
+        for (int w = 0; w < 256; w++) begin
+          if (pat.known[0][w] && (rd_data[63:0] == pat.sram[0][w][63:0] || rd_data[63:0] == ~pat.sram[0][w][63:0]
+                                  || rd_data[127:64] == pat.sram[0][w][127:64] || rd_data[127:64] == ~pat.sram[0][w][127:64])) begin
+            msg = $sformatf("%s, a looped half of pattern word %0d", msg, w);
+            break;
+          end
+        end
         fail($sformatf("ctl%0d: %s", PART, msg));
       end
     end

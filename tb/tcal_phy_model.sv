@@ -54,17 +54,18 @@ module tcal_phy_model #(
   realtime  edge_time = 0.0;
   int       reset_edges = 0;
 
+  // An edge in the instant of the assertion does not count, and the first edge
+  // after it may still carry a transfer, so ports are judged from the second.
   always @(posedge tsv_clk) begin
     sampled_cmd_valid = cmd_valid;
     sampled_cmd = phy_cmd(cmd_op, cmd_lane, cmd_code);
     sampled_rst_low = !rst_n;
     edge_time = $realtime;
-    if (!rst_n) begin
-      reset_edges++;
-    end else begin
+    if (rst_n) begin
       reset_edges = 0;
+    end else if ($realtime > phy_reset_time[PART]) begin
+      reset_edges++;
     end
-    // outputs settle one TSV clock after the reset reaches the flops
     if (reset_edges >= 2 && (cmd_valid !== 1'b0 || wvalid0 !== 1'b0 || wvalid1 !== 1'b0 || wdata0 !== '0 || wdata1 !== '0)) begin
       fail($sformatf("phy%0d: on TSV edge %0d of phy_rst_n, cmd_valid %b, wvalid %b %b, wdata %016h %016h", PART,
                      reset_edges, cmd_valid, wvalid0, wvalid1, wdata0, wdata1));

@@ -373,6 +373,31 @@ module tcal_tb;
     );
   end
 
+  // WRITE LAUNCH EDGE
+  // Lanes and valid must move only on a rising edge of their own phy_wclk<g>. This is
+  // what the multicycle setup of 0 and hold of -1 on the write groups assume.
+  for (genvar p = 0; p < 8; p++) begin : gen_launch
+    for (genvar g = 0; g < 2; g++) begin : gen_group
+      realtime rise_time = -1.0;
+
+      always @(posedge phy_wclk[p][g]) begin
+        rise_time = $realtime;
+      end
+
+      // The check waits a picosecond, so that a clock edge in the same instant is seen in any order.
+      always @(phy_wdata[p][g] or phy_wvalid[p][g]) begin
+        realtime change_time;
+        change_time = $realtime;
+        #0.001;
+        if (started && scan_mode === 1'b0) begin
+          write_lanes_on_forwarded_edge: assert (rise_time == change_time)
+          else fail($sformatf("write_lanes_on_forwarded_edge: phy%0d_wdata%0d or phy%0d_wvalid%0d changed at %t, last phy%0d_wclk%0d rise at %t",
+                              p, g, p, g, change_time, p, g, rise_time));
+        end
+      end
+    end
+  end
+
   tcal_pkt_driver u_pkt (
     .clk       (clk_core),
     .rst_n     (rst_core_n),
@@ -396,7 +421,8 @@ module tcal_tb;
   end
 
   // PORTS DURING RESET
-  // Outputs come from flops with synchronous resets, so each is judged from the second edge of its reset.
+  // Outputs come from flops with synchronous resets. The first edge strictly after
+  // the assertion may still complete a transfer, so each port is judged from the second.
   int core_reset_edges = 0;
   int phy_reset_edges[8] = '{8{0}};
   int loop_off_wait[8] = '{8{0}};
@@ -406,7 +432,11 @@ module tcal_tb;
   bit judged = 1'b0;
 
   always @(posedge clk_core) begin
-    core_reset_edges = rst_core_n ? 0 : core_reset_edges + 1;
+    if (rst_core_n) begin
+      core_reset_edges = 0;
+    end else if ($realtime > core_reset_time) begin
+      core_reset_edges++;
+    end
     if (core_reset_edges >= 2) begin
       string ports;
       ports = "";
@@ -440,8 +470,16 @@ module tcal_tb;
       fail("packet handshake unknown after reset");
     end
     for (int p = 0; p < 8; p++) begin
-      phy_reset_edges[p] = phy_rst_n[p] ? 0 : phy_reset_edges[p] + 1;
-      loop_off_wait[p] = phy[p].need_loop_off ? loop_off_wait[p] + 1 : 0;
+      if (phy_rst_n[p]) begin
+        phy_reset_edges[p] = 0;
+      end else if ($realtime > phy_reset_time[p]) begin
+        phy_reset_edges[p]++;
+      end
+      if (!phy[p].need_loop_off) begin
+        loop_off_wait[p] = 0;
+      end else if ($realtime > phy_reset_time[p] && $realtime > core_reset_time) begin
+        loop_off_wait[p]++;
+      end
       if ((phy_reset_edges[p] >= 2 || loop_off_wait[p] >= 2) && ctl_wr_ready[p] === 1'b1) begin
         phy_late[p] = phy_reset_edges[p] >= 2 ? phy_reset_edges[p] : -loop_off_wait[p];
       end
@@ -515,6 +553,7 @@ module tcal_tb;
   endfunction
 
   task automatic core_reset(realtime length_ns, bit kick_after);
+    core_reset_time = $realtime;
     rst_core_n = 1'b0;
     core_reset_active = 1'b1;
     if (trace) begin
@@ -534,6 +573,7 @@ module tcal_tb;
   endtask
 
   task automatic phy_reset(int p, realtime length_ns, bit kick_after);
+    phy_reset_time[p] = $realtime;
     phy_rst_n[p] = 1'b0;
     phy_reset_active[p] = 1'b1;
     if (trace) begin
@@ -587,8 +627,10 @@ module tcal_tb;
     end
     // an edge on the resets, so that asynchronous assertion acts from any start state
     #0.01;
+    core_reset_time = $realtime;
     rst_core_n = 1'b0;
     for (int p = 0; p < 8; p++) begin
+      phy_reset_time[p] = $realtime;
       phy_rst_n[p] = 1'b0;
     end
     clocks_go = 1'b1;
@@ -737,7 +779,7 @@ module tcal_tb;
   int frame_gap_count = 0;
   int invalid_passes[8] = '{8{0}};
 
-  int read_lat_extra = 0;                   // added to every READ_LAT, to find the offset a design needs
+  int read_lat_extra = 0;                   // added to every READ_LAT, for diagnosis only
   int timing_value = -1;                    // TIMING for the workload, where a run asks for one
 
   task automatic sweep_setup(int first_die, int last_die, logic [1:0] dirs, int start, int stop, int step);
@@ -745,7 +787,7 @@ module tcal_tb;
     u_pkt.reg_write(8, TREG_SWEEP_DIRS, {30'd0, dirs});
     u_pkt.reg_write(8, TREG_CODES, {8'd0, 8'(step), 8'(stop), 8'(start)});
     for (int d = 0; d < 8; d++) begin
-      u_pkt.reg_write(8, 12'(TREG_READ_LAT0 + 4 * d), 32'(phy[0].loop_latency[d] + read_lat_extra));
+      u_pkt.reg_write(8, 12'(TREG_READ_LAT0 + 4 * d), 32'(phy[0].loop_latency[d] + 12 + read_lat_extra));
     end
   endtask
 
@@ -1049,6 +1091,7 @@ module tcal_tb;
     for (int p = 0; p < 8; p++) begin
       ctl[p].stall_mode = 0;
     end
+    core_reset_time = $realtime;
     rst_core_n = 1'b0;
     core_reset_active = 1'b1;
     core_reset_hooks();
@@ -1066,17 +1109,26 @@ module tcal_tb;
     traffic(8'hFF, 20, 1);
     cycles(600);
 
-    // each PHY reset alone in mid-traffic, a register read during it and one right after it
+    // each PHY reset alone in mid-traffic, register accesses during it and one right after it
     for (int p = 0; p < 8; p++) begin
       logic [31:0] status;
       cycles(rand_range(50, 250));
+      write_raw(p, PREG_STATUS, 32'h1 << ST_CMD_DROPPED);
       fork
-        phy_reset(p, phy_min_ns() + 20.0, 1'b0);
+        phy_reset(p, phy_min_ns() + 40.0, 1'b0);
         begin
-          #(10.0);
+          #(5.0);
+          case (p % 3)
+            0: write_raw(p, PREG_PHY_CMD, {8'd0, 8'd3, 8'd0, 5'd0, CMD_DIE});
+            1: write_raw(p, PREG_STATUS, 32'h1 << ST_CAL_LOST);
+            default: ;
+          endcase
           read_raw(p, PREG_STATUS, status);
           if (status[ST_TSV_READY] !== 1'b0) begin
             fail($sformatf("STATUS of partition %0d shows TSV ready during its PHY reset", p));
+          end
+          if (phy_rst_n[p] !== 1'b0) begin
+            fail($sformatf("bench: register accesses to partition %0d outlast its PHY reset", p));
           end
         end
       join
@@ -1086,6 +1138,11 @@ module tcal_tb;
       wait_ready(8'hFF, 2000);
       expect_field(p, PREG_STATUS, ST_CAL_LOST, 1'b1, "calibration lost after a PHY reset");
       expect_field(p, PREG_STATUS, ST_TSV_READY, 1'b1, "TSV ready after a PHY reset");
+      case (p % 3)
+        0: expect_field(p, PREG_STATUS, ST_CMD_DROPPED, 1'b1, "PHY_CMD written during a PHY reset");
+        1: expect_field(p, PREG_STATUS, ST_CMD_DROPPED, 1'b1, "calibration-lost clear written during a PHY reset");
+        default: expect_field(p, PREG_STATUS, ST_CMD_DROPPED, 1'b0, "PHY reset with no command queued");
+      endcase
     end
     cycles(400);
 
@@ -1192,6 +1249,8 @@ module tcal_tb;
     if (waited >= 40000) begin
       fail("no write-eye step seen on partition 3");
     end
+    // Half a core cycle off the edge, so that every simulator sees the reset between edges.
+    #((core_ps / 2) / 1000.0);
     phy_reset(3, phy_min_ns() + 4.0, 1'b1);
     accepted_before = ctl[3].accepted;
     sweep_wait(ctrl);
@@ -1580,7 +1639,7 @@ module tcal_tb;
       program_partition(p, PREG_DRAIN_WAIT, 32'd64);
       program_partition(p, PREG_ERR_LIMIT, 32'd0);
     end
-    u_pkt.reg_write(8, TREG_TIMING, {16'd0, 8'd40, 8'd18});
+    u_pkt.reg_write(8, TREG_TIMING, {16'd0, 8'd12, 8'd12});
 
     // PHY_CMD
     phy[3].expected.push_back(phy_cmd(CMD_DIE, 8'd0, 8'd2));
