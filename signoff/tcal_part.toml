@@ -170,3 +170,47 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# CLOCK DOMAIN CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_arbiter.calibration_lost", "u_arbiter.nudge0_ack", "u_arbiter.nudge1_ack", "u_cmd_queue.rd_gray", "u_cmd_queue.wr_gray", "u_discard_cross.src_gray", "u_drop0_cross.src_gray", "u_drop1_cross.src_gray", "u_join.hold", "u_nudge0_cross.src_gray", "u_nudge1_cross.src_gray", "u_nudge_drop_cross.src_gray", "u_pattern_fifo.rd_gray", "u_pattern_fifo.wr_gray", "u_read_fifo0.refuse", "u_read_fifo0.u_fifo.rd_gray", "u_read_fifo0.u_fifo.wr_gray", "u_read_fifo1.refuse", "u_read_fifo1.u_fifo.rd_gray", "u_read_fifo1.u_fifo.wr_gray", "u_stream_fifo.rd_gray", "u_stream_fifo.wr_gray", "u_sweep.stop_nudges", "u_sweep.sweep_mode", "u_sweep.track_run", "u_track_cfg0.ack", "u_track_cfg0.request", "u_track_cfg1.ack", "u_track_cfg1.request", "u_tracker0.nudge_request", "u_tracker1.nudge_request", "u_underflow_cross.src_gray", "u_write_cfg.ack", "u_write_cfg.request"]
+reason = "Gray-coded FIFO pointers and event counts, request and acknowledge levels, and mode flags, each held steady in its own domain and taken through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["phy_rst_n", "rst_core_n", "u_arbiter.ready"]
+reason = "both resets, and the TSV side's ready flag, reach the other domains only through reset synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_stream_fifo.mem", "u_pattern_fifo.mem", "u_read_fifo0.u_fifo.mem", "u_read_fifo1.u_fifo.mem", "u_cmd_queue.mem"]
+reason = "FIFO words are read only behind the synchronized write pointer of the same FIFO"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_write_cfg.held", "u_track_cfg0.held", "u_track_cfg1.held"]
+reason = "register settings are held while their synchronized request is seen, and loaded only then"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tracker0.nudge_lane", "u_tracker1.nudge_lane", "u_tracker0.nudge_code", "u_tracker1.nudge_code"]
+reason = "a nudge's lane and code are held from its request until the synchronized acknowledge returns"
+
+[[crossing]]
+scheme = "other"
+from = ["u_launch0.phy_wdata", "u_launch1.phy_wdata"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the launch flops end scan chains; scan_out carries data only in shift mode, where the scan clock alone runs"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+[[allow]]
+what = "unread_input"
+names = ["bc_arg[8]", "bc_arg[9]", "bc_arg[10]", "bc_arg[11]", "bc_arg[12]", "bc_arg[13]", "bc_arg[14]", "bc_arg[15]"]
+reason = "no broadcast command carries more than eight bits of argument; the upper byte of bc_arg is reserved"
