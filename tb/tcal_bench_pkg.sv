@@ -22,6 +22,11 @@ package tcal_bench_pkg;
   realtime core_reset_time = 0.0;
   realtime phy_reset_time[8] = '{8{0.0}};
 
+  // Ports are judged during a reset only once the design has left its power-on reset,
+  // because from a random start the regional reset flops need a few edges to clear.
+  bit core_was_out = 1'b0;
+  bit phy_was_out[8] = '{8{1'b0}};
+
   function automatic void fail(string what);
     errors++;
     if (errors == 1) begin

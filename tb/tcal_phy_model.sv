@@ -66,7 +66,7 @@ module tcal_phy_model #(
     end else if ($realtime > phy_reset_time[PART]) begin
       reset_edges++;
     end
-    if (reset_edges >= 2 && (cmd_valid !== 1'b0 || wvalid0 !== 1'b0 || wvalid1 !== 1'b0 || wdata0 !== '0 || wdata1 !== '0)) begin
+    if (reset_edges >= 2 && phy_was_out[PART] && (cmd_valid !== 1'b0 || wvalid0 !== 1'b0 || wvalid1 !== 1'b0 || wdata0 !== '0 || wdata1 !== '0)) begin
       fail($sformatf("phy%0d: on TSV edge %0d of phy_rst_n, cmd_valid %b, wvalid %b %b, wdata %016h %016h", PART,
                      reset_edges, cmd_valid, wvalid0, wvalid1, wdata0, wdata1));
     end

@@ -437,7 +437,7 @@ module tcal_tb;
     end else if ($realtime > core_reset_time) begin
       core_reset_edges++;
     end
-    if (core_reset_edges >= 2) begin
+    if (core_reset_edges >= 2 && core_was_out) begin
       string ports;
       ports = "";
       if (pkt_in_ready !== 1'b0) begin
@@ -477,10 +477,11 @@ module tcal_tb;
       end
       if (!phy[p].need_loop_off) begin
         loop_off_wait[p] = 0;
-      end else if ($realtime > phy_reset_time[p] && $realtime > core_reset_time) begin
+      end else if ($realtime > phy_reset_time[p] && $realtime > core_reset_time && (core_was_out || rst_core_n)
+                   && (phy_was_out[p] || phy_rst_n[p])) begin
         loop_off_wait[p]++;
       end
-      if ((phy_reset_edges[p] >= 2 || loop_off_wait[p] >= 2) && ctl_wr_ready[p] === 1'b1) begin
+      if (((phy_reset_edges[p] >= 2 && phy_was_out[p]) || loop_off_wait[p] >= 2) && ctl_wr_ready[p] === 1'b1) begin
         phy_late[p] = phy_reset_edges[p] >= 2 ? phy_reset_edges[p] : -loop_off_wait[p];
       end
       if (!phy[p].need_loop_off && phy_rst_n[p] && phy_late[p] != 0) begin
@@ -640,12 +641,18 @@ module tcal_tb;
       begin
         #(core_ns);
         rst_core_n = 1'b1;
+        @(posedge clk_core);
+        core_was_out = 1'b1;
       end
       begin
         #(phy_ns);
         for (int p = 0; p < 8; p++) begin
           phy_rst_n[p] = 1'b1;
           phy[p].reset_release();
+        end
+        @(posedge clk_core);
+        for (int p = 0; p < 8; p++) begin
+          phy_was_out[p] = 1'b1;
         end
       end
     join
@@ -1562,6 +1569,94 @@ module tcal_tb;
     check_nudges(0);
     check_nudges(1);
     check_nudges(6);
+
+    drift_every_lane(1'b1);
+    drift_every_lane(1'b0);
+    check_nudges(0);
+  endtask
+
+  // Every read lane of partition 0 reaches the threshold on the same beat of die 0, from
+  // a burst of about 12 beats. The lanes then wait at the threshold and are nudged one at a
+  // time, lowest lane of each group first. No beat follows the burst, so a lane nudged
+  // to its target cannot cross again, and with the reset threshold of 16 none crosses.
+  task automatic drift_every_lane(bit up);
+    int first;
+    int count[128];
+    int last_lane[2];
+    bit converged;
+    int waited;
+    int accepted;
+
+    quiesce(8'h01, 1'b0);
+    u_pkt.reg_write(0, PREG_CTRL, 32'd0);
+    program_partition(0, PREG_TRACK, {16'hFFFF, 10'd0, 6'd6});
+    phy[0].echo_dies = '{0};
+    for (int i = 0; i < 128; i++) begin
+      phy[0].set_drift(0, i, up ? 1 : -1);
+    end
+    cycles(12);
+    u_pkt.reg_write(0, PREG_CTRL, 32'd1);
+    cycles(12);
+    first = phy[0].log.size();
+    accepted = ctl[0].accepted;
+    traffic(8'h01, 0, 0);
+    waited = 0;
+    while (ctl[0].accepted < accepted + 11 && waited < 200) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    ctl[0].wr_enable = 1'b0;
+
+    converged = 1'b0;
+    waited = 0;
+    while (!converged && waited < 6000) begin
+      cycles(100);
+      waited += 100;
+      converged = 1'b1;
+      for (int i = 0; i < 128; i++) begin
+        if (phy[0].table_code[0][1][i] != phy[0].target[0][i]) begin
+          converged = 1'b0;
+        end
+      end
+    end
+    if (!converged) begin
+      fail($sformatf("lanes of partition 0 one code %s their target never reached it", up ? "below" : "above"));
+    end
+    quiesce(8'h01, 1'b0);
+    if (ctl[0].accepted < accepted + 11 || ctl[0].accepted > accepted + 14) begin
+      fail($sformatf("burst of %0d beats, not about 12", ctl[0].accepted - accepted));
+    end
+
+    // one nudge a lane, in lane order within each group
+    count = '{default: 0};
+    last_lane = '{-1, -1};
+    for (int k = first; k < phy[0].log.size(); k++) begin
+      phy_cmd_t cmd;
+      int lane;
+      int group;
+      cmd = phy[0].log[k].cmd;
+      if (cmd.op != CMD_NUDGE) begin
+        fail($sformatf("phy0: %s among the nudges", phy_cmd_text(cmd)));
+        continue;
+      end
+      lane = cmd.lane[6:0];
+      group = lane / 64;
+      count[lane]++;
+      if (cmd.code[7:5] != 3'd0 || cmd.code[0] != up) begin
+        fail($sformatf("phy0: %s, expected die 0 and direction %0b", phy_cmd_text(cmd), up));
+      end
+      if (count[lane] == 1 && lane < last_lane[group]) begin
+        fail($sformatf("phy0: lane %0d nudged after lane %0d of its group", lane, last_lane[group]));
+      end
+      if (lane > last_lane[group]) begin
+        last_lane[group] = lane;
+      end
+    end
+    for (int i = 0; i < 128; i++) begin
+      if (count[i] != 1) begin
+        fail($sformatf("phy0: read lane %0d nudged %0d times for one threshold crossing", i, count[i]));
+      end
+    end
   endtask
 
   // Register map, pattern staging, refusals and eye reads during record writes.
