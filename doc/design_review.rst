@@ -26,7 +26,7 @@ finding names the testbench run or sign-off check that covers it.
      - The PHY's beat number travels with each beat and counts dropped beats.
        The join pairs only equal numbers, discards the older head otherwise
        and counts the loss. The longest stall that loses nothing is stated.
-     - ``test=stalls``
+     - ``test=read_stall``
    * - A pass that returns 255 beats leaves one expected word behind, and
        every later pass compares beat k with word k - 1 without any flag.
        Beats looped while the code settles pop expected words as well.
@@ -35,7 +35,7 @@ finding names the testbench run or sign-off check that covers it.
        beat 0, and the PHY marks exactly the 256 looped beats valid. The
        expected FIFO and beat count are cleared at each frame, and a step
        without 256 beats is marked invalid.
-     - ``test=frames``
+     - ``test=frame_drop``
    * - Entering a sweep from traffic loses data in flight. Up to 8 read
        beats a group are checked against expected words, accepted writes
        are launched after a sweep of about 1.2 ms, and a nudge still
@@ -53,7 +53,7 @@ finding names the testbench run or sign-off check that covers it.
        it with the flag set, it sends loopback-off, which restores the table
        codes, and sets calibration-lost. ``ctl_wr_ready`` stays 0 until
        that is done.
-     - ``test=resets``
+     - ``test=reset_traffic`` and ``test=reset_sweep``
    * - With ``phy3_rst_n`` alone asserted, the skid stages at the top and in
        the partition still take four write beats, which are launched after
        the reset ends.
@@ -61,7 +61,7 @@ finding names the testbench run or sign-off check that covers it.
      - ``phy<p>_rst_n`` is synchronized into the core domain at both levels
        and clears partition p's stream stages. ``ctl<p>_wr_ready`` stays 0
        until the TSV side's ready flag has crossed back.
-     - ``test=resets``
+     - ``test=reset_traffic`` and ``test=reset_sweep``
    * - Sweep commands reach all eight partitions alike, so no lane is set to
        its own centre. After a write-eye sweep every write lane is left at
        the last swept code.
@@ -69,7 +69,7 @@ finding names the testbench run or sign-off check that covers it.
      - Each partition computes its lanes' centres from its own edges and
        programs them with single-lane commands through its own arbiter. A
        register path lets software load codes too.
-     - ``test=centres``
+     - ``test=workload``
    * - With SLICES = 2 and the pass loop inside the code loop, slice 0 adds
        lanes 0 to 31 to edge state last updated for lanes 64 to 95.
      - serious
@@ -122,7 +122,7 @@ finding names the testbench run or sign-off check that covers it.
      - serious
      - ``phy_wvalid<g>`` per group, launched with the data from the same
        spine and held to the same 30 ps window.
-     - ``test=wvalid``
+     - ``test=write_capture``
    * - A drift nudge goes to whichever die was selected last, not to the
        die that was read, so one die's votes move another die's codes.
      - serious
@@ -137,7 +137,7 @@ finding names the testbench run or sign-off check that covers it.
      - The PHY numbers the beats (``phy_rseq<g>[3:0]``, equal in both
        groups), the join discards the older head, and after any drop both
        groups refuse beats until the join has emptied both FIFOs.
-     - ``test=stalls``
+     - ``test=read_stall``
    * - ``phy_rst_n`` during a sweep leaves loopback on and the pass
        unfinished, and the other partitions wait for it indefinitely.
      - serious
@@ -145,7 +145,7 @@ finding names the testbench run or sign-off check that covers it.
        ready flag and sets calibration-lost. A partition hit during a sweep
        raises ``seq_abort`` and leaves, and the sequencer goes on without
        it.
-     - ``test=resets``
+     - ``test=reset_traffic`` and ``test=reset_sweep``
    * - The 128 single-lane centre commands of a pass take 128 TSV clocks,
        and nothing holds back the next die select, so codes land in the
        wrong die's table. Loading at sweep end instead would need storage
@@ -154,4 +154,4 @@ finding names the testbench run or sign-off check that covers it.
      - Codes are loaded after each pass. ``seq_ready`` drops at
        ``PASS_END`` and rises once the last code has been sent, and the
        sequencer waits for it.
-     - ``test=centres``
+     - ``test=workload``
