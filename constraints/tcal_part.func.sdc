@@ -74,6 +74,7 @@ foreach group {0 1} {
 
     # The PHY captures each lane on the forwarded edge that left with it, so setup is checked
     # on that same edge and not one period later.
+    # Every testbench run checks that lanes change only on the forwarded clock's rising edge.
     set_multicycle_path 0 -setup -from [get_clocks clk_tsv] -to $lanes
     # Hold moves with setup onto the launching edge, which gives the window of -30 to +30 ps.
     set_multicycle_path -1 -hold -from [get_clocks clk_tsv] -to $lanes

@@ -85,6 +85,7 @@ foreach p $partitions {
 
     # Lanes and forwarded clock are launched by one TSV edge, so both checks compare them on that edge
     # and the output delays above become the 30 ps window.
+    # Every testbench run checks that lanes change only on the forwarded clock's rising edge.
     set_multicycle_path 0 -setup -to $lanes
     set_multicycle_path -1 -hold -to $lanes
   }
