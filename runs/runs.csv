@@ -24,3 +24,4 @@ top_cts_3,top,working tree,4_cts,-79.2,-18173.8,8.5,,,,own trunk of 18 BUFx24 on
 top_grt_3,top,working tree,5_1_grt,-22.3,-2387.9,-3.2,0,,,as top_cts_3; 544.1 to 641.7 ps at SS (97.6) and 342.1 to 418.8 at FF (76.7); port registers -30.9 to +33.8 ps from the mean at SS; 10343 more hold cells (15232 in all); FF +84.4/+5.3
 signoff_part_1,part,295d17e,6_final,8.7,0.0,-33.2,0,0,8131,whole sign-off run: 14 passed; netlist unreadable (cell and net of one name); shift hold on synchronizer first stages
 signoff_part_2,part,f07a15d,6_final,9.6,0.0,8.9,0,0,8131,restricted sign-off runs: slack, power (32.1 mW), ir (0.40%), equiv, rtl, structure, crossings and parasitics pass
+signoff_part_3,part,f07a15d,6_final,9.6,0.0,8.9,0,0,8131,whole sign-off with --record: 26 checks pass; failed only on a stale pending row for the record
