@@ -186,3 +186,15 @@ FORCE:
 
 -include flow/top/top.mk
 -include ci.mk
+
+# FINAL LAYOUT INPUTS OF THE OWN CHECKS
+# Both levels' final netlists and each corner's extracted wires, read flat by the checks in scripts/.
+FLAT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PART_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+FLAT_SLOW_LIBS := $(PART_SLOW_LIBS) $(ASAP7_LIB)/fakeram_256x128.lib
+FLAT_FAST_LIBS := $(PART_FAST_LIBS) $(ASAP7_LIB)/fakeram_256x128.lib
+PART_FINAL_NETLIST := $(PART_RESULTS)/6_final.v
+TOP_FINAL_NETLIST := $(TOP_RESULTS)/6_final.v
+part_final_spef = $(PART_REPORTS)/6_final_$(1).spef
+top_final_spef = $(TOP_REPORTS)/6_final$(if $(filter fast,$(1)),_fast).spef
+
+-include $(sort $(wildcard scripts/*.mk))
