@@ -28,3 +28,4 @@ PNR_TOP_CTS_ARGS := -max_skew 60
 # limit asks for. At the top that took 21,443 nets after global route and overflowed, so a hook turns
 # it off before global route.
 PNR_TOP_SETTINGS := PRE_GLOBAL_ROUTE_TCL=$(abspath tools/top_pre_grt.tcl)
+include tools/sim.mk
