@@ -159,6 +159,7 @@ def write_bench(level, classified, out):
     resets = []
     checked = []
     excluded = []
+    readies = []
 
     # SIGNALS
     for direction, name, width, row, groups in classified:
@@ -173,6 +174,8 @@ def write_bench(level, classified, out):
                 resets.append((name, value, groups))
             elif kind == "hold":
                 lines.append(f"  logic {vector}{name} = '{value};")
+                if value == 1:
+                    readies.append(name)
             else:
                 lines.append(f"  logic {vector}{name} = 'x;")
         else:
@@ -182,6 +185,14 @@ def write_bench(level, classified, out):
             else:
                 excluded.append((name, row[2]))
         connections.append(f".{name}({name})")
+    lines.append("")
+
+    # READY INPUTS
+    # +ready_low holds every ready input at 0, so that a flop that would unload itself keeps its X.
+    lines.append("  initial if ($test$plusargs(\"ready_low\")) begin")
+    for name in readies:
+        lines.append(f"    {name} = 1'b0;")
+    lines.append("  end")
     lines.append("")
 
     # CLOCKS
