@@ -160,6 +160,7 @@ def write_bench(level, classified, out):
     checked = []
     excluded = []
     readies = []
+    unknown = []
 
     # SIGNALS
     for direction, name, width, row, groups in classified:
@@ -178,6 +179,7 @@ def write_bench(level, classified, out):
                     readies.append(name)
             else:
                 lines.append(f"  logic {vector}{name} = 'x;")
+                unknown.append((name, row[3]))
         else:
             lines.append(f"  wire {vector}{name};")
             if row[1]:
@@ -217,7 +219,7 @@ def write_bench(level, classified, out):
         quarter = 666 // 4 if domain == "core" else 1000 // 4
         minimum = 18 if domain == "core" else 16
         lines.append("  initial begin")
-        lines.append(f"    int clocks = {RESET_CLOCKS};")
+        lines.append(f"    static int clocks = {RESET_CLOCKS};")
         lines.append(f'    void\'($value$plusargs("{domain}_reset_clocks=%d", clocks));')
         lines.append(f'    if (clocks < {minimum}) $fatal(1, "{name} held for %0d clocks, below its minimum of {minimum}", clocks);')
         lines.append(f"    repeat (clocks) @(posedge {clock});")
@@ -263,6 +265,8 @@ def write_bench(level, classified, out):
     lines.append("    int started_unknown;")
     lines.append("    realtime opened;")
     lines.append("    for (int i = 0; i < $size(first_bad); i++) begin first_bad[i] = 0; last_unknown[i] = -1; known_at[i] = -1; end")
+    for name, reason in unknown:
+        lines.append(f'    $display("X INPUT {name}: {reason}");')
     for name, reason in excluded:
         lines.append(f'    $display("EXCLUDED {name}: {reason}");')
     lines.append("    wait (window);")
