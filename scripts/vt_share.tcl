@@ -64,12 +64,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-proc total {counts} {
-    return [expr {[dict get $counts RVT] + [dict get $counts LVT] + [dict get $counts SLVT]}]
-}
-
 proc report {title counts limit} {
-    set cells [total $counts]
+    set cells [expr {[dict get $counts RVT] + [dict get $counts LVT] + [dict get $counts SLVT]}]
     say $title
     say [format "  %-6s %9s %7s" flavour cells share]
     foreach flavour {RVT LVT SLVT} {
