@@ -529,6 +529,8 @@ def write_bench(path, module, case_values, cycles):
         "    if (!$value$plusargs(\"stimulus=%s\", stimulus_file) || !$value$plusargs(\"response=%s\", response_file))",
         "      $fatal(1, \"scan_shift_tb needs +stimulus= and +response=\");",
         "    $readmemb(stimulus_file, pattern);",
+        f"    if ($isunknown(pattern[0]) || $isunknown(pattern[{cycles - 1}]))",
+        "      $fatal(1, \"%s does not fill the pattern\", stimulus_file);",
         "    response = $fopen(response_file, \"w\");",
         "    if (response == 0)",
         "      $fatal(1, \"cannot write %s\", response_file);",
@@ -641,6 +643,9 @@ def measured_delay(driven, seen):
 
 def check(args):
     out = Path(args.out)
+    for needed in ("trace.json", "stimulus.mem"):
+        if not (out / needed).is_file():
+            raise CheckError(f"{out / needed} is missing; run the prepare step first")
     record = json.loads((out / "trace.json").read_text())
     cycles = record["cycles"]
     width = len(record["chains"])
