@@ -1,0 +1,133 @@
+source [file join [file dirname [info script]] flat_load.tcl]
+
+set out $::env(FLAT_OUT)
+file mkdir $out
+set faults {}
+
+proc fault {text} {
+    lappend ::faults $text
+    puts "FAIL $text"
+}
+
+proc slack_sum {paths} {
+    set total 0.0
+    foreach path $paths {
+        set total [expr {$total + [get_property $path slack]}]
+    }
+    return $total
+}
+
+proc read_text {path} {
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
+proc short_path {path} {
+    format "%-60s %-60s %9.1f" [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]] [get_property $path slack]
+}
+
+if {$flat_dev} {
+    fault "the top's SPEF was left out (FLAT_DEV_NO_TOP_SPEF=1), so these figures are no result"
+}
+
+# PARASITICS
+# A SPEF that misses the netlist leaves wires without load, and the slack looks better than it is.
+report_parasitic_annotation > $out/annotation.txt
+set annotation [read_text $out/annotation.txt]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    fault "parasitic annotation could not be read"
+} else {
+    puts "parasitics: $unannotated drivers without, $partial in part"
+}
+
+# SLACK BY PATH GROUP
+# Each clock's group holds the paths that it captures. The shared groups hold recovery and removal,
+# set_max_delay and gating checks, whatever their clocks. The timer reads an unknown group name
+# as every path, so the names are taken from its own list.
+set clock_names [lsort -dictionary [lmap clock [all_clocks] { get_name $clock }]]
+set groups [lsearch -all -inline -not -exact [sta::path_group_names] unconstrained]
+foreach clock $clock_names {
+    if {$clock ni $groups} {
+        fault "$clock has no path group"
+    }
+}
+set summary [open $out/summary.txt w]
+puts $summary "flat timing of tcal_top, $flat_mode mode, $flat_corner corner"
+puts $summary ""
+puts $summary [format "%-16s %10s %12s %8s   %10s %12s %8s" group setup_wns setup_tns failing hold_wns hold_tns failing]
+foreach group [concat $clock_names [lsort [lmap group $groups { expr {$group in $clock_names ? [continue] : $group} }]]] {
+    set row [list $group]
+    foreach kind {max min} {
+        if {[catch {
+            set worst [find_timing_paths -path_delay $kind -path_group [list $group] -sort_by_slack]
+            set failing [find_timing_paths -path_delay $kind -path_group [list $group] -group_path_count 1000000 -slack_max 0]
+        } message]} {
+            fault "$group $kind paths could not be found: $message"
+            lappend row ? ? ?
+            continue
+        }
+        if {[llength $worst] == 0} {
+            # A clock that times nothing has lost its constraints or its network.
+            if {$group in $clock_names} {
+                fault "$group captures no [expr {$kind eq "max" ? "setup" : "hold"}] path"
+            }
+            lappend row - - -
+            continue
+        }
+        set wns [get_property [lindex $worst 0] slack]
+        lappend row [format %.1f $wns] [format %.1f [slack_sum $failing]] [llength $failing]
+        if {$wns < 0} {
+            fault "[expr {$kind eq "max" ? "setup" : "hold"}] of $group: worst slack [format %.1f $wns] ps, [llength $failing] endpoints failing"
+        }
+    }
+    puts $summary [format "%-16s %10s %12s %8s   %10s %12s %8s" {*}$row]
+}
+
+# WORST PATHS
+foreach kind {max min} title {setup hold} {
+    puts $summary ""
+    puts $summary "ten worst $title paths"
+    puts $summary [format "%-60s %-60s %9s" startpoint endpoint slack]
+    set paths [find_timing_paths -path_delay $kind -group_path_count 10 -sort_by_slack]
+    set ranked [lsort -real -index 0 [lmap path $paths { list [get_property $path slack] $path }]]
+    if {[llength $ranked] == 0} {
+        fault "no $title path was found"
+    }
+    foreach entry [lrange $ranked 0 9] {
+        puts $summary [short_path [lindex $entry 1]]
+    }
+}
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1 > $out/setup_paths.rpt
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1 > $out/hold_paths.rpt
+
+# UNCONSTRAINED ENDPOINTS
+# The ports of the forwarded clocks are clock sources, so they are listed here but carry no data.
+check_setup -unconstrained_endpoints -verbose > $out/unconstrained.txt
+set listed [read_text $out/unconstrained.txt]
+set endpoints [lmap line [split $listed \n] { expr {[string match "  *" $line] ? [string trim $line] : [continue]} }]
+if {[regexp {There are (\d+) unconstrained endpoints} $listed -> count] && $count != [llength $endpoints]} {
+    fault "unconstrained endpoints: $count counted but [llength $endpoints] listed"
+}
+puts $summary ""
+puts $summary "[llength $endpoints] unconstrained endpoints (all in unconstrained.txt)"
+foreach endpoint [lrange $endpoints 0 19] {
+    puts $summary "  $endpoint"
+}
+
+# VERDICT
+puts $summary ""
+foreach text $faults {
+    puts $summary "FAIL $text"
+}
+if {[llength $faults]} {
+    puts $summary "FAIL flat timing $flat_mode $flat_corner: [llength $faults] faults"
+} else {
+    puts $summary "PASS flat timing $flat_mode $flat_corner"
+}
+close $summary
+puts [read_text $out/summary.txt]
+exit [expr {[llength $faults] ? 1 : 0}]
