@@ -305,6 +305,9 @@ class Design:
             drivers[bit] = ("port", bit, None)
         for position, (cell, name, pins, line) in enumerate(module.instances):
             definition = self.definition(cell)
+            if definition is None and not pins:
+                pins_of.append({})
+                continue
             if definition is None:
                 raise CheckError(f"{module.path}:{line}: no model or module for cell {cell} ({name})")
             bit_pins = {}
@@ -583,6 +586,19 @@ def prepare(args):
     if args.top not in modules:
         raise CheckError(f"module {args.top} is not in {' '.join(args.netlist)}")
     design = Design(library, modules)
+
+    # Physical cells (fill, decap, tap) have no model, so they get empty ones if they connect nothing.
+    stubs = {}
+    for module in modules.values():
+        for cell, name, pins, line in module.instances:
+            if design.definition(cell) is None:
+                if pins:
+                    raise CheckError(f"{module.path}:{line}: no model or module for cell {cell} ({name})")
+                stubs[cell] = stubs.get(cell, 0) + 1
+    (out / "physical_cells.v").write_text("".join(f"module {cell};\nendmodule\n" for cell in sorted(stubs)))
+    if stubs:
+        print(f"empty models for {sum(stubs.values())} physical cells: {' '.join(sorted(stubs))}")
+
     summary = design.trace_module(args.top)
     top = modules[args.top]
 
@@ -606,7 +622,9 @@ def prepare(args):
     case_values = shift_case_values(args.sdc)
     write_bench(out / "scan_shift_tb.sv", top, case_values, cycles)
     with open(out / "files.f", "w") as filelist:
-        for path in model_files + [str(Path(path).resolve()) for path in args.macro + args.netlist]:
+        sources = model_files + [str(out / "physical_cells.v")]
+        sources += [str(Path(path).resolve()) for path in args.macro + args.netlist]
+        for path in sources:
             filelist.write(path + "\n")
         filelist.write(str((out / "scan_shift_tb.sv").resolve()) + "\n")
 
