@@ -1,0 +1,54 @@
+.PHONY: lane-skew lane-skew-part lane-skew-test
+
+LANE_SKEW_BUILD := $(BUILD)/lane_skew
+LANE_SKEW_TOP_NETLIST ?= $(TOP_FINAL_NETLIST)
+LANE_SKEW_PART_NETLIST ?= $(PART_FINAL_NETLIST)
+LANE_SKEW_TEST_LEVEL ?= part
+FLAT_DEV_NO_TOP_SPEF ?= 0
+
+lane_skew_libs = $(if $(filter top,$(1)),$(if $(filter fast,$(2)),$(FLAT_FAST_LIBS),$(FLAT_SLOW_LIBS)),$(if $(filter fast,$(2)),$(PART_FAST_LIBS),$(PART_SLOW_LIBS)))
+lane_skew_sdc = $(abspath $(if $(filter top,$(1)),$(TOP_SDC),$(PART_SDC)))
+
+# lane_skew level,corner,output folder,edit: one timing session, then its table or why it stopped
+define lane_skew
+rm -f $(3)/lane_skew_$(1)_$(2).txt $(3)/lane_skew_$(1)_$(2).csv; \
+LANE_SKEW_LEVEL=$(1) LANE_SKEW_OUT=$(3) LANE_SKEW_EDIT='$(4)' \
+FLAT_CORNER=$(2) FLAT_MODE=func FLAT_LIBS='$(call lane_skew_libs,$(1),$(2))' FLAT_LEFS='$(FLAT_LEFS)' \
+FLAT_SDC=$(call lane_skew_sdc,$(1)) FLAT_DEV_NO_TOP_SPEF=$(FLAT_DEV_NO_TOP_SPEF) \
+FLAT_PART_NETLIST=$(LANE_SKEW_PART_NETLIST) FLAT_PART_SPEF=$(call part_final_spef,$(2)) \
+FLAT_TOP_NETLIST=$(LANE_SKEW_TOP_NETLIST) FLAT_TOP_SPEF=$(call top_final_spef,$(2)) \
+$(PNR_EXE) -exit -threads $(NUM_CORES) scripts/lane_skew.tcl > $(3)/lane_skew_$(1)_$(2).log 2>&1 || status=1; \
+cat $(3)/lane_skew_$(1)_$(2).txt 2>/dev/null || { grep -E '^(FAIL|Error)' $(3)/lane_skew_$(1)_$(2).log || tail -20 $(3)/lane_skew_$(1)_$(2).log; status=1; }
+endef
+
+# Both corners run even when the first fails, so that one call shows everything.
+lane-skew:
+	@mkdir -p $(LANE_SKEW_BUILD)
+	@status=0; \
+	$(call lane_skew,top,slow,$(LANE_SKEW_BUILD)); \
+	$(call lane_skew,top,fast,$(LANE_SKEW_BUILD)); \
+	exit $$status
+
+lane-skew-part:
+	@mkdir -p $(LANE_SKEW_BUILD)
+	@status=0; \
+	$(call lane_skew,part,slow,$(LANE_SKEW_BUILD)); \
+	$(call lane_skew,part,fast,$(LANE_SKEW_BUILD)); \
+	exit $$status
+
+# The check must fail on a write lane and a read lane behind a slow buffer, and on a lane
+# that is left untimed.
+LANE_SKEW_TEST := $(LANE_SKEW_BUILD)/test
+LANE_SKEW_TEST_CSV := $(LANE_SKEW_TEST)/lane_skew_$(LANE_SKEW_TEST_LEVEL)_slow.csv
+
+lane-skew-test:
+	@mkdir -p $(LANE_SKEW_TEST)
+	@status=0; \
+	$(call lane_skew,$(LANE_SKEW_TEST_LEVEL),slow,$(LANE_SKEW_TEST),$(abspath tests/cases/lane_skew_bad.tcl)); \
+	test $$status -ne 0
+	grep -q '^edited by ' $(LANE_SKEW_TEST)/lane_skew_$(LANE_SKEW_TEST_LEVEL)_slow.log
+	grep -E 'write0,(phy|phy6)_wdata0\[5\],.*,FAIL,' $(LANE_SKEW_TEST_CSV)
+	grep -E 'read1,(phy|phy6)_rdata1\[3\],.*,FAIL,' $(LANE_SKEW_TEST_CSV)
+	grep -E 'write1,(phy|phy6)_wdata1\[7\],.*,UNMEASURED,' $(LANE_SKEW_TEST_CSV)
+	grep -E 'read0,(phy|phy6)_rseq0\[2\],.*,UNMEASURED,' $(LANE_SKEW_TEST_CSV)
+	grep -q '^FAIL lane skew' $(LANE_SKEW_TEST)/lane_skew_$(LANE_SKEW_TEST_LEVEL)_slow.txt
