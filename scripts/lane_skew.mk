@@ -1,4 +1,4 @@
-.PHONY: lane-skew lane-skew-part lane-skew-test
+.PHONY: lane-skew lane-skew-part lane-skew-compare lane-skew-test
 
 LANE_SKEW_BUILD := $(BUILD)/lane_skew
 LANE_SKEW_TOP_NETLIST ?= $(TOP_FINAL_NETLIST)
@@ -34,6 +34,14 @@ lane-skew-part:
 	@status=0; \
 	$(call lane_skew,part,slow,$(LANE_SKEW_BUILD)); \
 	$(call lane_skew,part,fast,$(LANE_SKEW_BUILD)); \
+	exit $$status
+
+# Top less partition for every lane, from the tables that lane-skew and lane-skew-part left.
+lane-skew-compare:
+	@status=0; \
+	$(foreach corner,slow fast,python3 scripts/lane_skew_compare.py --corner $(corner) \
+		--top $(LANE_SKEW_BUILD)/lane_skew_top_$(corner).csv \
+		--part $(LANE_SKEW_BUILD)/lane_skew_part_$(corner).csv || status=1;) \
 	exit $$status
 
 # The check must fail on a write lane and a read lane behind a slow buffer, and on a lane
