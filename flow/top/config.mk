@@ -21,6 +21,10 @@ export SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 export ADDITIONAL_LEFS = $(SRAM_LEF) $(TOP_PART_LEF)
 export ADDITIONAL_LIBS = $(SRAM_LIB) $(TOP_PART_SLOW_LIB)
 
+# The partition's layout is merged into the top's GDS; the SRAM has an abstract alone.
+export ADDITIONAL_GDS = $(TOP_PART_GDS)
+export GDS_ALLOW_EMPTY = fakeram.*
+
 # LIBRARIES AND CORNERS
 export ASAP7_USE_VT = LVT RVT
 export CORNER = WC
@@ -61,10 +65,11 @@ export TNS_END_PERCENT = 100
 # sinks with the insertion that their views give. PNR_TOP_CTS_ARGS holds the router's own options.
 export CTS_ARGS = $(PNR_TOP_CTS_ARGS)
 
-# Port budgets follow the tree, so the constraints are read again before repair.
+# Port budgets follow the tree, so the constraints are read again before repair, with the repair
+# scope that the floorplan step appended.
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
-export POST_CTS_SDC = $(SDC_FILE)
+export POST_CTS_SDC = $(RESULTS_DIR)/1_2_yosys.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # REPORTS

@@ -15,6 +15,7 @@ TOP_PART_DIR := $(if $(wildcard $(TOP_PART_VIEWS)/tcal_part.lef),$(TOP_PART_VIEW
 TOP_PART_LEF := $(TOP_PART_DIR)/tcal_part.lef
 TOP_PART_SLOW_LIB := $(TOP_PART_DIR)/tcal_part_slow.lib
 TOP_PART_FAST_LIB := $(TOP_PART_DIR)/tcal_part_fast.lib
+TOP_PART_GDS := $(PART_BUILD)/final/tcal_part.gds
 TOP_SRAM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 
 # LIBRARIES
@@ -37,7 +38,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/top/config.mk) WORK_HOME=$(TOP_BUILD) \
 	NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(PNR_EXE) PNR_TOP_CTS_ARGS='$(PNR_TOP_CTS_ARGS)' $(PNR_TOP_SETTINGS) \
 	DONT_USE_CELLS='$(TOP_DONT_USE)' SYNTH_NETLIST_FILES=$(TOP_NETLIST) \
-	TOP_PART_LEF=$(TOP_PART_LEF) TOP_PART_SLOW_LIB=$(TOP_PART_SLOW_LIB) TOP_PART_FAST_LIB=$(TOP_PART_FAST_LIB) \
+	TOP_PART_LEF=$(TOP_PART_LEF) TOP_PART_GDS=$(TOP_PART_GDS) TOP_PART_SLOW_LIB=$(TOP_PART_SLOW_LIB) TOP_PART_FAST_LIB=$(TOP_PART_FAST_LIB) \
 	$(TOP_FLOW_OVERRIDES) \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
@@ -52,12 +53,12 @@ endef
 
 $(eval $(call top_stage_hash,synth,$(TOP_RTL) $(TOP_SDC) $(TOP_PART_SLOW_LIB) tools/synth_top.tcl tools/tools.mk,$(TOP_SYNTH_DONT_USE) $(TOP_SLOW_LIBS) $(SYNTH_EFFORT)))
 $(eval $(call top_stage_hash,floorplan,$(TOP_STAMPS)/synth.sha $(TOP_PART_LEF) $(TOP_PART_FAST_LIB) flow/top/config.mk \
-	flow/top/plan.tcl flow/top/die.tcl flow/top/floorplan.tcl flow/top/pdn.tcl flow/common/scan_swap.tcl,$(TOP_DONT_USE) $(TOP_FLOW_OVERRIDES)))
+	flow/top/plan.tcl flow/top/die.tcl flow/top/floorplan.tcl flow/top/pdn.tcl flow/common/scan_swap.tcl flow/top/repair_scope.sdc,$(TOP_DONT_USE) $(TOP_FLOW_OVERRIDES)))
 $(eval $(call top_stage_hash,place,$(TOP_STAMPS)/floorplan.sha flow/top/report_placed.tcl flow/top/stitch.tcl \
 	flow/top/scan_stitch.tcl flow/top/scan_enable.tcl $(TOP_SHIFT_SDC)))
 $(eval $(call top_stage_hash,cts,$(TOP_STAMPS)/place.sha flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/common/post_cts.tcl))
 $(eval $(call top_stage_hash,route,$(TOP_STAMPS)/cts.sha))
-$(eval $(call top_stage_hash,final,$(TOP_STAMPS)/route.sha))
+$(eval $(call top_stage_hash,final,$(TOP_STAMPS)/route.sha $(TOP_PART_GDS)))
 
 # top_report stage,mode,sdc[,fast]: timing by clock at SS, or at FF, and in the functional mode at SS a
 # DEF of the stage
@@ -90,6 +91,7 @@ top-route: $(TOP_STAMPS)/route.done
 top-final: $(TOP_STAMPS)/final.done
 
 $(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.sha | $(TOP_STAMPS)/synth.done
+	cat $(TOP_SDC) flow/top/repair_scope.sdc > $(TOP_RESULTS)/1_2_yosys.sdc
 	$(TOP_FLOW) do-1_synth do-floorplan
 	touch $@
 
@@ -98,7 +100,7 @@ $(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.sha | $(TOP_STAMPS)/synth.
 $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.sha | $(TOP_STAMPS)/floorplan.done
 	$(TOP_FLOW) do-place do-3_6_place_repair_timing
 	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
-	$(call top_report,3_place,func,$(TOP_RESULTS)/3_place.sdc)
+	$(call top_report,3_place,func,$(abspath $(TOP_SDC)))
 	$(call top_report,3_place,shift,$(abspath $(TOP_SHIFT_SDC)))
 	cat $(TOP_REPORTS)/3_place_timing.txt $(TOP_REPORTS)/3_place_shift_timing.txt
 	touch $@
