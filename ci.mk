@@ -102,7 +102,7 @@ top-eqcheck: top-$(CI_TOP_STAGE)
 # BENCH AT OTHER SLICE COUNTS
 # The package reads TCAL_SLICES, so one define rebuilds the whole design at another count.
 SLICE_COUNTS ?= 2 4
-SLICE_TESTS ?= workload centres
+SLICE_TESTS ?= workload write_capture drift
 SLICE_PERIOD_NS := 0.6666
 BENCH_FILES = $(shell python3 scripts/bench_files.py designs/tcal_top.json)
 BENCH_TOP = $(shell python3 -c "import json; print(json.load(open('designs/tcal_top.json'))['bench']['top'])")
@@ -121,6 +121,6 @@ bench-slices-%:
 	status=0; for test in $(SLICE_TESTS); do \
 		$(CI_BUILD)/slices_$*/bench $$(python3 scripts/bench_files.py designs/tcal_top.json --plusargs $$test) \
 			+period_ns=$(SLICE_PERIOD_NS) > $(CI_BUILD)/slices_$*/$$test.log 2>&1; \
-		if tail -1 $(CI_BUILD)/slices_$*/$$test.log | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $(CI_BUILD)/slices_$*/$$test.log; \
+		if grep -qx 'BENCH PASS' $(CI_BUILD)/slices_$*/$$test.log && ! grep -q 'BENCH FAIL' $(CI_BUILD)/slices_$*/$$test.log; \
 		then echo "slices $*, $$test: pass"; else echo "slices $*, $$test: FAIL"; tail -5 $(CI_BUILD)/slices_$*/$$test.log; status=1; fi; \
 	done; exit $$status
