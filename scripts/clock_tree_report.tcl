@@ -20,6 +20,18 @@ if {$flat_dev} {
     fault "the top's SPEF was left out (FLAT_DEV_NO_TOP_SPEF=1), so these figures are no result"
 }
 
+# PARASITICS
+# A driver whose wires reach only some of its loads marks a net where the two levels' wires were not
+# joined, and the arrivals behind it are too early.
+with_output_to_variable annotation report_parasitic_annotation
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    fault "parasitic annotation could not be read"
+    set unannotated ?
+} elseif {$partial > 0} {
+    fault "$partial drivers have wires to only some of their loads"
+}
+
 # TARGETS
 # One line a clock pattern with its insertion and skew limits in ps, or - where only a report is
 # wanted. The first line that matches a clock counts, and a clock that matches none is a fault.
@@ -160,12 +172,13 @@ close $table
 # NOTES AND VERDICT
 set notes [open $out/clock_tree.txt a]
 puts $notes ""
-puts $notes "$flat_mode mode, $flat_corner corner. Arrivals of the rising edge at every register clock pin, min early"
-puts $notes "and insertion late, derates included. skew_ps is global skew (latest late less earliest early over"
-puts $notes "all sinks of the clock). late_sk is the same over late arrivals alone, without the derates' spread.
-A forwarded clock's one sink is its port, so its skew is only that spread. setup_sk and hold_sk are the worst skew between the launch and capture flops"
-puts $notes "of timed paths, with uncertainty and CRPR. slew_ps is the largest transition at a sink."
-puts $notes "$memories SRAM clock pins are left out."
+puts $notes "$flat_mode mode, $flat_corner corner. Arrivals of the rising edge at every register clock pin,"
+puts $notes "min early and insertion late, derates included. skew_ps is global skew: latest late less"
+puts $notes "earliest early over all sinks of the clock. late_sk is the same over late arrivals alone,"
+puts $notes "without the derates' spread. A forwarded clock's one sink is its port, so its skew is only"
+puts $notes "that spread. setup_sk and hold_sk are the worst skew between launch and capture flops of"
+puts $notes "timed paths, with uncertainty and CRPR. slew_ps is the largest transition at a sink."
+puts $notes "$memories SRAM clock pins are left out. $unannotated drivers have no wires (flat-timing lists those with loads)."
 foreach text $faults {
     puts $notes "FAIL $text"
 }

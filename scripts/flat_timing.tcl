@@ -35,13 +35,45 @@ if {$flat_dev} {
 
 # PARASITICS
 # A SPEF that misses the netlist leaves wires without load, and the slack looks better than it is.
-report_parasitic_annotation > $out/annotation.txt
+# A driver whose wires reach only some of its loads marks a net where the two levels' wires were
+# not joined. Drivers without wires are expected only where nothing is connected.
+report_parasitic_annotation -report_unannotated > $out/annotation.txt
 set annotation [read_text $out/annotation.txt]
+set wires "parasitics: not read"
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     fault "parasitic annotation could not be read"
 } else {
-    puts "parasitics: $unannotated drivers without, $partial in part"
+    set bare {}
+    set unknown 0
+    foreach line [split $annotation \n] {
+        if {![string match " *" $line]} {
+            continue
+        }
+        set name [string trim $line]
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] == 0} {
+            set pin [get_ports -quiet $name]
+        }
+        if {[llength $pin] == 0} {
+            incr unknown
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+            lappend bare $name
+        }
+    }
+    if {$unknown} {
+        fault "$unknown drivers in the annotation report could not be found"
+    }
+    set wires "parasitics: $unannotated drivers without wires, [llength $bare] of them with loads, $partial with wires in part"
+    if {$partial > 0} {
+        fault "$partial drivers have wires to only some of their loads (annotation.txt)"
+    }
+    if {[llength $bare] > 0} {
+        fault "[llength $bare] drivers with loads have no wires, such as [lindex $bare 0]"
+    }
 }
 
 # SLACK BY PATH GROUP
@@ -57,6 +89,7 @@ foreach clock $clock_names {
 }
 set summary [open $out/summary.txt w]
 puts $summary "flat timing of tcal_top, $flat_mode mode, $flat_corner corner"
+puts $summary $wires
 puts $summary ""
 puts $summary [format "%-16s %10s %12s %8s   %10s %12s %8s" group setup_wns setup_tns failing hold_wns hold_tns failing]
 foreach group [concat $clock_names [lsort [lmap group $groups { expr {$group in $clock_names ? [continue] : $group} }]]] {
