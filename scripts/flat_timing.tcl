@@ -9,14 +9,6 @@ proc fault {text} {
     puts "FAIL $text"
 }
 
-proc slack_sum {paths} {
-    set total 0.0
-    foreach path $paths {
-        set total [expr {$total + [get_property $path slack]}]
-    }
-    return $total
-}
-
 proc read_text {path} {
     set channel [open $path]
     set text [read $channel]
@@ -76,48 +68,88 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     }
 }
 
-# SLACK BY PATH GROUP
+# SLACK BY PATH GROUP AND BY CLOCK
+# {worst total count} of the setup (max) or hold (min) paths that the options select, or nothing
+# where they select none. An endpoint counts once a group.
+proc slack_figures {kind selection} {
+    set worst_paths [find_timing_paths -path_delay $kind {*}$selection -sort_by_slack]
+    if {[llength $worst_paths] == 0} {
+        return {}
+    }
+    set worst [tcl::mathfunc::min {*}[lmap path $worst_paths { get_property $path slack }]]
+    set failing [find_timing_paths -path_delay $kind {*}$selection -group_path_count 1000000 -slack_max 0]
+    set total 0.0
+    foreach path $failing {
+        set total [expr {$total + [get_property $path slack]}]
+    }
+    return [list $worst $total [llength $failing]]
+}
+
+set row_format "%-16s %10s %12s %8s   %10s %12s %8s"
+set clock_names [lsort -dictionary [lmap clock [all_clocks] { get_name $clock }]]
+
 # Each clock's group holds the paths that it captures. The shared groups hold recovery and removal,
 # set_max_delay and gating checks, whatever their clocks. The timer reads an unknown group name
 # as every path, so the names are taken from its own list.
-set clock_names [lsort -dictionary [lmap clock [all_clocks] { get_name $clock }]]
 set groups [lsearch -all -inline -not -exact [sta::path_group_names] unconstrained]
 foreach clock $clock_names {
     if {$clock ni $groups} {
         fault "$clock has no path group"
     }
 }
+set shared [lsort [lmap group $groups { expr {$group in $clock_names ? [continue] : $group} }]]
+set group_rows {}
+foreach group [concat $clock_names $shared] {
+    set row [list $group]
+    foreach kind {max min} check {setup hold} {
+        if {[catch {slack_figures $kind [list -path_group [list $group]]} figures]} {
+            fault "$check paths of $group could not be found: $figures"
+            lappend row ? ? ?
+        } elseif {[llength $figures] == 0} {
+            # A clock that times nothing has lost its constraints or its network.
+            if {$group in $clock_names} {
+                fault "$group captures no $check path"
+            }
+            lappend row - - -
+        } else {
+            lassign $figures worst total count
+            lappend row [format %.1f $worst] [format %.1f $total] $count
+            if {$worst < 0} {
+                fault "$check of $group: worst slack [format %.1f $worst] ps, $count endpoints failing"
+            }
+        }
+    }
+    lappend group_rows $row
+}
+
+# By capture clock over every group, so that a clock's share of the shared groups shows too.
+set clock_rows {}
+foreach clock $clock_names {
+    set row [list $clock]
+    foreach kind {max min} check {setup hold} {
+        if {[catch {slack_figures $kind [list -to [get_clocks $clock]]} figures]} {
+            fault "$check paths to $clock could not be found: $figures"
+            lappend row ? ? ?
+        } elseif {[llength $figures] == 0} {
+            lappend row - - -
+        } else {
+            lassign $figures worst total count
+            lappend row [format %.1f $worst] [format %.1f $total] $count
+        }
+    }
+    lappend clock_rows $row
+}
+
 set summary [open $out/summary.txt w]
 puts $summary "flat timing of tcal_top, $flat_mode mode, $flat_corner corner"
 puts $summary $wires
-puts $summary ""
-puts $summary [format "%-16s %10s %12s %8s   %10s %12s %8s" group setup_wns setup_tns failing hold_wns hold_tns failing]
-foreach group [concat $clock_names [lsort [lmap group $groups { expr {$group in $clock_names ? [continue] : $group} }]]] {
-    set row [list $group]
-    foreach kind {max min} {
-        if {[catch {
-            set worst [find_timing_paths -path_delay $kind -path_group [list $group] -sort_by_slack]
-            set failing [find_timing_paths -path_delay $kind -path_group [list $group] -group_path_count 1000000 -slack_max 0]
-        } message]} {
-            fault "$group $kind paths could not be found: $message"
-            lappend row ? ? ?
-            continue
-        }
-        if {[llength $worst] == 0} {
-            # A clock that times nothing has lost its constraints or its network.
-            if {$group in $clock_names} {
-                fault "$group captures no [expr {$kind eq "max" ? "setup" : "hold"}] path"
-            }
-            lappend row - - -
-            continue
-        }
-        set wns [get_property [lindex $worst 0] slack]
-        lappend row [format %.1f $wns] [format %.1f [slack_sum $failing]] [llength $failing]
-        if {$wns < 0} {
-            fault "[expr {$kind eq "max" ? "setup" : "hold"}] of $group: worst slack [format %.1f $wns] ps, [llength $failing] endpoints failing"
-        }
+foreach title {"by path group" "by capture clock, all groups"} rows [list $group_rows $clock_rows] {
+    puts $summary ""
+    puts $summary $title
+    puts $summary [format $row_format {} setup_wns setup_tns failing hold_wns hold_tns failing]
+    foreach row $rows {
+        puts $summary [format $row_format {*}$row]
     }
-    puts $summary [format "%-16s %10s %12s %8s   %10s %12s %8s" {*}$row]
 }
 
 # WORST PATHS
