@@ -198,3 +198,12 @@ part_final_spef = $(PART_REPORTS)/6_final_$(1).spef
 top_final_spef = $(TOP_REPORTS)/6_final$(if $(filter fast,$(1)),_fast).spef
 
 -include $(sort $(wildcard scripts/*.mk))
+
+# WHOLE SIGN-OFF
+# Every level rebuilt to GDS, the sign-off command at each level, then the project's own checks.
+.PHONY: signoff checks-test
+signoff:
+	bash scripts/signoff.sh
+
+# Each own check on its bad input, where it must fail
+checks-test: scan-shift-test xcheck-test vt-share-test core-util-test flat-timing-test clock-tree-report-test lane-skew-test

@@ -2,33 +2,14 @@
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
-mkdir -p build/ci
 export NUM_CORES=${NUM_CORES:-4}
-passed=0
-failed=0
-summary=()
-
-step() {
-  local name=$1
-  shift
-  local log=build/ci/$name.log
-  local start=$SECONDS
-  echo "== $name: $*"
-  if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
-    summary+=("$(printf '%-16s passed %6d s' "$name" $((SECONDS - start)))")
-    echo "   passed in $((SECONDS - start)) s"
-  else
-    failed=$((failed + 1))
-    summary+=("$(printf '%-16s FAILED %6d s  %s' "$name" $((SECONDS - start)) "$log")")
-    echo "   FAILED in $((SECONDS - start)) s, last lines of $log:"
-    tail -25 "$log" | sed 's/^/   | /'
-  fi
-}
+STEP_DIR=build/ci/steps
+source scripts/steps.sh
 
 # BENCH
-step bench_part make ci-bench-part
-step bench_top make ci-bench-top
+# The sign-off command's bench, mutant and coverage runs take longest, so they run beside the flow.
+step_background bench_part make ci-bench-part
+step_background bench_top make ci-bench-top
 
 # PARTITION
 step flow_part make part-ci
@@ -45,8 +26,4 @@ step flow_top make top-ci
 step early_top make ci-top-early
 step eqcheck_top make top-eqcheck
 
-echo
-printf '%s\n' "${summary[@]}"
-echo "total $SECONDS s"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+finish_steps

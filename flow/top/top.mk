@@ -56,7 +56,7 @@ $(eval $(call top_stage_hash,floorplan,$(TOP_STAMPS)/synth.sha $(TOP_PART_LEF) $
 	flow/top/plan.tcl flow/top/die.tcl flow/top/floorplan.tcl flow/top/pdn.tcl flow/common/scan_swap.tcl flow/top/repair_scope.sdc,$(TOP_DONT_USE) $(TOP_FLOW_OVERRIDES)))
 $(eval $(call top_stage_hash,place,$(TOP_STAMPS)/floorplan.sha flow/top/report_placed.tcl flow/top/stitch.tcl \
 	flow/top/scan_stitch.tcl flow/top/scan_enable.tcl $(TOP_SHIFT_SDC)))
-$(eval $(call top_stage_hash,cts,$(TOP_STAMPS)/place.sha flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/common/post_cts.tcl))
+$(eval $(call top_stage_hash,cts,$(TOP_STAMPS)/place.sha flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/common/post_cts.tcl,$(PNR_TOP_CTS_ARGS)))
 $(eval $(call top_stage_hash,route,$(TOP_STAMPS)/cts.sha))
 $(eval $(call top_stage_hash,final,$(TOP_STAMPS)/route.sha $(TOP_PART_GDS)))
 

@@ -1,0 +1,30 @@
+#!/usr/bin/env bash
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+export NUM_CORES=${NUM_CORES:-8}
+STEP_DIR=build/signoff_steps
+source scripts/steps.sh
+
+# PARTITION
+# The top's sign-off takes the partition's run under build/signoff as its macro's sign-off.
+step layout_part make part-abstract
+step signoff_part signoff run -j "$NUM_CORES" signoff/tcal_part.toml
+
+# TOP
+step layout_top make top-final
+step signoff_top signoff run -j "$NUM_CORES" signoff/tcal_top.toml
+
+# OWN CHECKS
+step scan_shift_part make scan-shift-part
+step scan_shift_top make scan-shift-top
+step xcheck_part make xcheck-part
+step xcheck_top make xcheck-top
+step vt_share make vt-share
+step core_util make core-util
+step flat_timing make flat-timing
+step clock_tree make clock-tree-report
+step lane_skew_part make lane-skew-part
+step lane_skew make lane-skew
+
+finish_steps
