@@ -174,8 +174,12 @@ report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -d
 check_setup -unconstrained_endpoints -verbose > $out/unconstrained.txt
 set listed [read_text $out/unconstrained.txt]
 set endpoints [lmap line [split $listed \n] { expr {[string match "  *" $line] ? [string trim $line] : [continue]} }]
-if {[regexp {There are (\d+) unconstrained endpoints} $listed -> count] && $count != [llength $endpoints]} {
-    fault "unconstrained endpoints: $count counted but [llength $endpoints] listed"
+if {[regexp {There are (\d+) unconstrained endpoints} $listed -> count]} {
+    if {$count != [llength $endpoints]} {
+        fault "unconstrained endpoints: $count counted but [llength $endpoints] listed"
+    }
+} elseif {[string trim $listed] ne ""} {
+    fault "the list of unconstrained endpoints could not be read"
 }
 puts $summary ""
 puts $summary "[llength $endpoints] unconstrained endpoints (all in unconstrained.txt)"
