@@ -1,6 +1,6 @@
 .PHONY: flat-timing flat-timing-test clock-tree-report clock-tree-report-test
 
-FLAT_BUILD := $(BUILD)/flat_timing
+FLAT_BUILD ?= $(BUILD)/flat_timing
 FLAT_THREADS ?= 4
 FLAT_TIMEOUT ?= 1200
 FLAT_MODES := func shift
