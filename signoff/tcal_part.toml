@@ -214,3 +214,21 @@ reason = "lockup latches where a scan chain passes from one clock tree to anothe
 what = "unread_input"
 names = ["bc_arg[8]", "bc_arg[9]", "bc_arg[10]", "bc_arg[11]", "bc_arg[12]", "bc_arg[13]", "bc_arg[14]", "bc_arg[15]"]
 reason = "no broadcast command carries more than eight bits of argument; the upper byte of bc_arg is reserved"
+
+# MUTANTS
+# Five survivors of the whole run change nothing that the top's ports can be judged by, so
+# no test is forced on them:
+# - u_underflow_cross.src_bin[1] stuck at 1 counts pattern underflows by 3 and 1 in turn but
+#   never by 0, and only "some underflow" reaches STATUS and the step result.
+# - u_rst_core_rstb0.rst_out_n without its asynchronous reset enters reset on the first edge
+#   of strobe 0 after rst_core_n falls, not at once. A reset of the minimum length with the
+#   clocks running still holds that domain for ten edges or more, and clears all it touched.
+# - u_track_cfg1 handshaking while its word is unchanged only delays a TRACK write on its way
+#   to tracker 1, by up to one round trip (about 5 ns). No port marks the beat on which the
+#   tracker takes the new word.
+# - The checker slice not refilling best_low[31] while the ring turns for the records leaves
+#   stale low edges that PASS hides: a lane's low edge is written again at its first passing
+#   code, a lane with none reports 0, and the top's sequencer sends PASS before every pass.
+# - u_sweep.stop_nudges stuck at 0 sends, instead of dropping, a nudge that reached the
+#   arbiter within about two TSV clocks of DRAIN. The moment DRAIN reaches the partition is
+#   not seen at the top's ports, so that race cannot be timed from the testbench.

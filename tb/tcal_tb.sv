@@ -1447,7 +1447,9 @@ module tcal_tb;
     phy[5].echo_latency = 16;
     traffic(8'hFF, 0, 1);
     cycles(900);
-    sweep(8'h24, 6, 6, 2'b01, 100, 180, 40);
+    // The codes cut many eyes at both ends, so in partition 0 a run still open at the end of
+    // one lane window meets lanes that pass at the first code of the next.
+    sweep(8'h25, 6, 6, 2'b01, 100, 180, 40);
     cycles(900);
     final_checks(8'hFF, 1'b0);
     for (int p = 0; p < 8; p++) begin
@@ -1573,6 +1575,10 @@ module tcal_tb;
     drift_every_lane(1'b1);
     drift_every_lane(1'b0);
     check_nudges(0);
+
+    drift_below_threshold(20, 1'b0);
+    drift_below_threshold(2, 1'b1);
+    check_nudges(0);
   endtask
 
   // Every read lane of partition 0 reaches the threshold on the same beat of die 0, from
@@ -1656,6 +1662,47 @@ module tcal_tb;
       if (count[i] != 1) begin
         fail($sformatf("phy0: read lane %0d nudged %0d times for one threshold crossing", i, count[i]));
       end
+    end
+  endtask
+
+  // A burst like the one above, in which no count can reach the threshold: lanes one code
+  // off their target with a threshold above the burst, or lanes on their target with a
+  // threshold of 2. A lane on its target votes late and early in turn, starting late here, so
+  // its count reaches 1 and falls back, and it must never be nudged.
+  task automatic drift_below_threshold(int threshold, bit on_target);
+    int first;
+    int waited;
+    int accepted;
+
+    quiesce(8'h01, 1'b0);
+    u_pkt.reg_write(0, PREG_CTRL, 32'd0);
+    program_partition(0, PREG_TRACK, {16'hFFFF, 10'd0, 6'(threshold)});
+    phy[0].echo_dies = '{0};
+    for (int i = 0; i < 128; i++) begin
+      phy[0].set_drift(0, i, on_target ? 0 : (i % 2 == 0 ? 1 : -1));
+    end
+    phy[0].toggle[0] = 1'b1;
+    cycles(12);
+    u_pkt.reg_write(0, PREG_CTRL, 32'd1);
+    cycles(12);
+    first = phy[0].log.size();
+    accepted = ctl[0].accepted;
+    traffic(8'h01, 0, 0);
+    waited = 0;
+    while (ctl[0].accepted < accepted + 11 && waited < 200) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    ctl[0].wr_enable = 1'b0;
+    quiesce(8'h01, 1'b0);
+    cycles(300);
+
+    if (ctl[0].accepted - accepted >= threshold && !on_target) begin
+      fail($sformatf("bench: burst of %0d beats reaches the threshold of %0d", ctl[0].accepted - accepted, threshold));
+    end
+    for (int k = first; k < phy[0].log.size(); k++) begin
+      fail($sformatf("phy0: %s after a burst that keeps every count below the threshold of %0d (lanes %s their target)",
+                     phy_cmd_text(phy[0].log[k].cmd), threshold, on_target ? "on" : "one code off"));
     end
   endtask
 
