@@ -76,3 +76,4 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # The root clock mux selects the clock by a port ahead of the reference pin of the port
 # budgets, and the stock metric reports then never finish.
 export SKIP_REPORT_METRICS = 1
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl

@@ -58,7 +58,7 @@ $(eval $(call top_stage_hash,place,$(TOP_STAMPS)/floorplan.sha flow/top/report_p
 	flow/top/scan_stitch.tcl flow/top/scan_enable.tcl $(TOP_SHIFT_SDC)))
 $(eval $(call top_stage_hash,cts,$(TOP_STAMPS)/place.sha flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/common/post_cts.tcl,$(PNR_TOP_CTS_ARGS)))
 $(eval $(call top_stage_hash,route,$(TOP_STAMPS)/cts.sha))
-$(eval $(call top_stage_hash,final,$(TOP_STAMPS)/route.sha $(TOP_PART_GDS)))
+$(eval $(call top_stage_hash,final,$(TOP_STAMPS)/route.sha flow/top/final_report.tcl $(TOP_PART_GDS)))
 
 # top_report stage,mode,sdc[,fast]: timing by clock at SS, or at FF, and in the functional mode at SS a
 # DEF of the stage
