@@ -1,7 +1,7 @@
 include tools/equiv.mk
 
 .PHONY: ci ci-bench-part ci-bench-top part-ci top-ci part-ci-test part-early ci-top-early \
-        part-eqcheck top-eqcheck bench-slices
+        part-equiv top-equiv bench-slices
 
 CI_BUILD := $(BUILD)/ci
 
@@ -21,15 +21,16 @@ ci-bench-top:
 	signoff run -j $(NUM_CORES) signoff/tcal_top.toml --only $(CI_TOP_CHECKS) --out $(CI_BUILD)/bench_top
 
 # FLOW AT FULL SIZE
-# The last stage that each level reaches today: the partition routes, the top is placed.
+# Both levels run to the final layout.
 CI_PART_STAGE ?= final
-CI_TOP_STAGE ?= place
+CI_TOP_STAGE ?= final
 ci_stage_file = $(patsubst floorplan,2_floorplan,$(patsubst place,3_place,$(patsubst cts,4_cts,$(patsubst route,5_route,$(patsubst final,6_final,$(1))))))
 
 CI_PART_DB := $(PART_RESULTS)/$(call ci_stage_file,$(CI_PART_STAGE))
 CI_TOP_DB := $(TOP_RESULTS)/$(call ci_stage_file,$(CI_TOP_STAGE))
 CI_PART_TIMING ?= $(wildcard $(PART_REPORTS)/$(call ci_stage_file,$(CI_PART_STAGE))_timing_*.txt)
-CI_TOP_TIMING ?= $(TOP_REPORTS)/$(call ci_stage_file,$(CI_TOP_STAGE))_timing.txt
+CI_TOP_TIMING ?= $(addprefix $(TOP_REPORTS)/$(call ci_stage_file,$(CI_TOP_STAGE)),_timing.txt \
+	$(if $(filter final,$(CI_TOP_STAGE)),_fast_timing.txt _shift_timing.txt _shift_fast_timing.txt))
 CI_ROUTED = $(if $(filter route final,$(1)),1,0)
 
 # audit_layout level,database,libraries,constraints,stage,edit
@@ -50,7 +51,7 @@ top-ci: top-$(CI_TOP_STAGE)
 	$(call audit_layout,top,$(CI_TOP_DB),$(TOP_SLOW_LIBS) $(TOP_MACRO_SLOW_LIBS),$(abspath $(TOP_SDC)),$(CI_TOP_STAGE))
 	python3 scripts/check_flow.py --level top --stage $(CI_TOP_STAGE) --audit $(CI_BUILD)/top_audit.log \
 		--timing $(CI_TOP_TIMING) --logs $(TOP_LOGS) \
-		--reports $(wildcard $(TOP_REPORTS)/$(call ci_stage_file,$(CI_TOP_STAGE))_timing.log)
+		--reports $(wildcard $(TOP_REPORTS)/$(call ci_stage_file,$(CI_TOP_STAGE))_timing_*.log)
 
 # The check must fail on a placed partition with an open supply, a cell off its row, a constraint
 # that matches nothing, an unconstrained output and negative slack, with nothing pending.
@@ -77,8 +78,8 @@ ci-top-early: top-$(CI_TOP_STAGE)
 # EQUIVALENCE
 # The last netlist of the flow, with the scan chains stitched, against the RTL. The RTL ties the
 # scan outputs off, so they leave both sides, and scan_en is held low.
-CI_PART_EQUIV := $(CI_BUILD)/eqcheck_part
-CI_TOP_EQUIV := $(CI_BUILD)/eqcheck_top
+CI_PART_EQUIV := $(CI_BUILD)/equiv_part
+CI_TOP_EQUIV := $(CI_BUILD)/equiv_top
 PART_CLOCKS := clk_core phy_tsv_clk phy_rstrobe0 phy_rstrobe1 scan_clk
 
 # write_netlist database,folder,ports left out of the copy
@@ -88,14 +89,14 @@ define write_netlist
 	$(PNR_EXE) -exit scripts/write_netlist.tcl > $(2)/netlist.log 2>&1 || (tail -20 $(2)/netlist.log; exit 1)
 endef
 
-part-eqcheck: part-$(CI_PART_STAGE)
+part-equiv: part-$(CI_PART_STAGE)
 	$(call write_netlist,$(CI_PART_DB),$(CI_PART_EQUIV),scan_out*)
 	$(call equivalence,$(CI_PART_EQUIV),tcal_part,$(abspath $(PART_RTL)),$(PART_SLOW_LIBS),$(PART_CLOCKS),scan_en=0,scan_out,$(PART_BUILD)/synth/stages)
 
 # At the top the partitions stand as cells of their own timing views and are compared at their pins.
 TOP_CLOCKS := clk_core scan_clk $(foreach phy,0 1 2 3 4 5 6 7,phy$(phy)_tsv_clk phy$(phy)_rstrobe0 phy$(phy)_rstrobe1)
 
-top-eqcheck: top-$(CI_TOP_STAGE)
+top-equiv: top-$(CI_TOP_STAGE)
 	$(call write_netlist,$(CI_TOP_DB),$(CI_TOP_EQUIV),scan_out*)
 	$(call equivalence,$(CI_TOP_EQUIV),tcal_top,$(abspath $(TOP_RTL)),$(TOP_SLOW_LIBS) $(TOP_MACRO_SLOW_LIBS),$(TOP_CLOCKS),scan_en=0,scan_out,$(TOP_BUILD)/synth/stages)
 

@@ -15,7 +15,7 @@ step_background bench_top make ci-bench-top
 step flow_part make part-ci
 step flow_test make part-ci-test
 step early_part make part-early
-step eqcheck_part make part-eqcheck
+step equiv_part make part-equiv
 step floorplan_part make part-check
 step floorplan_test make part-check-test
 
@@ -24,6 +24,6 @@ step floorplan_test make part-check-test
 step abstract_part make part-abstract
 step flow_top make top-ci
 step early_top make ci-top-early
-step eqcheck_top make top-eqcheck
+step equiv_top make top-equiv
 
 finish_steps
