@@ -25,3 +25,4 @@ top_grt_3,top,working tree,5_1_grt,-22.3,-2387.9,-3.2,0,,,as top_cts_3; 544.1 to
 signoff_part_1,part,295d17e,6_final,8.7,0.0,-33.2,0,0,8131,whole sign-off run: 14 passed; netlist unreadable (cell and net of one name); shift hold on synchronizer first stages
 signoff_part_2,part,f07a15d,6_final,9.6,0.0,8.9,0,0,8131,restricted sign-off runs: slack, power (32.1 mW), ir (0.40%), equiv, rtl, structure, crossings and parasitics pass
 signoff_part_3,part,f07a15d,6_final,9.6,0.0,8.9,0,0,8131,whole sign-off with --record: 26 checks pass; failed only on a stale pending row for the record
+signoff_part_4,part,7028d66,6_final,9.6,0.0,8.9,0,0,8196,whole sign-off run: SIGNOFF PASS, 27 checks passed; 32.13 mW; coverage 99.0/97.1%; mutants 26/30 and 16/20
