@@ -54,7 +54,7 @@ set_output_delay {*}$core_outside -min 0 $ctl_outputs
 # the period (400 ps). The 266 ps left inside reach from the pin to a first register, or
 # from a last register to the pin.
 set top_inputs [get_ports {bc_* cfg_req_* rec_ready}]
-set top_outputs [get_ports {cfg_rsp_* rec_valid rec_addr[*] rec_data[*] seq_ready seq_abort}]
+set top_outputs [get_ports {cfg_rsp_* rec_valid rec_addr[*] rec_data[*] seq_ready seq_abort core_phy_rst_n}]
 set_input_delay {*}$core_outside -max 400 $top_inputs
 set_input_delay {*}$core_outside -min 0 $top_inputs
 set_output_delay {*}$core_outside -max 400 $top_outputs

@@ -101,13 +101,15 @@ foreach p $partitions {
 }
 
 # RESETS
-# rst_core_n is asserted asynchronously and released through a synchronizer in every core domain, so only
-# its wire is bounded, to one core period, and it has no hold check.
-set_max_delay 666.6 -ignore_clock_latency -from [get_ports rst_core_n]
+# rst_core_n is asserted asynchronously and released through a synchronizer in every core domain. The
+# regional reset stages also clear on it, but their data is still 0 when it releases, so only its wire is
+# bounded, with no hold check. The bound is two core periods: the central synchronizer shifts the release
+# into the regional stages on the third edge after it, and each partition releases through its own.
+set_max_delay 1333.2 -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 
-# phy<p>_rst_n reaches partition p's TSV and strobe synchronizers and the top's core-side synchronizer,
-# so its wire is bounded to one TSV period, with no hold check.
+# phy<p>_rst_n reaches only partition p's synchronizers, so its wire is bounded to one TSV period, with
+# no hold check.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports phy*_rst_n]
 set_false_path -hold -from [get_ports phy*_rst_n]
 

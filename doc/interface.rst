@@ -210,6 +210,12 @@ its own domain, except ``phy_wclk<g>``, which is the forwarded TSV clock.
      - 1
      - core
      - a PHY reset has taken this partition out of the sweep
+   * - ``core_phy_rst_n``
+     - out
+     - 1
+     - core
+     - ``phy_rst_n`` through the partition's core-domain synchronizer; it
+       resets the top's stream stages of this partition
    * - ``phy_tsv_clk``, ``phy_rst_n``
      - in
      - 1

@@ -228,6 +228,14 @@ no asynchronous reset.
        stream stages at both levels, through a synchronizer into the core
        domain
 
+At the top, the release of ``rst_core_n`` leaves the central synchronizer
+and reaches eleven regions (the middle, the two hubs and the eight
+partitions' stream stages) through two register stages each. The port reset
+clears those stages directly, and the release is shifted through them as
+data, so that the wire to the far ends of the strip is cut into register hops
+and every region leaves reset on the same edge. When the port reset releases,
+the stages still hold 0 and their data is 0, so its timing there is free.
+
 An asynchronous FIFO is held in reset while the reset of either side is
 asserted. A reset of one domain therefore empties the FIFOs that cross into
 it and leaves the rest of the other domain running. The minimum length of
@@ -428,7 +436,8 @@ Top
    * - configuration bus
      - pipelines ``cfg_*`` to and from each partition
    * - stream stages
-     - skid buffers at the north pins for each partition's streams
+     - a skid buffer for each partition's write stream and a two-entry
+       stage for its read stream, at the north pins
 
 Sweep sequencer
 ~~~~~~~~~~~~~~~
@@ -502,10 +511,16 @@ runs, because the sequencer owns the pattern SRAMs then. The configuration
 bus is a pipeline to each partition, registered at the hubs like the
 broadcast, and each partition answers two cycles after its request.
 
-Each partition's controller streams pass a skid stage at the top, below the
-partition's north pins, and another at the partition's pins. Both are
-cleared by that partition's ``phy_rst_n`` as synchronized into the core
-domain. The stages of partitions 5 and 6 sit in the band below the keep-out.
+Each partition's controller streams pass a stage at the top, below the
+partition's north pins, and another at the partition's pins. The write stage
+is a skid buffer. The read stage holds two entries and drives ``ctl<p>_rd_data``
+through a mux from them, so that ``ctl<p>_rd_ready`` reaches a few control
+flops and no data enable, because its 330 ps budget leaves no time for a tree
+of 128 enables. Both are cleared by the partition's ``core_phy_rst_n``
+output, its own core-domain synchronizer of ``phy_rst_n``, so the stages at
+both levels leave a PHY reset on the same edge, and the PHY reset's wire never
+leaves the partition. The stages of partitions 5 and 6 sit in the band below
+the keep-out.
 
 Sweep throughput
 ----------------

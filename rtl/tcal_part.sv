@@ -37,6 +37,7 @@ module tcal_part #(
   output logic [31:0]  rec_data,
   output logic         seq_ready,
   output logic         seq_abort,
+  output logic         core_phy_rst_n,   // phy_rst_n in the core domain, for the top's stream stages
 
   input  logic         phy_tsv_clk,
   input  logic         phy_rst_n,
@@ -107,7 +108,6 @@ module tcal_part #(
   // Each domain synchronizes both resets. A FIFO side is held in reset while
   // either reset is asserted, so both sides of every crossing clear together.
   logic core_rst_n;
-  logic core_phy_rst_n;
   logic tsv_rst_n;
   logic tsv_core_rst_n;
   logic s0_rst_n;

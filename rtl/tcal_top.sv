@@ -296,7 +296,6 @@ module tcal_top (
   logic                   rst_mid_n;        // decoder, registers, sequencer, pattern store
   logic [1:0]             rst_hub_n;        // west and east broadcast hubs
   logic [7:0]             rst_part_n;       // stream stages and eye writer of partition p
-  logic [7:0]             phy_rst_n;
   logic [7:0]             phy_rst_core_n;   // phy<p>_rst_n in the core domain
   logic [7:0]             stage_rst_n;
 
@@ -411,38 +410,38 @@ module tcal_top (
     .rst_out_n (rst_n)
   );
 
-  for (genvar p = 0; p < 8; p++) begin : gen_phy_rst
-    tcal_rst_sync u_rst_phy (
-      .clk       (clk),
-      .rst_in_n  (phy_rst_n[p]),
-      .rst_out_n (phy_rst_core_n[p])
-    );
-
+  // A partition's stream stages at both levels leave a PHY reset on the same edge, because they take
+  // it from one synchronizer, the partition's own.
+  for (genvar p = 0; p < 8; p++) begin : gen_stage_rst
     assign stage_rst_n[p] = rst_part_n[p] & phy_rst_core_n[p];
   end
 
   // RESET DISTRIBUTION
-  // One synchronizer cannot release every register of a 1.2 mm strip in one cycle. Each
-  // region gets the same number of register stages, so all regions leave reset together.
+  // One synchronizer cannot release every register of a 1.2 mm strip in one cycle. The port reset
+  // clears each region's stages directly, and the release is shifted through them as data, so the
+  // long wire to the far regions is split into register hops and all regions leave reset together.
   tcal_rst_pipe u_rst_mid (
-    .clk       (clk),
-    .rst_in_n  (rst_n),
-    .rst_out_n (rst_mid_n)
+    .clk         (clk),
+    .rst_async_n (rst_core_n),
+    .release_n   (rst_n),
+    .rst_out_n   (rst_mid_n)
   );
 
   for (genvar h = 0; h < 2; h++) begin : gen_hub_rst
     tcal_rst_pipe u_rst_hub (
-      .clk       (clk),
-      .rst_in_n  (rst_n),
-      .rst_out_n (rst_hub_n[h])
+      .clk         (clk),
+      .rst_async_n (rst_core_n),
+      .release_n   (rst_n),
+      .rst_out_n   (rst_hub_n[h])
     );
   end
 
   for (genvar p = 0; p < 8; p++) begin : gen_part_rst
     tcal_rst_pipe u_rst_part (
-      .clk       (clk),
-      .rst_in_n  (rst_n),
-      .rst_out_n (rst_part_n[p])
+      .clk         (clk),
+      .rst_async_n (rst_core_n),
+      .release_n   (rst_n),
+      .rst_out_n   (rst_part_n[p])
     );
   end
 
@@ -457,7 +456,6 @@ module tcal_top (
   assign ctl0_rd_valid = ctl_rd_valid[0];
   assign ctl_rd_ready[0] = ctl0_rd_ready;
   assign ctl0_rd_data = ctl_rd_data[0];
-  assign phy_rst_n[0] = phy0_rst_n;
 
   assign ctl_wr_valid[1] = ctl1_wr_valid;
   assign ctl_wr_data[1] = ctl1_wr_data;
@@ -465,7 +463,6 @@ module tcal_top (
   assign ctl1_rd_valid = ctl_rd_valid[1];
   assign ctl_rd_ready[1] = ctl1_rd_ready;
   assign ctl1_rd_data = ctl_rd_data[1];
-  assign phy_rst_n[1] = phy1_rst_n;
 
   assign ctl_wr_valid[2] = ctl2_wr_valid;
   assign ctl_wr_data[2] = ctl2_wr_data;
@@ -473,7 +470,6 @@ module tcal_top (
   assign ctl2_rd_valid = ctl_rd_valid[2];
   assign ctl_rd_ready[2] = ctl2_rd_ready;
   assign ctl2_rd_data = ctl_rd_data[2];
-  assign phy_rst_n[2] = phy2_rst_n;
 
   assign ctl_wr_valid[3] = ctl3_wr_valid;
   assign ctl_wr_data[3] = ctl3_wr_data;
@@ -481,7 +477,6 @@ module tcal_top (
   assign ctl3_rd_valid = ctl_rd_valid[3];
   assign ctl_rd_ready[3] = ctl3_rd_ready;
   assign ctl3_rd_data = ctl_rd_data[3];
-  assign phy_rst_n[3] = phy3_rst_n;
 
   assign ctl_wr_valid[4] = ctl4_wr_valid;
   assign ctl_wr_data[4] = ctl4_wr_data;
@@ -489,7 +484,6 @@ module tcal_top (
   assign ctl4_rd_valid = ctl_rd_valid[4];
   assign ctl_rd_ready[4] = ctl4_rd_ready;
   assign ctl4_rd_data = ctl_rd_data[4];
-  assign phy_rst_n[4] = phy4_rst_n;
 
   assign ctl_wr_valid[5] = ctl5_wr_valid;
   assign ctl_wr_data[5] = ctl5_wr_data;
@@ -497,7 +491,6 @@ module tcal_top (
   assign ctl5_rd_valid = ctl_rd_valid[5];
   assign ctl_rd_ready[5] = ctl5_rd_ready;
   assign ctl5_rd_data = ctl_rd_data[5];
-  assign phy_rst_n[5] = phy5_rst_n;
 
   assign ctl_wr_valid[6] = ctl6_wr_valid;
   assign ctl_wr_data[6] = ctl6_wr_data;
@@ -505,7 +498,6 @@ module tcal_top (
   assign ctl6_rd_valid = ctl_rd_valid[6];
   assign ctl_rd_ready[6] = ctl6_rd_ready;
   assign ctl6_rd_data = ctl_rd_data[6];
-  assign phy_rst_n[6] = phy6_rst_n;
 
   assign ctl_wr_valid[7] = ctl7_wr_valid;
   assign ctl_wr_data[7] = ctl7_wr_data;
@@ -513,7 +505,6 @@ module tcal_top (
   assign ctl7_rd_valid = ctl_rd_valid[7];
   assign ctl_rd_ready[7] = ctl7_rd_ready;
   assign ctl7_rd_data = ctl_rd_data[7];
-  assign phy_rst_n[7] = phy7_rst_n;
 
   // CONTROLLER STREAM STAGES
   for (genvar p = 0; p < 8; p++) begin : gen_stage
@@ -530,10 +521,9 @@ module tcal_top (
       .empty     (wr_empty[p])
     );
 
-    tcal_top_stage #(.WIDTH(128)) u_rd_stage (
+    tcal_top_read_stage #(.WIDTH(128)) u_rd_stage (
       .clk       (clk),
       .rst_n     (stage_rst_n[p]),
-      .allow     (1'b1),
       .in_valid  (part_rd_valid[p]),
       .in_ready  (part_rd_ready[p]),
       .in_data   (part_rd_data[p]),
@@ -765,6 +755,7 @@ module tcal_top (
     .rec_data      (rec_data[0]),
     .seq_ready     (seq_ready[0]),
     .seq_abort     (seq_abort[0]),
+    .core_phy_rst_n (phy_rst_core_n[0]),
     .phy_tsv_clk   (phy0_tsv_clk),
     .phy_rst_n     (phy0_rst_n),
     .phy_wclk0     (phy0_wclk0),
@@ -823,6 +814,7 @@ module tcal_top (
     .rec_data      (rec_data[1]),
     .seq_ready     (seq_ready[1]),
     .seq_abort     (seq_abort[1]),
+    .core_phy_rst_n (phy_rst_core_n[1]),
     .phy_tsv_clk   (phy1_tsv_clk),
     .phy_rst_n     (phy1_rst_n),
     .phy_wclk0     (phy1_wclk0),
@@ -881,6 +873,7 @@ module tcal_top (
     .rec_data      (rec_data[2]),
     .seq_ready     (seq_ready[2]),
     .seq_abort     (seq_abort[2]),
+    .core_phy_rst_n (phy_rst_core_n[2]),
     .phy_tsv_clk   (phy2_tsv_clk),
     .phy_rst_n     (phy2_rst_n),
     .phy_wclk0     (phy2_wclk0),
@@ -939,6 +932,7 @@ module tcal_top (
     .rec_data      (rec_data[3]),
     .seq_ready     (seq_ready[3]),
     .seq_abort     (seq_abort[3]),
+    .core_phy_rst_n (phy_rst_core_n[3]),
     .phy_tsv_clk   (phy3_tsv_clk),
     .phy_rst_n     (phy3_rst_n),
     .phy_wclk0     (phy3_wclk0),
@@ -997,6 +991,7 @@ module tcal_top (
     .rec_data      (rec_data[4]),
     .seq_ready     (seq_ready[4]),
     .seq_abort     (seq_abort[4]),
+    .core_phy_rst_n (phy_rst_core_n[4]),
     .phy_tsv_clk   (phy4_tsv_clk),
     .phy_rst_n     (phy4_rst_n),
     .phy_wclk0     (phy4_wclk0),
@@ -1055,6 +1050,7 @@ module tcal_top (
     .rec_data      (rec_data[5]),
     .seq_ready     (seq_ready[5]),
     .seq_abort     (seq_abort[5]),
+    .core_phy_rst_n (phy_rst_core_n[5]),
     .phy_tsv_clk   (phy5_tsv_clk),
     .phy_rst_n     (phy5_rst_n),
     .phy_wclk0     (phy5_wclk0),
@@ -1113,6 +1109,7 @@ module tcal_top (
     .rec_data      (rec_data[6]),
     .seq_ready     (seq_ready[6]),
     .seq_abort     (seq_abort[6]),
+    .core_phy_rst_n (phy_rst_core_n[6]),
     .phy_tsv_clk   (phy6_tsv_clk),
     .phy_rst_n     (phy6_rst_n),
     .phy_wclk0     (phy6_wclk0),
@@ -1171,6 +1168,7 @@ module tcal_top (
     .rec_data      (rec_data[7]),
     .seq_ready     (seq_ready[7]),
     .seq_abort     (seq_abort[7]),
+    .core_phy_rst_n (phy_rst_core_n[7]),
     .phy_tsv_clk   (phy7_tsv_clk),
     .phy_rst_n     (phy7_rst_n),
     .phy_wclk0     (phy7_wclk0),

@@ -53,6 +53,7 @@ OUTPUTS = [
     ("rec_valid", True, "valid"),
     ("seq_ready", True, "handshake"),
     ("seq_abort", True, "abort"),
+    ("core_phy_rst_n", True, "reset of the top's stream stages"),
     ("phy{p}_cmd_valid", True, "command valid"),
     ("phy{p}_wvalid{g}", True, "valid"),
     ("phy{p}_wclk{g}", True, "forwarded clock"),

@@ -61,6 +61,13 @@ modes = ["func"]
 output_ns = [0.0, 0.400]
 load_ff = 4
 
+# the PHY reset as synchronized into the core domain, for the top's stream stages
+[[timing.port]]
+name = "core_phy_rst_n"
+modes = ["func"]
+output_ns = [0.0, 0.400]
+load_ff = 4
+
 [[timing.port]]
 name = "phy_cmd_*"
 modes = ["func"]

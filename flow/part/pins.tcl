@@ -58,7 +58,7 @@ foreach pattern [port_bits $block bc_w_data] expected [port_bits $block bc_e_dat
     lappend north $pattern $expected
 }
 foreach name {cfg_req_valid cfg_req_write cfg_req_addr cfg_req_wdata cfg_rsp_valid cfg_rsp_rdata
-              rec_valid rec_ready rec_addr rec_data seq_ready seq_abort
+              rec_valid rec_ready rec_addr rec_data seq_ready seq_abort core_phy_rst_n
               clk_core scan_clk rst_core_n scan_en scan_mode scan_in scan_out} {
     lappend north {*}[port_bits $block $name]
 }
