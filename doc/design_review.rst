@@ -155,3 +155,26 @@ finding names the testbench run or sign-off check that covers it.
        ``PASS_END`` and rises once the last code has been sent, and the
        sequencer waits for it.
      - ``test=workload``
+   * - The release of the central core-reset synchronizer reaches the
+       regional reset stages across the whole strip in one cycle, and
+       missed recovery by 90.9 ps at the far partitions after global route.
+     - serious
+     - The regional stages clear on the port reset and take the release as
+       data, one register hop a stage, so every region still leaves reset
+       on the same edge.
+     - ``test=reset_min`` and ``test=reset_sweep``; top timing after
+       global route
+   * - ``ctl<p>_rd_ready`` drives the 128 enables of the top's read skid
+       buffer inside its 330 ps input budget, and missed by about 33 ps.
+     - minor
+     - The read stage holds two entries and muxes its output from them, so
+       the ready reaches only control flops.
+     - ``test=workload`` and ``test=read_stall``; top timing
+   * - Each PHY reset reached the top's own synchronizer through its
+       partition's south pin, a net that cannot leave the partition's
+       footprint below M6, and the two levels' stream stages could leave
+       the reset a cycle apart.
+     - minor
+     - The partition exports its core-domain synchronizer output,
+       ``core_phy_rst_n``, which clears the top's stream stages.
+     - ``test=reset_traffic``; top router DRC
