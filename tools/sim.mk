@@ -6,3 +6,9 @@ SIM_EXE ?= poppy
 define gate_sim
 	$(SIM_EXE) sim -f $(1) --top $(2) -nospecify --threads 2 --seed 1 $(4) > $(3) 2>&1
 endef
+
+# rtl_sim filelist,top,log,plusargs: the testbench in four states; its clocks have picosecond
+# half-periods, which the default unit of 1 ns would round to zero
+define rtl_sim
+	$(SIM_EXE) sim -f $(1) --top $(2) --timescale 1ns/1ps --threads 2 $(4) > $(3) 2>&1
+endef
