@@ -1,7 +1,7 @@
 include tools/equiv.mk
 
 .PHONY: ci ci-bench-part ci-bench-top part-ci top-ci part-ci-test part-early ci-top-early \
-        part-equiv top-equiv bench-slices
+        part-equiv top-equiv bench-slices bench-four-state
 
 CI_BUILD := $(BUILD)/ci
 
@@ -124,4 +124,20 @@ bench-slices-%:
 			+period_ns=$(SLICE_PERIOD_NS) > $(CI_BUILD)/slices_$*/$$test.log 2>&1; \
 		if grep -qx 'BENCH PASS' $(CI_BUILD)/slices_$*/$$test.log && ! grep -q 'BENCH FAIL' $(CI_BUILD)/slices_$*/$$test.log; \
 		then echo "slices $*, $$test: pass"; else echo "slices $*, $$test: FAIL"; tail -5 $(CI_BUILD)/slices_$*/$$test.log; status=1; fi; \
+	done; exit $$status
+
+# BENCH IN FOUR STATES
+# Sign-off runs the testbench two-state; the same ten runs go through the four-state simulator here.
+BENCH_RUNS = $(shell python3 -c "import json; [print(p.split()[0][6:]) for p in json.load(open('designs/tcal_top.json'))['bench']['plusargs']]")
+
+bench-four-state:
+	rm -rf $(CI_BUILD)/four_state
+	mkdir -p $(CI_BUILD)/four_state
+	printf '%s\n' $(addprefix -v ,$(filter %INVBUF_RVT_TT_201020.v,$(wildcard $(PLATFORM_DIR)/verilog/stdcell/*.v))) $(BENCH_FILES) \
+		> $(CI_BUILD)/four_state/files.f
+	status=0; for test in $(BENCH_RUNS); do \
+		log=$(CI_BUILD)/four_state/$$test.log; \
+		$(call rtl_sim,$(CI_BUILD)/four_state/files.f,$(BENCH_TOP),$$log,$$(python3 scripts/bench_files.py designs/tcal_top.json --plusargs $$test | sed 's/+verilator[^ ]*//g')); \
+		if grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; \
+		then echo "four states, $$test: pass"; else echo "four states, $$test: FAIL"; tail -5 $$log; status=1; fi; \
 	done; exit $$status
