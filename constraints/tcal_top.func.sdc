@@ -102,10 +102,11 @@ foreach p $partitions {
 
 # RESETS
 # rst_core_n is asserted asynchronously and released through a synchronizer in every core domain. The
-# regional reset stages also clear on it, but their data is still 0 when it releases, so only its wire is
-# bounded, with no hold check. The bound is two core periods: the central synchronizer shifts the release
-# into the regional stages on the third edge after it, and each partition releases through its own.
-set_max_delay 1333.2 -ignore_clock_latency -from [get_ports rst_core_n]
+# regional reset stages also clear on it, with their data still 0 when it releases, so only its wire is
+# bounded, with no hold check. The release must reach every regional stage before the central
+# synchronizer's output does, at the earliest two core periods after it, so the bound leaves 233 ps of
+# that for the synchronizer's own wire, skew and recovery.
+set_max_delay 1100 -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 
 # phy<p>_rst_n reaches only partition p's synchronizers, so its wire is bounded to one TSV period, with

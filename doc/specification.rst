@@ -234,7 +234,9 @@ partitions' stream stages) through two register stages each. The port reset
 clears those stages directly, and the release is shifted through them as
 data, so that the wire to the far ends of the strip is cut into register hops
 and every region leaves reset on the same edge. When the port reset releases,
-the stages still hold 0 and their data is 0, so its timing there is free.
+the stages still hold 0 and their data is 0. Its release must still reach
+every stage before the central synchronizer's does, two core periods later at
+the earliest, so its wire is bounded to 1,100 ps.
 
 An asynchronous FIFO is held in reset while the reset of either side is
 asserted. A reset of one domain therefore empties the FIFOs that cross into
@@ -516,10 +518,11 @@ partition's north pins, and another at the partition's pins. The write stage
 is a skid buffer. The read stage holds two entries and drives ``ctl<p>_rd_data``
 through a mux from them, so that ``ctl<p>_rd_ready`` reaches a few control
 flops and no data enable, because its 330 ps budget leaves no time for a tree
-of 128 enables. Both are cleared by the partition's ``core_phy_rst_n``
-output, its own core-domain synchronizer of ``phy_rst_n``, so the stages at
-both levels leave a PHY reset on the same edge, and the PHY reset's wire never
-leaves the partition. The stages of partitions 5 and 6 sit in the band below
+of 128 enables. The write stage is cleared by the partition's
+``core_phy_rst_n`` output, its own core-domain synchronizer of ``phy_rst_n``,
+so the write stages at both levels leave a PHY reset on the same edge, and the
+PHY reset's wire never leaves the partition. The read stage takes the core
+reset alone, because read beats held there are delivered across a PHY reset. The stages of partitions 5 and 6 sit in the band below
 the keep-out.
 
 Sweep throughput

@@ -410,8 +410,9 @@ module tcal_top (
     .rst_out_n (rst_n)
   );
 
-  // A partition's stream stages at both levels leave a PHY reset on the same edge, because they take
-  // it from one synchronizer, the partition's own.
+  // The write stages at both levels leave a PHY reset on the same edge, because they take it from one
+  // synchronizer, the partition's own. The read stage keeps its beats across a PHY reset and takes the
+  // core reset alone.
   for (genvar p = 0; p < 8; p++) begin : gen_stage_rst
     assign stage_rst_n[p] = rst_part_n[p] & phy_rst_core_n[p];
   end
@@ -523,7 +524,7 @@ module tcal_top (
 
     tcal_top_read_stage #(.WIDTH(128)) u_rd_stage (
       .clk       (clk),
-      .rst_n     (stage_rst_n[p]),
+      .rst_n     (rst_part_n[p]),
       .in_valid  (part_rd_valid[p]),
       .in_ready  (part_rd_ready[p]),
       .in_data   (part_rd_data[p]),

@@ -15,23 +15,27 @@ module tcal_top_read_stage #(
 
   logic [WIDTH-1:0] entry [2];
   logic [1:0]       full;
-  logic [1:0]       full_next;
   logic             write_ptr;
   logic             read_ptr;
   logic             take;
-  logic             give;
+  logic [1:0]       full_kept;
+  logic [1:0]       full_given;
 
-  // in_ready is 0 whenever both entries could be full, so a taken beat always has a place
+  // in_ready is 0 whenever both entries are full, so a taken beat always has a place
+  assign out_valid = |full;
+  assign in_ready = !(&full);
+  assign empty = !(|full);
   assign take = in_valid & in_ready;
-  assign give = out_valid & out_ready;
 
+  // Both next states come from registered state, and out_ready only picks one at the last gate.
   always_comb begin
-    full_next = full;
-    if (give) begin
-      full_next[read_ptr] = 1'b0;
-    end
+    full_kept = full;
     if (take) begin
-      full_next[write_ptr] = 1'b1;
+      full_kept[write_ptr] = 1'b1;
+    end
+    full_given = full_kept;
+    if (out_valid) begin
+      full_given[read_ptr] = 1'b0;
     end
   end
 
@@ -41,22 +45,16 @@ module tcal_top_read_stage #(
       full <= '0;
       write_ptr <= 1'b0;
       read_ptr <= 1'b0;
-      out_valid <= 1'b0;
-      in_ready <= 1'b0;
-      empty <= 1'b1;
     end else begin
-      full <= full_next;
+      full <= out_ready ? full_given : full_kept;
       write_ptr <= write_ptr ^ take;
-      read_ptr <= read_ptr ^ give;
-      out_valid <= |full_next;
-      in_ready <= !(&full_next);
-      empty <= !(|full_next);
+      read_ptr <= read_ptr ^ (out_ready & out_valid);
     end
   end
 
   // DATA
-  // A free entry follows in_data on every edge and the output is muxed from the entries, so the
-  // controller's ready reaches a few control flops and no data enable.
+  // A free entry follows in_data on every edge and the output is muxed from the entries, so
+  // out_ready reaches three control flops and no data enable.
   always_ff @(posedge clk) begin
     for (int i = 0; i < 2; i++) begin
       if (!full[i]) begin
