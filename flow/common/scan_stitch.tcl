@@ -1,6 +1,7 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chain_count $::env(SCAN_CHAINS)
+set first_port [expr {[info exists ::env(SCAN_FIRST_PORT)] ? $::env(SCAN_FIRST_PORT) : 0}]
 set band [expr {8 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 set south [[$block getCoreArea] yMin]
 set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
@@ -85,11 +86,15 @@ foreach inst [$block getInsts] {
     dict set tree_of $inst [[tree_root [[$inst findITerm CLK] getNet]] getName]
 }
 
-# A synchronizer's first stage is a flop whose data comes from a flop of another tree.
+# A synchronizer's first stage is a flop whose data comes from a flop of another tree, or the
+# first register of a synchronizer wrapper, whose data may come from a port.
 set first_stage {}
 foreach inst $flops {
     set from [source_flop [[$inst findITerm D] getNet]]
     if {$from ne "NULL" && [dict exists $tree_of $from] && [dict get $tree_of $from] ne [dict get $tree_of $inst]} {
+        dict set first_stage $inst 1
+    }
+    if {[regexp {\.meta(\[|\$|$)} [string map {\\ {}} [$inst getName]]]} {
         dict set first_stage $inst 1
     }
 }
@@ -139,15 +144,22 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         lappend order $tail
     }
 
-    # Wiring: scan_in, each flop's QN to the next one's SI, the last QN to scan_out.
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    # Wiring: scan_in, each flop's QN to the next one's SI, the last QN to scan_out. A top's own
+    # scan inputs reach no cell in its netlist, so their nets are made here.
+    set port [expr {$first_port + $chain}]
+    set scan_in [$block findBTerm "scan_in\[$port\]"]
+    set net [$scan_in getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_in_$port"]
+        $scan_in connect $net
+    }
     set previous NULL
     foreach inst $order {
         if {$previous ne "NULL" && [dict get $tree_of $previous] ne [dict get $tree_of $inst]} {
-            set latch [odb::dbInst_create $block $latch_master "scan_lockup_${chain}_$latches"]
+            set latch [odb::dbInst_create $block $latch_master "scan_lockup_${port}_$latches"]
             [$latch findITerm D] connect $net
             [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
-            set net [odb::dbNet_create $block "scan_lockup_${chain}_${latches}_q"]
+            set net [odb::dbNet_create $block "scan_lockup_${port}_${latches}_q"]
             [$latch findITerm Q] connect $net
             $latch setLocation {*}[$previous getLocation]
             $latch setPlacementStatus PLACED
@@ -159,7 +171,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
 
     # The RTL ties scan_out low: the tie cell goes and a buffer drives the port.
-    set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set port_net [[$block findBTerm "scan_out\[$port\]"] getNet]
     set driver [net_driver $port_net]
     if {$driver ne "NULL"} {
         set tie [$driver getInst]
@@ -174,13 +186,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             odb::dbInst_destroy $tie
         }
     }
-    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$port"]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $port_net
     $buffer setLocation {*}[$previous getLocation]
     $buffer setPlacementStatus PLACED
 
-    utl::info FLW 930 "Scan chain $chain: [llength $order] flops from scan_in\[$chain\] to scan_out\[$chain\]."
+    utl::info FLW 930 "Scan chain $port: [llength $order] flops from scan_in\[$port\] to scan_out\[$port\]."
 }
 utl::info FLW 931 "Scan chains: $total flops in $chain_count chains, $latches lockup latches, [dict size $first_stage] synchronizer first stages kept off the chain ends."
 

@@ -1,4 +1,4 @@
-.PHONY: top top-synth top-floorplan top-place top-cts top-grt top-route top-final top-picture top-power-sources top-early
+.PHONY: top top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-picture top-power-sources top-early
 
 # TOP SOURCES
 TOP_SHARED_RTL := $(filter-out rtl/tcal_pkg.sv rtl/tcal_part.sv rtl/tcal_top.sv,$(sort $(wildcard rtl/tcal_*.sv)))
@@ -25,6 +25,8 @@ TOP_MACRO_SLOW_LIBS := $(TOP_SRAM_LIB) $(TOP_PART_SLOW_LIB)
 TOP_MACRO_FAST_LIBS := $(TOP_SRAM_LIB) $(TOP_PART_FAST_LIB)
 TOP_DONT_USE := $(PART_DONT_USE)
 TOP_SYNTH_DONT_USE := $(TOP_DONT_USE) SDF*
+TOP_ECO_HOLD_MARGIN ?= 5
+TOP_FILL_CELLS := $(foreach vt,R L,$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
 
 # BUILD FOLDERS
 TOP_BUILD := $(BUILD)/top
@@ -55,10 +57,11 @@ $(eval $(call top_stage_hash,synth,$(TOP_RTL) $(TOP_SDC) $(TOP_PART_SLOW_LIB) to
 $(eval $(call top_stage_hash,floorplan,$(TOP_STAMPS)/synth.sha $(TOP_PART_LEF) $(TOP_PART_FAST_LIB) flow/top/config.mk \
 	flow/top/plan.tcl flow/top/die.tcl flow/top/floorplan.tcl flow/top/pdn.tcl flow/common/scan_swap.tcl flow/top/repair_scope.sdc,$(TOP_DONT_USE) $(TOP_FLOW_OVERRIDES)))
 $(eval $(call top_stage_hash,place,$(TOP_STAMPS)/floorplan.sha flow/top/report_placed.tcl flow/top/stitch.tcl \
-	flow/top/scan_stitch.tcl flow/top/scan_enable.tcl $(TOP_SHIFT_SDC)))
+	flow/common/scan_stitch.tcl flow/top/scan_enable.tcl $(TOP_SHIFT_SDC)))
 $(eval $(call top_stage_hash,cts,$(TOP_STAMPS)/place.sha flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/common/post_cts.tcl,$(PNR_TOP_CTS_ARGS)))
 $(eval $(call top_stage_hash,route,$(TOP_STAMPS)/cts.sha))
-$(eval $(call top_stage_hash,final,$(TOP_STAMPS)/route.sha flow/top/final_report.tcl $(TOP_PART_GDS)))
+$(eval $(call top_stage_hash,eco,$(TOP_STAMPS)/route.sha flow/top/eco.tcl,$(TOP_ECO_HOLD_MARGIN)))
+$(eval $(call top_stage_hash,final,$(TOP_STAMPS)/eco.sha flow/top/final_report.tcl $(TOP_PART_GDS)))
 
 # top_report stage,mode,sdc[,fast]: timing by clock at SS, or at FF, and in the functional mode at SS a
 # DEF of the stage
@@ -124,10 +127,25 @@ $(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/route.sha | $(TOP_STAMPS)/cts.done
 
 $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sha | $(TOP_STAMPS)/grt.done
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_routed.odb
+	touch $@
+
+# ECO ON THE ROUTED TOP
+# Hold repair at both corners, and setup repair, on extracted wires, then an incremental route. It
+# reads the routed database and writes the one that the final stage takes.
+top-eco: $(TOP_STAMPS)/eco.done
+
+$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sha | $(TOP_STAMPS)/route.done
+	RESULTS_DIR=$(TOP_RESULTS) REPORTS_DIR=$(TOP_REPORTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	ECO_SLOW_LIBS='$(TOP_SLOW_LIBS) $(TOP_MACRO_SLOW_LIBS)' ECO_FAST_LIBS='$(TOP_FAST_LIBS) $(TOP_MACRO_FAST_LIBS)' \
+	ECO_SDC=$(TOP_RESULTS)/1_2_yosys.sdc ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) FILL_CELLS='$(TOP_FILL_CELLS)' \
+	$(PNR_EXE) -exit -threads $(NUM_CORES) flow/top/eco.tcl > $(TOP_LOGS)/5_4_eco.log 2>&1 \
+		|| (tail -20 $(TOP_LOGS)/5_4_eco.log; exit 1)
+	grep -E 'FLW-096[01]|Number of violations' $(TOP_LOGS)/5_4_eco.log | tail -6
 	touch $@
 
 # The sign-off reads the final layout as DEF and GDS at fixed paths.
-$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.sha | $(TOP_STAMPS)/route.done
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.sha | $(TOP_STAMPS)/eco.done
 	$(TOP_FLOW) do-finish do-gds
 	$(call top_report,6_final,func,$(abspath $(TOP_SDC)))
 	$(call top_report,6_final,func,$(abspath $(TOP_SDC)),_fast)

@@ -1,0 +1,82 @@
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+
+# BOTH CORNERS
+define_corners slow fast
+foreach lib $::env(ECO_SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(ECO_FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $results/5_route_routed.odb
+
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# EXTRACTED WIRES
+# The timer sees extracted wires only once they are read back, and one set of rules serves both corners.
+proc ::eco_extract {name} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(REPORTS_DIR)/$name.spef
+  read_spef -corner slow $::env(REPORTS_DIR)/$name.spef
+  read_spef -corner fast $::env(REPORTS_DIR)/$name.spef
+}
+
+proc ::eco_report {label} {
+  foreach corner {slow fast} {
+    set setup [get_property [lindex [find_timing_paths -corner $corner -path_delay max -sort_by_slack] 0] slack]
+    set hold [get_property [lindex [find_timing_paths -corner $corner -path_delay min -sort_by_slack] 0] slack]
+    utl::info FLW 960 [format "%s at %s: setup %.1f ps, hold %.1f ps" $label $corner $setup $hold]
+  }
+}
+
+::eco_extract 5_4_eco_before
+::eco_report "routed"
+
+# REPAIR
+# Hold cells and resized cells go in by placement alone. The nets whose pins they touch lose their
+# wires and are routed again around the rest.
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+repair_timing -setup -setup_margin 0 -skip_last_gasp -verbose
+detailed_placement
+
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 961 "[dict size $touched] nets lose their wires for the ECO route."
+
+global_route -end_incremental
+detailed_route -output_drc $reports/5_4_eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+write_db $results/5_route.odb
+::eco_extract 5_4_eco_after
+::eco_report "after the ECO"
