@@ -168,6 +168,216 @@ package tcal_bench_pkg;
     endfunction
   endclass
 
+  // READ STREAM ACROSS A PHY RESET
+  // A PHY reset keeps the beats that the join has taken and clears the read FIFOs behind them. The
+  // bench sees neither, so a beat counts as joined once both halves have been on the strobes for
+  // join_ns and it has been among the four oldest owed beats, which the two two-entry stages hold,
+  // for settle_ns. The other beats inside the partition may be lost, but only from some beat on,
+  // because the read path keeps its order.
+  typedef enum {HELD_JOINED, HELD_ORDERED, HELD_LOOSE} held_kind_t;
+
+  typedef struct {
+    logic [127:0] word;
+    longint       serial;
+    bit           owed;
+    realtime      half_time[2];
+    realtime      front_time;
+  } sent_beat_t;
+
+  typedef struct {
+    logic [127:0] word;
+    held_kind_t   kind;
+  } held_beat_t;
+
+  class read_watch extends read_ref;
+    sent_beat_t sent[$];          // echoed and not yet delivered, oldest first
+    held_beat_t held[$];          // inside the partition at the last PHY reset, oldest first
+    longint pushed = 0;
+    longint driven[2] = '{0, 0};
+    int stage_places = 4;
+    int joined_at_reset = 0;
+    realtime join_ns;
+    realtime settle_ns;
+
+    // Capture and the FIFO write take two strobe periods, the pointer synchronizer hides up to three
+    // beats at one a nanosecond, and the join takes two core periods. A place freed at the port
+    // takes a few core periods to reach the join, and six are allowed.
+    function new();
+      super.new();
+      join_ns = (5 * tsv_ps + 2 * core_ps) / 1000.0;
+      settle_ns = 6 * core_ps / 1000.0;
+    endfunction
+
+    function void note(logic [127:0] beat, bit owed);
+      sent_beat_t entry;
+      entry.word = beat;
+      entry.serial = pushed;
+      entry.owed = owed;
+      entry.half_time[0] = -1.0;
+      entry.half_time[1] = -1.0;
+      entry.front_time = -1.0;
+      sent.push_back(entry);
+      pushed++;
+      mark_front();
+    endfunction
+
+    function void mark_front();
+      for (int i = 0; i < sent.size() && i < stage_places; i++) begin
+        if (sent[i].front_time < 0.0) begin
+          sent[i].front_time = $realtime;
+        end
+      end
+    endfunction
+
+    function void push(logic [127:0] beat);
+      super.push(beat);
+      note(beat, 1'b1);
+    endfunction
+
+    function void push_optional(logic [127:0] beat);
+      super.push_optional(beat);
+      note(beat, 1'b0);
+    endfunction
+
+    // The next traffic half of strobe g has left the PHY.
+    function void strobe_sent(int g);
+      longint index;
+      sent_beat_t entry;
+      if (sent.size() > 0) begin
+        index = driven[g] - sent[0].serial;
+        if (index >= 0 && index < sent.size()) begin
+          entry = sent[index];
+          entry.half_time[g] = $realtime;
+          sent[index] = entry;
+        end
+      end
+      driven[g]++;
+    endfunction
+
+    function bit on_strobes(int i);
+      return sent[i].half_time[0] >= 0.0 && sent[i].half_time[1] >= 0.0;
+    endfunction
+
+    function bit surely_joined(int i, realtime now);
+      realtime last_half;
+      if (!on_strobes(i) || sent[i].front_time < 0.0) begin
+        return 1'b0;
+      end
+      last_half = sent[i].half_time[0] > sent[i].half_time[1] ? sent[i].half_time[0] : sent[i].half_time[1];
+      return last_half + join_ns <= now && sent[i].front_time + settle_ns <= now;
+    endfunction
+
+    // Oldest beats that are surely past the join now.
+    function int joined(realtime now);
+      int count;
+      count = 0;
+      while (count < sent.size() && surely_joined(count, now)) begin
+        count++;
+      end
+      return count;
+    endfunction
+
+    // At the assertion of phy_rst_n. The PHY drops what it has not sent, so only beats already on
+    // both strobes are inside the partition. With lossy set (a core reset, or drops allowed) none
+    // is required.
+    function void phy_reset(bit lossy);
+      realtime now;
+      now = $realtime;
+      held.delete();
+      joined_at_reset = 0;
+      for (int i = 0; i < sent.size() && on_strobes(i); i++) begin
+        held_beat_t beat;
+        beat.word = sent[i].word;
+        if (!lossy && sent[i].owed && surely_joined(i, now)) begin
+          beat.kind = HELD_JOINED;
+          joined_at_reset++;
+        end else if (!lossy && sent[i].owed) begin
+          beat.kind = HELD_ORDERED;
+          sent[i].owed = 1'b0;
+        end else begin
+          beat.kind = HELD_LOOSE;
+        end
+        held.push_back(beat);
+      end
+      while (sent.size() > held.size()) begin
+        void'(sent.pop_back());
+      end
+      driven[0] = pushed;
+      driven[1] = pushed;
+      super.make_optional();
+    endfunction
+
+    function void make_optional();
+      super.make_optional();
+      held.delete();
+      foreach (sent[i]) begin
+        sent[i].owed = 1'b0;
+      end
+    endfunction
+
+    function int held_left();
+      int count;
+      count = 0;
+      foreach (held[i]) begin
+        if (held[i].kind == HELD_JOINED) begin
+          count++;
+        end
+      end
+      return count;
+    endfunction
+
+    function int pending();
+      return super.pending() + held_left();
+    endfunction
+
+    function string deliver(logic [127:0] word, bit allow_loss);
+      string msg;
+      string base;
+      int found;
+      msg = "";
+      found = -1;
+      foreach (held[i]) begin
+        if (held[i].word == word) begin
+          found = i;
+          break;
+        end
+      end
+      if (found >= 0) begin
+        for (int i = 0; i < found && msg == ""; i++) begin
+          if (held[i].kind != HELD_LOOSE) begin
+            msg = $sformatf("GAP at the PHY reset: word %032h delivered, %032h before it lost", word, held[i].word);
+          end
+        end
+        for (int i = 0; i <= found; i++) begin
+          void'(held.pop_front());
+        end
+      end else begin
+        foreach (held[i]) begin
+          if (held[i].kind == HELD_JOINED) begin
+            msg = $sformatf("word %032h delivered while %032h, joined before the PHY reset, is owed", word, held[i].word);
+            break;
+          end
+        end
+        held.delete();
+      end
+
+      found = -1;
+      foreach (sent[i]) begin
+        if (sent[i].word == word) begin
+          found = i;
+          break;
+        end
+      end
+      for (int i = 0; i <= found; i++) begin
+        void'(sent.pop_front());
+      end
+      mark_front();
+
+      base = super.deliver(word, allow_loss);
+      return msg != "" ? msg : base;
+    endfunction
+  endclass
+
   // CONTROLLER SETTINGS
   class ctl_cfg;
     bit wr_enable = 1'b0;
@@ -175,6 +385,7 @@ package tcal_bench_pkg;
     int repeat_pct = 0;
     int stall_mode = 0;    // 0 never, 1 within the stated limit, 2 long
     bit allow_loss = 1'b0;
+    bit hold_ready = 1'b0;
     longint serial = 0;
     int longest_stall = 0;
     longint accepted = 0;
@@ -183,7 +394,7 @@ package tcal_bench_pkg;
 
   ctl_cfg ctl[8];
   write_ref wref[8];
-  read_ref rref[8];
+  read_watch rref[8];
   part_regs_ref preg[8];
   top_regs_ref treg;
   pattern_ref pat;
@@ -740,6 +951,7 @@ package tcal_bench_pkg;
         beat.edges = tie[beat.die][64 * g +: 64] & {64{beat.toggle}};
         if (!beat.loop) begin
           beat.edges |= late[beat.die][64 * g +: 64];
+          rref[part].strobe_sent(g);
         end
         return 1'b1;
       end

@@ -103,6 +103,9 @@ module tcal_ctl_model #(
   // Stalls of up to 8 cycles keep at least twice as many ready cycles after them,
   // since equal runs would return less than the beats arriving at one a nanosecond.
   function automatic bit next_ready(ctl_cfg cfg);
+    if (cfg.hold_ready) begin
+      return 1'b0;
+    end
     if (stall_left > 0) begin
       stall_left--;
       return 1'b0;

@@ -498,6 +498,46 @@ module tcal_tb;
     end
   end
 
+  // READ PORT HANDSHAKE
+  // An offered read beat stays, with its data, until a cycle with ready. Only an edge at or after
+  // the assertion of rst_core_n may clear the port, because its flops reset synchronously.
+  realtime core_fall_time = -1.0;
+  realtime core_rise_time = -1.0;
+
+  always @(negedge rst_core_n) begin
+    core_fall_time = $realtime;
+  end
+
+  always @(posedge rst_core_n) begin
+    core_rise_time = $realtime;
+  end
+
+  function automatic bit core_reset_at(realtime edge_time);
+    return core_fall_time >= 0.0 && core_fall_time <= edge_time
+           && (core_rise_time < core_fall_time || core_rise_time >= edge_time);
+  endfunction
+
+  for (genvar p = 0; p < 8; p++) begin : gen_rd_hold
+    bit           offered = 1'b0;
+    logic [127:0] offered_data;
+    realtime      offered_time;
+
+    always @(posedge clk_core) begin
+      if (offered && !core_reset_at(offered_time)) begin
+        if (ctl_rd_valid[p] !== 1'b1) begin
+          fail($sformatf("ctl%0d_rd_valid withdrawn at %t while ctl%0d_rd_ready was 0, offered word %032h%s", p,
+                         offered_time, p, offered_data, phy_rst_n[p] ? "" : ", phy_rst_n asserted"));
+        end else if (ctl_rd_data[p] !== offered_data) begin
+          fail($sformatf("ctl%0d_rd_data changed at %t while ctl%0d_rd_ready was 0, from %032h to %032h", p,
+                         offered_time, p, offered_data, ctl_rd_data[p]));
+        end
+      end
+      offered = started && ctl_rd_valid[p] === 1'b1 && ctl_rd_ready[p] !== 1'b1;
+      offered_data = ctl_rd_data[p];
+      offered_time = $realtime;
+    end
+  end
+
   // RESETS
   task automatic cycles(int count);
     repeat (count) @(posedge clk_core);
@@ -543,7 +583,11 @@ module tcal_tb;
 
   function automatic void phy_reset_hooks(int p);
     wref[p].make_optional();
-    rref[p].make_optional();
+    rref[p].phy_reset(core_reset_active || ctl[p].allow_loss);
+    if (trace) begin
+      $display("%t: phy%0d_rst_n: %0d read beats inside the partition, %0d of them joined", $realtime, p,
+               rref[p].held.size(), rref[p].joined_at_reset);
+    end
     optional_until[p] = 1.0e12;
     phy[p].reset_assert();
   endfunction
@@ -1075,6 +1119,59 @@ module tcal_tb;
 
   int resets_running = 0;
 
+  // Read beats joined before a PHY reset, with ready held at 0 until the stages are full and
+  // returning after the reset, or with ready held at 1 and the reset in mid-stream.
+  task automatic held_read_reset(int p, bit stall, int offset_ps);
+    longint start;
+    int waited;
+    int joined;
+    quiesce(8'(1 << p), 1'b0);
+    ctl[p].stall_mode = 0;
+    ctl[p].gap_pct = 0;
+    ctl[p].hold_ready = stall;
+    ctl[p].wr_enable = 1'b1;
+
+    if (stall) begin
+      // Nine beats fill the join and both stages and leave four in the read FIFOs, short of a drop.
+      start = ctl[p].accepted;
+      waited = 0;
+      while (ctl[p].accepted < start + 8 && waited < 2000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      ctl[p].wr_enable = 1'b0;
+      waited = 0;
+      while ((rref[p].joined($realtime) < rref[p].stage_places || phy[p].outq[0].size() != 0
+              || phy[p].outq[1].size() != 0) && waited < 2000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      if (waited >= 2000) begin
+        fail($sformatf("bench: the read stages of partition %0d never filled", p));
+      end
+    end else begin
+      cycles(80);
+    end
+
+    #((offset_ps % core_ps) / 1000.0 + 0.001);
+    phy_reset(p, phy_min_ns(), 1'b0);
+    joined = rref[p].joined_at_reset;
+    ctl[p].hold_ready = 1'b0;
+    waited = 0;
+    while (rref[p].held_left() > 0 && waited < 400) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (rref[p].held_left() > 0) begin
+      fail($sformatf("ctl%0d: %0d of %0d read beats joined before phy%0d_rst_n never arrived", p,
+                     rref[p].held_left(), joined, p));
+    end
+    $display("%t: phy%0d_rst_n with ctl%0d_rd_ready held at %0d: %0d joined beats kept", $realtime, p, p, !stall,
+             joined - rref[p].held_left());
+    wait_ready(8'hFF, 2000);
+    traffic(8'(1 << p), 20, 1);
+  endtask
+
   task automatic test_reset_traffic();
     int index;
     traffic(8'hFF, 20, 1);
@@ -1152,6 +1249,14 @@ module tcal_tb;
       endcase
     end
     cycles(400);
+
+    // read beats held across a PHY reset
+    held_read_reset(1, 1'b1, 0);
+    held_read_reset(6, 1'b1, 333);
+    for (int n = 0; n < 4; n++) begin
+      held_read_reset(2 * n + 1, 1'b0, n * 167 + 111);
+    end
+    cycles(200);
 
     // both resets together, at random offsets
     for (int n = 0; n < 3; n++) begin
