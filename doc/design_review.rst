@@ -170,6 +170,14 @@ finding names the testbench run or sign-off check that covers it.
      - The read stage holds two entries and muxes its output from them, so
        the ready reaches only control flops.
      - ``test=workload`` and ``test=read_stall``; top timing
+   * - A PHY reset cleared the top's read stage, so it withdrew a read beat
+       offered on ``ctl<p>_rd_valid`` and lost the beats held there,
+       against the promise that such beats are delivered.
+     - serious
+     - The top's read stage takes the core reset alone; the write stages
+       keep the PHY reset.
+     - ``test=reset_traffic`` and ``test=reset_min``, and the read port's
+       handshake check in all ten runs
    * - Each PHY reset reached the top's own synchronizer through its
        partition's south pin, a net that cannot leave the partition's
        footprint below M6, and the two levels' stream stages could leave

@@ -60,7 +60,7 @@ releases them through its own synchronizer.
      - 16 ``clk_core`` cycles and 12 ns, with all clocks running
    * - ``phy<p>_rst_n`` (partition: ``phy_rst_n``)
      - the TSV and strobe domains of partition p, every asynchronous FIFO of
-       partition p, and partition p's controller stream stages at both levels
+       partition p, and partition p's controller write stream stages at both levels
      - 16 ``phy<p>_tsv_clk`` cycles, with all clocks running
 
 The minimum lengths cover the two-stage synchronizers in the slowest domain
