@@ -87,13 +87,41 @@ foreach net [$block getNets] {
 puts "AUDIT supply_open $open"
 
 # ROUTING
-# Before detailed routing no net has a wire, so the count is only taken from then on.
+# Before detailed routing no net has a wire, so the count is only taken from then on. A port drawn
+# over the pin of a block that it alone reaches needs no wire: their shapes overlap on one layer.
+proc ::abutted {net} {
+    if {[llength [$net getBTerms]] != 1 || [llength [$net getITerms]] != 1} {
+        return 0
+    }
+    set iterm [lindex [$net getITerms] 0]
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+        return 0
+    }
+    foreach pin [[lindex [$net getBTerms] 0] getBPins] {
+        foreach box [$pin getBoxes] {
+            foreach mpin [[$iterm getMTerm] getMPins] {
+                foreach geometry [$mpin getGeometry] {
+                    if {[$geometry getTechLayer] ne [$box getTechLayer]} continue
+                    set transform [[$iterm getInst] getTransform]
+                    set shape [odb::Rect]
+                    $shape init [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]
+                    $transform apply $shape
+                    if {[$shape xMin] <= [$box xMax] && [$box xMin] <= [$shape xMax]
+                        && [$shape yMin] <= [$box yMax] && [$box yMin] <= [$shape yMax]} {
+                        return 1
+                    }
+                }
+            }
+        }
+    }
+    return 0
+}
 if {$::env(AUDIT_ROUTED)} {
     set unrouted 0
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
         if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-        if {[$net getWire] eq "NULL"} {
+        if {[$net getWire] eq "NULL" && ![::abutted $net]} {
             puts "AUDIT unrouted [$net getName]"
             incr unrouted
         }

@@ -124,7 +124,7 @@ for {set round 1} {$round <= 10} {incr round} {
   }
 }
 dict for {tap lead} $leads {
-  set_dont_touch [get_cells "$tap ${tap}_delay*"]
+  set_dont_touch [get_cells -quiet "$tap ${tap}_delay*"]
   utl::info FLW 954 [format "%s: registers %.1f ps after the partition's clock pin at SS, %d delay buffers" \
     $tap [dict get $lags $tap] [llength [get_cells -quiet ${tap}_delay*]]]
 }
