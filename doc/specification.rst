@@ -836,11 +836,34 @@ stand in it. It contains:
 Every run also checks that each write lane and ``phy_wvalid<g>`` change
 only on a rising edge of the group's forwarded clock
 (``write_lanes_on_forwarded_edge``), which the write groups' multicycle
-constraints rely on.
+constraints rely on, and that a beat offered on ``ctl<p>_rd_valid`` stays,
+with its data, until it is taken.
 
 SLICES = 2 and 4 are built and run outside sign-off (``make
-bench-slices``), because sign-off runs the design as built, with SLICES = 1. Beside
-the testbench, short scripts of the project are to run a scan shift
-simulation through every chain, a four-state simulation in which no control
-output is unknown after reset, and timing flat across the hierarchy; these
-are not written yet.
+bench-slices``), because sign-off runs the design as built, with SLICES = 1.
+The ten runs also pass in a four-state simulator (``make bench-four-state``).
+
+Beside the testbench, our own checks run on the final layouts of both
+levels, each shown once to fail on a bad input under ``tests/cases``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it does
+   * - ``make scan-shift-part``, ``make scan-shift-top``
+     - traces every chain (4 and 36) of the final netlist and shifts a random
+       pattern through all of them at once in the simulator
+   * - ``make xcheck-part``, ``make xcheck-top``
+     - four-state simulation of the final netlists from X: no control output
+       is unknown after the resets, in three orders of reset release
+   * - ``make flat-timing``
+     - both levels' netlists and extracted wires timed flat, both modes, SS
+       and FF, with the partitions' crossing rules at the top's clock names
+   * - ``make clock-tree-report``
+     - insertion, skew and slew of every clock at every register, flat,
+       against 650 and 120 ps (core) and 380 and 60 ps (TSV and strobes)
+   * - ``make lane-skew``
+     - every write and read lane of all 32 groups at SS and FF, flat
+   * - ``make vt-share``, ``make core-util``
+     - SLVT share of cells at each level, and the partition's utilization
