@@ -26,3 +26,6 @@ signoff_part_1,part,295d17e,6_final,8.7,0.0,-33.2,0,0,8131,whole sign-off run: 1
 signoff_part_2,part,f07a15d,6_final,9.6,0.0,8.9,0,0,8131,restricted sign-off runs: slack, power (32.1 mW), ir (0.40%), equiv, rtl, structure, crossings and parasitics pass
 signoff_part_3,part,f07a15d,6_final,9.6,0.0,8.9,0,0,8131,whole sign-off with --record: 26 checks pass; failed only on a stale pending row for the record
 signoff_part_4,part,7028d66,6_final,9.6,0.0,8.9,0,0,8196,whole sign-off run: SIGNOFF PASS, 27 checks passed; 32.13 mW; coverage 99.0/97.1%; mutants 26/30 and 16/20
+top_route_1,top,working tree,6_final,-54.1,-6837.2,-1.8,0,24,,first detailed route; 24 shorts where phy<p>_rst_n left its partition's south pin for the top's synchronizer; FF hold -1.8
+top_route_2,top,ff2a99b,6_final,-16.1,-403.9,-28.8,0,0,,partition's core_phy_rst_n; read stage two entries; regional reset release as data; hold -17.9 SS and -28.8 FF on controller write-data inputs
+top_eco_1,top,bda49e4,6_final,-23.6,-1515.6,-14.3,0,0,,ECO stage after routing: hold at both corners on extracted wires; write groups -26.7/-26.8 through the views; shift hold -610.5 SS
