@@ -9,8 +9,8 @@ ci:
 	bash scripts/ci.sh
 
 # BENCH
-# Coverage joins at RTL freeze: set CI_COVERAGE = coverage then.
-CI_COVERAGE ?=
+# Coverage has joined since the RTL freeze; CI_COVERAGE= leaves it out of a trial run.
+CI_COVERAGE ?= coverage
 CI_PART_CHECKS := lock,design,bench,mutants$(if $(CI_COVERAGE),$(comma)$(CI_COVERAGE))
 CI_TOP_CHECKS := lock,design,bench$(if $(CI_COVERAGE),$(comma)$(CI_COVERAGE))
 
