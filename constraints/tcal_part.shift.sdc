@@ -37,7 +37,7 @@ set_output_delay {*}$scan_outside -min 0 [get_ports scan_out[*]]
 # They keep a fifth of the scan period each way, so that no port is left untimed.
 # The forwarded clock ports carry the scan clock as data.
 set functional_inputs [get_ports {ctl_wr_valid ctl_wr_data[*] ctl_rd_ready bc_* cfg_req_* rec_ready phy_rdata* phy_redge* phy_rvalid* phy_rseq* phy_rdie*}]
-set functional_outputs [get_ports {ctl_wr_ready ctl_rd_valid ctl_rd_data[*] cfg_rsp_* rec_valid rec_addr[*] rec_data[*] seq_ready seq_abort phy_wclk* phy_wdata* phy_wvalid* phy_cmd_*}]
+set functional_outputs [get_ports {ctl_wr_ready ctl_rd_valid ctl_rd_data[*] cfg_rsp_* rec_valid rec_addr[*] rec_data[*] seq_ready seq_abort core_phy_rst_n phy_wclk* phy_wdata* phy_wvalid* phy_cmd_*}]
 set_input_delay {*}$scan_outside -max 2000 $functional_inputs
 set_input_delay {*}$scan_outside -min 0 $functional_inputs
 set_output_delay {*}$scan_outside -max 2000 $functional_outputs
