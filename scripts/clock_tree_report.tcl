@@ -1,20 +1,6 @@
 source [file join [file dirname [info script]] flat_load.tcl]
 
-set out $::env(FLAT_OUT)
-file mkdir $out
-set faults {}
-
-proc fault {text} {
-    lappend ::faults $text
-    puts "FAIL $text"
-}
-
-proc read_text {path} {
-    set channel [open $path]
-    set text [read $channel]
-    close $channel
-    return $text
-}
+source [file join [file dirname [info script]] check_procs.tcl]
 
 if {$flat_dev} {
     fault "the top's SPEF was left out (FLAT_DEV_NO_TOP_SPEF=1), so these figures are no result"
