@@ -94,7 +94,7 @@ proc ::lengthen_tap {tap} {
   set box [[$load getInst] getBBox]
   set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
   insert_buffer -net $tap -buffer_cell $::delay_master -location $location \
-    -buffer_name ${tap}_delay -net_name ${tap}_delay
+    -buffer_name ${tap}_delay -net_name ${tap}_delay_net
 }
 
 # The first buffer behind a tap also takes over the tap's wire, so it gives a larger step than the rest.
@@ -124,7 +124,7 @@ for {set round 1} {$round <= 10} {incr round} {
   }
 }
 dict for {tap lead} $leads {
-  set_dont_touch [get_cells -quiet "$tap ${tap}_delay*"]
+  set_dont_touch [get_cells -quiet "${tap}_buffer ${tap}_delay*"]
   utl::info FLW 954 [format "%s: registers %.1f ps after the partition's clock pin at SS, %d delay buffers" \
     $tap [dict get $lags $tap] [llength [get_cells -quiet ${tap}_delay*]]]
 }

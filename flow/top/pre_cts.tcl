@@ -121,7 +121,7 @@ foreach p {0 1 2 3 4 5 6 7} centre $centres {
   $node rename clk_column_$p
   [[$block findInst u_part_$p] findITerm clk_core] connect $node
   foreach kind {tap port} offset {2 4} {
-    set tap [::trunk_buffer clk_${kind}_$p $tap_master $centre [expr {$trunk_y + $offset * $dbu}] $node]
+    set tap [::trunk_buffer clk_${kind}_${p}_buffer $tap_master $centre [expr {$trunk_y + $offset * $dbu}] $node]
     set ::trunk_nets [lsearch -all -inline -not -exact $::trunk_nets $tap]
     set ::trunk_cells [lrange $::trunk_cells 0 end-1]
     $tap rename clk_${kind}_$p
