@@ -41,3 +41,22 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# CLOCK DOMAIN CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "phy*_rst_n"]
+to = ["u_part_*.rst_core_n", "u_part_*.phy_rst_n"]
+reason = "inside each partition both resets reach only its reset synchronizers, as the partition's own sign-off proves"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+reason = "at the top the core reset reaches the central synchronizer and the regional reset stages, whose data is still 0 when it releases"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_part_*.scan_in"]
+modes = ["func"]
+reason = "the partitions' scan inputs carry data only in shift mode, where the scan clock alone runs"
