@@ -30,3 +30,4 @@ top_route_1,top,working tree,6_final,-54.1,-6837.2,-1.8,0,24,,first detailed rou
 top_route_2,top,ff2a99b,6_final,-16.1,-403.9,-28.8,0,0,,partition's core_phy_rst_n; read stage two entries; regional reset release as data; hold -17.9 SS and -28.8 FF on controller write-data inputs
 top_eco_1,top,bda49e4,6_final,-23.6,-1515.6,-14.3,0,0,,ECO stage after routing: hold at both corners on extracted wires; write groups -26.7/-26.8 through the views; shift hold -610.5 SS
 signoff_part_5,part,b99a821,6_final,9.0,0.0,8.3,0,0,8191,whole sign-off with --record: SIGNOFF PASS, 26 checks; 32.34 mW; mutants 28/30 and 17/20
+signoff_top_1,top,b99a821,6_final,-30.7,-6024,-21.8,0,0,7708,first whole sign-off: SIGNOFF FAIL; 22 passed; slack clocks parasitics electrical ir mutants record fail; levels passes on the partition's PASS
