@@ -41,3 +41,15 @@ name = "clk_scan"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.020]
+
+# OUTLINE
+# 2:1 at 68% utilization of the frozen RTL's cells: 151.2 x 75.6 um
+[[goal]]
+figure = "die_area_um2"
+max = 11431
+
+[[goal]]
+figure = "aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.98
+max = 2.02

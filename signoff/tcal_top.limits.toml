@@ -72,6 +72,13 @@ modes = ["func"]
 output_ns = [0.030, -0.030]
 against = "pin"
 
+# the beat valid travels with its group's lanes
+[[timing.port]]
+name = "phy*_wvalid*"
+modes = ["func"]
+output_ns = [0.030, -0.030]
+against = "pin"
+
 # READ GROUPS
 # data valid 250 ps either side of the strobe edge
 [[timing.port]]
@@ -92,9 +99,29 @@ modes = ["func"]
 input_ns = [0.250, 0.750]
 against = "pin"
 
+# beat number and die tag return with their group's lanes
+[[timing.port]]
+name = "phy*_rseq*"
+modes = ["func"]
+input_ns = [0.250, 0.750]
+against = "pin"
+
+[[timing.port]]
+name = "phy*_rdie*"
+modes = ["func"]
+input_ns = [0.250, 0.750]
+against = "pin"
+
 # SWEEP THROUGHPUT
 # a step over 128 read lanes in 300 TSV clocks with four slices, proportionally longer with fewer
 [[goal]]
 figure = "sweep_step_slice_clocks"
 value = "bench_sweep_step_tsv_clocks * bench_slices"
 max = 1200
+
+# OUTLINE
+# the strip at the channel pitch: eight partitions, channels of at most 10 um, and a margin for
+# the port buffers along the south edge
+[[goal]]
+figure = "die_area_um2"
+max = 268000
