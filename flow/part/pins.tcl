@@ -59,9 +59,14 @@ foreach pattern [port_bits $block bc_w_data] expected [port_bits $block bc_e_dat
 }
 foreach name {cfg_req_valid cfg_req_write cfg_req_addr cfg_req_wdata cfg_rsp_valid cfg_rsp_rdata
               rec_valid rec_ready rec_addr rec_data seq_ready seq_abort core_phy_rst_n
-              clk_core scan_clk rst_core_n scan_en scan_mode scan_in scan_out} {
+              rst_core_n scan_en scan_mode scan_in scan_out} {
     lappend north {*}[port_bits $block $name]
 }
+
+# The two clock pins straddle the middle of the north edge, so that the top's taps to every
+# partition are equal and the partition's tree reaches both of its halves alike.
+set middle [expr {[llength $north] / 2}]
+set north [linsert $north $middle clk_core scan_clk]
 
 # Every signal port must be on one of the two lists.
 set placed [concat $south $north]
