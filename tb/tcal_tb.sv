@@ -1679,85 +1679,110 @@ module tcal_tb;
 
     drift_every_lane(1'b1);
     drift_every_lane(1'b0);
-    check_nudges(0);
-
     drift_below_threshold(20, 1'b0);
     drift_below_threshold(2, 1'b1);
-    check_nudges(0);
+    for (int p = 0; p < 8; p++) begin
+      check_nudges(p);
+    end
   endtask
 
-  // Every read lane of partition 0 reaches the threshold on the same beat of die 0, from
-  // a burst of about 12 beats. The lanes then wait at the threshold and are nudged one at a
-  // time, lowest lane of each group first. No beat follows the burst, so a lane nudged
-  // to its target cannot cross again, and with the reset threshold of 16 none crosses.
-  task automatic drift_every_lane(bit up);
-    int first;
-    int count[128];
-    int last_lane[2];
-    bit converged;
-    int waited;
-    int accepted;
+  // DRIFT IN EVERY PARTITION
+  // Writes off, tracking off and the next TRACK value in every partition, with echoes of die 0 only.
+  task automatic drift_prepare(int threshold);
+    quiesce(8'hFF, 1'b0);
+    for (int p = 0; p < 8; p++) begin
+      u_pkt.reg_write(p, PREG_CTRL, 32'd0);
+      program_partition(p, PREG_TRACK, {16'hFFFF, 10'd0, 6'(threshold)});
+      phy[p].echo_dies = '{0};
+    end
+  endtask
 
-    quiesce(8'h01, 1'b0);
-    u_pkt.reg_write(0, PREG_CTRL, 32'd0);
-    program_partition(0, PREG_TRACK, {16'hFFFF, 10'd0, 6'd6});
-    phy[0].echo_dies = '{0};
-    for (int i = 0; i < 128; i++) begin
-      phy[0].set_drift(0, i, up ? 1 : -1);
+  task automatic drift_start(ref int first[8]);
+    cycles(12);
+    for (int p = 0; p < 8; p++) begin
+      u_pkt.reg_write(p, PREG_CTRL, 32'd1);
     end
     cycles(12);
-    u_pkt.reg_write(0, PREG_CTRL, 32'd1);
-    cycles(12);
-    first = phy[0].log.size();
-    accepted = ctl[0].accepted;
-    traffic(8'h01, 0, 0);
+    for (int p = 0; p < 8; p++) begin
+      first[p] = phy[p].log.size();
+    end
+  endtask
+
+  // About count write beats into every partition, then no more.
+  task automatic burst(int count, ref longint start[8]);
+    int waited;
+    bit busy;
+    for (int p = 0; p < 8; p++) begin
+      start[p] = ctl[p].accepted;
+    end
+    traffic(8'hFF, 0, 0);
     waited = 0;
-    while (ctl[0].accepted < accepted + 11 && waited < 200) begin
+    busy = 1'b1;
+    while (busy && waited < 300) begin
       @(posedge clk_core);
       waited++;
+      busy = 1'b0;
+      for (int p = 0; p < 8; p++) begin
+        if (ctl[p].wr_enable && ctl[p].accepted >= start[p] + count) begin
+          ctl[p].wr_enable = 1'b0;
+        end
+        busy |= ctl[p].wr_enable;
+      end
     end
-    ctl[0].wr_enable = 1'b0;
+  endtask
 
+  function automatic bit on_targets(int p);
+    for (int i = 0; i < 128; i++) begin
+      if (phy[p].table_code[0][1][i] != phy[p].target[0][i]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic wait_targets(int limit, string what);
+    bit converged;
+    int waited;
     converged = 1'b0;
     waited = 0;
-    while (!converged && waited < 6000) begin
+    while (!converged && waited < limit) begin
       cycles(100);
       waited += 100;
       converged = 1'b1;
-      for (int i = 0; i < 128; i++) begin
-        if (phy[0].table_code[0][1][i] != phy[0].target[0][i]) begin
-          converged = 1'b0;
-        end
+      for (int p = 0; p < 8; p++) begin
+        converged &= on_targets(p);
       end
     end
-    if (!converged) begin
-      fail($sformatf("lanes of partition 0 one code %s their target never reached it", up ? "below" : "above"));
+    for (int p = 0; p < 8; p++) begin
+      if (!on_targets(p)) begin
+        fail($sformatf("read lanes of partition %0d %s never reached their targets", p, what));
+      end
     end
-    quiesce(8'h01, 1'b0);
-    if (ctl[0].accepted < accepted + 11 || ctl[0].accepted > accepted + 14) begin
-      fail($sformatf("burst of %0d beats, not about 12", ctl[0].accepted - accepted));
-    end
+  endtask
 
-    // one nudge a lane, in lane order within each group
+  // Nudges since first: one a lane, lanes of a group in order, die 0, each toward its target.
+  function automatic void check_one_nudge_a_lane(int p, int first, string what);
+    int count[128];
+    int last_lane[2];
     count = '{default: 0};
     last_lane = '{-1, -1};
-    for (int k = first; k < phy[0].log.size(); k++) begin
+    for (int k = first; k < phy[p].log.size(); k++) begin
       phy_cmd_t cmd;
       int lane;
       int group;
-      cmd = phy[0].log[k].cmd;
+      cmd = phy[p].log[k].cmd;
       if (cmd.op != CMD_NUDGE) begin
-        fail($sformatf("phy0: %s among the nudges", phy_cmd_text(cmd)));
+        fail($sformatf("phy%0d: %s among the nudges", p, phy_cmd_text(cmd)));
         continue;
       end
       lane = cmd.lane[6:0];
       group = lane / 64;
       count[lane]++;
-      if (cmd.code[7:5] != 3'd0 || cmd.code[0] != up) begin
-        fail($sformatf("phy0: %s, expected die 0 and direction %0b", phy_cmd_text(cmd), up));
+      if (cmd.code[7:5] != 3'd0) begin
+        fail($sformatf("phy%0d: %s, expected die 0", p, phy_cmd_text(cmd)));
       end
       if (count[lane] == 1 && lane < last_lane[group]) begin
-        fail($sformatf("phy0: lane %0d nudged after lane %0d of its group", lane, last_lane[group]));
+        fail($sformatf("phy%0d: lane %0d nudged after lane %0d of its group", p, lane, last_lane[group]));
       end
       if (lane > last_lane[group]) begin
         last_lane[group] = lane;
@@ -1765,49 +1790,62 @@ module tcal_tb;
     end
     for (int i = 0; i < 128; i++) begin
       if (count[i] != 1) begin
-        fail($sformatf("phy0: read lane %0d nudged %0d times for one threshold crossing", i, count[i]));
+        fail($sformatf("phy%0d: read lane %0d nudged %0d times for one threshold crossing, %s", p, i, count[i], what));
       end
+    end
+  endfunction
+
+  // Every read lane of every partition reaches the threshold on the same beat of die 0, from
+  // a burst of about 12 beats. The lanes then wait at the threshold and are nudged one at a
+  // time, lowest lane of each group first. No beat follows the burst, so a lane nudged
+  // to its target cannot cross again, and with the reset threshold of 16 none crosses.
+  task automatic drift_every_lane(bit up);
+    int first[8];
+    longint start[8];
+    drift_prepare(6);
+    for (int p = 0; p < 8; p++) begin
+      for (int i = 0; i < 128; i++) begin
+        phy[p].set_drift(0, i, up ? 1 : -1);
+      end
+    end
+    drift_start(first);
+    burst(11, start);
+    wait_targets(6000, up ? "one code above" : "one code below");
+    quiesce(8'hFF, 1'b0);
+    for (int p = 0; p < 8; p++) begin
+      if (ctl[p].accepted < start[p] + 11 || ctl[p].accepted > start[p] + 14) begin
+        fail($sformatf("burst of %0d beats into partition %0d, not about 12", ctl[p].accepted - start[p], p));
+      end
+      check_one_nudge_a_lane(p, first[p], "after a burst");
     end
   endtask
 
   // A burst like the one above, in which no count can reach the threshold: lanes one code
   // off their target with a threshold above the burst, or lanes on their target with a
-  // threshold of 2. A lane on its target votes late and early in turn, starting late here, so
-  // its count reaches 1 and falls back, and it must never be nudged.
+  // threshold of 2. A lane on its target votes late and early in turn, starting
+  // late here, so its count reaches 1 and falls back, and it must never be nudged.
   task automatic drift_below_threshold(int threshold, bit on_target);
-    int first;
-    int waited;
-    int accepted;
-
-    quiesce(8'h01, 1'b0);
-    u_pkt.reg_write(0, PREG_CTRL, 32'd0);
-    program_partition(0, PREG_TRACK, {16'hFFFF, 10'd0, 6'(threshold)});
-    phy[0].echo_dies = '{0};
-    for (int i = 0; i < 128; i++) begin
-      phy[0].set_drift(0, i, on_target ? 0 : (i % 2 == 0 ? 1 : -1));
+    int first[8];
+    longint start[8];
+    drift_prepare(threshold);
+    for (int p = 0; p < 8; p++) begin
+      for (int i = 0; i < 128; i++) begin
+        phy[p].set_drift(0, i, on_target ? 0 : (i % 2 == 0 ? 1 : -1));
+      end
+      phy[p].toggle[0] = 1'b1;
     end
-    phy[0].toggle[0] = 1'b1;
-    cycles(12);
-    u_pkt.reg_write(0, PREG_CTRL, 32'd1);
-    cycles(12);
-    first = phy[0].log.size();
-    accepted = ctl[0].accepted;
-    traffic(8'h01, 0, 0);
-    waited = 0;
-    while (ctl[0].accepted < accepted + 11 && waited < 200) begin
-      @(posedge clk_core);
-      waited++;
-    end
-    ctl[0].wr_enable = 1'b0;
-    quiesce(8'h01, 1'b0);
+    drift_start(first);
+    burst(11, start);
+    quiesce(8'hFF, 1'b0);
     cycles(300);
-
-    if (ctl[0].accepted - accepted >= threshold && !on_target) begin
-      fail($sformatf("bench: burst of %0d beats reaches the threshold of %0d", ctl[0].accepted - accepted, threshold));
-    end
-    for (int k = first; k < phy[0].log.size(); k++) begin
-      fail($sformatf("phy0: %s after a burst that keeps every count below the threshold of %0d (lanes %s their target)",
-                     phy_cmd_text(phy[0].log[k].cmd), threshold, on_target ? "on" : "one code off"));
+    for (int p = 0; p < 8; p++) begin
+      if (ctl[p].accepted - start[p] >= threshold && !on_target) begin
+        fail($sformatf("bench: burst of %0d beats reaches the threshold of %0d", ctl[p].accepted - start[p], threshold));
+      end
+      for (int k = first[p]; k < phy[p].log.size(); k++) begin
+        fail($sformatf("phy%0d: %s after a burst that keeps every count below the threshold of %0d (lanes %s their target)",
+                       p, phy_cmd_text(phy[p].log[k].cmd), threshold, on_target ? "on" : "one code off"));
+      end
     end
   endtask
 
