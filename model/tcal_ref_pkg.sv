@@ -342,6 +342,21 @@ package tcal_ref_pkg;
     endfunction
   endclass
 
+  // DRIFT THRESHOLD
+  // After a nudge is taken the tracker clears the lane's count while one beat read with the old
+  // code can still be in its vote stages. Below 3 that stale vote, with at most one more from a
+  // lane now on its target, reaches the threshold again and nudges the lane twice for one crossing.
+  localparam int TRACK_THRESHOLD_MIN = 3;
+  localparam int TRACK_THRESHOLD_MAX = 63;
+
+  function automatic string track_refusal(logic [31:0] data);
+    if (int'(data[5:0]) < TRACK_THRESHOLD_MIN) begin
+      return $sformatf("TRACK.threshold %0d refused: the legal range is %0d to %0d", data[5:0], TRACK_THRESHOLD_MIN,
+                       TRACK_THRESHOLD_MAX);
+    end
+    return "";
+  endfunction
+
   // PARTITION REGISTER MAP
   class part_regs_ref;
     int slices;
@@ -382,7 +397,11 @@ package tcal_ref_pkg;
       return group == 0 ? wsel[4] : wsel[5];
     endfunction
 
-    function void write(logic [11:0] addr, logic [31:0] data);
+    // Returns "" when the write is taken, else why the model refuses it; a refused write changes nothing.
+    function string write(logic [11:0] addr, logic [31:0] data);
+      if (addr == PREG_TRACK && track_refusal(data) != "") begin
+        return track_refusal(data);
+      end
       case (addr)
         PREG_CTRL: track = data[0];
         PREG_WSEL: wsel = data[5:0];
@@ -398,6 +417,7 @@ package tcal_ref_pkg;
         PREG_ERR_LIMIT: err_limit = data[7:0];
         default: ;
       endcase
+      return "";
     endfunction
 
     // Expected read value, and the bits of it that the model knows.

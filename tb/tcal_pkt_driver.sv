@@ -160,22 +160,42 @@ module tcal_pkt_driver (
   endtask
 
   // REGISTERS
+  // A write that the register model refuses is illegal programming and never sent. Only a check
+  // that sets refusal_expected may meet one; it then counts the refusal and goes on.
+  bit refusal_expected = 1'b0;
+  int refusals = 0;
+  string last_refusal = "";
+
   task automatic reg_write(int target, logic [11:0] addr, logic [31:0] data);
     logic [63:0] rsp;
-    note_write(target, addr, data);
-    txn(OP_REG_WR, 4'(target), {4'd0, addr}, data, PKT_DONE, '0, '1, rsp);
+    if (note_write(target, addr, data)) begin
+      txn(OP_REG_WR, 4'(target), {4'd0, addr}, data, PKT_DONE, '0, '1, rsp);
+    end
   endtask
 
-  function automatic void note_write(int target, logic [11:0] addr, logic [31:0] data);
+  function automatic bit note_write(int target, logic [11:0] addr, logic [31:0] data);
+    string refusal;
+    refusal = "";
     if (target == 8) begin
       treg.write(addr, data);
     end else if (target < 8) begin
-      preg[target].write(addr, data);
+      refusal = preg[target].write(addr, data);
     end
+    if (refusal == "") begin
+      return 1'b1;
+    end
+    last_refusal = $sformatf("partition %0d: %s", target, refusal);
+    refusals++;
+    if (!refusal_expected) begin
+      fail($sformatf("illegal programming, %s", last_refusal));
+    end
+    return 1'b0;
   endfunction
 
   function automatic int post_reg_write(int target, logic [11:0] addr, logic [31:0] data);
-    note_write(target, addr, data);
+    if (!note_write(target, addr, data)) begin
+      return -1;
+    end
     return post(OP_REG_WR, 4'(target), {4'd0, addr}, data, PKT_DONE, '0, '1);
   endfunction
 

@@ -1680,7 +1680,9 @@ module tcal_tb;
     drift_every_lane(1'b1);
     drift_every_lane(1'b0);
     drift_below_threshold(20, 1'b0);
-    drift_below_threshold(2, 1'b1);
+    drift_below_threshold(TRACK_THRESHOLD_MIN, 1'b1);
+    drift_one_crossing();
+    track_refused();
     for (int p = 0; p < 8; p++) begin
       check_nudges(p);
     end
@@ -1821,8 +1823,8 @@ module tcal_tb;
   endtask
 
   // A burst like the one above, in which no count can reach the threshold: lanes one code
-  // off their target with a threshold above the burst, or lanes on their target with a
-  // threshold of 2. A lane on its target votes late and early in turn, starting
+  // off their target with a threshold above the burst, or lanes on their target with the
+  // smallest legal threshold. A lane on its target votes late and early in turn, starting
   // late here, so its count reaches 1 and falls back, and it must never be nudged.
   task automatic drift_below_threshold(int threshold, bit on_target);
     int first[8];
@@ -1847,6 +1849,49 @@ module tcal_tb;
                        p, phy_cmd_text(phy[p].log[k].cmd), threshold, on_target ? "on" : "one code off"));
       end
     end
+  endtask
+
+  // At the smallest legal threshold, lanes one code off their target, half above and half below,
+  // with full-rate traffic long after every lane has been nudged. After its nudge a lane can still
+  // count one vote read with its old code, and then votes late and early in turn on its target,
+  // so its count stays below the threshold and it is nudged exactly once.
+  task automatic drift_one_crossing();
+    int first[8];
+    drift_prepare(TRACK_THRESHOLD_MIN);
+    for (int p = 0; p < 8; p++) begin
+      for (int i = 0; i < 128; i++) begin
+        phy[p].set_drift(0, i, (i + p) % 2 == 0 ? 1 : -1);
+      end
+    end
+    drift_start(first);
+    traffic(8'hFF, 0, 0);
+    wait_targets(6000, $sformatf("at threshold %0d", TRACK_THRESHOLD_MIN));
+    cycles(1500);
+    quiesce(8'hFF, 1'b0);
+    for (int p = 0; p < 8; p++) begin
+      check_one_nudge_a_lane(p, first[p], $sformatf("with TRACK.threshold %0d and traffic after the nudges",
+                                                    TRACK_THRESHOLD_MIN));
+    end
+  endtask
+
+  // The register model refuses a threshold below the legal range, so no run programs one.
+  task automatic track_refused();
+    logic [31:0] data;
+    int earlier;
+    earlier = u_pkt.refusals;
+    u_pkt.refusal_expected = 1'b1;
+    for (int t = 0; t < TRACK_THRESHOLD_MIN; t++) begin
+      u_pkt.reg_write(0, PREG_TRACK, {16'd64, 10'd0, 6'(t)});
+    end
+    u_pkt.refusal_expected = 1'b0;
+    if (u_pkt.refusals != earlier + TRACK_THRESHOLD_MIN) begin
+      fail($sformatf("the register model took %0d of %0d TRACK.threshold values below %0d", TRACK_THRESHOLD_MIN -
+                     (u_pkt.refusals - earlier), TRACK_THRESHOLD_MIN, TRACK_THRESHOLD_MIN));
+    end else begin
+      $display("%t: refused as illegal programming: %s", $realtime, u_pkt.last_refusal);
+    end
+    // the model kept its value, so the read is checked against the last legal write
+    u_pkt.reg_read(0, PREG_TRACK, data);
   endtask
 
   // Register map, pattern staging, refusals and eye reads during record writes.
@@ -1894,9 +1939,14 @@ module tcal_tb;
     for (int n = 0; n < 60; n++) begin
       int target;
       logic [11:0] addr;
+      logic [31:0] value;
       target = rand_range(0, 8);
       addr = target == 8 ? top_rw[rand_range(0, 12)] : part_rw[rand_range(0, 8)];
-      void'(u_pkt.post_reg_write(target, addr, rand32()));
+      value = rand32();
+      if (target < 8 && addr == PREG_TRACK) begin
+        value[5:0] = 6'(rand_range(TRACK_THRESHOLD_MIN, TRACK_THRESHOLD_MAX));
+      end
+      void'(u_pkt.post_reg_write(target, addr, value));
       void'(u_pkt.post_reg_read(target, addr));
     end
     u_pkt.wait_all();
