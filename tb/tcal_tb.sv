@@ -1516,7 +1516,9 @@ module tcal_tb;
     end
   endtask
 
-  // A looped beat lost in one step marks that pass invalid, and the next pass is clean.
+  // A looped beat lost in one step marks that pass invalid, and the next pass is clean. The
+  // other seven partitions sweep clean beside it. Nine codes 8 apart across the middle of the
+  // range give many lanes a passing run of all nine, so run lengths count past 8.
   task automatic test_frame_drop();
     logic [31:0] losses;
     load_patterns();
@@ -1525,18 +1527,23 @@ module tcal_tb;
     phy[0].drop_step = 2;
     phy[0].drop_beat = 100;
     // the next pass is the next lane window, or the read eye with a single window
-    sweep(8'h11, 0, 0, passes_of(slices) > 1 ? 2'b01 : 2'b11, 0, 255, 32);
-    if (invalid_passes[0] != 1 || invalid_passes[4] != 0) begin
-      fail($sformatf("bench: %0d and %0d invalid passes, expected 1 and 0", invalid_passes[0], invalid_passes[4]));
+    sweep(8'hFF, 0, 0, passes_of(slices) > 1 ? 2'b01 : 2'b11, 96, 160, 8);
+    for (int p = 0; p < 8; p++) begin
+      if (invalid_passes[p] != (p == 0 ? 1 : 0)) begin
+        fail($sformatf("bench: %0d invalid passes in partition %0d, expected %0d", invalid_passes[p], p, p == 0));
+      end
+      if (p > 0) begin
+        expect_field(p, PREG_STATUS, ST_INVALID_STEP, 1'b0, "no invalid step in a clean sweep");
+      end
     end
     expect_field(0, PREG_STATUS, ST_INVALID_STEP, 1'b1, "invalid step after a lost looped beat");
     expect_field(0, PREG_STATUS, ST_JOIN_LOSS, 1'b1, "join loss after a lost looped beat");
-    expect_field(4, PREG_STATUS, ST_INVALID_STEP, 1'b0, "no invalid step in a clean sweep");
     read_raw(0, PREG_LOSSES, losses);
     if (losses[15:0] == 0) begin
       fail("LOSSES counts no join loss after a lost looped beat");
     end
     check_eye(8'h11, 60);
+    check_eye(8'hEE, 10);
     cycles(600);
     final_checks(8'hFF, 1'b0);
   endtask
