@@ -1901,6 +1901,28 @@ module tcal_tb;
     u_pkt.reg_read(0, PREG_TRACK, data);
   endtask
 
+  // Each register address with one of its twelve bits flipped reads as the map says, which is 0
+  // where nothing is listed, so a decode that ignores an address bit shows.
+  task automatic alias_reads();
+    logic [11:0] part_listed[15];
+    logic [11:0] top_listed[16];
+    part_listed = '{PREG_CAP, PREG_CTRL, PREG_STATUS, PREG_DROPS, PREG_LOSSES, PREG_NUDGES, PREG_WSEL, 12'h020, 12'h024,
+                    12'h028, 12'h02C, PREG_TRACK, PREG_DRAIN_WAIT, PREG_ERR_LIMIT, PREG_PHY_CMD};
+    top_listed = '{TREG_CAP, TREG_SWEEP_CTRL, TREG_SWEEP_MASK, TREG_SWEEP_DIES, TREG_SWEEP_DIRS, TREG_CODES, TREG_TIMING,
+                   12'h020, 12'h024, 12'h028, 12'h02C, 12'h030, 12'h034, 12'h038, 12'h03C, TREG_STEPS};
+    for (int b = 0; b < 12; b++) begin
+      for (int p = 0; p < 8; p++) begin
+        foreach (part_listed[a]) begin
+          void'(u_pkt.post_reg_read(p, part_listed[a] ^ 12'(1 << b)));
+        end
+      end
+      foreach (top_listed[a]) begin
+        void'(u_pkt.post_reg_read(8, top_listed[a] ^ 12'(1 << b)));
+      end
+    end
+    u_pkt.wait_all();
+  endtask
+
   // Register map, pattern staging, refusals and eye reads during record writes.
   task automatic test_packets();
     logic [31:0] data;
@@ -1957,6 +1979,7 @@ module tcal_tb;
       void'(u_pkt.post_reg_read(target, addr));
     end
     u_pkt.wait_all();
+    alias_reads();
     u_pkt.reg_write(8, TREG_CODES, {8'd0, 8'd0, 8'd200, 8'd10});
     u_pkt.reg_read(8, TREG_CODES, data);
     u_pkt.reg_write(3, 12'h01C, 32'hFFFF_FFFF);
