@@ -230,12 +230,26 @@ reason = "no broadcast command carries more than eight bits of argument; the upp
 # - u_rst_core_rstb0.rst_out_n without its asynchronous reset enters reset on the first edge
 #   of strobe 0 after rst_core_n falls, not at once. A reset of the minimum length with the
 #   clocks running still holds that domain for ten edges or more, and clears all it touched.
-# - u_track_cfg1 handshaking while its word is unchanged only delays a TRACK write on its way
-#   to tracker 1, by up to one round trip (about 5 ns). No port marks the beat on which the
-#   tracker takes the new word.
+# - u_track_cfg1 handshaking while its word is unchanged (src_data != held stuck at 1) reloads
+#   the same word over and over, which the tracker does not see, since only a changed threshold
+#   clears its counts. A TRACK write can then find a handshake of the old word in flight and wait
+#   for it: the request crosses in three strobe edges, the acknowledge in two core edges, and the
+#   new word leaves on the next core edge. Without the mutant the word reaches tracker 1 on the
+#   third strobe edge after the register changes, with it on the seventh at the latest, and the
+#   tracker acts on it at the next edge. Both lie within the 8 clocks after the partition's
+#   response in which the interface lets a TRACK write during traffic take effect, and no port
+#   marks the beat on which the tracker takes the word, so no port sequence tells them apart.
 # - The checker slice not refilling best_low[31] while the ring turns for the records leaves
 #   stale low edges that PASS hides: a lane's low edge is written again at its first passing
 #   code, a lane with none reports 0, and the top's sequencer sends PASS before every pass.
-# - u_sweep.stop_nudges stuck at 0 sends, instead of dropping, a nudge that reached the
-#   arbiter within about two TSV clocks of DRAIN. The moment DRAIN reaches the partition is
-#   not seen at the top's ports, so that race cannot be timed from the testbench.
+# - u_sweep.stop_nudges stuck at 0 never raises the arbiter's drain input. track_run falls and
+#   stop_nudges rises on the same core edge, when the partition leaves traffic, so the trackers
+#   raise no request after the second strobe edge that follows it. The only nudges that the
+#   mutant changes are those whose request reaches the arbiter after its two-flop copy of
+#   stop_nudges has risen, that is, requests raised after the last TSV edge before that core
+#   edge and by the second strobe edge after it: the design drops and counts such a nudge, the
+#   mutant sends it on the third TSV edge after its request, at most about 5 ns after the core
+#   edge. The interface says only that a nudge is dropped if the partition starts to drain
+#   before it is sent, and no port shows the edge on which the drain reaches the TSV side, which
+#   depends on the phases of three unrelated clocks. A nudge sent or dropped in that window is
+#   therefore legal either way, and outside it the two agree.
