@@ -60,3 +60,15 @@ from = ["scan_in"]
 to = ["u_part_*.scan_in"]
 modes = ["func"]
 reason = "the partitions' scan inputs carry data only in shift mode, where the scan clock alone runs"
+
+# MUTANTS
+# Survivors of the draw that change nothing the ports can show:
+# - u_part_6.u_records.state[0] stuck at 0 in 'state == WRITER_SEND' changes read_next only in
+#   state 3, which the record writer never enters: it resets to IDLE and moves only among IDLE,
+#   FETCH and SEND.
+# - u_part_1.u_sweep.state without its reset still reaches TRAFFIC in every core reset of the
+#   legal length. The core reset lowers the TSV side's ready flag on the next TSV edge, the flag
+#   crosses back in two core edges, and leave then sends the state to TRAFFIC within about 3 ns
+#   of a reset that lasts at least 12 ns with all clocks running. The broadcast input is held in
+#   reset, so the state stays there, and every other register of the sweep control keeps its
+#   reset.
