@@ -26,6 +26,7 @@ PNR_TOP_CTS_ARGS := -max_skew 60
 
 # The router's repair also buffers every net into or over a hardened block for crosstalk, which no
 # limit asks for. At the top that took 21,443 nets after global route and overflowed, so a hook turns
-# it off before global route.
-PNR_TOP_SETTINGS := PRE_GLOBAL_ROUTE_TCL=$(abspath tools/top_pre_grt.tcl)
+# it off before global route. The same hook serves the global route that measures the clock taps
+# after the tree.
+PNR_TOP_SETTINGS := PRE_GLOBAL_ROUTE_TCL=$(abspath tools/top_pre_grt.tcl) TOP_TAP_ROUTE_TCL=$(abspath tools/top_pre_grt.tcl)
 include tools/sim.mk
