@@ -44,7 +44,7 @@ set_output_delay {*}$scan_edge -min 0 $data_outputs
 # RESETS
 # The resets are held inactive while shifting. They still reach the synchronizers asynchronously, so
 # their wires keep the functional bounds and have no hold check.
-set_max_delay 666.6 -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay 1100 -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 
 # phy<p>_rst_n keeps its functional bound of one TSV period, still without a hold check.

@@ -38,7 +38,14 @@ export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/die.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export MACRO_ROWS_HALO_X = 2
-export MACRO_ROWS_HALO_Y = 2
+# One row stays free at each partition edge, where the top's rails would short the partition's own.
+export MACRO_ROWS_HALO_Y = 0.27
+
+# PORT BUFFERS
+# After the taps, every port that reaches a partition pin or the root clock mux gets a buffer: the PHY
+# ports in the band below their partition pins, the others in the rows under the north edge.
+export POST_TAPCELL_TCL = $(TOP_FLOW_DIR)/port_buffers.tcl
+export PORT_BUFFER = BUFx4f_ASAP7_75t_L
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
@@ -57,7 +64,9 @@ export SCAN_FIRST_PORT = 32
 
 # REPAIR
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 10
+# The tree and global-route estimates hold 4 ps back; the ECO stage repairs the rest on extracted wires
+# at both corners, where a wider margin here cost 25,000 hold cells.
+export HOLD_SLACK_MARGIN = 4
 export TNS_END_PERCENT = 100
 
 # CLOCK TREE

@@ -8,10 +8,10 @@ proc ::plan::fix {inst} {
 }
 
 # PARTITIONS
-# One row, flush with the south edge, in PHY lane order from west to east
+# One row in PHY lane order from west to east, above the band of port buffer rows along the south edge
 foreach p $::plan::partitions {
   set inst [::plan::find_inst u_part_$p]
-  place_macro -macro_name u_part_$p -location "[::plan::part_x $p] 0" -orientation R0 -exact
+  place_macro -macro_name u_part_$p -location "[::plan::part_x $p] [::plan::get band]" -orientation R0 -exact
   ::plan::fix $inst
 }
 
@@ -158,8 +158,9 @@ foreach p $::plan::partitions {
 }
 
 # PHY PINS
-# Each PHY port lies on its partition's pin, on the same layer and with the same shape, because the
-# partition abuts the south edge.
+# Each PHY port lies on the south edge right below its partition's pin, on the same layer and with the
+# same shape, so that its buffer in the band and both wires are alike for every lane.
+set band_top [expr {[::plan::get band] + 1.0}]
 foreach p $::plan::partitions {
   set inst [::plan::find_inst u_part_$p]
   foreach iterm [$inst getITerms] {
@@ -167,18 +168,15 @@ foreach p $::plan::partitions {
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
       continue
     }
+    set box [$iterm getBBox]
+    if {[::plan::um [$box yMin]] > $band_top} {
+      continue
+    }
     foreach bterm [$net getBTerms] {
-      set mpin [lindex [[$iterm getMTerm] getMPins] 0]
-      set shape [lindex [$mpin getGeometry] 0]
-      set box [$iterm getBBox]
-      if {[::plan::um [$box yMin]] > 1.0} {
-        continue
-      }
+      set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
       set x [expr {[::plan::um [expr {[$box xMin] + [$box xMax]}]] / 2}]
-      set y [expr {[::plan::um [expr {[$box yMin] + [$box yMax]}]] / 2}]
-      place_pin -pin_name [$bterm getName] -layer [[$shape getTechLayer] getName] -location "$x $y" \
-        -pin_size "[::plan::um [$box getDX]] [::plan::um [$box getDY]]"
-      set_dont_touch [get_nets [$net getName]]
+      place_pin -pin_name [$bterm getName] -layer [[$shape getTechLayer] getName] -location "$x 0" \
+        -pin_size "[::plan::um [$box getDX]] [::plan::um [$box getDY]]" -force_to_die_boundary
     }
   }
 }
@@ -258,7 +256,3 @@ foreach name $names {
 }
 ::plan::spread_pins $sorted {*}$middle
 
-# WRITE LANES
-# The write lanes and forwarded clocks run straight from the partitions' south pins to their ports and
-# stay as the partition matched them. Hold repair would pad single lanes and only move their windows.
-set_dont_touch [get_nets -of_objects [get_ports {phy*_wdata* phy*_wvalid* phy*_wclk*}]]

@@ -25,12 +25,12 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITIONS
-define_pdn_grid -name partition -macro -cells tcal_part -voltage_domains CORE -halo {1 1 1 1}
+define_pdn_grid -name partition -macro -cells tcal_part -voltage_domains CORE -halo {1 0 1 0}
 add_pdn_connect -grid partition -layers {M5 M6}
 
 # SRAMS
 # Their supply pins run across them on M4, so M5 straps over each SRAM join them to the M6 straps.
-define_pdn_grid -name sram -macro -cells fakeram_256x128 -voltage_domains CORE -halo {2 2 2 2}
+define_pdn_grid -name sram -macro -cells fakeram_256x128 -voltage_domains CORE -halo {2 0 2 0}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

@@ -1,6 +1,8 @@
 namespace eval ::plan {
   variable partitions {0 1 2 3 4 5 6 7}
   variable channel 10.0         ;# at most 10 um between partitions
+  variable band_rows 10         ;# port buffer rows between the south edge and the partitions
+  variable row_height 0.27
   variable sram_gap_below 20.0  ;# from the partitions' north edge to the SRAM row
   variable north_band 26.0      ;# from the SRAM row to the north edge
   variable writer_gap 20.0      ;# between the two SRAMs of a pair
@@ -52,6 +54,8 @@ proc ::plan::derive {} {
   variable keepout_size
   variable keepout_lift
   variable keepout_clearance
+  variable band_rows
+  variable row_height
   variable geometry
 
   lassign [master_size $part_master] part_w part_h
@@ -59,17 +63,19 @@ proc ::plan::derive {} {
   set pitch [snap [expr {$part_w + $channel}] $track_grid]
   set gap [expr {$pitch - $part_w}]
   set die_w [expr {8 * $pitch}]
-  set die_h [snap [expr {$part_h + $sram_gap_below + $sram_h + $north_band}] 0.27]
+  set band [expr {$band_rows * $row_height}]
+  set part_top [expr {$band + $part_h}]
+  set die_h [snap [expr {$part_top + $sram_gap_below + $sram_h + $north_band}] $row_height]
   set x0 [snap [expr {$gap / 2}] $track_grid]
 
   set geometry [dict create part_w $part_w part_h $part_h sram_w $sram_w sram_h $sram_h pitch $pitch \
-    channel $gap die_w $die_w die_h $die_h x0 $x0]
-  dict set geometry sram_y [snap [expr {$part_h + $sram_gap_below}] 0.048]
+    channel $gap die_w $die_w die_h $die_h x0 $x0 band $band part_top $part_top]
+  dict set geometry sram_y [snap [expr {$part_top + $sram_gap_below}] 0.048]
 
   # Power TSV field: centred on the channel between partitions 5 and 6
   lassign $keepout_size keep_w keep_h
   set centre [expr {$x0 + 5 * $pitch + $part_w + $gap / 2}]
-  set keep_y [expr {$part_h + $keepout_lift}]
+  set keep_y [expr {$part_top + $keepout_lift}]
   dict set geometry keepout [list [expr {$centre - $keep_w / 2}] $keep_y [expr {$centre + $keep_w / 2}] \
     [expr {$keep_y + $keep_h}]]
   return $geometry
@@ -131,7 +137,7 @@ proc ::plan::pattern_pair_centre {} {
 # stage ends in a partition whose own clock insertion (about 200 ps in its view) comes off that stage.
 proc ::plan::hub_box {side} {
   variable hub_share
-  set part_h [get part_h]
+  set part_top [get part_top]
   set centre [pattern_pair_centre]
   if {$side eq "w"} {
     set far [expr {[part_x 0] + [get part_w] / 2}]
@@ -140,7 +146,7 @@ proc ::plan::hub_box {side} {
   }
   set x [expr {$centre + $hub_share * ($far - $centre)}]
   set top [expr {min([lindex [get keepout] 1], [get sram_y]) - 2}]
-  return [list [expr {$x - 30}] [expr {$part_h + 3}] [expr {$x + 30}] $top]
+  return [list [expr {$x - 30}] [expr {$part_top + 3}] [expr {$x + 30}] $top]
 }
 
 # NORTH PIN WINDOWS

@@ -46,28 +46,29 @@ foreach entry $::sram_clocks {
 global_connect
 
 # TAP DELAY
-# A column's registers must come later than its partition's clock pin by the partition's own insertion
-# (174 to 215 ps at SS by its view), so that the registers of both line up. Buffers go in right behind
-# each tap until the mean register arrival of its tree reaches the pin's plus the lead, in rounds, each
-# sized by the step that the last one gave. Arrivals are taken at the slow corner, without derates.
-# Registers that capture controller and packet inputs come 10 ps earlier than the rest. Their budgets
-# have no hold margin and count from the mean arrival, with derates on the whole tree, and sign-off
-# allows them 30 ps from the mean.
-set leads [dict create]
-foreach p {0 1 2 3 4 5 6 7} {
-  dict set leads clk_tap_$p 200.0
-  dict set leads clk_port_$p 190.0
-}
-set ::delay_master BUFx4_ASAP7_75t_L
+# The top's registers must come with the partitions' registers: later than the partitions' clock pins
+# by the partitions' own insertion, which their final layout gives (TOP_PART_CORE_INSERTION, mean at
+# SS). Buffers go in right behind each tap until the mean arrival of its registers reaches that, in
+# rounds, each sized by the step that the last one gave. Arrivals are taken at the slow corner, without
+# derates. A step counts at most 30 ps, the most that one delay buffer gives after the first.
+set ::delay_master BUFx2_ASAP7_75t_L
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
+set taps {}
+set offsets [dict create]
+foreach p {0 1 2 3 4 5 6 7} {
+  lappend taps clk_tap_$p clk_north_$p clk_in_$p clk_out_$p
+  dict set offsets clk_in_$p 0.0
+  dict set offsets clk_out_$p 0.0
+}
+lappend taps clk_hub_w clk_hub_e
 
-proc ::column_registers {net} {
+proc ::tap_registers {net} {
   set registers {}
   foreach pin [get_pins -of_objects $net -filter "direction == input"] {
     set cell [get_cells -of_objects $pin]
     if {[get_property $pin lib_pin_name] eq "A"} {
-      lappend registers {*}[::column_registers [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+      lappend registers {*}[::tap_registers [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
     } elseif {![get_property $cell is_macro]} {
       lappend registers $pin
     }
@@ -75,15 +76,21 @@ proc ::column_registers {net} {
   return $registers
 }
 
-proc ::column_lag {tap} {
-  regexp {(\d+)$} $tap -> p
-  set registers [::column_registers [get_nets $tap]]
+proc ::tap_arrival {tap} {
+  set registers [::tap_registers [get_nets $tap]]
   set total 0.0
   foreach pin $registers {
     set total [expr {$total + [lindex [get_property $pin arrival_max_rise] 0]}]
   }
-  set pin_arrival [lindex [get_property [get_pins u_part_$p/clk_core] arrival_max_rise] 0]
-  return [expr {$total / [llength $registers] - $pin_arrival}]
+  return [expr {$total / [llength $registers]}]
+}
+
+proc ::target_arrival {} {
+  set total 0.0
+  foreach p {0 1 2 3 4 5 6 7} {
+    set total [expr {$total + [lindex [get_property [get_pins u_part_$p/clk_core] arrival_max_rise] 0]}]
+  }
+  return [expr {$total / 8 + $::env(TOP_PART_CORE_INSERTION)}]
 }
 
 # A delay buffer stands beside the first cell of the tree, so that the tap buffer keeps driving the wire.
@@ -98,35 +105,65 @@ proc ::lengthen_tap {tap} {
 }
 
 # The first buffer behind a tap also takes over the tap's wire, so it gives a larger step than the rest.
-estimate_parasitics -placement
-set steps [dict create]
-set lags [dict create]
-dict for {tap lead} $leads {
-  dict set steps $tap 20.0
-  dict set lags $tap [::column_lag $tap]
-}
-for {set round 1} {$round <= 10} {incr round} {
-  set added {}
-  dict for {tap lead} $leads {
-    if {$lead - [dict get $lags $tap] > [dict get $steps $tap] / 2} {
-      ::lengthen_tap $tap
-      lappend added $tap
+# Placement estimates put the north taps 25 to 55 ps later against the partitions' pins than global
+# routing did, and a tap lengthened on them overshot by 34 ps, so the taps are measured on global routes.
+proc ::lengthen_taps {taps} {
+  set taps [lmap tap $taps { expr {[llength [::tap_registers [get_nets $tap]]] ? $tap : [continue]} }]
+  set target [::target_arrival]
+  set steps [dict create]
+  set arrivals [dict create]
+  foreach tap $taps {
+    dict set steps $tap 20.0
+    dict set arrivals $tap [::tap_arrival $tap]
+  }
+  for {set round 1} {$round <= 20} {incr round} {
+    set added {}
+    foreach tap $taps {
+      set offset [expr {[dict exists $::tap_offsets $tap] ? [dict get $::tap_offsets $tap] : 0.0}]
+      if {$target + $offset - [dict get $arrivals $tap] > [dict get $steps $tap] / 2} {
+        ::lengthen_tap $tap
+        lappend added $tap
+      }
+    }
+    if {![llength $added]} {
+      break
+    }
+    ::estimate_taps
+    foreach tap $added {
+      set arrival [::tap_arrival $tap]
+      dict set steps $tap [expr {min(30.0, max(5.0, $arrival - [dict get $arrivals $tap]))}]
+      dict set arrivals $tap $arrival
     }
   }
-  if {![llength $added]} {
-    break
-  }
-  estimate_parasitics -placement
-  foreach tap $added {
-    set lag [::column_lag $tap]
-    dict set steps $tap [expr {max(5.0, $lag - [dict get $lags $tap])}]
-    dict set lags $tap $lag
+  set ::tap_target $target
+  return $arrivals
+}
+
+proc ::estimate_taps {} {
+  if {$::tap_estimate eq "placement"} {
+    estimate_parasitics -placement
+  } else {
+    estimate_parasitics -global_routing
   }
 }
-dict for {tap lead} $leads {
+
+set ::tap_offsets $offsets
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+if {[info exists ::env(TOP_TAP_ROUTE_TCL)]} {
+  source $::env(TOP_TAP_ROUTE_TCL)
+}
+global_route -allow_congestion
+set ::tap_estimate global_routing
+::estimate_taps
+set arrivals [::lengthen_taps $taps]
+set target $::tap_target
+utl::info FLW 955 [format "Target register arrival %.1f ps at SS: the partitions' pins plus %.1f ps." $target \
+  $::env(TOP_PART_CORE_INSERTION)]
+foreach tap [dict keys $arrivals] {
   set_dont_touch [get_cells -quiet "${tap}_buffer ${tap}_delay*"]
-  utl::info FLW 954 [format "%s: registers %.1f ps after the partition's clock pin at SS, %d delay buffers" \
-    $tap [dict get $lags $tap] [llength [get_cells -quiet ${tap}_delay*]]]
+  utl::info FLW 954 [format "%s: registers at %.1f ps at SS, %d delay buffers" \
+    $tap [dict get $arrivals $tap] [llength [get_cells -quiet ${tap}_delay*]]]
 }
 
 # HOLD CELLS

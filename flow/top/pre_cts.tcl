@@ -15,8 +15,8 @@ foreach inst [$block getInsts] {
 utl::info FLW 950 "[llength $::sram_clocks] SRAM clock pins held off the tree."
 
 # ROOT AND SINKS
-# The partitions' clock pins share the root clock mux's output net with the top's registers. The mux
-# takes the low-threshold cell of its kind, which is 15 ps faster at SS.
+# The partitions' clock pins share the root clock mux's output net with the top's registers.
+source $::env(TOP_FLOW_DIR)/plan.tcl
 set root [[[$block findInst u_part_0] findITerm clk_core] getNet]
 set sinks {}
 foreach pin [$root getITerms] {
@@ -30,52 +30,97 @@ foreach pin $sinks {
   $pin disconnect
 }
 set mux [$driver getInst]
-set fast_mux [[ord::get_db] findMaster [string map {_75t_R _75t_L} [[$mux getMaster] getName]]]
-if {$fast_mux ne "NULL"} {
-  $mux swapMaster $fast_mux
-}
 
-# COLUMNS
-# One column a partition, the width of its pitch, with its node over the partition's centre.
-set columns {}
-set centres {}
-foreach p {0 1 2 3 4 5 6 7} {
-  set box [[$block findInst u_part_$p] getBBox]
-  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-  lappend columns [list $p $centre]
-  lappend centres $centre
+# Synthesis maps the root mux to an OA222 that also holds the consensus term, so each clock drives two
+# of its pins, 48 ps at SS. An AO22 in the low-threshold flavour gives each clock one pin.
+proc ::source_port {net} {
+  set inversions 0
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [lmap iterm [[$driver getInst] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]] != 1} {
+      return {}
+    }
+    if {[string match INV* [[[$driver getInst] getMaster] getName]]} {
+      incr inversions
+    }
+    set net [[lindex [lmap iterm [[$driver getInst] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0] getNet]
+  }
+  return [list [[lindex [$net getBTerms] 0] getName] [expr {$inversions % 2}]]
 }
+set pins [dict create]
+foreach iterm [$mux getITerms] {
+  if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set source [::source_port [$iterm getNet]]
+  switch -- $source {
+    {clk_core 0} { dict set pins B2 [$iterm getNet] }
+    {scan_clk 0} { dict set pins A2 [$iterm getNet] }
+    {scan_mode 0} { dict set pins A1 [$iterm getNet] }
+    {scan_mode 1} { dict set pins B1 [$iterm getNet] }
+    default { utl::error FLW 958 "[$mux getName] pin [[$iterm getMTerm] getName] comes from '$source'." }
+  }
+}
+if {[dict size $pins] != 4} {
+  utl::error FLW 959 "[$mux getName] has inputs [dict keys $pins] of a clock mux."
+}
+set mux_name [$mux getName]
+set mux_output [$driver getNet]
+lassign [$mux getLocation] mux_x mux_y
+odb::dbInst_destroy $mux
+set mux [odb::dbInst_create $block [[ord::get_db] findMaster AO22x2_ASAP7_75t_L] $mux_name]
+dict for {pin net} $pins {
+  [$mux findITerm $pin] connect $net
+}
+[$mux findITerm Y] connect $mux_output
+$mux setLocation $mux_x $mux_y
+$mux setPlacementStatus PLACED
+set driver [$mux findITerm Y]
 
-# The trunk runs in the band between the partitions' north edge, where their clock pins are, and the
-# SRAMs' south edge, so that a column node is a short wire from its partition's pin.
+# GEOMETRY
+# The low trunk runs in the band between the partitions' north edge and the SRAMs, where the keep-out
+# does not reach, and ends on the partitions' clock pins. The north trunk runs in the band above the
+# SRAMs and ends in the stream stages, which hold most of the top's registers.
 set part_top 0
-foreach p {0 1 2 3 4 5 6 7} {
+foreach p $::plan::partitions {
   set part_top [expr {max($part_top, [[[$block findInst u_part_$p] getBBox] yMax])}]
 }
 set sram_bottom [[$block getDieArea] yMax]
+set sram_top 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+  if {[[$inst getMaster] getName] eq $::plan::sram_master} {
     set sram_bottom [expr {min($sram_bottom, [[$inst getBBox] yMin])}]
+    set sram_top [expr {max($sram_top, [[$inst getBBox] yMax])}]
   }
 }
-set trunk_y [expr {($part_top + $sram_bottom) / 2}]
+set low_y [expr {($part_top + $sram_bottom) / 2}]
+set north_y [expr {($sram_top + [[$block getDieArea] yMax]) / 2}]
 
-# TRUNK
-# A binary tree along the strip: each node drives the centres of the two halves of its columns, so every
-# column node lies the same wire length and number of buffers from the root. Repeaters split each edge
-# into equal segments of at most segment_length. At SS a stage costs about 40 ps of cell delay however
-# short its wire, so the segments are as long as the wire's own delay allows.
+set low_columns {}
+set north_columns {}
+foreach p $::plan::partitions {
+  lassign [[[$block findInst u_part_$p] findITerm clk_core] getAvgXY] found x y
+  lappend low_columns [list $p $x]
+  lassign [::plan::stage_box $p] x1 y1 x2 y2
+  lappend north_columns [list $p [expr {round(($x1 + $x2) / 2 * $dbu)}]]
+}
+
+# TRUNKS
+# Binary trees along the strip: each node drives the centres of the two halves of its columns, so every
+# column lies the same wire length and number of buffers from the root. Repeaters split each edge into
+# equal segments of at most segment_length, the spacing at which a repeated M6 wire is fastest at SS. A
+# node over two columns drives both by wire, since an 80 um wire costs less than another stage.
 set ::trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 set ::segment_length [expr {170 * $dbu}]
 set ::trunk_cells {}
 set ::trunk_nets {}
 
-proc ::trunk_buffer {name master x y input} {
+proc ::trunk_buffer {name master x y input {type CLOCK}} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block $master $name]
   [$inst findITerm A] connect $input
   set output [odb::dbNet_create $block ${name}_out]
-  $output setSigType CLOCK
+  $output setSigType $type
   [$inst findITerm Y] connect $output
   $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y)}]
   $inst setPlacementStatus PLACED
@@ -84,9 +129,12 @@ proc ::trunk_buffer {name master x y input} {
   return $output
 }
 
-proc ::trunk_branch {input x y columns level} {
-  if {[llength $columns] == 1} {
-    set ::column_nets([lindex $columns 0 0]) $input
+proc ::trunk_branch {stem prefix input x y columns level {type CLOCK}} {
+  if {[llength $columns] <= 2} {
+    $input rename ${stem}_column_${prefix}_[join [lmap column $columns { lindex $column 0 }] _]
+    foreach column $columns {
+      set ::column_nets($prefix,[lindex $column 0]) $input
+    }
     return
   }
   set half [expr {[llength $columns] / 2}]
@@ -96,74 +144,224 @@ proc ::trunk_branch {input x y columns level} {
     set net $input
     for {set step 1} {$step <= $count} {incr step} {
       set here [expr {$x + ($target - $x) * $step / double($count)}]
-      set net [::trunk_buffer clk_trunk_${level}_[lindex $part 0 0]_$step $::trunk_master $here $y $net]
+      set net [::trunk_buffer ${stem}_trunk_${prefix}_${level}_[lindex $part 0 0]_$step $::trunk_master $here $y \
+        $net $type]
     }
-    ::trunk_branch $net $target $y $part [expr {$level + 1}]
+    ::trunk_branch $stem $prefix $net $target $y $part [expr {$level + 1}] $type
   }
 }
 
-# The root clock mux stands at the north edge, so the root buffer beside it drives a drop to the
-# trunk's middle.
-set middle [expr {[tcl::mathop::+ {*}$centres] / double([llength $centres])}]
+proc ::middle {columns} {
+  return [expr {[tcl::mathop::+ {*}[lmap column $columns { lindex $column 1 }]] / double([llength $columns])}]
+}
+
+# The root buffer beside the mux at the north edge feeds the north trunk's middle close by and a drop to
+# the low trunk's middle.
 lassign [$driver getAvgXY] found mux_x mux_y
 set trunk_root [::trunk_buffer clk_trunk_root $::trunk_master $mux_x [expr {$mux_y - 4 * $dbu}] [$driver getNet]]
-set trunk_middle [::trunk_buffer clk_trunk_middle $::trunk_master $middle $trunk_y $trunk_root]
-::trunk_branch $trunk_middle $middle $trunk_y $columns 1
+set low_middle [::middle $low_columns]
+set north_middle [::middle $north_columns]
+::trunk_branch clk low [::trunk_buffer clk_trunk_low_middle $::trunk_master $low_middle $low_y $trunk_root] \
+  $low_middle $low_y $low_columns 1
+::trunk_branch clk north [::trunk_buffer clk_trunk_north_middle $::trunk_master $north_middle $north_y $trunk_root] \
+  $north_middle $north_y $north_columns 1
+
+# SCAN TRUNK
+# The partitions' scan clock pins get a low trunk of their own, built like the core one from the
+# scan clock's port buffer, so that in shift each partition's registers come with the top's, which take
+# scan_clk through the root mux and the core trunks.
+set scan_net [[[$block findInst u_part_0] findITerm scan_clk] getNet]
+set scan_driver [$scan_net getFirstOutput]
+foreach p $::plan::partitions {
+  [[$block findInst u_part_$p] findITerm scan_clk] disconnect
+}
+lassign [$scan_driver getAvgXY] found scan_x scan_y
+set scan_y_offset [expr {3 * $dbu}]
+set scan_root [::trunk_buffer clk_trunk_scan_root $::trunk_master $scan_x [expr {$scan_y - 4 * $dbu}] $scan_net]
+::trunk_branch clk scan [::trunk_buffer clk_trunk_scan_middle $::trunk_master $low_middle [expr {$low_y + $scan_y_offset}] $scan_root] \
+  $low_middle [expr {$low_y + $scan_y_offset}] $low_columns 1
+foreach p $::plan::partitions {
+  [[$block findInst u_part_$p] findITerm scan_clk] connect $::column_nets(scan,$p)
+}
+
+# RESET TRUNK
+# rst_core_n is bounded to 1100 ps into every partition and the central synchronizer. Repair strung it
+# through some thirty small buffers (1.33 ns to partition 5's stage), so it gets a trunk like the clock's,
+# on its own row of the low band, and repair's buffers on it are taken out first.
+proc ::strip_buffers {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+      set output [[$inst findITerm Y] getNet]
+      lappend loads {*}[::strip_buffers $output]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+set reset_net [[[[lindex [[[$block findBTerm rst_core_n] getNet] getITerms] 0] getInst] findITerm Y] getNet]
+set reset_loads [::strip_buffers $reset_net]
+foreach iterm $reset_loads {
+  $iterm disconnect
+}
+set reset_columns {}
+foreach p $::plan::partitions {
+  lassign [[[$block findInst u_part_$p] findITerm rst_core_n] getAvgXY] found x y
+  lappend reset_columns [list $p $x]
+}
+lassign [[lindex [[[$block findBTerm rst_core_n] getNet] getITerms] 0] getAvgXY] found reset_x reset_y
+set reset_y [expr {$low_y - 3 * $dbu}]
+set reset_root [::trunk_buffer rst_trunk_root $::trunk_master $reset_x [expr {[[$block getDieArea] yMax] - 6 * $dbu}] \
+  $reset_net SIGNAL]
+set reset_middle [::middle $reset_columns]
+::trunk_branch rst core [::trunk_buffer rst_trunk_core_middle $::trunk_master $reset_middle $reset_y $reset_root SIGNAL] \
+  $reset_middle $reset_y $reset_columns 1 SIGNAL
+# Partition pins take their own column; the other loads take the nearest node, the root for those in
+# the north band (the hubs' and the middle reset stages).
+set reset_nodes [list [list $reset_root $reset_x [expr {[[$block getDieArea] yMax] - 6 * $dbu}]]]
+foreach {first second} [lmap column $reset_columns { lindex $column 0 }] {
+  set x [::middle [lrange $reset_columns $first $second]]
+  lappend reset_nodes [list $::column_nets(core,$first) $x $reset_y]
+}
+foreach iterm $reset_loads {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    regexp {u_part_(\d+)} [$inst getName] -> p
+    $iterm connect $::column_nets(core,$p)
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  foreach node $reset_nodes {
+    lassign $node net node_x node_y
+    set distance [expr {abs($x - $node_x) + abs($y - $node_y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $net $distance]
+    }
+  }
+  $iterm connect [lindex $best 0]
+}
+utl::info FLW 956 "rst_core_n: [llength $reset_loads] loads on its trunk."
 
 # PARTITIONS AND TAPS
-# A column node drives its partition's clock pin by wire alone, the earliest point of the column, and two
-# tap buffers beside it, whose nets the builder makes into the column's register trees: one for the
-# registers that capture controller and packet inputs, one for the rest. The registers must come later
-# than the pin by the partition's own insertion, so post_cts.tcl lengthens each tap.
+# A low column net drives its partition's clock pin by wire, the earliest point of the column, and a
+# tap buffer at the pin, whose net the builder makes into a register tree. A north column net drives
+# three tap buffers in the middle of its stream stage: for the registers that capture controller and
+# packet inputs, for those that launch outputs, and for the rest. The registers must come later than
+# the partitions' pins by the partitions' own insertion, so post_cts.tcl lengthens each tap.
 set tap_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-foreach p {0 1 2 3 4 5 6 7} centre $centres {
-  set node $::column_nets($p)
-  $node rename clk_column_$p
-  [[$block findInst u_part_$p] findITerm clk_core] connect $node
-  foreach kind {tap port} offset {2 4} {
-    set tap [::trunk_buffer clk_${kind}_${p}_buffer $tap_master $centre [expr {$trunk_y + $offset * $dbu}] $node]
-    set ::trunk_nets [lsearch -all -inline -not -exact $::trunk_nets $tap]
-    set ::trunk_cells [lrange $::trunk_cells 0 end-1]
-    $tap rename clk_${kind}_$p
-    set ::taps($kind,$p) $tap
+set taps {}
+proc ::make_tap {name master x y node} {
+  set tap [::trunk_buffer ${name}_buffer $master $x $y $node]
+  set ::trunk_nets [lsearch -all -inline -not -exact $::trunk_nets $tap]
+  set ::trunk_cells [lrange $::trunk_cells 0 end-1]
+  $tap rename $name
+  return $tap
+}
+foreach p $::plan::partitions {
+  [[$block findInst u_part_$p] findITerm clk_core] connect $::column_nets(low,$p)
+  set x [lindex [lsearch -index 0 -inline $low_columns $p] 1]
+  set ::taps(tap,$p) [::make_tap clk_tap_$p $tap_master $x [expr {$low_y + 2 * $dbu}] $::column_nets(low,$p)]
+  lappend taps [list $::taps(tap,$p) $x [expr {$low_y + 2 * $dbu}]]
+  set x [lindex [lsearch -index 0 -inline $north_columns $p] 1]
+  foreach kind {north in out} offset {0 -4 4} {
+    set ::taps($kind,$p) [::make_tap clk_${kind}_$p $tap_master [expr {$x + $offset * $dbu}] \
+      [expr {$north_y + 2 * $dbu}] $::column_nets(north,$p)]
+  }
+  lappend taps [list $::taps(north,$p) $x [expr {$north_y + 2 * $dbu}]]
+}
+
+# Registers at the ports have trees of their own, since their budgets count from the mean arrival and
+# sign-off holds them within 30 ps of it.
+set port_kind [dict create]
+foreach cell [get_fanout -from [get_ports -filter "direction == input" {ctl* pkt*}] -endpoints_only -only_cells] {
+  dict set port_kind [get_full_name $cell] in
+}
+foreach cell [get_fanin -to [get_ports -filter "direction == output" {ctl* pkt*}] -startpoints_only -only_cells] {
+  set name [get_full_name $cell]
+  if {[dict exists $port_kind $name]} {
+    dict unset port_kind $name
+  } else {
+    dict set port_kind $name out
   }
 }
 
-set port_registers [dict create]
-foreach cell [get_fanout -from [get_ports -filter "direction == input" {ctl* pkt*}] -endpoints_only -only_cells] {
-  dict set port_registers [get_full_name $cell] 1
+# The broadcast hubs take about 500 registers each, whose tree from a column tap came 55 to 75 ps
+# after the partitions' registers. Each hub has a tap of its own on the low trunk's first-level node
+# over it, a stage ahead of the columns, and is lengthened like the rest.
+set hub_taps {}
+foreach side {w e} first {0 4} {
+  set node [[[$block findInst clk_trunk_low_2_${first}_1] findITerm A] getNet]
+  lassign [::plan::hub_box $side] x1 y1 x2 y2
+  set x [expr {round(($x1 + $x2) / 2 * $dbu)}]
+  set tap [::trunk_buffer clk_hub_${side}_buffer $tap_master $x [expr {$low_y + 2 * $dbu}] $node]
+  set ::trunk_nets [lsearch -all -inline -not -exact $::trunk_nets $tap]
+  set ::trunk_cells [lrange $::trunk_cells 0 end-1]
+  $tap rename clk_hub_$side
+  lappend hub_taps [list $tap [lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $dbu)} }]]
 }
 
+# Each register hangs on its hub's tap or else on the nearest tap.
 foreach pin $sinks {
   set inst [$pin getInst]
   if {[[$inst getMaster] isBlock]} {
     continue
   }
   lassign [$pin getAvgXY] found x y
-  set nearest 0
-  foreach p {0 1 2 3 4 5 6 7} centre $centres {
-    if {abs($x - $centre) < abs($x - [lindex $centres $nearest])} {
-      set nearest $p
+  set hub ""
+  foreach entry $hub_taps {
+    lassign [lindex $entry 1] x1 y1 x2 y2
+    if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+      set hub [lindex $entry 0]
     }
   }
-  set kind [expr {[dict exists $port_registers [string map {\\ {}} [$inst getName]]] ? "port" : "tap"}]
-  $pin connect $::taps($kind,$nearest)
+  if {$hub ne ""} {
+    $pin connect $hub
+    continue
+  }
+  set name [string map {\\ {}} [$inst getName]]
+  if {[dict exists $port_kind $name]} {
+    set best ""
+    foreach p $::plan::partitions {
+      lassign [[[$block findInst clk_north_${p}_buffer] getBBox] xMin] tap_x
+      set distance [expr {abs($x - $tap_x)}]
+      if {$best eq "" || $distance < [lindex $best 1]} {
+        set best [list $p $distance]
+      }
+    }
+    $pin connect $::taps([dict get $port_kind $name],[lindex $best 0])
+    continue
+  }
+  set best ""
+  foreach tap $taps {
+    lassign $tap net tap_x tap_y
+    set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $net $distance]
+    }
+  }
+  $pin connect [lindex $best 0]
 }
-foreach p {0 1 2 3 4 5 6 7} {
-  utl::info FLW 952 [format "column %d at %.1f um: %d registers on clk_tap_%d, %d on clk_port_%d" $p \
-    [expr {[lindex $centres $p] / double($dbu)}] [llength [$::taps(tap,$p) getITerms]] $p \
-    [llength [$::taps(port,$p) getITerms]] $p]
+foreach p $::plan::partitions {
+  utl::info FLW 952 [format "column %d: registers on clk_tap, clk_north, clk_in, clk_out: %d %d %d %d" $p \
+    {*}[lmap kind {tap north in out} { expr {[llength [$::taps($kind,$p) getITerms]] - 1} }]]
 }
-utl::info FLW 953 "Trunk of [llength $::trunk_cells] buffers at y = [format %.1f [expr {$trunk_y / double($dbu)}]] um."
+utl::info FLW 957 [format "hubs: %d registers on clk_hub_w, %d on clk_hub_e" [llength [[$block findNet clk_hub_w] getITerms]] \
+  [llength [[$block findNet clk_hub_e] getITerms]]]
+utl::info FLW 953 [format "Trunks of %d buffers at y = %.1f and %.1f um." [llength $::trunk_cells] \
+  [expr {$low_y / double($dbu)}] [expr {$north_y / double($dbu)}]]
 
 # TRUNK WIRES
-# The trunk's long segments are as much wire as cell at SS. At three times the width on M6 and M7 the
-# estimate puts its column nodes about 100 ps earlier than at the layers' own width.
-create_ndr -name clk_trunk -width {M6:M7 *3} -spacing {M6:M7 *2}
-foreach net $::trunk_nets {
-  assign_ndr -ndr clk_trunk -net [$net getName]
-}
-
+# The trunk stays on M6 and M7 at their own width (a hook before global route). Wider wires there need
+# bar cuts as wide as the metal, which the router does not draw: it wrote a wider rule as minimum-width
+# taper over its whole length, while the estimates counted the width.
 global_connect
 foreach inst $::trunk_cells {
   set_dont_touch [get_cells [$inst getName]]
@@ -174,9 +372,10 @@ foreach net $::trunk_nets {
 
 # The builder works on the tap nets alone and keeps the trunk above them.
 set tap_nets {}
-foreach p {0 1 2 3 4 5 6 7} {
-  lappend tap_nets clk_tap_$p clk_port_$p
+foreach p $::plan::partitions {
+  lappend tap_nets clk_tap_$p clk_north_$p clk_in_$p clk_out_$p
 }
+lappend tap_nets clk_hub_w clk_hub_e
 set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$tap_nets}"
 
 # CLOCK WIRES

@@ -16,6 +16,10 @@ TOP_PART_LEF := $(TOP_PART_DIR)/tcal_part.lef
 TOP_PART_SLOW_LIB := $(TOP_PART_DIR)/tcal_part_slow.lib
 TOP_PART_FAST_LIB := $(TOP_PART_DIR)/tcal_part_fast.lib
 TOP_PART_GDS := $(PART_BUILD)/final/tcal_part.gds
+# The partition's own core clock insertion at SS, the mean of its final layout's figures, to which the
+# top's register taps are lengthened
+TOP_PART_GROUPS := $(PART_REPORTS)/6_final_groups_slow.txt
+TOP_PART_CORE_INSERTION = $(shell awk '$$1 == "clk_core" { print ($$3 + $$4) / 2 }' $(TOP_PART_GROUPS) 2>/dev/null)
 TOP_SRAM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 
 # LIBRARIES
@@ -41,6 +45,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(PNR_EXE) PNR_TOP_CTS_ARGS='$(PNR_TOP_CTS_ARGS)' $(PNR_TOP_SETTINGS) \
 	DONT_USE_CELLS='$(TOP_DONT_USE)' SYNTH_NETLIST_FILES=$(TOP_NETLIST) \
 	TOP_PART_LEF=$(TOP_PART_LEF) TOP_PART_GDS=$(TOP_PART_GDS) TOP_PART_SLOW_LIB=$(TOP_PART_SLOW_LIB) TOP_PART_FAST_LIB=$(TOP_PART_FAST_LIB) \
+	TOP_PART_CORE_INSERTION=$(TOP_PART_CORE_INSERTION) \
 	$(TOP_FLOW_OVERRIDES) \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
@@ -55,10 +60,10 @@ endef
 
 $(eval $(call top_stage_hash,synth,$(TOP_RTL) $(TOP_SDC) $(TOP_PART_SLOW_LIB) tools/synth_top.tcl tools/tools.mk,$(TOP_SYNTH_DONT_USE) $(TOP_SLOW_LIBS) $(SYNTH_EFFORT)))
 $(eval $(call top_stage_hash,floorplan,$(TOP_STAMPS)/synth.sha $(TOP_PART_LEF) $(TOP_PART_FAST_LIB) flow/top/config.mk \
-	flow/top/plan.tcl flow/top/die.tcl flow/top/floorplan.tcl flow/top/pdn.tcl flow/common/scan_swap.tcl flow/top/repair_scope.sdc,$(TOP_DONT_USE) $(TOP_FLOW_OVERRIDES)))
+	flow/top/plan.tcl flow/top/die.tcl flow/top/floorplan.tcl flow/top/port_buffers.tcl flow/top/pdn.tcl flow/common/scan_swap.tcl flow/top/repair_scope.sdc,$(TOP_DONT_USE) $(TOP_FLOW_OVERRIDES)))
 $(eval $(call top_stage_hash,place,$(TOP_STAMPS)/floorplan.sha flow/top/report_placed.tcl flow/top/stitch.tcl \
 	flow/common/scan_stitch.tcl flow/top/scan_enable.tcl $(TOP_SHIFT_SDC)))
-$(eval $(call top_stage_hash,cts,$(TOP_STAMPS)/place.sha flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/common/post_cts.tcl,$(PNR_TOP_CTS_ARGS)))
+$(eval $(call top_stage_hash,cts,$(TOP_STAMPS)/place.sha flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/common/post_cts.tcl,$(PNR_TOP_CTS_ARGS) $(TOP_PART_CORE_INSERTION)))
 $(eval $(call top_stage_hash,route,$(TOP_STAMPS)/cts.sha))
 $(eval $(call top_stage_hash,eco,$(TOP_STAMPS)/route.sha flow/top/eco.tcl,$(TOP_ECO_HOLD_MARGIN)))
 $(eval $(call top_stage_hash,final,$(TOP_STAMPS)/eco.sha flow/top/final_report.tcl $(TOP_PART_GDS)))
@@ -109,6 +114,7 @@ $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.sha | $(TOP_STAMPS)/floorplan.done
 	touch $@
 
 $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.sha | $(TOP_STAMPS)/place.done
+	@test -n "$(TOP_PART_CORE_INSERTION)" || (echo "No clk_core insertion in $(TOP_PART_GROUPS)"; exit 1)
 	$(TOP_FLOW) do-cts
 	$(call top_report,4_cts,func,$(abspath $(TOP_SDC)))
 	$(call top_report,4_cts,func,$(abspath $(TOP_SDC)),_fast)
