@@ -20,9 +20,10 @@ PNR_EXE ?= /usr/local/bin/laypnr
 # 40 ps holds every clock of the partition inside the TSV and strobe limit of 60 ps.
 PNR_CTS_ARGS := -max_skew 40
 
-# The top's tree is bounded at half the core clock's skew limit of 120 ps, which leaves the rest to
-# routing and the fast corner.
-PNR_TOP_CTS_ARGS := -max_skew 60
+# The top's trees behind each tap are bounded at 20 ps. A timed pair between a partition and a stream
+# stage shares only the root of the clock, so 5% derates on both unshared paths take about 56 ps of the
+# 120 ps pair limit, and the registers of both levels must lie within about 44 ps of each other.
+PNR_TOP_CTS_ARGS := -max_skew 20
 
 # The router's repair also buffers every net into or over a hardened block for crosstalk, which no
 # limit asks for. At the top that took 21,443 nets after global route and overflowed, so a hook turns
