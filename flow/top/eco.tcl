@@ -49,6 +49,36 @@ remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 repair_timing -setup -setup_margin 0 -skip_last_gasp -verbose
+
+# PORT BUFFERS
+# Setup repair may take out the buffer behind a port, which every switching port must keep.
+set restored 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  if {![llength $loads]} {
+    continue
+  }
+  lassign [[lindex $loads 0] getAvgXY] found x y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] port_restore_$restored]
+  set inner [odb::dbNet_create $block port_restore_net_$restored]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $inner
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr restored
+}
+utl::info FLW 963 "$restored input ports given back their buffer."
 detailed_placement
 
 set touched [dict create]

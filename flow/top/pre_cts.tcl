@@ -359,9 +359,15 @@ utl::info FLW 953 [format "Trunks of %d buffers at y = %.1f and %.1f um." [lleng
   [expr {$low_y / double($dbu)}] [expr {$north_y / double($dbu)}]]
 
 # TRUNK WIRES
-# The trunk stays on M6 and M7 at their own width (a hook before global route). Wider wires there need
+# The trunks stay on M6 and M7 at their own width (a hook before global route). Wider wires there need
 # bar cuts as wide as the metal, which the router does not draw: it wrote a wider rule as minimum-width
-# taper over its whole length, while the estimates counted the width.
+# taper over its whole length, while the estimates counted the width. Two thirds of a trunk segment's
+# capacitance was coupling to its neighbours at minimum spacing, and the sign-off's extraction put each
+# 160 um stage of the low trunk at 110 ps, so the trunks keep three times the spacing.
+create_ndr -name clk_trunk -spacing {M6:M7 *3}
+foreach net $::trunk_nets {
+  assign_ndr -ndr clk_trunk -net [$net getName]
+}
 global_connect
 foreach inst $::trunk_cells {
   set_dont_touch [get_cells [$inst getName]]
