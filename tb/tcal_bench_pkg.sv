@@ -441,6 +441,8 @@ package tcal_bench_pkg;
     logic [127:0] late[8];
     logic [127:0] tie[8];
     bit toggle[8];
+    int tie_beats[8];
+    int tie_run = 1;                 // beats a lane on its target votes one way before it turns
 
     // command state
     int sel_die = 0;
@@ -936,7 +938,11 @@ package tcal_bench_pkg;
         seq[g]++;
         outq[g].push_back(beat);
       end
-      toggle[die] = !toggle[die];
+      tie_beats[die]++;
+      if (tie_beats[die] >= tie_run) begin
+        toggle[die] = !toggle[die];
+        tie_beats[die] = 0;
+      end
       if (beat.due < optional_until[part]) begin
         rref[part].push_optional(word);
       end else begin

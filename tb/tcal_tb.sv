@@ -1831,8 +1831,9 @@ module tcal_tb;
 
   // A burst like the one above, in which no count can reach the threshold: lanes one code
   // off their target with a threshold above the burst, or lanes on their target with the
-  // smallest legal threshold. A lane on its target votes late and early in turn, starting
-  // late here, so its count reaches 1 and falls back, and it must never be nudged.
+  // smallest legal threshold. A lane on its target votes here late twice and early twice in
+  // turn, starting late, so its count reaches one below the threshold of 3 and falls back to 0
+  // again and again, and it must never be nudged.
   task automatic drift_below_threshold(int threshold, bit on_target);
     int first[8];
     longint start[8];
@@ -1842,12 +1843,15 @@ module tcal_tb;
         phy[p].set_drift(0, i, on_target ? 0 : (i % 2 == 0 ? 1 : -1));
       end
       phy[p].toggle[0] = 1'b1;
+      phy[p].tie_beats[0] = 0;
+      phy[p].tie_run = 2;
     end
     drift_start(first);
     burst(11, start);
     quiesce(8'hFF, 1'b0);
     cycles(300);
     for (int p = 0; p < 8; p++) begin
+      phy[p].tie_run = 1;
       if (ctl[p].accepted - start[p] >= threshold && !on_target) begin
         fail($sformatf("bench: burst of %0d beats reaches the threshold of %0d", ctl[p].accepted - start[p], threshold));
       end
