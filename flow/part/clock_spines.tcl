@@ -118,17 +118,71 @@ proc root_mux {block port} {
     }
 }
 
+# source_port net: the port behind a net through buffers and inverters, and the inversions
+proc source_port {net} {
+    set inversions 0
+    while {[llength [$net getBTerms]] == 0} {
+        set driver [driver_of $net]
+        set input [expr {$driver eq "NULL" ? "NULL" : [single_input [$driver getInst]]}]
+        if {$input eq "NULL"} {
+            return {}
+        }
+        if {[string match INV* [[[$driver getInst] getMaster] getName]]} {
+            incr inversions
+        }
+        set net [$input getNet]
+    }
+    return [list [[lindex [$net getBTerms] 0] getName] [expr {$inversions % 2}]]
+}
+
+# Synthesis maps each root mux to an OA222 that also holds the consensus term, so the clock
+# drives two of its pins and each pin has arcs for every state of the others. With scan_mode
+# free, as in the views, late and early arcs then part by 18 ps at SS inside the path that the
+# write lanes share with their forwarded clock, and the top cannot take that back. The AO22
+# that replaces it gives each clock a single pin, whose arcs lie within about 1 ps.
+proc rebuild_mux {mux port} {
+    set pins {}
+    foreach iterm [$mux getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set source [source_port [$iterm getNet]]
+        switch -- $source [list $port 0] {
+            dict set pins B2 [$iterm getNet]
+        } {scan_clk 0} {
+            dict set pins A2 [$iterm getNet]
+        } {scan_mode 0} {
+            dict set pins A1 [$iterm getNet]
+        } {scan_mode 1} {
+            dict set pins B1 [$iterm getNet]
+        } default {
+            utl::error FLW 935 "[$mux getName] pin [[$iterm getMTerm] getName] comes from '$source', not from $port, scan_clk or scan_mode."
+        }
+    }
+    if {[dict size $pins] != 4} {
+        utl::error FLW 936 "[$mux getName] has inputs [dict keys $pins] of a clock mux."
+    }
+    set output [[single_output $mux] getNet]
+    set name [$mux getName]
+    lassign [$mux getLocation] x y
+    $mux setDoNotTouch 0
+    odb::dbInst_destroy $mux
+    set cell [new_cell $name $::env(ROOT_MUX_CELL) $x $y]
+    dict for {pin net} $pins {
+        [$cell findITerm $pin] connect $net
+    }
+    [$cell findITerm Y] connect $output
+    return $cell
+}
+
 # The placer leaves each mux among its sinks, on a long unbuffered wire from its port, and
 # that cost over 100 ps at SS. The mux moves next to its port in SLVT, and the tree carries
 # the clock from there.
 set roots {}
 set muxes {}
 foreach port {clk_core phy_tsv_clk phy_rstrobe0 phy_rstrobe1} {
-    set mux [root_mux $block $port]
+    set mux [rebuild_mux [root_mux $block $port] $port]
     set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
     set x [expr {max([$core xMin], min([$box xMin], [$core xMax] - [[$mux getMaster] getWidth]))}]
     set y [expr {[$box yMin] < [$core yMin] ? [$core yMin] : [$core yMax] - $row_height}]
-    $mux swapMaster [[ord::get_db] findMaster [regsub {_(L|R|SL)$} [[$mux getMaster] getName] _SL]]
     $mux setLocation $x $y
     lappend muxes $mux
     lappend roots [[[single_output $mux] getNet] getName]
