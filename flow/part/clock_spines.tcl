@@ -223,17 +223,32 @@ foreach bterm [$block getBTerms] {
 # Every lane leaves through the same inverter and port buffer, and the forward cell of the
 # RTL becomes the clock's port buffer. A chain of buffers ahead of it matches the launch
 # flop's clock to output and inverter, so that clock and data part only on the group's spine.
+# The launch flop's output also carries the scan wire to the next flop of its chain, up to
+# 4.8 um, which put 4 ps between lanes at SS. A buffer beside the flop takes that wire over.
 foreach group {0 1} {
     set lanes [concat [port_nets $block "phy_wdata$group\\\[*\\\]"] [port_nets $block phy_wvalid$group]]
     set sinks {}
+    set index 0
     foreach net $lanes {
         set buffer [[driver_of $net] getInst]
         fix_master $buffer $::env(WRITE_PORT_BUFFER)
         set inverter [[driver_of [[single_input $buffer] getNet]] getInst]
+        set first $buffer
         if {![[$inverter getMaster] isSequential]} {
             fix_master $inverter $::env(WRITE_LANE_INVERTER)
+            set first $inverter
         }
-        lappend sinks [clock_pin [launch_flop $net]]
+        set flop [launch_flop $net]
+        set scan [lmap iterm [[[single_output $flop] getNet] getITerms] {
+            expr {[$iterm isInputSignal] && [$iterm getInst] ne $first ? $iterm : [continue]}
+        }]
+        if {[llength $scan]} {
+            set isolation [insert_driver wlane${group}_scan$index $::env(SCAN_ISOLATION_BUFFER) $scan]
+            $isolation setLocation {*}[$flop getLocation]
+            [[single_output $isolation] getNet] setSigType SIGNAL
+        }
+        lappend sinks [clock_pin $flop]
+        incr index
     }
 
     set forward [[driver_of [[$block findBTerm phy_wclk$group] getNet]] getInst]
