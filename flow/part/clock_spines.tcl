@@ -225,6 +225,10 @@ foreach bterm [$block getBTerms] {
 # flop's clock to output and inverter, so that clock and data part only on the group's spine.
 # The launch flop's output also carries the scan wire to the next flop of its chain, up to
 # 4.8 um, which put 4 ps between lanes at SS. A buffer beside the flop takes that wire over.
+# The launch flops take the strongest scan flop, whose clock to output is about 12 ps shorter
+# than the smallest one's at SS and moves a quarter as much with the wire to the inverter. It
+# is wider than the place kept for it in the strip, so the legalizer may move it again, and
+# it is kept from repair, which sized some of them back down and left those lanes 12 ps late.
 foreach group {0 1} {
     set lanes [concat [port_nets $block "phy_wdata$group\\\[*\\\]"] [port_nets $block phy_wvalid$group]]
     set sinks {}
@@ -239,6 +243,8 @@ foreach group {0 1} {
             set first $inverter
         }
         set flop [launch_flop $net]
+        fix_master $flop $::env(WRITE_LAUNCH_FLOP)
+        $flop setPlacementStatus PLACED
         set scan [lmap iterm [[[single_output $flop] getNet] getITerms] {
             expr {[$iterm isInputSignal] && [$iterm getInst] ne $first ? $iterm : [continue]}
         }]

@@ -61,12 +61,13 @@ export SPINE_SEGMENTS = 4
 export SEGMENT_BUFFER = BUFx8_ASAP7_75t_SL
 export WRITE_PORT_BUFFER = BUFx4f_ASAP7_75t_SL
 export WRITE_LANE_INVERTER = INVx2_ASAP7_75t_SL
+export WRITE_LAUNCH_FLOP = SDFHx4_ASAP7_75t_SL
 export SCAN_ISOLATION_BUFFER = BUFx2_ASAP7_75t_R
 # About 30 ps at FF and 60 at SS behind each scan input's port buffer.
 export SCAN_IN_DELAY_CELL = HB3xp67_ASAP7_75t_R
 # Cells of the forwarded clock between its spine and its forward cell, which takes the port
 # buffer's master. Their delay matches clock to output and inverter of the launch flops.
-export WRITE_CLOCK_CELLS = BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL
+export WRITE_CLOCK_CELLS = BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L
 # The stock flow unsets SDC_FILE before the tree, so the constraints go under a name of their own.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
