@@ -36,6 +36,46 @@ proc ::eco_report {label} {
 ::eco_extract 5_4_eco_before
 ::eco_report "routed"
 
+# CLOCK TAPS
+# The taps were lengthened on global routes, which put some of them up to 35 ps early against the
+# partitions' registers on extracted wires. Those early by more than half a delay buffer get more, one
+# buffer a round, measured at SS without derates; the new buffers' short nets are left unextracted.
+source $::env(TOP_FLOW_DIR)/taps.tcl
+foreach tap $::tap_nets {
+  unset_dont_touch [get_cells -quiet "${tap}_buffer ${tap}_delay*"]
+}
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+set target [::target_arrival]
+set trimmed 0
+for {set round 1} {$round <= 4} {incr round} {
+  set added 0
+  foreach tap $::tap_nets {
+    if {![llength [::tap_registers [get_nets $tap]]]} {
+      continue
+    }
+    if {$target - [::tap_arrival $tap] > 8.0} {
+      ::lengthen_tap $tap
+      incr added
+    }
+  }
+  incr trimmed $added
+  if {!$added} {
+    break
+  }
+}
+foreach tap $::tap_nets {
+  if {[llength [::tap_registers [get_nets $tap]]]} {
+    utl::info FLW 964 [format "%s: registers %.1f ps against %.1f ps at SS" $tap [::tap_arrival $tap] $target]
+  }
+}
+utl::info FLW 965 "$trimmed delay buffers added behind the clock taps."
+foreach tap $::tap_nets {
+  set_dont_touch [get_cells -quiet "${tap}_buffer ${tap}_delay*"]
+}
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
 # REPAIR
 # Hold cells and resized cells go in by placement alone. The nets whose pins they touch lose their
 # wires and are routed again around the rest.

@@ -63,9 +63,9 @@ $(eval $(call top_stage_hash,floorplan,$(TOP_STAMPS)/synth.sha $(TOP_PART_LEF) $
 	flow/top/plan.tcl flow/top/die.tcl flow/top/floorplan.tcl flow/top/port_buffers.tcl flow/top/pdn.tcl flow/common/scan_swap.tcl flow/top/repair_scope.sdc,$(TOP_DONT_USE) $(TOP_FLOW_OVERRIDES)))
 $(eval $(call top_stage_hash,place,$(TOP_STAMPS)/floorplan.sha flow/top/report_placed.tcl flow/top/stitch.tcl \
 	flow/common/scan_stitch.tcl flow/top/scan_enable.tcl $(TOP_SHIFT_SDC)))
-$(eval $(call top_stage_hash,cts,$(TOP_STAMPS)/place.sha flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/common/post_cts.tcl,$(PNR_TOP_CTS_ARGS) $(TOP_PART_CORE_INSERTION)))
+$(eval $(call top_stage_hash,cts,$(TOP_STAMPS)/place.sha flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/top/taps.tcl flow/common/post_cts.tcl,$(PNR_TOP_CTS_ARGS) $(TOP_PART_CORE_INSERTION)))
 $(eval $(call top_stage_hash,route,$(TOP_STAMPS)/cts.sha))
-$(eval $(call top_stage_hash,eco,$(TOP_STAMPS)/route.sha flow/top/eco.tcl,$(TOP_ECO_HOLD_MARGIN)))
+$(eval $(call top_stage_hash,eco,$(TOP_STAMPS)/route.sha flow/top/eco.tcl flow/top/taps.tcl,$(TOP_ECO_HOLD_MARGIN) $(TOP_PART_CORE_INSERTION)))
 $(eval $(call top_stage_hash,final,$(TOP_STAMPS)/eco.sha flow/top/final_report.tcl $(TOP_PART_GDS)))
 
 # top_report stage,mode,sdc[,fast]: timing by clock at SS, or at FF, and in the functional mode at SS a
@@ -145,9 +145,10 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sha | $(TOP_STAMPS)/route.done
 	RESULTS_DIR=$(TOP_RESULTS) REPORTS_DIR=$(TOP_REPORTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	ECO_SLOW_LIBS='$(TOP_SLOW_LIBS) $(TOP_MACRO_SLOW_LIBS)' ECO_FAST_LIBS='$(TOP_FAST_LIBS) $(TOP_MACRO_FAST_LIBS)' \
 	ECO_SDC=$(TOP_RESULTS)/1_2_yosys.sdc ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) FILL_CELLS='$(TOP_FILL_CELLS)' \
+	TOP_FLOW_DIR=$(abspath flow/top) TOP_PART_CORE_INSERTION=$(TOP_PART_CORE_INSERTION) \
 	$(PNR_EXE) -exit -threads $(NUM_CORES) flow/top/eco.tcl > $(TOP_LOGS)/5_4_eco.log 2>&1 \
 		|| (tail -20 $(TOP_LOGS)/5_4_eco.log; exit 1)
-	grep -E 'FLW-096[01]|Number of violations' $(TOP_LOGS)/5_4_eco.log | tail -6
+	grep -E 'FLW-096[015]|Number of violations' $(TOP_LOGS)/5_4_eco.log | tail -6
 	touch $@
 
 # The sign-off reads the final layout as DEF and GDS at fixed paths.
