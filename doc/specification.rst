@@ -152,11 +152,53 @@ functional clocks are asynchronous to each other, and each crossing goes
 through an asynchronous FIFO or a wrapped synchronizer.
 
 The insertion and skew targets of ``clk_core`` apply from the top's port to
-every core flop of both levels. We expect the partition's core tree to
-need about 250 ps over its 140 x 70 um, which leaves about 400 ps for the top
-to reach eight partition pins spread over 1.2 mm. The top balances its
-flops against the partition's extracted insertion. The TSV and strobe trees
-lie wholly inside the partition, because their ports abut the PHY.
+every core flop of both levels, flat on extracted wires at SS: insertion at
+most 650 ps with the late derate, global skew at most 120 ps without
+derates, and the skew of every timed register pair, with derates and
+reconvergence credit, at most 120 ps. The TSV and strobe trees lie wholly
+inside the partition, because their ports abut the PHY through the top's
+port buffers.
+
+Core clock budget
+~~~~~~~~~~~~~~~~~
+
+650 ps with a 5% late derate leaves 619 ps before derates. The partition's
+own insertion, from its ``clk_core`` pin to its flops, is held to about
+215 ps at SS, which leaves about 400 ps from the top's port to every
+partition pin, port buffer and root mux included.
+
+The top's trunk is a chain of ``BUFx24`` repeaters on minimum-width M6 and
+M7 (wider wires there need bar cuts that the router does not draw). We
+measured its stages on the routed first pass at SS: about 42 ps for an 80 um
+segment and 70 to 75 ps for 160 um, which fits t(L) = t0 + k L^2 with
+t0 = 35 ps and k = 1.3e-3 ps/um^2. The delay per micron, t(L) / L, is least
+at L = (t0 / k)^0.5, about 165 um, where it is 0.43 ps/um, so no segment is
+longer than 170 um. The farthest partition pin lies about 560 um along the
+strip and 125 um down from the root at the middle of the north edge, about
+300 ps of trunk, and the port buffer and the root mux (an AO22) add about
+35 ps.
+
+* The root mux at the middle of the north edge drives a root buffer, which
+  feeds the low trunk's middle by a drop and the north trunk's middle close
+  by.
+* The low trunk runs in the band between the partitions and the SRAMs,
+  which the keep-out does not reach. It is a binary tree: every node drives
+  the middles of the two halves of its columns, so every partition pin lies
+  the same wire and the same number of repeaters from the root, and a node
+  over two columns drives both pins by wire.
+* The north trunk is built alike in the band above the SRAMs and ends in
+  the middle of each stream stage, which holds most of the top's registers,
+  so no clock wire crosses the SRAM row or runs round the keep-out.
+* The top's registers hang on taps by place: one at each partition pin, one
+  for each hub on the low trunk's first-level node over it, and three in
+  each stream stage (controller inputs, outputs, the rest). The tree builder
+  makes a tree behind each tap. Each tap is then lengthened by delay buffers
+  until the mean arrival of its registers equals the mean of the partition
+  pins plus the partition's own insertion, measured on global routes.
+
+On the final layout of commit ``bb93e2a`` the partition pins see the clock at
+364.7 to 385.7 ps at SS, against 401.9 to 421.2 ps in the first pass. The
+flat figures are in the README's table of targets.
 
 The constraints are written in ps and fF.
 
@@ -183,6 +225,35 @@ spent on path mismatch alone. The arithmetic shows that nothing else closes:
 The check is a generated clock on the port, with output delays of 30 ps
 either side of it and a multicycle of 0 for setup and -1 for hold. Data
 is then compared with the edge on which it leaves.
+
+The TSV tree is shallow: the 542 registers of the TSV domain hang below the
+root mux, one root buffer and two levels. Each write group's launch flops
+and the input of its forwarded-clock chain share the group's spine, a
+``BUFx12f`` at the middle of the group over four ``BUFx8`` segments in lane
+order, which the tree builder balances against the other TSV registers as a
+branch. The root muxes of all four domains are AO22 cells, so each clock
+drives one pin. The OA222 that synthesis made took the clock on two pins,
+each with arcs for every state of the other inputs, and with ``scan_mode``
+free, as in the views, those put 18 ps between the late and early arcs at
+SS. The launch flops are ``SDFHx4`` and drive only the lane's inverter and a
+buffer that carries the scan chain on. The forwarded clock passes three
+buffers, which match the flop's clock to output and inverter, and then its
+forward cell, which has the lanes' port-buffer master.
+
+The top times each lane through the partition's views, with no credit for
+the path that lane and forwarded clock share. With data arc D and clock arc
+C, each under its 5% derate, setup needs 1.05 D_late - 0.95 C_early <= 29 ps
+and hold needs 1.05 C_late - 0.95 D_early <= 29 ps, less about 1 ps for the
+derate on the top's port buffers. The partition's own check takes back the
+reconvergence pessimism R of the shared path, so the two agree when the
+partition's window is W = 30 - 1 - R. On the routed partition (run
+``part_tsv_tree_3``) W is 11.8 ps at SS and 18.8 ps at FF, while the lanes
+keep 11.0 ps of slack in the 30 ps window at SS. The top's check therefore
+fails at SS by about 7 ps and passes at FF by 6 ps. A window of 11.8 ps in
+the partition's constraints would fail the partition by the same 7 ps, so the
+partition keeps the 30 ps window, ``make write-window`` foretells the top's
+check from the views, and the flat lane-skew check on both levels' extracted
+wires judges the windows.
 
 Modes
 -----
@@ -236,7 +307,12 @@ data, so that the wire to the far ends of the strip is cut into register hops
 and every region leaves reset on the same edge. When the port reset releases,
 the stages still hold 0 and their data is 0. Its release must still reach
 every stage before the central synchronizer's does, two core periods later at
-the earliest, so its wire is bounded to 1,100 ps.
+the earliest, so its wire is bounded to 1,100 ps in both modes. The port
+feeds a trunk of ``BUFx24`` repeaters built like the clock's (section Core
+clock budget), whose nodes drive the partitions' ``rst_core_n`` pins and the
+stages near them; the hubs' and the middle stages hang on its root under
+the north edge. On the final layout of commit ``bb93e2a`` the release
+reaches every endpoint within 549 ps at SS.
 
 An asynchronous FIFO is held in reset while the reset of either side is
 asserted. A reset of one domain therefore empties the FIFOs that cross into
@@ -649,10 +725,14 @@ Top
 
    * - object
      - placement (estimate, x from the west edge, y from the south edge)
+   * - port buffer band
+     - ten rows (2.7 um) along the south edge; one ``BUFx4f`` per PHY port
+       right below its partition pin, in the band's five rows of one
+       orientation, so every lane, valid, strobe and forwarded clock has
+       the same cell and wires of the same length
    * - partitions
-     - one row flush with the south edge, 10 um channels, so a pitch of
-       150 um and a row of 8 x 140 + 7 x 10 = 1,190 um; partition p at
-       about x = 5 + 150p um
+     - one row on the band, 9.5 um channels, a pitch of 160.7 um; partition
+       p at x = 4.6 + 160.7p um, y = 2.7 um
    * - eye SRAM pairs
      - above partition p, pin edges facing each other and the eye writer
        between them; each macro is 16.7 x 84 um with its pins on one long
@@ -663,16 +743,22 @@ Top
      - about x = 300 um (west) and x = 900 um (east, in the band below the
        keep-out)
    * - controller stream stages
-     - below partition p's north pins
+     - in the band above the SRAMs, under partition p's controller ports on
+       the north edge
    * - packet decoder
      - middle of the north edge
    * - keep-out
      - 240 x 40 um, centred over the channel between partitions 5 and 6,
        about x = 780 to 1,020 um and y = 110 to 150 um
 
-The strip is 70 um of partitions, the 40 um band, the 40 um keep-out and
-about 50 um above it, 200 um in all. The SRAMs need 84 um of height, which
-the 130 um above the partitions gives.
+The strip is 2.7 um of port buffers, 75.6 um of partitions, a 20 um band
+for the low clock trunk and the hubs, 84 um of SRAMs and a 26 um band for
+the stream stages and the north trunk: 1,285.6 x 208.2 um, 267,630 um2,
+under the goal of 268,000 um2. The band's height follows from the PHY ports:
+about 425 buffers of 0.43 um under each partition's 149 um of pins need at
+least two rows, and rows of one orientation come every other row. Ten rows
+give five such rows and leave the row next to the partition free, where the
+top's rails would meet the partition's own.
 
 The keep-out is the stack's power TSV field. It carries a placement
 blockage and routing obstructions on M1 to M7, and only M8 and M9 power
@@ -773,6 +859,14 @@ longer than that.
 * A lockup latch is placed wherever a chain crosses from one tree to
   another. In shift all trees carry ``scan_clk``, but the core tree's
   insertion is far longer than the TSV and strobe trees'.
+* At the top, the top's registers take ``scan_clk`` through the root mux and
+  the core trunks. The partitions' ``scan_clk`` pins have a trunk of their
+  own, built like the low core trunk from the scan clock's port buffer, so
+  that each partition shifts with the top's registers rather than about
+  500 ps ahead of them.
+* The top's own four chains start on flops that take the shift clock late
+  against the mean arrival that the scan inputs count from, so each of those
+  inputs passes three delay cells.
 * No chain ends on the first stage of a synchronizer, because in capture that
   flop samples an asynchronous input and would give the tester an unknown
   last bit.
