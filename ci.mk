@@ -1,6 +1,6 @@
 include tools/equiv.mk
 
-.PHONY: ci ci-bench-part ci-bench-top part-ci top-ci part-ci-test part-early ci-top-early \
+.PHONY: ci ci-bench-part ci-bench-top part-ci top-ci part-ci-test part-ci-budget-test part-early ci-top-early \
         part-equiv top-equiv bench-slices bench-four-state
 
 CI_BUILD := $(BUILD)/ci
@@ -33,22 +33,22 @@ CI_TOP_TIMING ?= $(addprefix $(TOP_REPORTS)/$(call ci_stage_file,$(CI_TOP_STAGE)
 	$(if $(filter final,$(CI_TOP_STAGE)),_fast_timing.txt _shift_timing.txt _shift_fast_timing.txt))
 CI_ROUTED = $(if $(filter route final,$(1)),1,0)
 
-# audit_layout level,database,libraries,constraints,stage,edit
+# audit_layout level,database,libraries,functional constraints,shift constraints,stage,edit
 define audit_layout
 	mkdir -p $(CI_BUILD)
-	AUDIT_LIBS='$(3)' AUDIT_DB=$(2).odb AUDIT_SDC='$(4)' AUDIT_ROUTED=$(call CI_ROUTED,$(5)) AUDIT_EDIT='$(6)' \
+	AUDIT_LIBS='$(3)' AUDIT_DB=$(2).odb AUDIT_FUNC_SDC='$(4)' AUDIT_SHIFT_SDC='$(5)' AUDIT_ROUTED=$(call CI_ROUTED,$(6)) AUDIT_EDIT='$(7)' \
 	$(PNR_EXE) -exit -threads $(NUM_CORES) scripts/audit_layout.tcl > $(CI_BUILD)/$(1)_audit.log 2>&1 \
 		|| (tail -20 $(CI_BUILD)/$(1)_audit.log; exit 1)
 endef
 
 part-ci: part-$(CI_PART_STAGE)
-	$(call audit_layout,part,$(CI_PART_DB),$(PART_SLOW_LIBS),$(abspath $(PART_SDC)),$(CI_PART_STAGE))
+	$(call audit_layout,part,$(CI_PART_DB),$(PART_SLOW_LIBS),$(abspath $(PART_SDC)),$(abspath $(PART_SHIFT_SDC)),$(CI_PART_STAGE))
 	python3 scripts/check_flow.py --level part --stage $(CI_PART_STAGE) --audit $(CI_BUILD)/part_audit.log \
 		--timing $(CI_PART_TIMING) --logs $(PART_BUILD)/logs/asap7/tcal_part/base \
 		--reports $(wildcard $(PART_REPORTS)/$(call ci_stage_file,$(CI_PART_STAGE))_report_*.log)
 
 top-ci: top-$(CI_TOP_STAGE)
-	$(call audit_layout,top,$(CI_TOP_DB),$(TOP_SLOW_LIBS) $(TOP_MACRO_SLOW_LIBS),$(abspath $(TOP_SDC)),$(CI_TOP_STAGE))
+	$(call audit_layout,top,$(CI_TOP_DB),$(TOP_SLOW_LIBS) $(TOP_MACRO_SLOW_LIBS),$(abspath $(TOP_SDC)),$(abspath $(TOP_SHIFT_SDC)),$(CI_TOP_STAGE))
 	python3 scripts/check_flow.py --level top --stage $(CI_TOP_STAGE) --audit $(CI_BUILD)/top_audit.log \
 		--timing $(CI_TOP_TIMING) --logs $(TOP_LOGS) \
 		--reports $(wildcard $(TOP_REPORTS)/$(call ci_stage_file,$(CI_TOP_STAGE))_timing_*.log)
@@ -56,7 +56,7 @@ top-ci: top-$(CI_TOP_STAGE)
 # The check must fail on a placed partition with an open supply, a cell off its row, a constraint
 # that matches nothing, an unconstrained output and negative slack, with nothing pending.
 part-ci-test: part-place
-	$(call audit_layout,part_bad,$(PART_RESULTS)/3_place,$(PART_SLOW_LIBS),$(abspath $(PART_SDC)) $(abspath tests/cases/bad_constraints.sdc),place,tests/cases/bad_layout.tcl)
+	$(call audit_layout,part_bad,$(PART_RESULTS)/3_place,$(PART_SLOW_LIBS),$(abspath $(PART_SDC)) $(abspath tests/cases/bad_constraints.sdc),$(abspath $(PART_SHIFT_SDC)),place,tests/cases/bad_layout.tcl)
 	python3 scripts/check_flow.py --level part --stage place --audit $(CI_BUILD)/part_bad_audit.log \
 		--timing tests/cases/bad_timing.txt --logs $(PART_BUILD)/logs/asap7/tcal_part/base \
 		--pending /dev/null > $(CI_BUILD)/part_bad_check.log; test $$? -eq 1
@@ -66,6 +66,15 @@ part-ci-test: part-place
 	grep -A3 '^FAIL part_place_constraints' $(CI_BUILD)/part_bad_check.log | grep -q phy_no_such_lane
 	grep -A1 '^FAIL part_place_unconstrained' $(CI_BUILD)/part_bad_check.log | grep -q ci_bad_out
 	grep -A1 '^FAIL part_place_slack' $(CI_BUILD)/part_bad_check.log | grep -q 'clk_core setup -12.5'
+
+# The audit must fail on an endpoint that neither mode times: seq_abort, whose output budget the
+# bad case takes away in both modes.
+part-ci-budget-test: part-$(CI_PART_STAGE)
+	$(call audit_layout,part_budget,$(CI_PART_DB),$(PART_SLOW_LIBS),$(abspath $(PART_SDC) tests/cases/drop_budget.sdc),$(abspath $(PART_SHIFT_SDC) tests/cases/drop_budget.sdc),$(CI_PART_STAGE))
+	python3 scripts/check_flow.py --level part --stage $(CI_PART_STAGE) --audit $(CI_BUILD)/part_budget_audit.log \
+		--timing $(CI_PART_TIMING) --logs $(PART_BUILD)/logs/asap7/tcal_part/base > $(CI_BUILD)/part_budget_check.log; test $$? -eq 1
+	grep -A1 '^FAIL part_$(CI_PART_STAGE)_unconstrained' $(CI_BUILD)/part_budget_check.log
+	grep -A1 '^FAIL part_$(CI_PART_STAGE)_unconstrained' $(CI_BUILD)/part_budget_check.log | grep -q ' 1 unconstrained endpoints: seq_abort$$'
 
 # EARLY SIGN-OFF
 # The top's own target writes elsewhere; CI keeps both levels' runs under its folder.

@@ -7,22 +7,103 @@ if {[info exists ::env(AUDIT_EDIT)] && $::env(AUDIT_EDIT) ne ""} {
     source $::env(AUDIT_EDIT)
 }
 
-# CONSTRAINTS
-# The constraints as written, so that a line that matches nothing is reported against its own file.
-foreach sdc $::env(AUDIT_SDC) {
-    read_sdc $sdc
+# CONSTRAINTS AND ENDPOINTS OF EACH MODE
+# One mode at a time, as written, so that a line that matches nothing is reported against its own
+# file. Naming a mode makes the timer time that mode alone; read side by side, each with a scene of
+# its own, the second mode's setup check missed an output without a delay. The setup check lists
+# each endpoint with a check that the mode leaves untimed, and the endpoint report lists those that
+# the mode times at all.
+proc ::report_lines {command} {
+    set channel [file tempfile path]
+    close $channel
+    {*}$command > $path
+    set channel [open $path]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    file delete $path
+    return $lines
 }
-check_setup -verbose
+set modes {func shift}
+set untimed_in {}
+set timed [dict create]
+set clock_ports [dict create]
+foreach mode $modes {
+    set files $::env(AUDIT_[string toupper $mode]_SDC)
+    if {![llength $files]} {
+        error "no constraints for mode $mode"
+    }
+    set_mode $mode
+    puts "AUDIT mode $mode"
+    foreach sdc $files {
+        read_sdc $sdc
+    }
+    check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -no_clock -loops -generated_clocks -clock_gating
 
-# FORWARDED CLOCKS
-# A port that carries a generated clock is a clock source, timed through the data it forwards,
-# so the timer's list of outputs without a delay is no finding for it.
-foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-        if {[get_property $source is_port]} {
-            puts "AUDIT clock_port [get_property $source full_name]"
+    set listed 0
+    set untimed_here 0
+    foreach line [::report_lines {check_setup -verbose -unconstrained_endpoints}] {
+        if {[regexp {unconstrained endpoint} $line]} {
+            set listed 1
+        } elseif {$listed && [regexp {^  (\S+)$} $line -> name]} {
+            lappend untimed_in $name
+            incr untimed_here
+        } elseif {[string trim $line] ne ""} {
+            error "unread line in the setup check of mode $mode: $line"
         }
     }
+
+    set timed_here [dict create]
+    foreach line [::report_lines {report_checks -path_delay min_max -format end -group_path_count 1000000 \
+        -endpoint_path_count 1 -no_line_splits}] {
+        if {[regexp {^(\S+) \(\S+\)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+} $line -> name]} {
+            dict set timed_here $name 1
+        }
+    }
+    if {![dict size $timed_here]} {
+        error "mode $mode times no endpoint"
+    }
+    set timed [dict merge $timed $timed_here]
+    puts "AUDIT mode $mode timed [dict size $timed_here] with_untimed_check $untimed_here"
+
+    # A port that carries a generated clock is a clock source, timed through the data it
+    # forwards, so the timer's list of outputs without a delay is no finding for it.
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            if {[get_property $source is_port]} {
+                dict set clock_ports [get_property $source full_name] 1
+            }
+        }
+    }
+}
+
+# An input of a hardened block that its timing view gives no check is no endpoint: only a wire
+# reaches it.
+set untimed {}
+set block_inputs 0
+foreach name [lsort -unique $untimed_in] {
+    if {[dict exists $timed $name]} {
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] && [get_property $pin direction] eq "input"
+        && [[[$block findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]
+        && [lsearch -exact -not [lmap edge [get_timing_edges -to $pin] {$edge role}] wire] < 0} {
+        incr block_inputs
+        continue
+    }
+    lappend untimed $name
+}
+puts "AUDIT block_inputs_without_check $block_inputs"
+
+# scripts/check_flow.py reads the endpoints that neither mode times from these lines, and only in
+# the plural.
+puts "There are [llength $untimed] unconstrained endpoints."
+foreach name $untimed {
+    puts "  $name"
+}
+
+foreach port [dict keys $clock_ports] {
+    puts "AUDIT clock_port $port"
 }
 
 # PLACEMENT
