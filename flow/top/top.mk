@@ -168,8 +168,18 @@ top-picture: $(TOP_STAMPS)/final.done
 	convert $(TOP_REPORTS)/6_final_full.png -colors 32 PNG8:runs/top_routed.png
 
 top-power-sources: $(TOP_STAMPS)/floorplan.done
-	RESULTS_DIR=$(TOP_RESULTS) $(PNR_EXE) -exit flow/top/power_sources.tcl > $(TOP_REPORTS)/power_sources.log 2>&1
+	RESULTS_DIR=$(TOP_RESULTS) $(PNR_EXE) -exit flow/top/power_sources.tcl > $(TOP_REPORTS)/power_sources.log 2>&1 \
+		|| (tail -5 $(TOP_REPORTS)/power_sources.log; exit 1)
+	grep -E '^(VDD|VSS):' $(TOP_REPORTS)/power_sources.log
 	cp $(TOP_RESULTS)/power_sources.toml flow/top/power_sources.toml
+
+# The generator must refuse a floorplan whose VSS strap has a gap under a bump row.
+.PHONY: top-power-sources-test
+top-power-sources-test: $(TOP_STAMPS)/floorplan.done
+	RESULTS_DIR=$(TOP_RESULTS) POWER_SOURCES_OUT=$(TOP_REPORTS)/power_sources_bad.toml POWER_SOURCES_EDIT=tests/cases/power_sources_gap.tcl \
+		$(PNR_EXE) -exit flow/top/power_sources.tcl > $(TOP_REPORTS)/power_sources_bad.log 2>&1; test $$? -ne 0
+	grep -E 'bad case|FLW' $(TOP_REPORTS)/power_sources_bad.log
+	grep -q 'ERROR FLW-0971\] VSS feed point .* falls off the rail' $(TOP_REPORTS)/power_sources_bad.log
 
 # EARLY SIGN-OFF
 top-early: $(TOP_STAMPS)/place.done
