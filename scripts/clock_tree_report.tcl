@@ -142,9 +142,17 @@ foreach clock [lsort -dictionary [lmap clock [all_clocks] { get_name $clock }]] 
         set verdict over
         fault "$clock insertion [format %.1f $latest] ps over $insertion_limit ps at $last"
     }
-    if {$skew_limit ne "-" && $skew > $skew_limit} {
+    # Global skew is judged without the derates' spread, and the skew of timed pairs with derates and
+    # reconvergence credit, both against the same limit.
+    if {$skew_limit ne "-" && $late_skew > $skew_limit} {
         set verdict over
-        fault "$clock global skew [format %.1f $skew] ps over $skew_limit ps, from $first to $last"
+        fault "$clock global skew [format %.1f $late_skew] ps without derates over $skew_limit ps"
+    }
+    set pair_skew [expr {max([string is double -strict $setup_skew] ? abs($setup_skew) : 0,
+        [string is double -strict $hold_skew] ? abs($hold_skew) : 0)}]
+    if {$skew_limit ne "-" && $pair_skew > $skew_limit} {
+        set verdict over
+        fault "$clock skew of a timed pair [format %.1f $pair_skew] ps with derates over $skew_limit ps"
     }
     if {$insertion_limit eq "-" && $skew_limit eq "-"} {
         set verdict report
@@ -164,6 +172,7 @@ puts $notes "earliest early over all sinks of the clock. late_sk is the same ove
 puts $notes "without the derates' spread. A forwarded clock's one sink is its port, so its skew is only"
 puts $notes "that spread. setup_sk and hold_sk are the worst skew between launch and capture flops of"
 puts $notes "timed paths, with uncertainty and CRPR. slew_ps is the largest transition at a sink."
+puts $notes "Judged: insert_ps against ins_max, and late_sk and the larger of setup_sk and hold_sk against skew_max."
 puts $notes "$memories SRAM clock pins are left out. $unannotated drivers have no wires (flat-timing lists those with loads)."
 foreach text $faults {
     puts $notes "FAIL $text"

@@ -54,6 +54,18 @@ foreach p $flat_partitions {
     }
 }
 
+# PARASITICS
+# Read ahead of the constraints, whose port budgets count from clock arrivals on these wires.
+if {$flat_dev} {
+    puts "WARNING FLAT_DEV_NO_TOP_SPEF=1: the top's wires are missing, so nothing here is a result"
+} else {
+    read_spef [flat_file FLAT_TOP_SPEF]
+}
+set part_spef [flat_file FLAT_PART_SPEF]
+foreach p $flat_partitions {
+    read_spef -path u_part_$p $part_spef
+}
+
 # CONSTRAINTS
 # The clock trees are built, so the port budgets count from the mean clock arrival.
 set ::clock_tree_built 1
@@ -64,14 +76,4 @@ set_propagated_clock [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# PARASITICS
-if {$flat_dev} {
-    puts "WARNING FLAT_DEV_NO_TOP_SPEF=1: the top's wires are missing, so nothing here is a result"
-} else {
-    read_spef [flat_file FLAT_TOP_SPEF]
-}
-set part_spef [flat_file FLAT_PART_SPEF]
-foreach p $flat_partitions {
-    read_spef -path u_part_$p $part_spef
-}
 puts "loaded tcal_top flat at $flat_corner in $flat_mode mode"

@@ -41,7 +41,9 @@ CLOCK_TREE_TARGETS ?= $(FLAT_BUILD)/clock_tree_targets.txt
 define flat_session
 	@mkdir -p $(4)
 	@rm -f $(4)/status $(4)/summary.txt $(4)/clock_tree.txt
-	cat $(FLAT_SDC_$(2)) $(FLAT_SDC_ADD_$(2)) $(5) > $(4)/constraints.sdc
+	cat $(FLAT_SDC_$(2)) $(FLAT_SDC_ADD_$(2)) $(5) \
+		| sed 's#^source /opt/signoff/sdc.tcl$$#&\nsource $(abspath scripts/flat_reference.tcl)#' > $(4)/constraints.sdc
+	grep -q '^source .*flat_reference.tcl' $(4)/constraints.sdc
 	FLAT_CORNER=$(3) FLAT_MODE=$(2) FLAT_LIBS='$(FLAT_CORNER_LIBS_$(3))' FLAT_LEFS='$(FLAT_LEFS)' \
 	FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SDC=$(4)/constraints.sdc \
 	FLAT_PART_SPEF=$(call flat_part_spef,$(3)) FLAT_TOP_SPEF=$(call top_final_spef,$(3)) \
