@@ -85,13 +85,33 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# Setup repair may take out the buffer behind an input port, which every switching port must keep, so
+# those buffers are held for the repairs.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend port_buffers $inst
+    }
+  }
+}
+
 remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 repair_timing -setup -setup_margin 0 -skip_last_gasp -verbose
 
 # PORT BUFFERS
-# Setup repair may take out the buffer behind a port, which every switching port must keep.
+# Any input port still without its buffer gets one at its pin.
+foreach inst $port_buffers {
+  $inst setDoNotTouch 0
+}
 set restored 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -105,7 +125,7 @@ foreach bterm [$block getBTerms] {
   if {![llength $loads]} {
     continue
   }
-  lassign [[lindex $loads 0] getAvgXY] found x y
+  lassign [$bterm getFirstPinLocation] found x y
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] port_restore_$restored]
   set inner [odb::dbNet_create $block port_restore_net_$restored]
   foreach iterm $loads {

@@ -358,6 +358,21 @@ utl::info FLW 957 [format "hubs: %d registers on clk_hub_w, %d on clk_hub_e" [ll
 utl::info FLW 953 [format "Trunks of %d buffers at y = %.1f and %.1f um." [llength $::trunk_cells] \
   [expr {$low_y / double($dbu)}] [expr {$north_y / double($dbu)}]]
 
+# INPUT PORT BUFFERS
+# Setup repair took out the buffer behind some controller inputs, which every switching port must keep,
+# and the buffer that the ECO stage then put back at the pin cost those paths 46 ps.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      [$iterm getInst] setDoNotTouch 1
+    }
+  }
+}
+
 # TRUNK WIRES
 # The trunks stay on M6 and M7 at their own width (a hook before global route). Wider wires there need
 # bar cuts as wide as the metal, which the router does not draw: it wrote a wider rule as minimum-width
