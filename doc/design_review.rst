@@ -6,7 +6,7 @@ by readers who had no part in it. They worked concrete cases through the
 plan step by step and recomputed its budgets, and each finding below comes
 with the case that fails. The plan in the Bryony-TCAL specification and the
 interface specification carry the fixes. Cases found later were worked the
-same way and added with their fixes (the last five rows). Each serious
+same way and added with their fixes (the last five rows), and the review of the changes after the first full pass follows the table. Each serious
 finding names the testbench run or sign-off check that covers it.
 
 .. list-table::
@@ -186,3 +186,111 @@ finding names the testbench run or sign-off check that covers it.
      - The partition exports its core-domain synchronizer output,
        ``core_phy_rst_n``, which clears the top's stream stages.
      - ``test=reset_traffic``; top router DRC
+
+Review of the changes after the first full pass
+-----------------------------------------------
+
+The plan's changes after the first full pass (core and scan clock trunks at
+the top, the port buffer band, the shallow TSV tree and the write window that
+the top's check leaves, the top's grid) were reviewed against the first
+pass's run records before the second layout, and the specification's detail
+of them once more by a reader who had no part in it, against the second
+layout's reports. The cases and their fixes follow; the runs named are those
+of the second layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 36 16
+
+   * - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - A branch of the TSV tree for the launch flops alone at about 84 ps,
+       against 177 ps for the other TSV registers, breaks the 60 ps skew
+       limit, and the launch flops are port registers held near the mean.
+     - serious
+     - The whole TSV domain takes the shallow tree (root mux, root, two
+       levels); the root muxes became AO22 cells.
+     - partition sign-off, clocks; ``make clock-tree-report``
+   * - Shorter write arcs alone leave a window of about +/-12 ps at the top,
+       while the partition signs off against +/-30 ps, so lane 63 of group 1
+       misses hold at the top by 8.4 ps.
+     - serious
+     - Three attempts on the partition (runs ``part_tsv_tree_1`` to ``_3``)
+       took the foretold miss from -27 ps to about -10 ps at SS and to a
+       pass at FF; a window of 11.8 ps in the partition's constraints would
+       fail the partition itself, so it is not set. The top's write-window
+       items stay open as a limit of timing through a Liberty view.
+     - top sign-off, output_setup and output_hold; ``make write-window``;
+       ``make lane-skew``
+   * - With the partition's clock pins at its north-east corner the top's
+       trunk cannot reach every pin within about 400 ps, so the flat
+       insertion reaches 721.6 ps against 650 ps.
+     - serious
+     - The clock pins moved to the middle of the north edge, the trunk was
+       rebuilt with derived repeater spacing and spacing rules, and the
+       partition's insertion fell to about 172 ps.
+     - ``make clock-tree-report`` (insertion); top sign-off, clocks
+   * - The plan derived the slice saving from mixed figures.
+     - minor
+     - The plan quotes the measured builds (28% off).
+     - synthesis record of the slice counts
+   * - The skew of a timed pair between a partition and a stream stage or
+       hub, with derates and uncertainty, adds up to about 130 ps: 49 ps of
+       derate on 490 ps of unshared clock path, 20 ps of uncertainty and
+       about 61 ps of raw spread.
+     - serious
+     - Open. The budget is now written in the specification (section Core
+       clock budget); a shared path for those pairs (stage taps fed from
+       the low trunk over their partition) and tighter tap trees are the
+       fixes not yet made.
+     - ``make clock-tree-report`` at SS (fails), top sign-off, clocks
+   * - The controller ports' budgets lose about 52 ps to derates on the
+       whole clock insertion at SS, so an input path has about 65 to 230 ps
+       (FF hold to SS setup) rather than 316 ps, and hold padding pushes
+       ``ctl6_wr_data`` paths 20 ps over at SS.
+     - serious
+     - Open, listed with its figure; the input registers have taps of their
+       own, and the buffers behind the input ports are held from the tree
+       on so that none is put back at the pin.
+     - top sign-off, setup and hold at SS and FF
+   * - The write-window derivation counted about 1 ps for the top's port
+       buffers, where their rise and fall differ by about 4 ps for setup
+       and 2 ps for hold, so the miss at SS is about 10 ps, not 7 ps.
+     - serious
+     - The specification gives the measured allowance and shortfall.
+     - top sign-off, output_setup and output_hold
+   * - In shift the partitions' PHY ports miss hold at both corners, write
+       outputs at SS and read inputs at FF, so no fixed offset of the scan
+       trunk serves both.
+     - serious
+     - Open. Either the scan trunk becomes an exact copy of the core trunk,
+       mux included, or the PHY ports are timed in shift as held still,
+       which needs its own proof.
+     - top sign-off, hold in shift at SS and FF
+   * - The reset trunk's last nets reached stages above the SRAM row
+       unbuffered, 362 ps of slew at a reset stage against the 320 ps
+       limit, and the hubs' stages were not on the root as the
+       specification said.
+     - serious
+     - Repair may now buffer the reset trunk's last nets; the
+       specification describes the loads as built.
+     - top sign-off, electrical slew and the reset's maximum delay
+   * - The top floorplan's keep-out, hub and partition figures were the
+       plan's estimates, and two places put stream stages 5 and 6 below
+       the keep-out.
+     - minor
+     - The specification takes the derived geometry.
+     - ``make top-floorplan`` log
+   * - The SRAMs' clock pins, about 100 ps ahead of the registers, were in
+       no budget.
+     - minor
+     - The specification states the offset and its reason.
+     - top sign-off, clocks
+   * - The trunk's stage fit missed the 160 um point and the forwarded
+       clock's unshared path was taken as 135 ps.
+     - minor
+     - Refitted through both points (141 um, 0.45 ps/um); the forwarded
+       clock's figures corrected.
+     - specification, section Core clock budget

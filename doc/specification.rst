@@ -137,7 +137,7 @@ Clocks
      - generated on ``phy_wclk<g>``
      - generated on ``phy<p>_wclk<g>``
      - 1000 ps
-     - 0 / 0 ps
+     - 1 / 1 ps
      - follows the TSV tree
    * - ``clk_scan``
      - ``scan_clk``
@@ -171,9 +171,11 @@ The top's trunk is a chain of ``BUFx24`` repeaters on minimum-width M6 and
 M7 (wider wires there need bar cuts that the router does not draw). We
 measured its stages on the routed first pass at SS: about 42 ps for an 80 um
 segment and 70 to 75 ps for 160 um, which fits t(L) = t0 + k L^2 with
-t0 = 35 ps and k = 1.3e-3 ps/um^2. The delay per micron, t(L) / L, is least
-at L = (t0 / k)^0.5, about 165 um, where it is 0.43 ps/um, so no segment is
-longer than 170 um. The farthest partition pin lies about 560 um along the
+t0 = 32 ps and k = 1.6e-3 ps/um^2 through both points. The delay per
+micron, t(L) / L, is least at L = (t0 / k)^0.5, about 141 um, where it is
+0.45 ps/um. The curve is flat there (0.46 ps/um at 160 um), so segments may
+run to 170 um, which lets the binary tree's 160 um edges take one repeater
+each. The farthest partition pin lies about 560 um along the
 strip and 125 um down from the root at the middle of the north edge, about
 300 ps of trunk, and the port buffer and the root mux (an AO22) add about
 35 ps.
@@ -196,6 +198,17 @@ strip and 125 um down from the root at the middle of the north edge, about
   until the mean arrival of its registers equals the mean of the partition
   pins plus the partition's own insertion, measured on global routes.
 
+The skew of a timed pair between a partition and a stream stage or hub is
+the hardest target. The two share only the port buffer, root mux and root
+buffer, about 65 ps, so 5% derates on the unshared 490 ps take about 49 ps
+of the 120 ps, and the skew report counts the 20 ps setup uncertainty too.
+The raw arrivals of both levels' registers must then lie within about 51 ps
+of each other: the partition pins' spread (about 21 ps), the partition's own
+(7 ps), the trees behind the taps (bounded at 20 ps) and the taps' match to
+the target. The SRAMs' clock pins hang two tree levels above the nearest
+leaf, about 100 ps ahead of the registers, because their inputs need about
+50 ps of hold at every corner. They are left out of the register skew.
+
 On the final layout of commit ``bb93e2a`` the partition pins see the clock at
 364.7 to 385.7 ps at SS, against 401.9 to 421.2 ps in the first pass. The
 flat figures are in the README's table of targets.
@@ -208,14 +221,16 @@ Forwarded write clocks
 Each group's forwarded clock leaves through a wrapped clock-forward cell on
 the same TSV leaf and the same edge as its 64 data lanes and ``phy_wvalid``.
 The jitter of that edge is common to clock and data. The forwarded clock
-therefore carries no uncertainty, and the 30 ps window of the write group is
-spent on path mismatch alone. The arithmetic shows that nothing else closes:
+therefore carries only 1 ps of uncertainty, and the 30 ps window of the
+write group is spent on path mismatch. The arithmetic shows that nothing else closes:
 
 * The window is data within 30 ps either side of the forwarded edge, 60 ps
   wide in all.
 * With the TSV clock's uncertainty applied to the forwarded clock, 30 ps of
   setup and 8 ps of hold would leave 60 - 38 = 22 ps.
-* The launch path after the common point is about 135 ps at SS. A 5% derate
+* The launch path after the common point was estimated at about 135 ps at
+  SS; on the routed partition the shared path is about 135 to 156 ps and the
+  unshared part about 60 ps, so the cost below is pessimistic. A 5% derate
   late on data and early on clock, or the reverse, costs 2 x 0.05 x 135 =
   13.5 ps on each side, 27 ps in all.
 * With both, the window is 22 - 27 = -5 ps. Without the uncertainty it is
@@ -243,14 +258,17 @@ forward cell, which has the lanes' port-buffer master.
 The top times each lane through the partition's views, with no credit for
 the path that lane and forwarded clock share. With data arc D and clock arc
 C, each under its 5% derate, setup needs 1.05 D_late - 0.95 C_early <= 29 ps
-and hold needs 1.05 C_late - 0.95 D_early <= 29 ps, less about 1 ps for the
-derate on the top's port buffers. The partition's own check takes back the
+and hold needs 1.05 C_late - 0.95 D_early <= 29 ps, less the top's port
+buffers: lane and clock pass the same ``BUFx4f``, but the lane is judged on
+its slower falling edge and the clock on its rising one, which costs about
+4 ps for setup and 2 ps for hold at SS. The partition's own check takes back the
 reconvergence pessimism R of the shared path, so the two agree when the
 partition's window is W = 30 - 1 - R. On the routed partition (run
 ``part_tsv_tree_3``) W is 11.8 ps at SS and 18.8 ps at FF, while the lanes
 keep 11.0 ps of slack in the 30 ps window at SS. The top's check therefore
-fails at SS by about 7 ps and passes at FF by 6 ps. A window of 11.8 ps in
-the partition's constraints would fail the partition by the same 7 ps, so the
+fails at SS by about 10 ps (9.5 ps setup, 8.4 ps hold measured at the top)
+and passes at FF. A window of 11.8 ps in the partition's constraints would
+fail the partition by about 7 ps, so the
 partition keeps the 30 ps window, ``make write-window`` foretells the top's
 check from the views, and the flat lane-skew check on both levels' extracted
 wires judges the windows.
@@ -308,11 +326,12 @@ and every region leaves reset on the same edge. When the port reset releases,
 the stages still hold 0 and their data is 0. Its release must still reach
 every stage before the central synchronizer's does, two core periods later at
 the earliest, so its wire is bounded to 1,100 ps in both modes. The port
-feeds a trunk of ``BUFx24`` repeaters built like the clock's (section Core
-clock budget), whose nodes drive the partitions' ``rst_core_n`` pins and the
-stages near them; the hubs' and the middle stages hang on its root under
-the north edge. On the final layout of commit ``bb93e2a`` the release
-reaches every endpoint within 549 ps at SS.
+feeds a binary trunk of ``BUFx24`` repeaters with the clock trunk's spacing
+(section Core clock budget), in the low band. Each node over two partitions
+drives their ``rst_core_n`` pins, and every other load takes the nearest
+node, the root under the north edge or a low node; repair may buffer the
+last nets, which reach stages above the SRAM row. The figure of the final
+layout is in the README's table of targets.
 
 An asynchronous FIFO is held in reset while the reset of either side is
 asserted. A reset of one domain therefore empties the FIFOs that cross into
@@ -598,8 +617,8 @@ of 128 enables. The write stage is cleared by the partition's
 ``core_phy_rst_n`` output, its own core-domain synchronizer of ``phy_rst_n``,
 so the write stages at both levels leave a PHY reset on the same edge, and the
 PHY reset's wire never leaves the partition. The read stage takes the core
-reset alone, because read beats held there are delivered across a PHY reset. The stages of partitions 5 and 6 sit in the band below
-the keep-out.
+reset alone, because read beats held there are delivered across a PHY reset. The stages of partitions 5 and 6 stand above the SRAMs
+like the others, beside the keep-out's north edge.
 
 Sweep throughput
 ----------------
@@ -740,8 +759,8 @@ Top
    * - pattern SRAMs and sequencer
      - middle of the strip, about x = 600 um
    * - broadcast hubs
-     - about x = 300 um (west) and x = 900 um (east, in the band below the
-       keep-out)
+     - x = 327.8 um (west) and x = 957.7 um (east), in the band between the
+       partitions and the SRAMs, the east one below the keep-out
    * - controller stream stages
      - in the band above the SRAMs, under partition p's controller ports on
        the north edge
@@ -749,7 +768,7 @@ Top
      - middle of the north edge
    * - keep-out
      - 240 x 40 um, centred over the channel between partitions 5 and 6,
-       about x = 780 to 1,020 um and y = 110 to 150 um
+       x = 844.1 to 1,084.1 um and y = 118.3 to 158.3 um
 
 The strip is 2.7 um of port buffers, 75.6 um of partitions, a 20 um band
 for the low clock trunk and the hubs, 84 um of SRAMs and a 26 um band for
@@ -763,10 +782,12 @@ top's rails would meet the partition's own.
 The keep-out is the stack's power TSV field. It carries a placement
 blockage and routing obstructions on M1 to M7, and only M8 and M9 power
 cross it. It covers about 115 um of the width of both partitions 5 and 6.
-Their eye SRAM pairs move west and east of it. All their signals run around
-it, mostly through the band below it, which also holds their hub stage and
-their stream stages. Routes from their north pins pass beside the
-keep-out's ends, where about 25 um of each partition's column stays free.
+Their eye SRAM pairs move west and east of it. Their signals to the hub run
+through the band below it, which also holds the east hub. Their stream
+stages stand above the SRAMs like the others, so the controller's paths and
+the north clock trunk never go round it, while routes between a partition's
+north pins and its stream stage pass beside the keep-out's ends, where about
+36 um of each partition's column stays free.
 
 Power
 -----
