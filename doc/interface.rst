@@ -316,6 +316,16 @@ beats of any die, the tracker clears all counts, withdraws a nudge that is
 still waiting, and moves to the next die, wrapping from 7 to 0. ``DRAIN``
 clears all counts too.
 
+``TRACK.threshold`` is legal from 3 to 63. A count restarts at 0 when its
+nudge is taken, but it can still receive one vote from a beat that the PHY
+returned before it applied the nudge. From 3 up, that vote and the late and
+early votes of a lane that has reached its target keep the count below the
+threshold, so a lane is nudged once for each crossing. At 2 the stale vote
+and one more vote in the same direction reach the threshold again, and at 1,
+or 0, which acts as 1, the stale vote alone does, so a lane can be nudged
+twice for one crossing. The design takes any value; a threshold below 3 is
+illegal programming.
+
 A nudge waits for a TSV clock on which the arbiter has no other command. It
 is dropped and counted (``NUDGE_DROPS``) if the partition starts to drain
 before it is sent, and the votes then build up again after the sweep.
@@ -611,7 +621,7 @@ unlisted address returns 0, and a write to it does nothing.
    * - 0x030
      - ``TRACK``
      - RW
-     - [5:0] threshold (16), [31:16] dwell (1024)
+     - [5:0] threshold, legal 3 to 63 (16), [31:16] dwell (1024)
    * - 0x034
      - ``DRAIN_WAIT``
      - RW

@@ -509,6 +509,20 @@ the die in ``phy_cmd_code[7:5]``. Nudges have the lowest priority on
 ``phy_cmd_*`` and are dropped if a drain starts before they are sent. The
 votes then build up again after the sweep.
 
+The threshold must be at least 3. The tracker clears a lane's count on the
+third strobe edge after the arbiter sends its nudge, once the acknowledge has
+passed its synchronizer. A beat is counted on the third rising strobe edge
+after it leaves the PHY, and the PHY applies a nudge before the next beat it
+returns, so at most one beat read with the old code is counted after the
+clear. A lane nudged onto its target then holds at most one stale vote, and
+its alternating votes add at most one more, which a threshold of 3 keeps
+below the threshold. With 2 the lane can cross again and be nudged a second
+time, and with 1 or 0 the stale vote alone sends a second nudge. Values below
+3 are illegal programming: the reference model refuses them and the
+testbench never writes them except to show that refusal. The drift run checks
+one nudge a lane at threshold 3, with traffic long after the nudges, in all
+eight partitions.
+
 Top
 ---
 
