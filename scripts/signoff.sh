@@ -26,5 +26,6 @@ step flat_timing make flat-timing
 step clock_tree make clock-tree-report
 step lane_skew_part make lane-skew-part
 step lane_skew make lane-skew
+step write_window make write-window
 
 finish_steps
