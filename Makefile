@@ -28,6 +28,10 @@ PART_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220
 # crowd the pins. Synthesis also leaves the scan flops to the scan swap.
 PART_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
 PART_SYNTH_DONT_USE := $(PART_DONT_USE) SDF*
+# Layout repairs also leave the two smallest inverters alone: as repair inverters driving about 24 fF,
+# an INVx1 reached 385 ps of slew at SS in the sign-off's timing and an INVx2 328 ps, against a limit
+# of 320 ps, while the router's timer saw 73 ps.
+PART_FLOW_DONT_USE := $(PART_DONT_USE) INVx1_ASAP7_75t_* INVx2_ASAP7_75t_*
 
 # BUILD FOLDERS
 PART_BUILD := $(BUILD)/part
@@ -39,7 +43,7 @@ PART_NETLIST := $(PART_BUILD)/synth/tcal_part.v
 PART_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/part/config.mk) WORK_HOME=$(PART_BUILD) \
 	NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(PNR_EXE) PNR_CTS_ARGS='$(PNR_CTS_ARGS)' \
-	DONT_USE_CELLS='$(PART_DONT_USE)' \
+	DONT_USE_CELLS='$(PART_FLOW_DONT_USE)' \
 	-o $(PART_RESULTS)/1_2_yosys.v -o $(PART_RESULTS)/1_2_yosys.sdc
 
 
@@ -65,7 +69,7 @@ endef
 $(eval $(call stage_hash,synth,$(PART_RTL) $(PART_SDC) tools/synth.tcl tools/tools.mk,$(PART_RTL) $(PART_SYNTH_DONT_USE) $(PART_SLOW_LIBS) $(SYNTH_EFFORT)))
 $(eval $(call stage_hash,floorplan,$(PART_STAMPS)/synth.sha flow/part/config.mk flow/part/pins.tcl \
 	flow/part/floorplan.tcl flow/part/pdn.tcl flow/part/port_flops.tcl flow/part/keep_cells.tcl flow/part/lanes.tcl \
-	flow/common/scan_swap.tcl,$(PART_DONT_USE)))
+	flow/common/scan_swap.tcl,$(PART_FLOW_DONT_USE)))
 $(eval $(call stage_hash,place,$(PART_STAMPS)/floorplan.sha flow/part/stitch.tcl flow/common/scan_stitch.tcl))
 $(eval $(call stage_hash,cts,$(PART_STAMPS)/place.sha flow/part/clock_spines.tcl flow/common/post_cts.tcl \
 	flow/common/shift_mode.tcl $(PART_SHIFT_SDC)))
@@ -206,4 +210,5 @@ signoff:
 	bash scripts/signoff.sh
 
 # Each own check on its bad input, where it must fail
-checks-test: scan-shift-test xcheck-test vt-share-test core-util-test flat-timing-test clock-tree-report-test lane-skew-test
+checks-test: scan-shift-test xcheck-test vt-share-test core-util-test flat-timing-test clock-tree-report-test lane-skew-test \
+	write-window-test top-power-sources-test

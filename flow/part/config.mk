@@ -45,7 +45,13 @@ export SCAN_CHAINS = 4
 # REPAIR
 # From the tree on, hold is repaired in shift mode too (common/shift_mode.tcl).
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 10
+# The sign-off left shift hold on the read inputs 5.7 ps short at FF with a 10 ps margin (1.7 ps with
+# 18), and with 25 the hold cells on the record port's input cost its setup 0.1 ps at SS. It also put
+# seven loads of a repair inverter 57 ps over the 320 ps slew limit at SS, where the flow's timer saw
+# 73 ps, so design repair keeps more in hand too.
+export HOLD_SLACK_MARGIN = 22
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 30
 export TNS_END_PERCENT = 100
 export PRE_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/shift_mode.tcl
 
