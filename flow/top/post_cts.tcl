@@ -29,7 +29,7 @@ foreach entry $::sram_clocks {
   }
   set net [[$nearest findITerm A] getNet]
   set parent [[$net getFirstOutput] getInst]
-  if {[$parent findITerm A] ne "NULL"} {
+  if {[$parent findITerm A] ne "NULL" && ![[[$parent findITerm A] getNet] isDoNotTouch]} {
     set net [[$parent findITerm A] getNet]
   }
   set driver [odb::dbInst_create $block $sram_master clk_sram_[llength [$block getInsts]]]

@@ -387,8 +387,12 @@ global_connect
 foreach inst $::trunk_cells {
   set_dont_touch [get_cells [$inst getName]]
 }
+# The reset trunk's last nets reach stages above the SRAM row, so repair may buffer them (362 ps of
+# slew at a reset stage when they were held).
 foreach net $::trunk_nets {
-  set_dont_touch [get_nets [$net getName]]
+  if {![string match rst_column_* [$net getName]]} {
+    set_dont_touch [get_nets [$net getName]]
+  }
 }
 
 # The builder works on the tap nets alone and keeps the trunk above them.
