@@ -93,7 +93,10 @@ proc ::plan::cut_rows_in {box} {
 
 set keepout [::plan::get keepout]
 create_blockage -region $keepout
-::plan::cut_rows_in $keepout
+# The rows right against the keep-out lose their rails' straps to its obstructions, and a clock buffer
+# placed on one read 27 mV of drop on VSS, so one row either side goes too.
+lassign $keepout keep_x1 keep_y1 keep_x2 keep_y2
+::plan::cut_rows_in [list $keep_x1 [expr {$keep_y1 - 0.27}] $keep_x2 [expr {$keep_y2 + 0.27}]]
 foreach layer {M1 M2 M3 M4 M5 M6 M7} {
   create_obstruction -region $keepout -layer $layer
 }

@@ -308,7 +308,24 @@ foreach side {w e} first {0 4} {
   lappend hub_taps [list $tap [lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $dbu)} }]]
 }
 
-# Each register hangs on its hub's tap or else on the nearest tap.
+# The eye writers stand between their SRAM pairs, half way up the strip, where a branch of a north or
+# low tap put them 60 ps after the rest of its registers. Each has a tap of its own at the middle of its
+# registers, fed from its north column.
+set eye_taps [dict create]
+foreach pin $sinks {
+  set inst [$pin getInst]
+  if {[regexp {^u_eye_(\d+)\.} [$inst getName] -> p] && ![[$inst getMaster] isBlock]} {
+    lassign [$pin getAvgXY] found x y
+    dict lappend eye_taps $p [list $x $y]
+  }
+}
+dict for {p points} $eye_taps {
+  set x [expr {round([tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / double([llength $points]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / double([llength $points]))}]
+  set ::taps(eye,$p) [::make_tap clk_eye_$p $tap_master $x $y $::column_nets(north,$p)]
+}
+
+# Each register hangs on its hub's or its eye writer's tap, or else on the nearest tap.
 foreach pin $sinks {
   set inst [$pin getInst]
   if {[[$inst getMaster] isBlock]} {
@@ -324,6 +341,10 @@ foreach pin $sinks {
   }
   if {$hub ne ""} {
     $pin connect $hub
+    continue
+  }
+  if {[regexp {^u_eye_(\d+)\.} [$inst getName] -> p] && [info exists ::taps(eye,$p)]} {
+    $pin connect $::taps(eye,$p)
     continue
   }
   set name [string map {\\ {}} [$inst getName]]
@@ -399,6 +420,9 @@ foreach net $::trunk_nets {
 set tap_nets {}
 foreach p $::plan::partitions {
   lappend tap_nets clk_tap_$p clk_north_$p clk_in_$p clk_out_$p
+  if {[info exists ::taps(eye,$p)]} {
+    lappend tap_nets clk_eye_$p
+  }
 }
 lappend tap_nets clk_hub_w clk_hub_e
 set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$tap_nets}"

@@ -2,7 +2,7 @@
 set ::delay_master BUFx2_ASAP7_75t_L
 set ::tap_nets {}
 foreach p {0 1 2 3 4 5 6 7} {
-  lappend ::tap_nets clk_tap_$p clk_north_$p clk_in_$p clk_out_$p
+  lappend ::tap_nets clk_tap_$p clk_north_$p clk_in_$p clk_out_$p clk_eye_$p
 }
 lappend ::tap_nets clk_hub_w clk_hub_e
 
