@@ -1,17 +1,18 @@
 name,figure,value
+tcal_part,aspect_ratio,2
 tcal_part,bench_slices,1
 tcal_part,bench_sweep_step_tsv_clocks,1149.3
-tcal_part,cell_area_um2,8191.04
+tcal_part,cell_area_um2,8261.67
 tcal_part,core_area_um2,10945.5
 tcal_part,die_area_um2,11430.7
 tcal_part,excepted_endpoints,1542
 tcal_part,exceptions,20
-tcal_part,hold_slack_ns,0.008349
+tcal_part,hold_slack_ns,0.00753
 tcal_part,max_delays_ns,11.6666
 tcal_part,multicycles,-1
 tcal_part,period_ns,0.6666
-tcal_part,power_mw,32.3443
-tcal_part,setup_slack_ns,0.009
+tcal_part,power_mw,32.201
+tcal_part,setup_slack_ns,0.01521
 tcal_part,synth_cells,41052
 tcal_part,timed_endpoints,47466
-tcal_part,wire_length_um,263406
+tcal_part,wire_length_um,254799
