@@ -31,3 +31,7 @@ top_route_2,top,ff2a99b,6_final,-16.1,-403.9,-28.8,0,0,,partition's core_phy_rst
 top_eco_1,top,bda49e4,6_final,-23.6,-1515.6,-14.3,0,0,,ECO stage after routing: hold at both corners on extracted wires; write groups -26.7/-26.8 through the views; shift hold -610.5 SS
 signoff_part_5,part,b99a821,6_final,9.0,0.0,8.3,0,0,8191,whole sign-off with --record: SIGNOFF PASS, 26 checks; 32.34 mW; mutants 28/30 and 17/20
 signoff_top_1,top,b99a821,6_final,-30.7,-6024,-21.8,0,0,7708,first whole sign-off: SIGNOFF FAIL; 22 passed; slack clocks parasitics electrical ir mutants record fail; levels passes on the partition's PASS
+top_final_8,top,f3d37b8,6_final,-10.8,-62.6,2.9,0,0,,new clock/reset/port structure on the AO22 partition; ctl2_rd_data outputs at SS; shift hold -18.4 SS / -6.2 FF
+so_part_q5,part,21415d4,6_final,11.7,0.0,20.5,0,0,,quick sign-off timing and electrical pass after repair margins and no INVx1/INVx2 repair cells
+signoff_part_7,part,2abe8c6,6_final,15.2,0.0,7.5,0,0,8262,whole sign-off with --record: SIGNOFF PASS, 27 checks; 32.2 mW; mutants 28/30 and 17/20
+top_final_11,top,2abe8c6,6_final,-5.9,,-19.7,0,0,,eye writer taps and keep-out rows cut; flat clk_core SS 624.7 ps insertion, 95.7 ps skew, 152.9 ps pair skew; hold at FF on ctl2_wr_data

@@ -170,9 +170,11 @@ top: top-place
 top-picture: $(TOP_STAMPS)/final.done
 	mkdir -p runs
 	QT_QPA_PLATFORM=offscreen TOP_DEF=$(TOP_BUILD)/final/tcal_top.def TOP_IMAGE=$(TOP_REPORTS)/6_final_full.png \
+	TOP_DETAIL_IMAGE=$(TOP_REPORTS)/6_final_detail.png \
 	TOP_LEFS='$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_[LR]_1x_220121a.lef) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(TOP_PART_LEF)' \
 	timeout 600 openroad -exit -no_splash -no_init flow/top/picture.tcl
 	convert $(TOP_REPORTS)/6_final_full.png -colors 32 PNG8:runs/top_routed.png
+	convert $(TOP_REPORTS)/6_final_detail.png -resize 800x -colors 64 PNG8:runs/top_routed_detail.png
 
 top-power-sources: $(TOP_STAMPS)/floorplan.done
 	RESULTS_DIR=$(TOP_RESULTS) $(PNR_EXE) -exit flow/top/power_sources.tcl > $(TOP_REPORTS)/power_sources.log 2>&1 \
