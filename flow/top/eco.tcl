@@ -41,6 +41,7 @@ proc ::eco_report {label} {
 # partitions' registers on extracted wires. Those early by more than half a delay buffer get more, one
 # buffer a round, measured at SS without derates; the new buffers' short nets are left unextracted.
 source $::env(TOP_FLOW_DIR)/taps.tcl
+source $::env(TOP_FLOW_DIR)/cells.tcl
 foreach tap $::tap_nets {
   unset_dont_touch [get_cells -quiet "${tap}_buffer ${tap}_delay*"]
 }
@@ -126,16 +127,8 @@ foreach bterm [$block getBTerms] {
     continue
   }
   lassign [$bterm getFirstPinLocation] found x y
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] port_restore_$restored]
-  set inner [odb::dbNet_create $block port_restore_net_$restored]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $inner
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $inner
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  ::drive_loads [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] port_restore_$restored port_restore_net_$restored \
+    $net $loads $x $y
   incr restored
 }
 utl::info FLW 963 "$restored input ports given back their buffer."

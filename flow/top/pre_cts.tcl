@@ -184,6 +184,19 @@ foreach p $::plan::partitions {
   [[$block findInst u_part_$p] findITerm scan_clk] connect $::column_nets(scan,$p)
 }
 
+# The net of the node nearest a point, from a list of {net x y}
+proc ::nearest_net {x y nodes} {
+  set best ""
+  foreach node $nodes {
+    lassign $node net node_x node_y
+    set distance [expr {abs($x - $node_x) + abs($y - $node_y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $net $distance]
+    }
+  }
+  return [lindex $best 0]
+}
+
 # RESET TRUNK
 # rst_core_n is bounded to 1100 ps into every partition and the central synchronizer. Repair strung it
 # through some thirty small buffers (1.33 ns to partition 5's stage), so it gets a trunk like the clock's,
@@ -238,15 +251,7 @@ foreach iterm $reset_loads {
     continue
   }
   lassign [$iterm getAvgXY] found x y
-  set best ""
-  foreach node $reset_nodes {
-    lassign $node net node_x node_y
-    set distance [expr {abs($x - $node_x) + abs($y - $node_y)}]
-    if {$best eq "" || $distance < [lindex $best 1]} {
-      set best [list $net $distance]
-    }
-  }
-  $iterm connect [lindex $best 0]
+  $iterm connect [::nearest_net $x $y $reset_nodes]
 }
 utl::info FLW 956 "rst_core_n: [llength $reset_loads] loads on its trunk."
 
@@ -360,15 +365,7 @@ foreach pin $sinks {
     $pin connect $::taps([dict get $port_kind $name],[lindex $best 0])
     continue
   }
-  set best ""
-  foreach tap $taps {
-    lassign $tap net tap_x tap_y
-    set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
-    if {$best eq "" || $distance < [lindex $best 1]} {
-      set best [list $net $distance]
-    }
-  }
-  $pin connect [lindex $best 0]
+  $pin connect [::nearest_net $x $y $taps]
 }
 foreach p $::plan::partitions {
   utl::info FLW 952 [format "column %d: registers on clk_tap, clk_north, clk_in, clk_out: %d %d %d %d" $p \
