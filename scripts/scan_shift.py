@@ -274,7 +274,9 @@ def cell_class(cell):
     base = VT_SUFFIX.sub("", cell)
     if base == cell:
         return None
-    for prefix, kind in (("SDFH", "flop"), ("DLL", "latch"), ("BUF", "buffer"), ("HB", "buffer"), ("INV", "inverter")):
+    # Repair also strings the kit's clock inverters (CKINVDC) along data paths.
+    for prefix, kind in (("SDFH", "flop"), ("DLL", "latch"), ("BUF", "buffer"), ("HB", "buffer"), ("INV", "inverter"),
+                         ("CKINVDC", "inverter")):
         if base.startswith(prefix):
             return kind
     return "logic"
