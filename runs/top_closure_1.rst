@@ -104,8 +104,8 @@ items pass (run ``so_top_q2``). The die is 1,285.6 x 208.2 um, 267,630 um2, unde
 Grid
 ----
 
-See ``runs/top_ir_1.rst``: 1.36% on VDD and 1.60% on VSS (run ``so_ir3``), against 3.50% and not
-computed.
+See ``runs/top_ir_1.rst``: 1.36% on VDD and 1.60% on VSS (run ``so_ir3``), and 1.55% and 1.57%
+in the whole sign-off ``signoff_top_2`` on this pass's final layout, against 3.50% and not computed.
 
 Not closed, and not checked
 ---------------------------
@@ -113,4 +113,5 @@ Not closed, and not checked
 * The pair-skew target at SS, the controller ports' setup at SS and hold at FF, and the PHY ports'
   hold in shift, each in ``signoff/pending`` with its figure.
 * The write windows through the partition's views (three attempts, ``runs/part_tsv_tree_3.rst``).
-* Port-register skew was measured by the sign-off only on an earlier layout of this pass.
+* Port registers stray up to 58.4 ps from the mean at SS in ``signoff_top_2`` (the packet
+  decoder's input registers on a stream stage's input tap); the ECO trims tap means, not spreads.
