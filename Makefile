@@ -168,13 +168,15 @@ part-check: $(PART_STAMPS)/place.done
 	CHECK_STAGE=floorplan CHECK_DEF=$(PART_RESULTS)/2_floorplan.def $(PART_CHECK)
 	CHECK_STAGE=placed CHECK_DEF=$(PART_RESULTS)/3_place.def $(PART_CHECK)
 
-# The check must fail on a placed partition with a swapped lane and a misplaced flop.
+# The check must fail on a placed partition with a swapped lane, a misplaced flop and a clock pin
+# off the north edge's middle.
 part-check-test: $(PART_STAMPS)/place.done
 	CHECK_STAGE=placed CHECK_DEF=$(PART_RESULTS)/3_place.def CHECK_EDIT=tests/cases/bad_floorplan.tcl \
 		$(PART_CHECK) > $(PART_REPORTS)/check_bad_case.log 2>&1; test $$? -ne 0
 	grep -E '^(FAIL|PASS)' $(PART_REPORTS)/check_bad_case.log
 	grep -q 'FAIL PHY pins in lane order' $(PART_REPORTS)/check_bad_case.log
 	grep -q 'FAIL launch and capture flops' $(PART_REPORTS)/check_bad_case.log
+	grep -q 'FAIL clock pins within 2 um' $(PART_REPORTS)/check_bad_case.log
 
 # LAYOUT PICTURE
 PART_DIE = $(shell sed -n 's/^export DIE_AREA ?= *//p' flow/part/config.mk)

@@ -135,7 +135,7 @@ check {![llength $out_of_order]} "PHY pins in lane order, group 0 west and group
 
 set north_order {}
 set previous -1
-foreach pattern {ctl_* bc_* cfg_* rec_* seq_* {clk_core scan_clk} rst_core_n {scan_en scan_mode scan_in* scan_out*}} {
+foreach pattern {ctl_* bc_* cfg_* rec_* seq_* rst_core_n {scan_en scan_mode scan_in* scan_out*}} {
     set xs {}
     foreach bterm [$block getBTerms] {
         foreach one $pattern {
@@ -160,7 +160,18 @@ foreach bus {ctl_wr_data ctl_rd_data bc_w_data bc_e_data} {
         set previous $x
     }
 }
-check {![llength $north_order]} "north pins grouped as ctl, bc, cfg, rec, seq, clocks, resets, scan, buses in bit order ([llength $north_order] out of order: [lrange $north_order 0 4])"
+check {![llength $north_order]} "north pins grouped as ctl, bc, cfg, rec, seq, resets, scan, buses in bit order ([llength $north_order] out of order: [lrange $north_order 0 4])"
+
+# The two clock pins straddle the middle of the north edge, within 2 um of it.
+set middle_x [expr {([$die xMin] + [$die xMax]) / 2.0}]
+set off_middle {}
+foreach name {clk_core scan_clk} {
+    set x [pin_x $block $name]
+    if {abs($x - $middle_x) > 2 * $dbu} {
+        lappend off_middle [format "%s at %.2f" $name [expr {$x / double($dbu)}]]
+    }
+}
+check {![llength $off_middle]} [format "clock pins within 2 um of the north edge's middle %.2f um ([llength $off_middle] off: %s)" [expr {$middle_x / double($dbu)}] [join $off_middle ", "]]
 
 # LAUNCH AND CAPTURE FLOPS
 proc single_input {inst} {

@@ -30,3 +30,9 @@ while {1} {
 lassign [$driver getLocation] x y
 $driver setPlacementStatus PLACED
 $driver setLocation $x [expr {$y + 20 * $dbu}]
+
+# CORE CLOCK PIN SWAPPED WITH THE LAST SCAN OUTPUT, OFF THE NORTH EDGE'S MIDDLE
+set clock [pin_shape $block clk_core]
+set scan [pin_shape $block {scan_out[3]}]
+move_pin $block clk_core $scan
+move_pin $block {scan_out[3]} $clock
