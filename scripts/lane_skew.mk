@@ -1,4 +1,4 @@
-.PHONY: lane-skew lane-skew-part lane-skew-compare lane-skew-test
+.PHONY: lane-skew lane-skew-part lane-skew-compare lane-skew-test lane-skew-group-test
 
 LANE_SKEW_BUILD := $(BUILD)/lane_skew
 LANE_SKEW_TOP_NETLIST ?= $(TOP_FINAL_NETLIST)
@@ -49,7 +49,7 @@ lane-skew-compare:
 LANE_SKEW_TEST := $(LANE_SKEW_BUILD)/test
 LANE_SKEW_TEST_CSV := $(LANE_SKEW_TEST)/lane_skew_$(LANE_SKEW_TEST_LEVEL)_slow.csv
 
-lane-skew-test:
+lane-skew-test: lane-skew-group-test
 	@mkdir -p $(LANE_SKEW_TEST)
 	@status=0; \
 	$(call lane_skew,$(LANE_SKEW_TEST_LEVEL),slow,$(LANE_SKEW_TEST),$(abspath tests/cases/lane_skew_bad.tcl)); \
@@ -60,3 +60,19 @@ lane-skew-test:
 	grep -E 'write1,(phy|phy6)_wdata1\[7\],.*,UNMEASURED,' $(LANE_SKEW_TEST_CSV)
 	grep -E 'read0,(phy|phy6)_rseq0\[2\],.*,UNMEASURED,' $(LANE_SKEW_TEST_CSV)
 	grep -q '^FAIL lane skew' $(LANE_SKEW_TEST)/lane_skew_$(LANE_SKEW_TEST_LEVEL)_slow.txt
+
+# It must also fail on a read group whose ports are all gone (partition 3's read group 1 at the
+# top) and on a write group with one lane more than its bus (partition 5's write group 0).
+LANE_SKEW_GROUP_TEST := $(LANE_SKEW_BUILD)/group_test
+LANE_SKEW_GROUP_TEST_TXT := $(LANE_SKEW_GROUP_TEST)/lane_skew_$(LANE_SKEW_TEST_LEVEL)_slow.txt
+
+lane-skew-group-test:
+	@mkdir -p $(LANE_SKEW_GROUP_TEST)
+	@status=0; \
+	$(call lane_skew,$(LANE_SKEW_TEST_LEVEL),slow,$(LANE_SKEW_GROUP_TEST),$(abspath tests/cases/lane_skew_group_bad.tcl)); \
+	test $$status -ne 0
+	grep -q '^edited by ' $(LANE_SKEW_GROUP_TEST)/lane_skew_$(LANE_SKEW_TEST_LEVEL)_slow.log
+	grep -E '^FAIL group (phy3\.)?read1 is missing: 0 of its 136 lanes found' $(LANE_SKEW_GROUP_TEST_TXT)
+	grep -E '^FAIL group (phy5\.)?write0 has 66 lanes, expected 65, not expected: (phy|phy5)_wdata0\[64\]$$' $(LANE_SKEW_GROUP_TEST_TXT)
+	grep -E 'write0,(phy|phy5)_wdata0\[64\],.*,PASS,' $(LANE_SKEW_GROUP_TEST)/lane_skew_$(LANE_SKEW_TEST_LEVEL)_slow.csv
+	grep -E '^FAIL lane skew .*missing (phy3\.)?read1, lane count off in (phy5\.)?write0$$' $(LANE_SKEW_GROUP_TEST_TXT)

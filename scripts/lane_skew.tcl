@@ -88,6 +88,26 @@ proc clock_name {path side} {
 # lane record: name, late and early offset, or a reason why it was not measured
 set lanes [dict create]
 set groups {}
+set lane_counts [dict create]
+
+# A group's lanes are the ports on its buses as the netlist has them, counted against the
+# expected names. An expected name without a port is still listed, so that it is reported.
+proc group_lanes {group expected patterns} {
+    set found {}
+    foreach port [get_ports -quiet $patterns] {
+        lappend found [get_full_name $port]
+    }
+    set names $expected
+    set extra {}
+    foreach name [lsort -dictionary $found] {
+        if {$name ni $expected} {
+            lappend names $name
+            lappend extra $name
+        }
+    }
+    dict set ::lane_counts $group [list [llength $expected] [llength $found] $extra]
+    return $names
+}
 
 # WRITE GROUPS
 # Offset is the data's arrival at its port less the forwarded clock's arrival at its own
@@ -108,11 +128,12 @@ foreach p $partitions {
             set clock_early [arrival $forward_port min rise]
         }
 
-        set names {}
+        set expected {}
         for {set i 0} {$i < 64} {incr i} {
-            lappend names "${prefix}wdata$g\[$i\]"
+            lappend expected "${prefix}wdata$g\[$i\]"
         }
-        lappend names ${prefix}wvalid$g
+        lappend expected ${prefix}wvalid$g
+        set names [group_lanes $group $expected "${prefix}wdata$g* ${prefix}wvalid$g"]
 
         foreach name $names {
             set port [get_ports -quiet $name]
@@ -168,13 +189,15 @@ foreach p $partitions {
         lappend groups [list $group read $read_budget]
         set strobe_port [get_ports -quiet ${prefix}rstrobe$g]
 
-        set names {}
+        set expected {}
         foreach {bus width} {rdata 64 redge 64 rseq 4 rdie 3} {
             for {set i 0} {$i < $width} {incr i} {
-                lappend names "${prefix}$bus$g\[$i\]"
+                lappend expected "${prefix}$bus$g\[$i\]"
             }
         }
-        lappend names ${prefix}rvalid$g
+        lappend expected ${prefix}rvalid$g
+        set names [group_lanes $group $expected \
+            "${prefix}rdata$g* ${prefix}redge$g* ${prefix}rseq$g* ${prefix}rdie$g* ${prefix}rvalid$g"]
 
         foreach name $names {
             set port [get_ports -quiet $name]
@@ -236,9 +259,14 @@ puts $table ""
 puts $table [format "%-13s %-5s %5s %8s %8s %8s %8s  %-20s %8s %6s  %s" \
     group edge lanes min_ps max_ps mean_ps spread worst_lane worst_ps budget result]
 
+# A table from a run without the top's wires says so on every row, so that no summary takes it.
+set row_note [expr {$no_top_wires ? "top parasitics not read" : ""}]
 set failed_groups 0
 set failed_lanes 0
 set missing_lanes {}
+set group_faults {}
+set missing_groups {}
+set miscounted_groups {}
 set measured_total 0
 foreach entry $groups {
     lassign $entry group kind budget
@@ -248,12 +276,33 @@ foreach entry $groups {
     incr measured_total [dict size $measured]
     dict for {name record} $missing {
         lappend missing_lanes "$name ([lindex $record 1])"
-        puts $csv "$level,$corner,$group,$name,,,,,UNMEASURED,[lindex $record 1]"
+        # Quoted, because a reason can hold a comma.
+        set note [string map {\" \"\"} [lindex $record 1]]
+        puts $csv "$level,$corner,$group,$name,,,,,UNMEASURED,\"$note\""
     }
 
     set bad_lanes {}
     set judged_by_lane [dict create]
     set group_pass [expr {[dict size $missing] == 0 && [dict size $measured] > 0}]
+
+    # LANE COUNT
+    lassign [dict get $lane_counts $group] expected_count found_count extra
+    if {[dict size $measured] == 0} {
+        lappend missing_groups $group
+        lappend group_faults "FAIL group $group is missing: $found_count of its $expected_count lanes found, none measured"
+    } elseif {$found_count != $expected_count || [llength $extra] > 0} {
+        set group_pass 0
+        lappend miscounted_groups $group
+        set fault "FAIL group $group has $found_count lanes, expected $expected_count"
+        if {[llength $extra] > 0} {
+            append fault ", not expected: [join [lrange $extra 0 7] {, }]"
+            if {[llength $extra] > 8} {
+                append fault " and [expr {[llength $extra] - 8}] more"
+            }
+        }
+        lappend group_faults $fault
+    }
+
     foreach side {late early} column {1 2} {
         set offsets {}
         dict for {name record} $measured {
@@ -298,8 +347,8 @@ foreach entry $groups {
         lassign $record status late early
         lassign [dict get $judged_by_lane $name] late_judged early_judged
         set result [expr {$name in $bad_lanes ? "FAIL" : "PASS"}]
-        puts $csv [format "%s,%s,%s,%s,%.2f,%.2f,%.2f,%.2f,%s," $level $corner $group $name \
-            $late $early $late_judged $early_judged $result]
+        puts $csv [format "%s,%s,%s,%s,%.2f,%.2f,%.2f,%.2f,%s,%s" $level $corner $group $name \
+            $late $early $late_judged $early_judged $result $row_note]
     }
     incr failed_lanes [llength $bad_lanes]
     if {!$group_pass} {
@@ -310,6 +359,9 @@ close $csv
 
 # VERDICT
 puts $table ""
+foreach fault $group_faults {
+    puts $table $fault
+}
 foreach lane [lrange $missing_lanes 0 19] {
     puts $table "UNMEASURED $lane"
 }
@@ -320,6 +372,12 @@ if {$failed_groups == 0 && $measured_total > 0} {
     set verdict "$measured_total lanes in budget"
 } else {
     set verdict "$failed_lanes lanes out of budget, [llength $missing_lanes] not measured, $failed_groups of [llength $groups] groups failing"
+    if {[llength $missing_groups] > 0} {
+        append verdict ", missing [join $missing_groups {, }]"
+    }
+    if {[llength $miscounted_groups] > 0} {
+        append verdict ", lane count off in [join $miscounted_groups {, }]"
+    }
 }
 # Without the top's wires nothing is a result, whatever the lanes show.
 if {$no_top_wires} {
