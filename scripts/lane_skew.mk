@@ -1,4 +1,5 @@
-.PHONY: lane-skew lane-skew-part lane-skew-compare lane-skew-test lane-skew-group-test
+.PHONY: lane-skew lane-skew-part lane-skew-compare lane-skew-summary lane-skew-test lane-skew-group-test \
+        lane-skew-summary-test
 
 LANE_SKEW_BUILD := $(BUILD)/lane_skew
 LANE_SKEW_TOP_NETLIST ?= $(TOP_FINAL_NETLIST)
@@ -44,12 +45,23 @@ lane-skew-compare:
 		--part $(LANE_SKEW_BUILD)/lane_skew_part_$(corner).csv || status=1;) \
 	exit $$status
 
+# Worst lane of every group at both corners, from the tables that lane-skew left. The run's
+# name is given, for example LANE_SKEW_RUN=lane_skew_2.
+LANE_SKEW_RUN ?=
+LANE_SKEW_SUMMARY := $(LANE_SKEW_BUILD)/lane_skew_summary.rst
+
+lane-skew-summary:
+	$(if $(LANE_SKEW_RUN),,$(error LANE_SKEW_RUN must name the run))
+	python3 scripts/lane_skew_summary.py --run $(LANE_SKEW_RUN) \
+		--slow $(LANE_SKEW_BUILD)/lane_skew_top_slow.csv --fast $(LANE_SKEW_BUILD)/lane_skew_top_fast.csv \
+		--out $(LANE_SKEW_SUMMARY)
+
 # The check must fail on a write lane and a read lane behind a slow buffer, and on a lane
 # that is left untimed.
 LANE_SKEW_TEST := $(LANE_SKEW_BUILD)/test
 LANE_SKEW_TEST_CSV := $(LANE_SKEW_TEST)/lane_skew_$(LANE_SKEW_TEST_LEVEL)_slow.csv
 
-lane-skew-test: lane-skew-group-test
+lane-skew-test: lane-skew-group-test lane-skew-summary-test
 	@mkdir -p $(LANE_SKEW_TEST)
 	@status=0; \
 	$(call lane_skew,$(LANE_SKEW_TEST_LEVEL),slow,$(LANE_SKEW_TEST),$(abspath tests/cases/lane_skew_bad.tcl)); \
@@ -76,3 +88,32 @@ lane-skew-group-test:
 	grep -E '^FAIL group (phy5\.)?write0 has 66 lanes, expected 65, not expected: (phy|phy5)_wdata0\[64\]$$' $(LANE_SKEW_GROUP_TEST_TXT)
 	grep -E 'write0,(phy|phy5)_wdata0\[64\],.*,PASS,' $(LANE_SKEW_GROUP_TEST)/lane_skew_$(LANE_SKEW_TEST_LEVEL)_slow.csv
 	grep -E '^FAIL lane skew .*missing (phy3\.)?read1, lane count off in (phy5\.)?write0$$' $(LANE_SKEW_GROUP_TEST_TXT)
+
+# The summary must fail on a missing table, a row it cannot parse, a missing group, a group with
+# a lane too few and a row from a run without the top's wires, and then leave no summary behind.
+# A lane out of budget fails its group's row.
+LANE_SKEW_SUMMARY_TEST := $(LANE_SKEW_BUILD)/summary_test
+
+lane-skew-summary-test:
+	@rm -rf $(LANE_SKEW_SUMMARY_TEST); mkdir -p $(LANE_SKEW_SUMMARY_TEST)
+	python3 tests/cases/lane_skew_summary_bad.py $(LANE_SKEW_SUMMARY_TEST)
+	touch $(LANE_SKEW_SUMMARY_TEST)/summary.rst
+	python3 scripts/lane_skew_summary.py --run summary_test --slow $(LANE_SKEW_SUMMARY_TEST)/lane_skew_top_slow.csv \
+		--fast $(LANE_SKEW_SUMMARY_TEST)/lane_skew_top_fast.csv --out $(LANE_SKEW_SUMMARY_TEST)/summary.rst \
+		> $(LANE_SKEW_SUMMARY_TEST)/summary.log 2>&1; test $$? -eq 1
+	cat $(LANE_SKEW_SUMMARY_TEST)/summary.log
+	test ! -e $(LANE_SKEW_SUMMARY_TEST)/summary.rst
+	grep -q '^FAIL .*lane_skew_top_slow.csv line 3: cannot parse' $(LANE_SKEW_SUMMARY_TEST)/summary.log
+	grep -q '^FAIL group phy3.read1 is missing at SS: no lane in the table' $(LANE_SKEW_SUMMARY_TEST)/summary.log
+	grep -q '^FAIL group phy5.write0 has 64 lanes at FF, expected 65' $(LANE_SKEW_SUMMARY_TEST)/summary.log
+	grep -q '^FAIL .*lane_skew_top_fast.csv: 1 row is not a result (top parasitics not read)' $(LANE_SKEW_SUMMARY_TEST)/summary.log
+	python3 scripts/lane_skew_summary.py --run summary_test --slow $(LANE_SKEW_SUMMARY_TEST)/lane_skew_top_slow.csv \
+		--fast $(LANE_SKEW_SUMMARY_TEST)/no_such.csv --out $(LANE_SKEW_SUMMARY_TEST)/summary.rst \
+		> $(LANE_SKEW_SUMMARY_TEST)/summary_missing.log 2>&1; test $$? -eq 1
+	grep -q '^FAIL .*no_such.csv: No such file' $(LANE_SKEW_SUMMARY_TEST)/summary_missing.log
+	python3 scripts/lane_skew_summary.py --run summary_test --slow $(LANE_SKEW_SUMMARY_TEST)/budget/lane_skew_top_slow.csv \
+		--fast $(LANE_SKEW_SUMMARY_TEST)/budget/lane_skew_top_fast.csv --out $(LANE_SKEW_SUMMARY_TEST)/budget/summary.rst \
+		> $(LANE_SKEW_SUMMARY_TEST)/summary_budget.log 2>&1; test $$? -eq 1
+	tail -1 $(LANE_SKEW_SUMMARY_TEST)/summary_budget.log
+	grep -qE '^6  +0  +read  .* phy6_rdata0\[9\] +41.5 +40 +FAIL$$' $(LANE_SKEW_SUMMARY_TEST)/budget/summary.rst
+	grep -q '^FAIL lane skew summary of run summary_test: 1 of 32 groups failing: phy6.read0$$' $(LANE_SKEW_SUMMARY_TEST)/summary_budget.log
