@@ -1,13 +1,14 @@
 Bryony-TCAL integration notes
 =============================
 
-Bryony-TCAL (``tcal_top``) is a strip of about 1,200 x 200 um at the die's
-channel pitch, serving eight HBM4 channels. Its eight partitions sit in a row
-on the south edge against the TSV PHYs, and its controller, packet and core
-clock ports are on the north edge. These notes list what the block expects
-from its neighbours and what it hands over. Ports and behaviour are defined
-in the Bryony-TCAL interface specification, and the floorplan, clocking and
-budgets in the Bryony-TCAL specification.
+Bryony-TCAL (``tcal_top``) is a strip of 1,285.6 x 208.2 um on the base die
+that serves eight HBM4 channels. Its eight partitions (``u_part_0`` to
+``u_part_7``) sit in a row on the south edge against the TSV PHYs, and its
+controller, packet and core clock ports are on the north edge. These notes
+list what the block expects from its neighbours and what it hands over.
+Ports and behaviour are defined in the Bryony-TCAL interface specification,
+and the floorplan, clocking and budgets are derived in the Bryony-TCAL
+specification.
 
 Clocks
 ------
@@ -31,6 +32,10 @@ Clocks
      - core dies, with the read data
      - 1.0 GHz
      - asynchronous, two per partition
+   * - ``phy<p>_wclk<g>``
+     - the block, from ``phy<p>_tsv_clk``
+     - 1.0 GHz
+     - forwarded write clock, an output
    * - ``scan_clk``
      - tester
      - 100 MHz
@@ -40,9 +45,31 @@ The block times all functional clocks as asynchronous. For the pattern
 broadcast it also assumes that ``clk_core`` and every ``phy<p>_tsv_clk`` come
 from one reference in a 3:2 frequency ratio, with any phase. The sweep then
 delivers one pattern word a nanosecond, the rate at which each partition's
-TSV side plays them out. A TSV clock from another reference can overflow or underflow the
-partition's pattern FIFO, and the steps that it hits are marked
+TSV side plays them out. A TSV clock from another reference can overflow or
+underflow the partition's pattern FIFO, and the steps that it hits are marked
 invalid. Traffic mode does not depend on the ratio.
+
+``clk_core`` and ``scan_clk`` enter at the middle of the north edge. Behind
+its port buffer, ``clk_core`` passes the root clock mux, which selects
+``scan_clk`` in shift, and a root buffer that drives two binary trunks of
+``BUFx24`` repeaters on M6 and M7. The low trunk runs in the band between the
+partitions and the SRAMs and ends on each partition's ``clk_core`` pin, at
+the middle of the partition's north edge. The north trunk runs above the
+SRAMs and ends in the stream stages, which hold most of the top's registers,
+so their clock neither crosses the SRAM row nor runs round the keep-out. The
+partitions' ``scan_clk`` pins sit beside their ``clk_core`` pins and have a
+low trunk of their own from the scan clock's port buffer. The TSV clock and
+strobes of partition p reach only partition p, each through one port buffer
+in the band below it, and their trees lie inside the partition.
+
+The core clock's insertion target is 650 ps at SS from the port to every
+flop of both levels (Bryony-TCAL specification, sections Clocks and Core
+clock budget). Flat on both levels' extracted wires, ``make
+clock-tree-report`` on the layout of commit ``2abe8c6`` measured 624.7 ps
+with the late derate (run ``top_closure_1``). The controller and packet
+budgets count from the mean clock arrival of the block's port registers, so
+the chip's tree must give the controllers and the packet source their edge
+at that time, not at the time of the edge at the ``clk_core`` port.
 
 Resets
 ------
@@ -68,8 +95,8 @@ the PHY this way:
 * Commands. The PHY takes at most one command a TSV clock on
   ``phy<p>_cmd_*`` and acts on each, including the die in the code field of
   ``NUDGE``. It applies code changes between beats.
-* Write beats. A beat is a TSV clock with ``phy<p>_wvalid<g>`` 1. Data,
-  valid and ``phy<p>_wclk<g>`` leave within 30 ps of each other, and the PHY
+* Write beats. A beat is a TSV clock with ``phy<p>_wvalid<g>`` 1. The PHY
+  captures each beat on the forwarded clock edge that leaves with it, and
   must not count idle clocks as beats.
 * Code changes. A beat launched 12 TSV clocks or more after
   ``SET_ALL_W`` or ``SET_ALL_R`` uses the new code.
@@ -86,76 +113,410 @@ the PHY this way:
   accepts it.
 * Die tags. ``phy<p>_rdie<g>`` gives the die that each read beat came from,
   and the selected die during loopback.
-* Read timing. Read data is valid 250 ps either side of the strobe edge at
-  the pins.
 
-Hand-off views
---------------
+Port budgets
+------------
 
-The Makefile builds the following for both levels, ``tcal_part`` and
-``tcal_top``:
+The top's constraints set these budgets at the top's ports. Delays are in
+ps. "Mean" counts from the mean clock arrival of the block's registers on
+those ports, so only the skew among them counts against the budget
+(Bryony-TCAL specification, section Timing budgets at the ports). "Pin"
+counts from the clock's edge at the block's own pin.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - mode
+     - ports
+     - clock
+     - input min / max
+     - output min / max
+     - driving cell
+     - load
+   * - func
+     - ``ctl<p>_*``
+     - ``clk_core``, mean
+     - 0 / 330
+     - 0 / 300
+     - ``BUFx4_ASAP7_75t_R``
+     - 3 fF
+   * - func
+     - ``pkt_*``
+     - ``clk_core``, mean
+     - 0 / 300
+     - 0 / 300
+     - ``BUFx4_ASAP7_75t_R``
+     - 3 fF
+   * - func
+     - ``phy<p>_cmd_*``
+     - ``clk_tsv<p>``, mean
+     -
+     - 0 / 360
+     -
+     - 3 fF
+   * - func
+     - ``phy<p>_wdata<g>``, ``phy<p>_wvalid<g>``
+     - ``clk_wfwd<p>_<g>``, pin
+     -
+     - 30 / -30, on the launching edge
+     -
+     - 3 fF
+   * - func
+     - ``phy<p>_wclk<g>``
+     - generates ``clk_wfwd<p>_<g>``
+     -
+     -
+     -
+     - 3 fF
+   * - func
+     - ``phy<p>_rdata<g>``, ``phy<p>_redge<g>``, ``phy<p>_rvalid<g>``,
+       ``phy<p>_rseq<g>``, ``phy<p>_rdie<g>``
+     - ``clk_rstb<p>_<g>``, pin
+     - 250 / 750
+     -
+     - ``BUFx4_ASAP7_75t_R``
+     -
+   * - both
+     - ``clk_core``, ``phy<p>_tsv_clk``, ``phy<p>_rstrobe<g>``, ``scan_clk``
+     - clock sources
+     -
+     -
+     - ``BUFx4_ASAP7_75t_R``
+     -
+   * - both
+     - ``rst_core_n``
+     - none
+     - at most 1,100 to every endpoint, no hold check
+     -
+     - ``BUFx4_ASAP7_75t_R``
+     -
+   * - both
+     - ``phy<p>_rst_n``
+     - none
+     - at most 1,000, no hold check
+     -
+     - ``BUFx4_ASAP7_75t_R``
+     -
+   * - func
+     - ``scan_in``, ``scan_out``
+     - none
+     - at most 1,000, no hold check
+     - at most 1,000, no hold check
+     - ``BUFx4_ASAP7_75t_R``
+     - 3 fF
+   * - shift
+     - ``scan_in``, ``scan_out``, the ``ctl``, ``pkt`` and PHY data ports,
+       ``phy<p>_wclk<g>``
+     - ``clk_scan``, mean
+     - 0 / 2,000
+     - 0 / 2,000
+     - ``BUFx4_ASAP7_75t_R``
+     - 3 fF
+
+``scan_mode`` and ``scan_en`` are held at 0 in ``func`` and at 1 in
+``shift``. The tester holds ``scan_clk`` low in ``func`` and the functional
+clocks low in ``shift``. The write groups' output delays, with a multicycle of
+0 for setup and -1 for hold, compare each lane with the forwarded edge that
+it leaves with, so the window is 30 ps either side of that edge.
+
+PHY pin timing
+~~~~~~~~~~~~~~
+
+At the top's PHY pins the design assumes the following, as the constraints
+above state it:
+
+* Write groups. Every lane and ``phy<p>_wvalid<g>`` reaches its pin within
+  30 ps of the rising edge of ``phy<p>_wclk<g>`` launched with it. The
+  forwarded clock carries 1 ps of uncertainty, because the jitter of the
+  launching TSV edge is common to clock and data.
+* Read groups. Lanes, edge samples, valid, beat number and die tag change no
+  earlier than 250 ps and settle no later than 750 ps after the strobe edge
+  at the pins, which makes them valid 250 ps either side of the capturing
+  edge.
+* Commands. The PHY captures ``phy<p>_cmd_*`` with 360 ps of setup and no
+  hold, against its TSV clock edge taken at the mean arrival of the
+  partition's command registers.
+* Clocks. ``phy<p>_tsv_clk`` and both strobes have a 1,000 ps period, with
+  30 ps of setup and 8 ps of hold uncertainty.
+* Drive and load. The PHY is taken to drive each of the block's inputs like
+  a ``BUFx4_ASAP7_75t_R`` and to load each output with 3 fF.
+
+Outline and pins
+----------------
+
+The die and the core are both 1,285.6 x 208.2 um (267,630 um2), with the
+origin at the south-west corner. From south to north the strip holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - height
      - content
-   * - GDS
-     - the merged layout, with the partitions in the top's GDS
-   * - LEF
-     - abstract with pins, obstructions and the supply pins
-   * - Liberty
-     - timing views at the slow and fast corners
-   * - netlist
-     - routed Verilog netlist, scan chains stitched
-   * - SPEF
-     - extracted parasitics at both corners
-   * - SDC
-     - one file per mode, ``func`` and ``shift``
+   * - port buffers
+     - 2.7 um, ten rows
+     - a ``BUFx4f`` for every PHY port, under its partition pin
+   * - partitions
+     - 75.6 um
+     - ``u_part_<p>`` at x = 4.6 + 160.7p um, y = 2.7 um, with 9.5 um
+       channels
+   * - low band
+     - 20.0 um
+     - low trunks of the core and scan clocks, reset trunk, broadcast hubs
+   * - SRAMs
+     - 84 um
+     - eye SRAM pairs over their partitions, pattern SRAMs at the middle
+   * - north band
+     - 25.9 um
+     - stream stages, north clock trunk
 
-Also handed over: the routed databases of both levels, the PHY and SRAM
-views used by the flow, and the per-lane write and read skew report for all
-32 groups at both corners from extracted parasitics.
+Pins are on the north and south edges only.
 
-Placement
----------
+* South edge. Every PHY port of partition p lies right below the
+  partition's own pin, on M3 with the same shape. The ports are therefore in
+  the PHY's lane order, group 0 west of group 1, with the TSV clock,
+  ``phy<p>_rst_n`` and the command pins between the groups, and each group's
+  forwarded clock, strobe and beat controls between its lanes 31 and 32.
+  The port buffers stand in the band's five rows of one orientation, so that
+  every lane, valid, strobe and forwarded clock has the same cell and wires
+  of the same length.
+* North edge, on M5. The controller ports of partition p and the ends of
+  its four chains (``scan_in`` and ``scan_out`` bits 4p to 4p + 3) lie over
+  partition p, in the order of the partition pins that they serve. A 50 um
+  window at the middle holds, from west to east, ``scan_in[35:32]``,
+  ``pkt_in_*``, ``clk_core``, ``rst_core_n``, ``scan_clk``, ``scan_en``,
+  ``scan_mode``, ``pkt_out_*`` and ``scan_out[35:32]``. Every north port
+  that reaches a partition pin, and both clock ports, has a buffer in the
+  rows under the north edge.
 
-* North edge: ``clk_core``, ``rst_core_n``, scan ports, the eight controller
-  stream ports and the packet ports. The packet ports sit at the middle.
-* South edge: the PHY ports of partition p directly on partition p's south
-  edge, in the PHYs' lane order, group 0 west of group 1.
-* The stack's power TSV field is a keep-out of 240 x 40 um, centred over the
-  channel between partitions 5 and 6, with its south edge 40 um above the
-  partitions. The block places no cells and routes nothing below M8 there.
-* Signals use M1 to M5 in the partitions and up to M7 at the top. M8 and M9
-  carry supply only.
+Signals use M1 to M5 inside the partitions and M2 to M7 at the top. The
+clock and reset trunks run on M6 and M7 at three times the minimum spacing.
+M8 and M9 carry supply only.
 
-Power
------
+Keep-out
+--------
 
-The top's grid runs from M6 to M9 and is fed from the base die's bumps on
-each rail every 50 um on M9. The static IR drop limit of 3% a rail is split
-as 1% inside a partition and 2% at the top, so the chip's grid must deliver
-the M9 feed points at nominal voltage for the block's budget to hold. The
-analysis counts each SRAM at 3 mW.
+The stack's power TSV field is a keep-out of 240 x 40 um at x = 844.1 to
+1,084.1 um and y = 118.3 to 158.3 um. It is centred over the channel between
+partitions 5 and 6, with its south edge 40 um above the partitions, and
+covers about 115 um of the width of each. The block places no cells there,
+its rows are cut away together with one row along each of its north and
+south edges, and M1 to M7 are obstructed. Only the grid's M8 and M9 straps
+of both rails cross it. No signal or clock wire does.
 
-Sign-off scope
+The eye SRAM pairs of partitions 5 and 6 stand west and east of the keep-out
+with 5 um of clearance. The east hub stands below it in the low band, and
+those partitions' signals to the hub run through the 40 um below it. Their
+stream stages stand above the SRAM row like the others, and the routes from
+their north pins to the stages pass beside the keep-out's ends.
+
+Supply and bumps
+----------------
+
+The block has one supply, ``VDD`` and ``VSS``, fed from the base die's bumps
+on M9. Each rail has a bump every 50 um in both directions, and the columns
+of the two rails alternate 25 um apart, centred on the die. The 26 ``VDD``
+columns lie at x = 17.8 + 50k um, the 25 ``VSS`` columns at x = 42.8 + 50k um,
+and the bump rows at y = 25, 75, 125 and 175 um. Under each 16 um pad lie four
+2.0 um M9 straps of its rail. Sign-off reads three source points on each of
+those straps, at the bump row and 7 um either side, each drawn as a 1.6 um
+square, which makes 1,248 points on ``VDD`` and 1,200 on ``VSS``. The layout
+writes the points from the floorplan and stops if one misses the rail's
+metal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - top
+     - partition
+   * - M1, M2
+     - 0.018 um rails on the cell rows
+     - 0.018 um rails on the cell rows
+   * - M3
+     -
+     - 0.09 um every 10.8 um
+   * - M5
+     - 0.12 um every 5.4 um, also over each SRAM to reach its M4 supply pins
+     - 0.12 um every 5.4 um, the partition's supply pins
+   * - M6
+     - 0.288 um pairs every 5.4 um, and one more pair below the partitions'
+       middle row
+     -
+   * - M7
+     - 0.544 um every 10.8 um
+     -
+   * - M8
+     - 2.0 um every 12.5 um a rail, the rails 6.25 um apart
+     -
+   * - M9
+     - four 2.0 um straps a rail under each pad
+     -
+
+The M8 pitch puts a ``VDD`` strap on every bump row with a ``VSS`` strap
+6.25 um to either side. Run ``top_ir_1`` gives the reasons for the M8 and M9
+sizes and the drop of each grid tried.
+
+The static IR drop limit of 3% a rail is split as 1% inside a partition and
+2% at the top, so the chip's grid must hold the source points at nominal
+voltage for the block's budget to hold. At the workload's power, with each
+SRAM counted at 3 mW, ``signoff_part_7`` measured 0.29% on ``VDD`` and 0.28%
+on ``VSS`` inside a partition at 32.2 mW, and ``signoff_top_2`` measured
+1.55% and 1.57% at the top at 441.98 mW in all.
+
+Hand-off views
 --------------
 
-Sign-off covers both levels in ``func`` and ``shift`` at the slow corner
-(SS, 0.63 V, 100 C, with 5% OCV) and hold at the fast corner: timing with
-extracted parasitics, port budgets, slew, capacitance and fanout, clock
-domain crossings, equivalence, DRC, LVS, antennas and static IR drop. It
-does not cover:
+``make handoff`` collects the hand-off in ``build/handoff``, which is never
+committed. Its ``MANIFEST.tsv`` has a row for every file, with the file's
+path in the folder, the stage that made it (for example ``top 6_final``,
+``part abstract slow``, ``kit`` or ``repository``), the path it was copied
+from, the commit of the tree, its sha256 and its size in bytes. A commit
+marked ``+dirty`` means that tracked files differed from it when the folder
+was built, so those files came from no committed tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - use
+   * - ``part/tcal_part.lef``
+     - abstract for placing the partitions, 151.2 x 75.6 um, with signal
+       pins on M3, supply pins on M5 and obstructions on M1 to M5
+   * - ``part/tcal_part_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - the partition's timing at each corner, by which the top is timed and
+       signed off
+   * - ``part/tcal_part_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - the partition's parasitics, for flat timing with the top's
+   * - ``part/tcal_part.gds``
+     - the partition's layout, for the GDS merge
+   * - ``part/tcal_part.def``, ``part/tcal_part.odb``
+     - the routed partition
+   * - ``part/tcal_part.v``
+     - final netlist without physical cells, for simulation and timing
+   * - ``part/tcal_part_phys.v``
+     - final netlist with taps, fillers and decaps, for LVS
+   * - ``part/tcal_part.func.sdc``, ``part/tcal_part.shift.sdc``
+     - the partition's constraints in each mode
+   * - ``top/tcal_top.gds``
+     - the merged layout, with the partitions inside. The SRAMs are empty
+       cells in it, because the kit has no layout for them.
+   * - ``top/tcal_top.def``, ``top/tcal_top.odb``
+     - the routed top, with the partitions and SRAMs as blocks
+   * - ``top/tcal_top.v``, ``top/tcal_top_phys.v``
+     - final netlists, as for the partition
+   * - ``top/tcal_top_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - the parasitics of the top's own nets
+   * - ``top/tcal_top.func.sdc``, ``top/tcal_top.shift.sdc``
+     - the top's constraints, which set the port budgets above
+   * - ``sram/fakeram_256x128.lef``, ``sram/fakeram_256x128.lib``
+     - the kit's abstract and its one timing view, copied at build time
+   * - ``sram/model/fakeram_256x128.sv``
+     - the behavioural model used by simulation and sign-off
+   * - ``sram/rtl/tcal_sram_256x128.sv``
+     - the wrapper that the RTL instantiates
+   * - ``phy/tb/tcal_phy_model.sv``
+     - the PHY's behavioural model from the testbench
+   * - ``phy/phy_pin_timing.txt``
+     - the PHY pin timing above, a row for each PHY port group, generated
+       from the top's functional constraints
+   * - ``lane_skew/lane_skew_top_slow.csv``, ``.txt``, and ``_fast``
+     - every write and read lane of all 32 groups against its forwarded
+       clock or group mean, at SS and FF, from ``make lane-skew``
+
+The kit has one extraction rule set with no corners, so the three SPEF files
+of a level hold the same parasitics and the corners differ only in their cell
+libraries. No abstract or Liberty view of the whole top is handed over. The
+chip can place the strip from its DEF and time it flat, linking
+``tcal_top.v`` with ``tcal_part.v`` and reading the partition's SPEF for each
+``u_part_<p>``, as ``make flat-timing`` does. A flat run also needs the
+partitions' crossing rules at the top's clock names, which the folder does
+not carry.
+
+What is estimated
+-----------------
+
+* The SRAM. The kit's ``fakeram_256x128`` has one timing view, at typical
+  conditions, which is used at every corner. The constraints therefore derate
+  its cells by 10% (0.90 early, 1.10 late) in place of the 5% on every other
+  cell. Figures that depend on the SRAM's timing are estimates, among them
+  the hold of its inputs, for which its clock pins take the clock about 100 ps
+  ahead of the registers. Its power is counted at 3 mW a macro, its
+  behaviour is our own model, and its layout is not in the GDS.
+* The partition's Liberty views. They cannot credit the clock path that a
+  write lane and its forwarded clock share inside the partition, so the
+  top's write groups fail through them at SS while every lane meets its
+  window flat on extracted wires. The lane-skew tables are the figures to
+  use for the write windows.
+* Parasitics. Each level's three SPEF files are one extraction, as above.
+* The PHY. Its model and pin timing are what the design assumes, not data
+  from a PHY.
+
+Sign-off and open items
+-----------------------
+
+Sign-off times both levels in ``func`` and ``shift`` at SS (0.63 V, 100 C),
+TT (0.7 V, 25 C) and FF (0.77 V, 0 C) with 5% derates, on parasitics
+extracted from the final layout. It also judges the port budgets, slew,
+capacitance and fanout, clock domain crossings, equivalence, DRC, LVS and
+static IR drop. It does not cover:
 
 * the PHY, the bumps and the chip-level grid,
 * any reference relation between the clocks other than the 3:2 one,
 * dynamic IR drop and electromigration,
-* the SRAMs beyond their abstract and timing views, so figures that depend
-  on the SRAM model are estimates.
+* flat timing over both levels and the match of their budgets, which our
+  own checks take (Bryony-TCAL specification, section Verification plan),
+* the SRAMs beyond their abstract, timing view and model.
 
-Status
-------
+The partition is signed off (``signoff_part_7``, SIGNOFF PASS), and none of
+its items is open. The top is not signed off. Its last whole run,
+``signoff_top_2`` on the layout of commit ``2abe8c6``, ended SIGNOFF OPEN with
+27 checks passed and slack, clocks and record open. The sign-off's list of
+open items (``signoff/pending``) holds these rows today:
 
-The measured figures and the sign-off state are in the README and in
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - what is open
+   * - ``top_final_slack``
+     - the flow's own report after the ECO stage: ``clk_core`` setup at
+       -5.9 ps at SS on the controller ports (``top_closure_1``), and the
+       write groups through the partition's views
+   * - ``top_final_hold``
+     - the flow's own report: hold at -19.7 ps at FF on ``ctl2_wr_data``
+       into write stage 2, and in shift on the PHY ports at -27.0 ps at SS
+       and -9.9 ps at FF (``top_closure_1``), and the write groups through
+       the views
+   * - ``clock_tree``
+     - our clock-tree report: a timed pair between a partition and a stream
+       stage or hub reaches 152.9 ps against 120 ps at SS, while insertion
+       and global skew are met (``top_closure_1``)
+   * - ``flat_timing``
+     - our flat timing of both levels: ``clk_core`` setup at SS, hold at FF,
+       and hold in shift on the PHY ports fail (figures in the README)
+   * - ``tcal_top:slack:setup/func/SS``
+     - -26.7 ps on 404 endpoints, ``u_part_6/ctl_wr_ready`` into write stage
+       6 and the controller ports (``signoff_top_2``)
+   * - ``tcal_top:slack:hold/func/*``
+     - -15.7 ps at FF on 8 endpoints, ``ctl2_wr_data`` into write stage 2
+       (``signoff_top_2``)
+   * - ``tcal_top:slack:output_setup/func/*``
+     - the write groups through the partition's views, -4.8 ps at SS with
+       FF met (``signoff_top_2``), marked as a limit of the tool, with
+       ``make lane-skew`` standing in
+   * - ``tcal_top:slack:output_hold/func/*``
+     - the same, -11.8 ps at SS (``signoff_top_2``)
+   * - ``tcal_top:slack:*/shift/*``
+     - hold on the PHY read inputs, -25.2 ps at FF, and -6.8 ps at TT
+       (``signoff_top_2``)
+   * - ``tcal_top:clocks:port_skew/func/*``
+     - port registers up to 58.4 ps from the mean arrival at SS and 40.6 ps
+       at TT, at the packet decoder's inputs (``signoff_top_2``)
+   * - ``tcal_top:record:run``
+     - the top's figures are not recorded, and a run with ``--record``
+       follows once the rest is closed
+
+The causes of these misses are in run ``top_closure_1``. The measured
+figures of every run and the state of sign-off are in the README and in
 ``runs/``.
