@@ -36,10 +36,20 @@ proc ::eco_report {label} {
 ::eco_extract 5_4_eco_before
 ::eco_report "routed"
 
+# EDITS ON THE ROUTED DATABASE
+# Tap buffers, hold cells and resized cells go in by placement alone. The nets whose pins they touch
+# lose their wires and are routed again around the rest.
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+remove_fillers
+global_route -start_incremental
+
 # CLOCK TAPS
-# The taps were lengthened on global routes, which put some of them up to 35 ps early against the
-# partitions' registers on extracted wires. Those early by more than half a delay buffer get more, one
-# buffer a round, measured at SS without derates; the new buffers' short nets are left unextracted.
+# The taps were lengthened on global routes, which put some of them up to 35 ps early or late against
+# the partitions' registers on extracted wires, measured at SS without derates.
 source $::env(TOP_FLOW_DIR)/taps.tcl
 source $::env(TOP_FLOW_DIR)/cells.tcl
 foreach tap $::tap_nets {
@@ -48,21 +58,21 @@ foreach tap $::tap_nets {
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 set target [::target_arrival]
-set trimmed 0
-for {set round 1} {$round <= 4} {incr round} {
-  set added 0
-  foreach tap $::tap_nets {
-    if {![llength [::tap_registers [get_nets $tap]]]} {
-      continue
-    }
-    if {$target - [::tap_arrival $tap] > 8.0} {
-      ::lengthen_tap $tap
-      incr added
-    }
+
+# A tap off by more than 8 ps has its last delay buffer resized. A buffer added here would take the
+# long wire's extracted parasitics onto its own output in the timer, and overshot by up to 70 ps.
+set resized 0
+foreach tap $::tap_nets {
+  if {![llength [::tap_registers [get_nets $tap]]]} {
+    continue
   }
-  incr trimmed $added
-  if {!$added} {
-    break
+  set error [expr {[::tap_arrival $tap] - $target}]
+  if {abs($error) > 8.0} {
+    set change [::resize_tap $tap $target]
+    if {$change ne ""} {
+      incr resized
+      utl::info FLW 966 [format "%s: %+.1f ps, %s" $tap $error $change]
+    }
   }
 }
 foreach tap $::tap_nets {
@@ -70,7 +80,7 @@ foreach tap $::tap_nets {
     utl::info FLW 964 [format "%s: registers %.1f ps against %.1f ps at SS" $tap [::tap_arrival $tap] $target]
   }
 }
-utl::info FLW 965 "$trimmed delay buffers added behind the clock taps."
+utl::info FLW 965 "$resized delay buffers resized behind the clock taps."
 foreach tap $::tap_nets {
   set_dont_touch [get_cells -quiet "${tap}_buffer ${tap}_delay*"]
 }
@@ -78,14 +88,6 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # REPAIR
-# Hold cells and resized cells go in by placement alone. The nets whose pins they touch lose their
-# wires and are routed again around the rest.
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-
 # Setup repair may take out the buffer behind an input port, which every switching port must keep, so
 # those buffers are held for the repairs.
 set port_buffers {}
@@ -103,8 +105,6 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-remove_fillers
-global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 repair_timing -setup -setup_margin 0 -skip_last_gasp -verbose
 

@@ -92,6 +92,13 @@ proc ::lengthen_taps {taps} {
       dict set arrivals $tap $arrival
     }
   }
+  # A tap still more than 8 ps off takes the delay buffer size that comes nearest.
+  foreach tap $taps {
+    set offset [expr {[dict exists $::tap_offsets $tap] ? [dict get $::tap_offsets $tap] : 0.0}]
+    if {abs([dict get $arrivals $tap] - $target - $offset) > 8.0 && [::resize_tap $tap [expr {$target + $offset}]] ne ""} {
+      dict set arrivals $tap [::tap_arrival $tap]
+    }
+  }
   set ::tap_target $target
   return $arrivals
 }

@@ -330,7 +330,22 @@ dict for {p points} $eye_taps {
   set ::taps(eye,$p) [::make_tap clk_eye_$p $tap_master $x $y $::column_nets(north,$p)]
 }
 
-# Each register hangs on its hub's or its eye writer's tap, or else on the nearest tap.
+# The packet decoder's port registers stand under the middle of the north edge, beside stream stage 3,
+# whose input tap put them up to 60 ps after that stage's own registers. They have a tap of their own
+# at their middle, fed from the nearest north column.
+set packet_points {}
+foreach pin $sinks {
+  set name [string map {\\ {}} [[$pin getInst] getName]]
+  if {[string match u_decoder.* $name] && [dict exists $port_kind $name]} {
+    lappend packet_points [lrange [$pin getAvgXY] 1 2]
+  }
+}
+set x [expr {round([tcl::mathop::+ {*}[lmap point $packet_points { lindex $point 0 }]] / double([llength $packet_points]))}]
+set y [expr {round([tcl::mathop::+ {*}[lmap point $packet_points { lindex $point 1 }]] / double([llength $packet_points]))}]
+set column [lindex [lsort -real -index 1 [lmap entry $north_columns { list [lindex $entry 0] [expr {abs([lindex $entry 1] - $x)}] }]] 0 0]
+set ::taps(packet) [::make_tap clk_packet $tap_master $x $y $::column_nets(north,$column)]
+
+# Each register hangs on its hub's, eye writer's or the decoder's tap, or else on the nearest tap.
 foreach pin $sinks {
   set inst [$pin getInst]
   if {[[$inst getMaster] isBlock]} {
@@ -353,6 +368,10 @@ foreach pin $sinks {
     continue
   }
   set name [string map {\\ {}} [$inst getName]]
+  if {[string match u_decoder.* $name] && [dict exists $port_kind $name]} {
+    $pin connect $::taps(packet)
+    continue
+  }
   if {[dict exists $port_kind $name]} {
     set best ""
     foreach p $::plan::partitions {
@@ -373,6 +392,8 @@ foreach p $::plan::partitions {
 }
 utl::info FLW 957 [format "hubs: %d registers on clk_hub_w, %d on clk_hub_e" [llength [[$block findNet clk_hub_w] getITerms]] \
   [llength [[$block findNet clk_hub_e] getITerms]]]
+utl::info FLW 958 [format "decoder: %d port registers on clk_packet, from column %d" \
+  [expr {[llength [[$block findNet clk_packet] getITerms]] - 1}] $column]
 utl::info FLW 953 [format "Trunks of %d buffers at y = %.1f and %.1f um." [llength $::trunk_cells] \
   [expr {$low_y / double($dbu)}] [expr {$north_y / double($dbu)}]]
 
@@ -421,7 +442,7 @@ foreach p $::plan::partitions {
     lappend tap_nets clk_eye_$p
   }
 }
-lappend tap_nets clk_hub_w clk_hub_e
+lappend tap_nets clk_hub_w clk_hub_e clk_packet
 set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$tap_nets}"
 
 # CLOCK WIRES
