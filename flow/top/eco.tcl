@@ -10,10 +10,6 @@ foreach lib $::env(ECO_FAST_LIBS) {
   read_liberty -corner fast $lib
 }
 read_db $results/5_route_routed.odb
-
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # EXTRACTED WIRES
@@ -33,7 +29,12 @@ proc ::eco_report {label} {
   }
 }
 
+# The constraints come after the extracted wires, since they take the port budgets' reference register
+# from the arrivals at that time.
 ::eco_extract 5_4_eco_before
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
 ::eco_report "routed"
 
 # EDITS ON THE ROUTED DATABASE

@@ -13,24 +13,27 @@ foreach lib $::env(CORNER_LIBS) {
 }
 read_db $results/$::env(STAGE).odb
 
+# The timer sees extracted wires only once they are read back as SPEF. They are read ahead of the
+# constraints, which take the port budgets' reference register from the arrivals at that time.
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[string match 6_* $::env(STAGE)]} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $reports/${name}.spef
+  read_spef $reports/${name}.spef
+}
+
 # After the tree, port budgets count from the mean arrival at the registers.
 if {$::env(STAGE) ne "3_place"} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(STAGE_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
 if {$::env(STAGE) ne "3_place"} {
   set_wire_rc -clock -layer M5
   set_propagated_clock [all_clocks]
 }
-# The timer sees extracted wires only once they are read back as SPEF.
-if {[string match 6_* $::env(STAGE)]} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $reports/${name}.spef
-  read_spef $reports/${name}.spef
-} elseif {[string match 5_* $::env(STAGE)]} {
+if {[string match 5_* $::env(STAGE)]} {
   estimate_parasitics -global_routing
-} else {
+} elseif {![string match 6_* $::env(STAGE)]} {
   estimate_parasitics -placement
 }
 
