@@ -728,99 +728,203 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The outline is about 140 x 70 um, with the long edges north and south.
+The partition is 151.2 x 75.6 um (11,430.7 um2), with its long edges north
+and south. The outline follows from the 7,466 um2 of cells, after the scan
+swap, of the synthesis that fixed it. At 68% they need 10,979 um2 of core. A
+core of 272 rows (73.44 um) by 2,760 sites (149.04 um) holds 10,945.5 um2
+(68.2%), and a margin of four rows (1.08 um) on every side makes the die
+exactly 2:1. One more row would make it 11,512 um2, over the sign-off's goal of
+11,431 um2. The final layout holds 8,261.7 um2 of cells, 75.5% of the core
+(run ``signoff_part_7``).
 
-* South edge: 428 PHY pins in lane order, group 0 on the west half and
-  group 1 on the east half. Each group has 203 pins (64 write, 64 read and
-  64 edge lanes, the forwarded clock, write valid, strobe, read valid, 4
-  beat-number and 3 die bits), with its forwarded clock and strobe at the
-  middle of its lanes. The TSV clock, ``phy_rst_n`` and the 20 command pins
-  sit between the groups. That is a pin about every 0.33 um.
-* A strip along the south edge holds the launch and capture flops, one
-  column per group in pin order, each flop within a few microns of its pin.
-  The 66 launch points of a group hang on one dedicated leaf of the TSV
-  tree, a spine along the column, and each data lane has the same output
-  buffer. The strobe drives its capture column by the same kind of spine.
-* Above that strip sit the TSV and strobe logic: selector, arbiter,
-  trackers and the PHY-side halves of the FIFOs.
-* The core domain holds about three quarters of the cell area and takes
-  the northern part, about 50 um, sized from the first synthesis. The
-  slices are placed in lane order from west to east.
-* North edge: 676 core pins (controller streams 260, broadcast 278,
-  configuration 79, records 44, clocks, resets, scan and the two sweep
-  handshake pins).
+Every signal pin is on M3, and the pins of an edge are spread evenly over the
+core's width:
+
+* South edge, 428 pins, one every 0.348 um: group 0, then ``phy_tsv_clk``,
+  ``phy_rst_n`` and the 20 command pins, then group 1. A group has 203 pins,
+  the write, read and edge pins of each lane side by side in lane order, and
+  between lanes 31 and 32 the forwarded clock, write valid, strobe, read
+  valid, 4 beat-number and 3 die pins.
+* North edge, 677 pins, one every 0.220 um, in groups: controller streams
+  (260, write and read data bit by bit), broadcast (278), configuration (79),
+  records (44), then handshake, resets, scan controls and chain ends.
+  ``clk_core`` and ``scan_clk`` sit at the middle (x = 75.4 and 75.6 um), so
+  the top's trunk reaches every partition alike and the partition's trees
+  reach both halves alike.
+
+The lowest eight rows of the core (2.16 um) hold the write launch and read
+capture flops in pin order, each in the row where it lands nearest its pin (a
+row height counts as one micron sideways) and clear of the M3 straps. The
+placer places the rest at a density of 0.74, without regions.
 
 Top
 ~~~
 
-.. list-table::
-   :header-rows: 1
+The top is a strip of 1,285.6 x 208.2 um (267,630 um2, against the goal of
+268,000 um2), with die and core alike and the origin at the south-west corner.
+Its size follows from the partition's and the SRAM's LEF:
 
-   * - object
-     - placement (estimate, x from the west edge, y from the south edge)
-   * - port buffer band
-     - ten rows (2.7 um) along the south edge; one ``BUFx4f`` per PHY port
-       right below its partition pin, in the band's five rows of one
-       orientation, so every lane, valid, strobe and forwarded clock has
-       the same cell and wires of the same length
-   * - partitions
-     - one row on the band, 9.5 um channels, a pitch of 160.7 um; partition
-       p at x = 4.6 + 160.7p um, y = 2.7 um
-   * - eye SRAM pairs
-     - above partition p, pin edges facing each other and the eye writer
-       between them; each macro is 16.7 x 84 um with its pins on one long
-       edge
-   * - pattern SRAMs and sequencer
-     - middle of the strip, about x = 600 um
-   * - broadcast hubs
-     - x = 327.8 um (west) and x = 957.7 um (east), in the band between the
-       partitions and the SRAMs, the east one below the keep-out
-   * - controller stream stages
-     - in the band above the SRAMs, under partition p's controller ports on
-       the north edge
-   * - packet decoder
-     - middle of the north edge
-   * - keep-out
-     - 240 x 40 um, centred over the channel between partitions 5 and 6,
-       x = 844.1 to 1,084.1 um and y = 118.3 to 158.3 um
+* Width. The partition pitch is the partition's width plus the 10 um channel
+  limit, rounded down to 0.576 um, the common grid of the M3, M5 and M7 tracks,
+  so that the partition pins fall on the top's tracks. That gives 160.704 um,
+  channels of 9.504 um and 8 x 160.704 = 1,285.632 um. Partition p stands at
+  x = 4.608 + 160.704p um, which leaves 4.896 um at the east edge.
+* Height. From south to north: 2.7 um of port buffers (ten rows), 75.6 um of
+  partitions, 20 um of low band, 84 um of SRAMs and 26 um of north band. The
+  sum, 208.3 um, rounds down to 771 rows, 208.17 um. The SRAM row sits on a
+  0.048 um grid at y = 98.256 um, which leaves 19.96 um of low band and
+  25.91 um of north band. One more row would still meet the area goal
+  (267,977 um2).
 
-The strip is 2.7 um of port buffers, 75.6 um of partitions, a 20 um band
-for the low clock trunk and the hubs, 84 um of SRAMs and a 26 um band for
-the stream stages and the north trunk: 1,285.6 x 208.2 um, 267,630 um2,
-under the goal of 268,000 um2. The band's height follows from the PHY ports:
-about 425 buffers of 0.43 um under each partition's 149 um of pins need at
-least two rows, and rows of one orientation come every other row. Ten rows
-give five such rows and leave the row next to the partition free, where the
-top's rails would meet the partition's own.
+Port buffer band. Every PHY port lies on the south edge right below its
+partition pin, on M3 with the same shape, with a ``BUFx4f`` (0.432 um) between
+them. A partition's 428 buffers take 185 um of row under its 151.2 um, 1.22
+rows. Drawn alike, they need rows of one orientation, which come every other
+row, so at least four rows and a free one next to the partitions, where the
+top's rails would meet the partition's own. The band has ten, five of one
+orientation. In the layout of run ``signoff_top_2`` the 3,424 buffers fill
+three of them (2,414, 1,007 and 3 cells), each within 0.26 um of its pin.
 
-The keep-out is the stack's power TSV field. It carries a placement
-blockage and routing obstructions on M1 to M7, and only M8 and M9 power
-cross it. It covers about 115 um of the width of both partitions 5 and 6.
-Their eye SRAM pairs move west and east of it. Their signals to the hub run
-through the band below it, which also holds the east hub. Their stream
-stages stand above the SRAMs like the others, so the controller's paths and
-the north clock trunk never go round it, while routes between a partition's
-north pins and its stream stage pass beside the keep-out's ends, where about
-36 um of each partition's column stays free.
+==============  ========================================  ======================
+object          rule                                      as built (um)
+==============  ========================================  ======================
+eye SRAM pairs  over their partition's centre, the west   y = 98.256 to 182.256.
+                macro mirrored, pin edges facing across   Partitions 5 and 6
+                20 um for the eye writer. A pair that     centred at x = 812.4
+                would come within 5 um of the keep-out    and 1,115.8, 5.3 and
+                stands beside it, on its partition's      4.99 um from the
+                side                                      keep-out
+pattern SRAMs   a pair of the same kind, at the middle    centre x = 642.8
+broadcast hubs  regions 60 um wide in the low band, 0.56  x = 297.8 to 357.8 and
+                of the way from the pattern SRAMs to the  927.7 to 987.7,
+                outer partition's centre, with the        y = 81.3 to 96.3
+                side's configuration and handshake
+                registers
+stream stages   a region under partition p's north pins   y = 184.3 to 206.2.
+                (controller ports and chain ends, on M5)  Partition 3's ends at
+                clear of the 50 um middle window, 2 um    x = 617.8, partition
+                from the SRAMs and the edge               4's starts at 667.8
+keep-out        240 x 40 um, centred over the channel     x = 844.1 to 1,084.1,
+                between partitions 5 and 6, 40 um above   y = 118.3 to 158.3
+                them
+==============  ========================================  ======================
+
+The hubs stand a little past the midpoint, so the first broadcast stage runs
+about 315 um and the second 248 um to the outer partition's centre. The second
+is the shorter because the partition's own clock insertion comes off it. The
+sequencer, packet decoder and eye writers have no region.
+
+The keep-out is the stack's power TSV field, a placement blockage with routing
+obstructions on M1 to M7, crossed only by the grid's M8 and M9. Its rows are
+cut away with one more row along its north and south edges, because such a row
+loses its M5 straps to the obstruction (a clock buffer there read 27 mV on
+``VSS`` in run ``so_ir2``). It covers 115.2 um of the width of partitions 5
+and 6, and leaves 36.0 um of each free at the outer end for the routes from
+their north pins to their stream stages.
 
 Power
 -----
 
-The partition has M1 and M2 rails and M3 and M5 straps, with its supply pins
-on M5, because the top routes over the partitions from M6 up. The top's grid
-adds M6 to M9, and only M8 and M9 cross the keep-out. We read "top to M7" as
-the top's signal and clock layers. The grid is fed from the base die's
-bumps, on each rail every 50 um on M9, and these points are the sources of
-the IR-drop analysis.
+The block has one supply, ``VDD`` at 0.7 V nominal and ``VSS``, fed from the
+base die's bumps on M9. Sign-off states static drop in per cent of 0.7 V. The
+drops of the two levels add, and the limit of 3% a rail (21 mV) is split:
 
-The drops of the two levels add, and the static limit of 3% a rail is split:
+* 1% in the partition, 7 mV, from its M5 pins to its cells,
+* 2% at the top, 14 mV, from the bumps to the partition pins and the top's
+  own cells.
 
-* 1% in the partition, 6.3 mV at 0.63 V,
-* 2% at the top, 12.6 mV.
+The workload run gives the switching activity. Each SRAM counts 3 mW, which
+sign-off adds to the 4.2 mW that the kit's timing view gives at the workload,
+so run ``signoff_top_2`` counted 7.2 mW a macro. SLVT cells stay at or under
+32% of each level's cells. At 0.7 V that run's 441.98 mW is 631 mA, 2.4 A/mm2
+over the strip. The partitions draw 8 x 46 mA at 4.0 A/mm2, the SRAMs 18 x
+10.2 mA at 7.3 A/mm2 into their own M4 pins, and the top's own cells 79 mA
+over the remaining 150,900 um2, 0.5 A/mm2.
 
-Each SRAM counts 3 mW, 54 mW for the 18. The workload run gives the
-switching activity for the rest. SLVT cells stay at or under 32% of each
-level's cells.
+Partition. The partition has 0.018 um rails on M1 and M2 along every row, M3
+straps of 0.09 um every 10.8 um a rail, halfway between the M5 pairs so that
+the stacked vias from M2 to M5 miss them, and M5 straps of 0.12 um every
+5.4 um a rail. The M5 straps are its supply pins, 28 a rail, because the top
+reaches it from M6 up. At the mean density the rails carry 2.2 uA/um for at
+most 2.7 um to a strap and each stack from M2 to M5 carries 12 uA, about
+0.5 mV in all (estimate). Run ``signoff_part_7`` measured 2.0 mV on ``VDD``
+(0.29%) and 1.97 mV on ``VSS`` (0.28%) at 32.2 mW, which leaves 5 mV of the 7.
+
+Top. Outside the partitions the top has rails and M5 straps of its own. M6 to
+M9 run over the partitions and SRAMs too, and only M8 and M9 over the
+keep-out. The bump plan is in the Bryony-TCAL integration notes, section
+Supply and bumps.
+
+==========  =========================================  ======  ======
+layer       straps of each rail                        ohm/sq  ohm/um
+==========  =========================================  ======  ======
+M5, vert.   0.12 um every 5.4 um, also over the SRAMs  0.463   3.9
+M6, horiz.  0.288 um every 5.4 um, the rails in        0.380   1.32
+            pairs, one more pair below the
+            partitions' middle row
+M7, vert.   0.544 um every 10.8 um                     0.401   0.74
+M8, horiz.  2.0 um every 12.5 um, rails 6.25 um apart  0.401   0.20
+M9, vert.   four 2.0 um straps under each 16 um pad    0.401   0.050 (four)
+==========  =========================================  ======  ======
+
+The sheet resistances are the sign-off analysis' own (run ``top_ir_1`` works
+with its 0.401 on M8 and M9), with 11.8 ohm a V5 cut, 8.2 ohm a V6 or V7 cut
+and 6.3 ohm a V8 cut. The kit's extraction rules agree on M6 and M7 (11.9 and
+12.5 ohm/um at 32 nm) but give 0.338 and 0.356 ohm a square on M8 and M9, so
+the analysis is 12 to 19% high there. The deck caps M8 and M9 at 2.0 um and
+M6 and M7 at 0.64 um, which is why a pad takes four straps.
+
+Each rail has a bump every 50 um in both directions, so a ``VDD`` bump feeds a
+tile of 50 x 50 um, 10 mA over a partition. The M8 pitch is a quarter of the
+bump pitch, so every bump row lies on a ``VDD`` strap with a ``VSS`` strap
+6.25 um to either side, and sign-off feeds each M9 strap under a pad at the
+bump row and 7 um either side. We sized M8 and M9 for the partitions' 4.0
+A/mm2. A strap fed at points 2L apart, loaded with i' per micron and of r ohm
+per micron, drops i' r L^2 / 2 midway. As an estimate, with the worst points of
+all layers taken to coincide:
+
+===============  =========  ==========================================  ======
+layer            i'         L                                           drop
+===============  =========  ==========================================  ======
+M9, four straps  200 uA/um  18 um, from the outer feed point to midway  1.6 mV
+                            between bump rows
+M8               50 uA/um   17.25 um, from the pad column's 15.5 um to  1.5 mV
+                            midway between columns
+M7               43 uA/um   5.25 um between M8 straps                   0.4 mV
+M6               22 uA/um   5.1 um between M7 straps                    0.4 mV
+total                                                                   3.9 mV
+===============  =========  ==========================================  ======
+
+The same sums for the first grid (M8 1.6 um every 25 um, one 1.6 um M9 strap a
+column) give about 18 mV, against 22.7 to 24.5 mV measured at the partitions
+in run ``signoff_top_1``. The present grid leaves about 10 mV of the 14 mV
+share for what the estimate leaves out.
+
+The largest part left out is that the analysis draws a partition's current at
+the middle row of its pins (y = 40.5 um), 1.64 mA a pin. It leaves the pin
+through the M6 crossings of its rail, two bar cuts of 5.9 ohm together, and
+each micron of pin between the row and a crossing adds 3.9 ohm. With the
+regular pairs alone the nearest crossing could lie 2.7 um away. The pairs are
+therefore placed from the middle row, with one more pair just below it, so
+``VDD`` crosses 0.5 um below and 0.9 um above the row and ``VSS`` 0.9 um below
+and 0.5 um above. That pair alone took the partitions from 12.0 to 13.0 mV to
+8.2 to 9.1 mV on ``VDD`` (runs ``so_ir2`` and ``so_ir3``). In silicon the
+current enters along the whole pin, nearer the estimate.
+
+Measured at the top, run ``so_ir3`` read 1.36% (9.5 mV) on ``VDD`` and 1.60%
+(11.2 mV) on ``VSS``, and the whole sign-off ``signoff_top_2`` read 1.55%
+(10.9 mV) and 1.57% (11.0 mV) at 441.98 mW. In the latter the partitions read
+10.2 to 10.9 mV on ``VDD`` and 9.6 to 11.0 mV on ``VSS``, the top's own cells
+at most 8.3 and 7.9 mV and the SRAMs 2.8 to 4.4 mV. ``u_part_0`` is the worst
+on ``VSS``, because partitions 0 and 7 reach about 30 um past the outer
+``VSS`` pad metal (5 um past the ``VDD`` metal). With the partition's own
+2.0 mV, a partition's cells see about 13 mV at most, of the 21 mV limit.
+
+The deck sets two cut pitches. V6 cuts are 32 nm and need 45 nm between them,
+a pitch of at least 0.077 um, while the grid generator by default keeps the
+LEF's 34 nm, so the grid sets 0.078 um (4 x 7 cuts where M6 meets M7). V8 cuts
+are 40 nm and need 57 nm, a pitch of at least 0.097 um. The grid sets
+0.114 um, 17 x 18 cuts where M8 meets M9 (about 0.02 ohm).
 
 Timing budgets at the ports
 ---------------------------
@@ -883,30 +987,77 @@ distances are what meet it.
 Scan
 ----
 
-Each partition has four chains and the top four more. The top has
-36 scan input and 36 scan output ports, 32 of them passing through the
-partitions. A partition chain is about 3,000 flops (12,000 flops over four),
-so one load takes about 30 us at 100 MHz. The top's chains are kept no
-longer than that.
+Every flop with a scan twin becomes a scan flop in the floorplan, and the
+chains are stitched by location after global placement. The reset
+synchronizers' flops reset asynchronously, have no scan twin in the kit and
+stay off the chains (16 in a partition, 24 at the top). The partition has four
+chains, ``scan_in[3:0]`` to ``scan_out[3:0]`` on its north edge. The top has 36
+at its ports. Bits 4p to 4p + 3 pass through partition p's chains, with a
+port buffer each way, and bits 32 to 35 are the top's own.
 
-* Flops are ordered by clock tree, and a chain crosses between trees only
-  a few times.
-* A lockup latch is placed wherever a chain crosses from one tree to
-  another. In shift all trees carry ``scan_clk``, but the core tree's
-  insertion is far longer than the TSV and strobe trees'.
-* At the top, the top's registers take ``scan_clk`` through the root mux and
-  the core trunks. The partitions' ``scan_clk`` pins have a trunk of their
-  own, built like the low core trunk from the scan clock's port buffer, so
-  that each partition shifts with the top's registers rather than about
-  500 ps ahead of them.
-* The top's own four chains start on flops that take the shift clock late
-  against the mean arrival that the scan inputs count from, so each of those
-  inputs passes three delay cells.
-* No chain ends on the first stage of a synchronizer, because in capture that
-  flop samples an asynchronous input and would give the tester an unknown
-  last bit.
-* The RTL ties ``scan_out`` to 0. The chains are inserted and stitched by
-  location after a first placement.
+====================================  =====  ==============  =============
+chains                                flops  lockup latches  polarity
+====================================  =====  ==============  =============
+partition 0, 1, 2 (top 4p to 4p + 2)  2,917  2, 3, 2         inverting
+partition 3 (top 4p + 3)              2,918  2               non-inverting
+top 32 to 35                          1,908  none            non-inverting
+====================================  =====  ==============  =============
+
+The scan shift check gave these lengths on the final netlists of commit
+``2abe8c6``, where all 36 chains shift, and earlier in run ``own_checks_1``.
+The longest chain loads in 2,918 x 10 ns = 29.2 us at 100 MHz.
+
+* Each chain takes an equal share of the scan flops from west to east. Within
+  it the flops go tree by tree, the largest tree first, and within a tree in
+  bands of eight rows from north to south, turning at each band.
+* Where a chain passes from one clock tree to another, a ``DLLx1`` latch
+  clocked by the tree that it leaves holds the bit for half a period, so the
+  shift does not depend on the skew between the trees. A partition shifts on
+  four trees (core, TSV and two strobes). All the top's flops hang on the one
+  tree behind its root mux and need no latch.
+* The kit's scan flops have only QN, and each QN drives the next flop's SI, so
+  a chain inverts when its length is odd. The check also counts the inverters
+  that repair puts on scan wires.
+* A chain never ends on a synchronizer's first stage (90 in the partition),
+  whose output may be metastable in capture. Such a flop is moved back from
+  the end, and a ``BUFx2`` from the last flop replaces the RTL's tie on
+  ``scan_out``.
+
+Shift clock. Every root clock mux selects ``scan_clk`` in shift, and the top's
+registers take it through the root mux and the core trunks. The partitions'
+``scan_clk`` pins have a trunk of their own, binary and of ``BUFx24``
+repeaters like the core's low trunk, 3 um above it and fed from the scan
+clock's port buffer, so that each partition shifts with the top's registers.
+Before that trunk the partitions' inputs missed shift hold by 465.6 ps (run
+``signoff_top_1``).
+
+Chain inputs. The top's own chains start on flops whose shift clock comes late
+against the mean arrival that the scan inputs count from, and they missed hold
+by 88 ps at SS and 63 ps at FF. Each of ``scan_in[32]`` to ``scan_in[35]``
+therefore passes three ``HB4xp67`` delay cells before its first flop, while
+setup has the whole 10 ns period. In the partition each scan input passes one
+``HB3xp67``, which keeps the first flop's hold in functional mode.
+
+The shift constraints hold ``scan_mode`` and ``scan_en`` at 1 and the
+functional clocks at 0, and time ``clk_scan`` at 10 ns with 20 ps of setup and
+8 ps of hold uncertainty. The ports are bounded as follows:
+
+===================  ========================================================
+ports                bound in shift
+===================  ========================================================
+chain ends           0 to 2,000 ps of ``clk_scan`` at the registers' mean
+                     arrival
+data ports           the same for ``ctl``, ``pkt``, the PHY data and command
+                     ports and ``phy<p>_wclk<g>``, which the top's registers
+                     still drive
+``rst_core_n``       1,100 ps to every endpoint, no hold check
+``phy<p>_rst_n``     1,000 ps, no hold check
+===================  ========================================================
+
+The resets are held inactive while shifting but still reach the synchronizers
+asynchronously, so they keep their functional bounds. The partition's own
+shift constraints bound them by the scan period. Run ``signoff_top_2`` met
+shift hold at SS and missed it by 25.2 ps at FF on the PHY read inputs.
 
 Verification plan
 -----------------
