@@ -109,6 +109,57 @@ foreach bterm [$block getBTerms] {
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 repair_timing -setup -setup_margin 0 -skip_last_gasp -verbose
 
+# HOLD CELLS AHEAD OF A STAGE'S INPUT MUX
+# A write stage's output register takes either the controller's data or the partition's ready through
+# one mux, and hold repair put its cells between the mux and the register, where they also delay the
+# ready (50 ps on partition 6's ready, which then missed setup). On a register within 30 ps of missing
+# setup (the sign-off read the partitions' ready paths about 20 ps worse than this timer), the cells
+# move onto the mux inputs whose fan-in reaches an input port.
+proc ::single_load_driver {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || [llength [get_pins -of_objects $net -filter "direction == input"]] != 1} {
+    return ""
+  }
+  return [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+}
+set moved 0
+foreach path [find_timing_paths -corner slow -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 30] {
+  set end [get_property $path endpoint]
+  set chain {}
+  set driver [::single_load_driver $end]
+  while {$driver ne "" && [regexp {^hold\d+$} [get_full_name [get_cells -of_objects $driver]]]} {
+    set cell [get_cells -of_objects $driver]
+    lappend chain $cell
+    set driver [::single_load_driver [get_pins -of_objects $cell -filter "direction == input"]]
+  }
+  if {![llength $chain] || $driver eq ""} {
+    continue
+  }
+  set mux [get_cells -of_objects $driver]
+  set inputs [get_pins -of_objects $mux -filter "direction == input"]
+  set port_inputs {}
+  foreach pin $inputs {
+    set starts [lmap start [get_fanin -to $pin -startpoints_only -flat] { get_full_name $start }]
+    if {[llength [lsearch -all -inline -not $starts */*]]} {
+      lappend port_inputs $pin
+    }
+  }
+  if {![llength $port_inputs] || [llength $port_inputs] == [llength $inputs]} {
+    continue
+  }
+  set masters [lmap cell $chain { get_property $cell ref_name }]
+  set location [lrange [[[ord::get_db_block] findInst [get_full_name $mux]] getLocation] 0 1]
+  remove_buffers {*}[lmap cell $chain { get_full_name $cell }]
+  foreach pin $port_inputs {
+    foreach master $masters {
+      insert_buffer -load_pins [list $pin] -buffer_cell $master \
+        -location [lmap value $location { ord::dbu_to_microns $value }]
+    }
+  }
+  incr moved [llength $chain]
+}
+utl::info FLW 967 "$moved hold cells moved ahead of the input muxes of registers near or short of setup."
+
 # PORT BUFFERS
 # Any input port still without its buffer gets one at its pin.
 foreach inst $port_buffers {
