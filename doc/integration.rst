@@ -360,7 +360,8 @@ sizes and the drop of each grid tried.
 The static IR drop limit of 3% a rail is split as 1% inside a partition and
 2% at the top, so the chip's grid must hold the source points at nominal
 voltage for the block's budget to hold. At the workload's power, with each
-SRAM counted at 3 mW, ``signoff_part_7`` measured 0.29% on ``VDD`` and 0.28%
+SRAM counted at 7.2 mW (the 3 mW of the limits on top of the 4.2 mW that the
+kit's view gives), ``signoff_part_7`` measured 0.29% on ``VDD`` and 0.28%
 on ``VSS`` inside a partition at 32.2 mW, and ``signoff_top_2`` measured
 1.55% and 1.57% at the top at 441.98 mW in all.
 
@@ -441,7 +442,8 @@ What is estimated
   its cells by 10% (0.90 early, 1.10 late) in place of the 5% on every other
   cell. Figures that depend on the SRAM's timing are estimates, among them
   the hold of its inputs, for which its clock pins take the clock about 100 ps
-  ahead of the registers. Its power is counted at 3 mW a macro, its
+  ahead of the registers. Its power is counted at 7.2 mW a macro (the 3 mW
+  that the limits add to the view's 4.2 mW), its
   behaviour is our own model, and its layout is not in the GDS.
 * The partition's Liberty views. They cannot credit the clock path that a
   write lane and its forwarded clock share inside the partition, so the
