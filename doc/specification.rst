@@ -192,11 +192,20 @@ strip and 125 um down from the root at the middle of the north edge, about
   the middle of each stream stage, which holds most of the top's registers,
   so no clock wire crosses the SRAM row or runs round the keep-out.
 * The top's registers hang on taps by place: one at each partition pin, one
-  for each hub on the low trunk's first-level node over it, and three in
-  each stream stage (controller inputs, outputs, the rest). The tree builder
-  makes a tree behind each tap. Each tap is then lengthened by delay buffers
-  until the mean arrival of its registers equals the mean of the partition
-  pins plus the partition's own insertion, measured on global routes.
+  for each hub on the low trunk's first-level node over it, three in each
+  stream stage (controller inputs, outputs, the rest), one for each eye
+  writer, and one for the packet decoder's port registers at their middle,
+  fed from the nearest north column. The tree builder makes a tree behind
+  each tap. Each tap is then lengthened by delay buffers (``BUFx4f``) until
+  the mean arrival of its registers equals the mean of the partition pins
+  plus the partition's own insertion, measured on global routes.
+* A delay buffer drives the wire to the first level of its tree, so its
+  delay is known only once it is placed: a ``BUFx2`` there gave about 60 ps
+  at 155 ps of slew where 20 ps were expected. A tap more than 8 ps off its
+  target therefore has its last delay buffer resized, among ``BUFx2`` to
+  ``BUFx12f``, once on global routes and again in the ECO on extracted
+  wires. Resizing keeps the wires, so the timer's parasitics stay valid; a
+  buffer added on the routed database would not, and is not used.
 
 The skew of a timed pair between a partition and a stream stage or hub is
 the hardest target. The two share only the port buffer, root mux and root
@@ -588,10 +597,12 @@ step the TSV side can then run up to 4 words ahead of the broadcast or fall
 phase wander under one reference needs.
 
 The stage length is set by the strip. The SRAMs sit at the middle, about 600
-um from the outer partitions. The hubs stand at the middle of each half (about
-x = 300 um and x = 900 um). The SRAM register drives about 300 um to a hub,
-and a hub drives at most about 225 um along the row plus a few tens of microns
-down to a partition's north edge. No stage therefore spans more than about 350
+um from the outer partitions. Each hub stands 56% of the way from the pattern
+SRAMs to the outer partition's centre (x = 327.8 um and x = 957.7 um as
+placed), a little past the midpoint, because its second stage ends in a
+partition whose own clock insertion comes off that stage. The SRAM register
+drives about 315 um to a hub, and a hub drives at most about 250 um along the
+row plus a few tens of microns down to a partition's north edge. No stage therefore spans more than about 350
 um. Of the 666.6 ps period, 20 ps of uncertainty, about 60 ps of flop overhead
 and a share of the 120 ps skew leave about 450 ps for wire, which we expect a
 buffered route on M4 to M7 to meet over 350 um at SS.
