@@ -35,3 +35,9 @@ top_final_8,top,f3d37b8,6_final,-10.8,-62.6,2.9,0,0,,new clock/reset/port struct
 so_part_q5,part,21415d4,6_final,11.7,0.0,20.5,0,0,,quick sign-off timing and electrical pass after repair margins and no INVx1/INVx2 repair cells
 signoff_part_7,part,2abe8c6,6_final,15.2,0.0,7.5,0,0,8262,whole sign-off with --record: SIGNOFF PASS, 27 checks; 32.2 mW; mutants 28/30 and 17/20
 top_final_11,top,2abe8c6,6_final,-5.9,,-19.7,0,0,,eye writer taps and keep-out rows cut; flat clk_core SS 624.7 ps insertion, 95.7 ps skew, 152.9 ps pair skew; hold at FF on ctl2_wr_data
+slack_taps_1,top,efa113d,6_final,-28.3,-1110.0,-6.3,,,,sign-off slack check alone: decoder tap and resized tap delay buffers; port registers within 29.4 ps of their mean
+slack_skew_2,top,working tree,6_final,-18.3,-6744.0,-18.5,,,,sign-off slack check alone: input taps of stages 4 and 6 20 ps late; dropped
+slack_ref_3,top,2d6fc8c,6_final,-29.2,-823.0,-5.8,,,,sign-off slack check alone: final report and ECO read the wires before the constraints; partition 6 ready path left
+slack_mux_4,top,working tree,6_final,-28.2,-785.4,-6.6,,,,sign-off slack check alone: hold cells moved off failing registers' muxes (42) with hold repair after
+slack_mux_5,top,working tree,6_final,-23.0,-143.6,-2.7,,,,sign-off slack check alone: moved within 30 ps (496) with hold repair after
+slack_mux_6,top,824b964,6_final,-9.6,-63.8,-6.8,,,,sign-off slack check alone: moved within 30 ps and no repair after; ready paths met
