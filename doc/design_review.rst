@@ -294,3 +294,73 @@ of the second layout.
      - Refitted through both points (141 um, 0.45 ps/um); the forwarded
        clock's figures corrected.
      - specification, section Core clock budget
+
+Cases found during closure and release
+--------------------------------------
+
+These cases came from the CI run, the closure runs on the top and the
+readings of the documents against the layout scripts that went with the
+hand-off. Runs are those of the top's closure record (``top_closure_2``)
+and the release run (``release_1``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 36 16
+
+   * - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - The floorplan check still held the partition's clock pins between
+       the sequencer and reset groups after the pin plan had moved them to
+       the middle of the north edge, so CI's floorplan step failed.
+     - serious
+     - The check now finds both clock pins within 2 um of the edge's
+       middle, and its bad case moves ``clk_core`` to the edge's end.
+     - ``make part-check``, ``make part-check-test``
+   * - A tap's delay buffer drives the wire to the first level of its tree,
+       where a ``BUFx2`` gave about 60 ps at 155 ps of slew; the ECO could
+       only add buffers, which its timer then read behind the long wire's
+       parasitics. The decoder's port registers, on a stream stage's tap,
+       came 58 ps after the mean.
+     - serious
+     - The decoder has its own tap; delay buffers are resized, not added,
+       on global routes and in the ECO.
+     - ``slack_taps_1``; ``release_1``, clocks
+   * - The flow's final report and the ECO took the port budgets'
+       reference register before reading the extracted wires, and read
+       setup 13 ps worse than the sign-off on one layout and 10 ps better
+       on another.
+     - serious
+     - Both read the wires first.
+     - ``slack_skew_2``, ``slack_ref_3``
+   * - Hold cells for the controller's data sat between a write stage's
+       input mux and its register, where they also delayed the partition's
+       ready by 50 ps.
+     - serious
+     - The ECO moves them onto the mux inputs that come from input ports.
+     - ``slack_mux_6``; ``release_1``, slack
+   * - The sign-off counts each SRAM at 7.2 mW, the 3 mW of the limits on
+       top of the 4.2 mW of the SRAM's view, where the requirements count
+       3 mW.
+     - minor
+     - None: it only makes the drop figures pessimistic. The specification
+       and the integration notes say so.
+     - ``release_1``, ir and power
+   * - The kit has one set of extraction rules, so the hand-off's SPEF at
+       SS, TT and FF are one extraction, and its SRAMs are empty cells in
+       the merged GDS.
+     - minor
+     - Stated in the hand-off manifest and the integration notes.
+     - ``make handoff``
+   * - The constraints take the port budgets' reference from a procedure
+       of the sign-off installation (``at_mean_arrival``), which a chip
+       flow must provide too.
+     - minor
+     - Stated in the integration notes, section Port budgets.
+     - ``make handoff``
+   * - The cut pitch of 0.114 um between M8 and M9 is a margin over the
+       0.097 um that the rules need, not a rule.
+     - minor
+     - The specification says so.
+     - ``release_1``, drc
