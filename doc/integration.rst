@@ -121,7 +121,11 @@ The top's constraints set these budgets at the top's ports. Delays are in
 ps. "Mean" counts from the mean clock arrival of the block's registers on
 those ports, so only the skew among them counts against the budget
 (Bryony-TCAL specification, section Timing budgets at the ports). "Pin"
-counts from the clock's edge at the block's own pin.
+counts from the clock's edge at the block's own pin. The constraints find
+that reference with ``at_mean_arrival``, a procedure of the sign-off
+installation that they source, which picks the register nearest the mean
+arrival once the clock tree is built; a chip-level flow must provide the same
+procedure or give the reference register's clock latency in its place.
 
 .. list-table::
    :header-rows: 1
