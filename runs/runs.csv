@@ -41,3 +41,5 @@ slack_ref_3,top,2d6fc8c,6_final,-29.2,-823.0,-5.8,,,,sign-off slack check alone:
 slack_mux_4,top,working tree,6_final,-28.2,-785.4,-6.6,,,,sign-off slack check alone: hold cells moved off failing registers' muxes (42) with hold repair after
 slack_mux_5,top,working tree,6_final,-23.0,-143.6,-2.7,,,,sign-off slack check alone: moved within 30 ps (496) with hold repair after
 slack_mux_6,top,824b964,6_final,-9.6,-63.8,-6.8,,,,sign-off slack check alone: moved within 30 ps and no repair after; ready paths met
+release_1,part,f72fe44,6_final,15.2,0.0,7.5,24,0,8262,release run: make signoff from a clean clone with --record; SIGNOFF PASS (27 passed); overflow is the global route's final report
+release_1,top,f72fe44,6_final,-9.6,-63.8,-27.0,19,0,7878,release run: SIGNOFF OPEN (28 passed; slack open under signoff/pending); clocks pass; flat timing and pair skew fail; overflow is the global route's final report
