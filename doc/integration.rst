@@ -65,8 +65,8 @@ in the band below it, and their trees lie inside the partition.
 The core clock's insertion target is 650 ps at SS from the port to every
 flop of both levels (Bryony-TCAL specification, sections Clocks and Core
 clock budget). Flat on both levels' extracted wires, ``make
-clock-tree-report`` on the layout of commit ``2abe8c6`` measured 624.7 ps
-with the late derate (run ``top_closure_1``). The controller and packet
+clock-tree-report`` on the release layout measured 589.5 ps with the late
+derate (run ``release_1``). The controller and packet
 budgets count from the mean clock arrival of the block's port registers, so
 the chip's tree must give the controllers and the packet source their edge
 at that time, not at the time of the edge at the ``clk_core`` port.
@@ -365,9 +365,9 @@ The static IR drop limit of 3% a rail is split as 1% inside a partition and
 2% at the top, so the chip's grid must hold the source points at nominal
 voltage for the block's budget to hold. At the workload's power, with each
 SRAM counted at 7.2 mW (the 3 mW of the limits on top of the 4.2 mW that the
-kit's view gives), ``signoff_part_7`` measured 0.29% on ``VDD`` and 0.28%
-on ``VSS`` inside a partition at 32.2 mW, and ``signoff_top_2`` measured
-1.55% and 1.57% at the top at 441.98 mW in all.
+kit's view gives), run ``release_1`` measured 0.29% on ``VDD`` and 0.28%
+on ``VSS`` inside a partition at 32.2 mW, and 1.55% and 1.57% at the top at
+443.1 mW in all.
 
 Hand-off views
 --------------
@@ -474,11 +474,12 @@ static IR drop. It does not cover:
   own checks take (Bryony-TCAL specification, section Verification plan),
 * the SRAMs beyond their abstract, timing view and model.
 
-The partition is signed off (``signoff_part_7``, SIGNOFF PASS), and none of
-its items is open. The top is not signed off. Its last whole run,
-``signoff_top_2`` on the layout of commit ``2abe8c6``, ended SIGNOFF OPEN with
-27 checks passed and slack, clocks and record open. The sign-off's list of
-open items (``signoff/pending``) holds these rows today:
+The partition is signed off (SIGNOFF PASS in the release run ``release_1``,
+as in ``signoff_part_7``), and none of its items is open. The top is not
+signed off. In ``release_1``, on the layout of release commit ``f72fe44``, it
+ended SIGNOFF OPEN with 28 checks passed and slack open. The sign-off's list
+of open items (``signoff/pending``) holds these rows, with the figures of
+that run:
 
 .. list-table::
    :header-rows: 1
@@ -486,43 +487,34 @@ open items (``signoff/pending``) holds these rows today:
    * - row
      - what is open
    * - ``top_final_slack``
-     - the flow's own report after the ECO stage: ``clk_core`` setup at
-       -5.9 ps at SS on the controller ports (``top_closure_1``), and the
-       write groups through the partition's views
+     - the flow's own report: ``clk_core`` setup at -12.7 ps at SS on 38
+       endpoints of the controller ports, and the write groups through the
+       partition's views
    * - ``top_final_hold``
-     - the flow's own report: hold at -19.7 ps at FF on ``ctl2_wr_data``
-       into write stage 2, and in shift on the PHY ports at -27.0 ps at SS
-       and -9.9 ps at FF (``top_closure_1``), and the write groups through
-       the views
+     - the flow's own report: hold at -4.3 ps at FF on controller inputs,
+       in shift on the PHY ports, and the write groups through the views
    * - ``clock_tree``
      - our clock-tree report: a timed pair between a partition and a stream
-       stage or hub reaches 152.9 ps against 120 ps at SS, while insertion
-       and global skew are met (``top_closure_1``)
+       stage or hub reaches 160.6 ps against 120 ps at SS, while insertion
+       (589.5 ps) and global skew (59.8 ps) are met
    * - ``flat_timing``
-     - our flat timing of both levels: ``clk_core`` setup at SS, hold at FF,
-       and hold in shift on the PHY ports fail (figures in the README)
+     - our flat timing of both levels: ``clk_core`` setup -12.7 ps at SS,
+       hold -4.3 ps at FF, shift hold -20.6 ps at SS and -5.1 ps at FF on
+       the PHY ports
    * - ``tcal_top:slack:setup/func/SS``
-     - -26.7 ps on 404 endpoints, ``u_part_6/ctl_wr_ready`` into write stage
-       6 and the controller ports (``signoff_top_2``)
+     - -9.6 ps on 27 endpoints, the controller's write data into the write
+       stages
    * - ``tcal_top:slack:hold/func/*``
-     - -15.7 ps at FF on 8 endpoints, ``ctl2_wr_data`` into write stage 2
-       (``signoff_top_2``)
+     - -6.8 ps at FF on 21 endpoints, ``ctl3_rd_ready`` into read stage 3
+       the worst
    * - ``tcal_top:slack:output_setup/func/*``
      - the write groups through the partition's views, -4.8 ps at SS with
-       FF met (``signoff_top_2``), marked as a limit of the tool, with
-       ``make lane-skew`` standing in
+       TT and FF met, marked as a limit of the tool, with ``make lane-skew``
+       standing in (every lane in its window, ``runs/lane_skew_2.rst``)
    * - ``tcal_top:slack:output_hold/func/*``
-     - the same, -11.8 ps at SS (``signoff_top_2``)
+     - the same, -11.8 ps at SS and -1.7 ps at TT
    * - ``tcal_top:slack:*/shift/*``
-     - hold on the PHY read inputs, -25.2 ps at FF, and -6.8 ps at TT
-       (``signoff_top_2``)
-   * - ``tcal_top:clocks:port_skew/func/*``
-     - port registers up to 58.4 ps from the mean arrival at SS and 40.6 ps
-       at TT, at the packet decoder's inputs (``signoff_top_2``)
-   * - ``tcal_top:record:run``
-     - the top's figures are not recorded, and a run with ``--record``
-       follows once the rest is closed
+     - hold on the PHY read inputs, -27.0 ps at FF
 
-The causes of these misses are in run ``top_closure_1``. The measured
-figures of every run and the state of sign-off are in the README and in
-``runs/``.
+The causes are in runs ``top_closure_1`` and ``top_closure_2``, and the
+release run's figures in ``runs/release_1.rst`` and the README.
