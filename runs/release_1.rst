@@ -102,6 +102,9 @@ Own checks
    * - hand-off (``make handoff``)
      - pass: 43 files, 1.6 GB, manifest written
 
+After the run, ``make checks-test`` on the same build saw every own check, the hand-off manifest and
+the PHY pin-timing table fail on its bad input, and ended with status 0.
+
 The lane skew summary in ``runs/lane_skew_2.rst`` was written again from this run's tables after the
 run, by the next commit's generator, which only adds the line saying that it is generated; hence the
 ``+dirty`` beside the commit in its header.
