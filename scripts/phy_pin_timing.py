@@ -8,7 +8,7 @@ import tkinter
 
 PHY_PORT = re.compile(r'^phy(\d+)_')
 DECLARATION = re.compile(r'^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?([A-Za-z_][\w$]*)\s*;')
-HELPER = '/opt/signoff/sdc.tcl'
+SIGNOFF_PROCS = '/opt/signoff/sdc.tcl'
 MEAN_ARRIVAL = 'mean arrival of '
 
 # Accepted, but they say nothing about the PHY pins.
@@ -272,9 +272,9 @@ class Constraints:
         checks = [check for check in ('setup', 'hold') if f'-{check}' in found] or ['setup']
         self.exception(f'{"/".join(checks)} multicycle {rest[0]}', found)
 
-    # The helper measures the layout, which is absent here, so its procs only name the reference.
+    # The sign-off's procedures measure the layout, which is absent here, so its procs only name the reference.
     def source(self, path):
-        if path != HELPER:
+        if path != SIGNOFF_PROCS:
             raise ValueError(f'source {path} is not followed here')
         self.tcl.eval(f'proc at_mean_arrival {{clock}} {{ list -clock $clock -reference_pin "{MEAN_ARRIVAL}$clock" }}')
         self.tcl.eval('proc mean_clock_arrival {args} { error "mean_clock_arrival needs the layout" }')
