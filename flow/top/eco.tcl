@@ -12,41 +12,87 @@ foreach lib $::env(ECO_FAST_LIBS) {
 read_db $results/5_route_routed.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# EXTRACTED WIRES
-# The timer sees extracted wires only once they are read back, and one set of rules serves both corners.
-proc ::eco_extract {name} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $::env(REPORTS_DIR)/$name.spef
-  read_spef -corner slow $::env(REPORTS_DIR)/$name.spef
-  read_spef -corner fast $::env(REPORTS_DIR)/$name.spef
-}
+# The delay cells (HB*xp67) are barred, as in the flow: at SS they are about 2.2 times as slow as at
+# FF, against 1.6 for a buffer, so hold padding made of them took the setup margin of the same port
+# paths at SS (the packet decoder's inputs missed by 26 ps).
+set_dont_use $::env(ECO_DONT_USE)
 
-proc ::eco_report {label} {
-  foreach corner {slow fast} {
-    set setup [get_property [lindex [find_timing_paths -corner $corner -path_delay max -sort_by_slack] 0] slack]
-    set hold [get_property [lindex [find_timing_paths -corner $corner -path_delay min -sort_by_slack] 0] slack]
-    utl::info FLW 960 [format "%s at %s: setup %.1f ps, hold %.1f ps" $label $corner $setup $hold]
+# EXTRACTED WIRES
+# The router's own extraction put the resistive trunk nets up to 37 ps early at FF against the
+# sign-off's, so the wires are extracted as the sign-off does, from a DEF of the database, by
+# flow/common/extract.tcl in the open timer. One set of rules serves every corner.
+proc ::eco_extract {name} {
+  set def $::env(REPORTS_DIR)/$name.def
+  set spef $::env(REPORTS_DIR)/$name.spef
+  write_def $def
+  exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef $::env(EXTRACT_EXE) -no_splash -no_init -threads $::env(NUM_CORES) \
+    -exit $::env(TOP_ROOT)/flow/common/extract.tcl > $::env(REPORTS_DIR)/$name.extract.log 2>@1
+  file delete $def
+  read_spef -name $name $spef
+  foreach scene {slow fast shift_slow shift_fast} {
+    if {$scene in [lmap known [sta::scenes] { $known name }]} {
+      read_spef -corner $scene $spef
+    }
   }
 }
 
+proc ::eco_report {label} {
+  foreach scene {slow fast shift_slow shift_fast} {
+    set setup [get_property [lindex [find_timing_paths -scene $scene -path_delay max -sort_by_slack] 0] slack]
+    set hold [get_property [lindex [find_timing_paths -scene $scene -path_delay min -sort_by_slack] 0] slack]
+    utl::info FLW 960 [format "%s at %s: setup %.1f ps, hold %.1f ps" $label $scene $setup $hold]
+  }
+}
+
+# FUNCTIONAL MODE
 # The constraints come after the extracted wires, since they take the port budgets' reference register
 # from the arrivals at that time.
 ::eco_extract 5_4_eco_before
 set ::clock_tree_built 1
+set_mode func
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
-::eco_report "routed"
 
 # EDITS ON THE ROUTED DATABASE
 # Tap buffers, hold cells and resized cells go in by placement alone. The nets whose pins they touch
 # lose their wires and are routed again around the rest.
 set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+proc ::eco_begin {} {
+  set ::before [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set ::before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  global_route -start_incremental
 }
+
+proc ::eco_route {name} {
+  detailed_placement
+  set touched [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set cell [$inst getName]
+    if {[dict exists $::before $cell] && [dict get $::before $cell] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {net_name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::info FLW 961 "$name: [dict size $touched] nets lose their wires for the ECO route."
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/${name}_drc.rpt -verbose 1
+}
+
 remove_fillers
-global_route -start_incremental
+::eco_begin
 
 # CLOCK TAPS
 # The taps were lengthened on global routes, which put some of them up to 35 ps early or late against
@@ -58,17 +104,28 @@ foreach tap $::tap_nets {
 }
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
-set target [::target_arrival]
 
-# A tap off by more than 8 ps has its last delay buffer resized. A buffer added here would take the
-# long wire's extracted parasitics onto its own output in the timer, and overshot by up to 70 ps.
+# Each tap more than 5 ps off its target has its last delay buffer resized. The resized cells are
+# then routed and extracted, and the taps measured again, before any repair. A buffer added here
+# instead did not know its wires until routed, and in a trial the taps so lengthened ended up to
+# 34 ps off at SS.
+proc ::tap_round {name} {
+  set_timing_derate -early 0.95
+  set_timing_derate -late 1.05
+  ::eco_route $name
+  ::eco_extract $name
+  ::eco_begin
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+}
+set target [::target_arrival]
 set resized 0
 foreach tap $::tap_nets {
   if {![llength [::tap_registers [get_nets $tap]]]} {
     continue
   }
   set error [expr {[::tap_arrival $tap] - $target}]
-  if {abs($error) > 8.0} {
+  if {abs($error) > 5.0} {
     set change [::resize_tap $tap $target]
     if {$change ne ""} {
       incr resized
@@ -76,22 +133,36 @@ foreach tap $::tap_nets {
     }
   }
 }
+utl::info FLW 965 "$resized delay buffers resized behind the clock taps."
+::tap_round 5_4_eco_sizes
+set target [::target_arrival]
 foreach tap $::tap_nets {
   if {[llength [::tap_registers [get_nets $tap]]]} {
     utl::info FLW 964 [format "%s: registers %.1f ps against %.1f ps at SS" $tap [::tap_arrival $tap] $target]
   }
 }
-utl::info FLW 965 "$resized delay buffers resized behind the clock taps."
 foreach tap $::tap_nets {
   set_dont_touch [get_cells -quiet "${tap}_buffer ${tap}_delay*"]
 }
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
+# SHIFT MODE
+# Repair sees both modes at both corners. The taps are judged in the functional mode alone, since
+# a property such as a pin's arrival takes the latest scene of every mode.
+set_mode shift
+define_scene shift_slow -mode shift -liberty $::env(ECO_SLOW_LIBS) -spef 5_4_eco_sizes
+define_scene shift_fast -mode shift -liberty $::env(ECO_FAST_LIBS) -spef 5_4_eco_sizes
+read_sdc -mode shift $::env(ECO_SHIFT_SDC)
+set_propagated_clock [all_clocks]
+set_mode func
+::eco_report "after the clock taps"
+
 # REPAIR
 # Setup repair may take out the buffer behind an input port, which every switching port must keep, so
 # those buffers are held for the repairs.
 set port_buffers {}
+set ::port_buffer_names {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getIoType] ne "INPUT"} {
@@ -102,12 +173,60 @@ foreach bterm [$block getBTerms] {
     if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
       $inst setDoNotTouch 1
       lappend port_buffers $inst
+      lappend ::port_buffer_names [$inst getName]
     }
   }
 }
 
+# THRESHOLD SWAPS
+# On a routed database, setup repair that buffers or sizes rewires its nets, and timed again it came
+# out worse than it began, so it was taken back whole. Cells of the same footprint in the faster
+# threshold keep every wire: on each path within the margin of missing setup at SS whose end has
+# ECO_SWAP_HOLD_GUARD ps of hold at FF or more, the RVT cells of the data path take their LVT twin, before hold repair
+# pads what needs it. The first try swapped without that guard, and hold at FF fell from -7 to -25 ps.
+proc ::lvt_twin {cell} {
+  set master [get_property $cell ref_name]
+  if {![regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} twin]} {
+    return ""
+  }
+  return [lindex [get_lib_cells -quiet */$twin] 0]
+}
+set swapped 0
+for {set round 0} {$round < 6} {incr round} {
+  set paths [find_timing_paths -scene slow -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+    -slack_max $::env(ECO_SETUP_MARGIN)]
+  set changed 0
+  foreach path $paths {
+    set end [get_property $path endpoint]
+    set early [find_timing_paths -scene fast -path_delay min -to $end -sort_by_slack]
+    if {[llength $early] && [get_property [lindex $early 0] slack] < $::env(ECO_SWAP_HOLD_GUARD)} {
+      continue
+    }
+    foreach ref [get_property $path points] {
+      set pin [get_property $ref pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq "" || [get_full_name $cell] in $::port_buffer_names} {
+        continue
+      }
+      set twin [::lvt_twin $cell]
+      if {$twin ne "" && ![[[ord::get_db_block] findInst [get_full_name $cell]] isDoNotTouch]} {
+        replace_cell $cell $twin
+        incr changed
+      }
+    }
+  }
+  incr swapped $changed
+  if {!$changed} {
+    break
+  }
+}
+utl::info FLW 968 "$swapped cells on paths within $::env(ECO_SETUP_MARGIN) ps of missing setup at SS took LVT."
+::eco_report "after the threshold swaps"
+
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-repair_timing -setup -setup_margin 0 -skip_last_gasp -verbose
 
 # HOLD CELLS AHEAD OF A STAGE'S INPUT MUX
 # A write stage's output register takes either the controller's data or the partition's ready through
@@ -184,31 +303,7 @@ foreach bterm [$block getBTerms] {
   incr restored
 }
 utl::info FLW 963 "$restored input ports given back their buffer."
-detailed_placement
-
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-utl::info FLW 961 "[dict size $touched] nets lose their wires for the ECO route."
-
-global_route -end_incremental
-detailed_route -output_drc $reports/5_4_eco_drc.rpt -verbose 1
+::eco_route 5_4_eco
 filler_placement $::env(FILL_CELLS)
 global_connect
 

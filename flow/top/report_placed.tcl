@@ -16,9 +16,11 @@ read_db $results/$::env(STAGE).odb
 # The timer sees extracted wires only once they are read back as SPEF. They are read ahead of the
 # constraints, which take the port budgets' reference register from the arrivals at that time.
 source $::env(PLATFORM_DIR)/setRC.tcl
+# The routed stage is extracted as the sign-off does (flow/common/extract.tcl), from its DEF.
 if {[string match 6_* $::env(STAGE)]} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $reports/${name}.spef
+  exec env EXTRACT_DEF=$results/$::env(STAGE).def EXTRACT_SPEF=$reports/${name}.spef $::env(EXTRACT_EXE) \
+    -no_splash -no_init -threads $::env(NUM_CORES) -exit $::env(TOP_ROOT)/flow/common/extract.tcl \
+    > $reports/${name}.extract.log 2>@1
   read_spef $reports/${name}.spef
 }
 

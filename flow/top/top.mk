@@ -30,6 +30,14 @@ TOP_MACRO_FAST_LIBS := $(TOP_SRAM_LIB) $(TOP_PART_FAST_LIB)
 TOP_DONT_USE := $(PART_DONT_USE)
 TOP_SYNTH_DONT_USE := $(TOP_DONT_USE) SDF*
 TOP_ECO_HOLD_MARGIN ?= 5
+TOP_ECO_SETUP_MARGIN ?= 20
+TOP_ECO_SWAP_HOLD_GUARD ?= 10
+
+# EXTRACTION
+# The ECO and the final reports extract as the sign-off does, in the open timer, from the same LEFs.
+TOP_EXTRACT_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef $(foreach vt,L R SL SRAM,asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	fakeram_256x128.lef) $(TOP_PART_LEF)
+TOP_EXTRACT = EXTRACT_EXE=openroad EXTRACT_LEFS='$(TOP_EXTRACT_LEFS)' EXTRACT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
 TOP_FILL_CELLS := $(foreach vt,R L,$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
 
 # BUILD FOLDERS
@@ -65,7 +73,8 @@ $(eval $(call top_stage_hash,place,$(TOP_STAMPS)/floorplan.sha flow/top/report_p
 	flow/common/scan_stitch.tcl flow/top/scan_enable.tcl flow/top/cells.tcl $(TOP_SHIFT_SDC)))
 $(eval $(call top_stage_hash,cts,$(TOP_STAMPS)/place.sha flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/top/taps.tcl flow/common/post_cts.tcl,$(PNR_TOP_CTS_ARGS) $(TOP_PART_CORE_INSERTION)))
 $(eval $(call top_stage_hash,route,$(TOP_STAMPS)/cts.sha))
-$(eval $(call top_stage_hash,eco,$(TOP_STAMPS)/route.sha flow/top/eco.tcl flow/top/taps.tcl flow/top/cells.tcl,$(TOP_ECO_HOLD_MARGIN) $(TOP_PART_CORE_INSERTION)))
+$(eval $(call top_stage_hash,eco,$(TOP_STAMPS)/route.sha flow/top/eco.tcl flow/top/taps.tcl flow/top/cells.tcl \
+	flow/common/extract.tcl $(TOP_SHIFT_SDC),$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_SWAP_HOLD_GUARD) $(TOP_PART_CORE_INSERTION)))
 $(eval $(call top_stage_hash,final,$(TOP_STAMPS)/eco.sha flow/top/final_report.tcl $(TOP_PART_GDS)))
 
 # top_report stage,mode,sdc[,fast]: timing by clock at SS, or at FF, and in the functional mode at SS a
@@ -73,6 +82,7 @@ $(eval $(call top_stage_hash,final,$(TOP_STAMPS)/eco.sha flow/top/final_report.t
 define top_report
 	RESULTS_DIR=$(TOP_RESULTS) REPORTS_DIR=$(TOP_REPORTS) STAGE=$(1) TIMING_MODE=$(2) STAGE_SDC=$(3) \
 	CORNER_NAME=$(if $(4),fast,slow) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	NUM_CORES=$(NUM_CORES) TOP_ROOT=$(abspath .) $(TOP_EXTRACT) \
 	CORNER_LIBS='$(if $(4),$(TOP_FAST_LIBS) $(TOP_MACRO_FAST_LIBS),$(TOP_SLOW_LIBS) $(TOP_MACRO_SLOW_LIBS))' \
 	$(PNR_EXE) -exit -threads $(NUM_CORES) flow/top/report_placed.tcl > $(TOP_REPORTS)/$(1)_timing_$(2)$(4).log 2>&1 \
 		|| (tail -20 $(TOP_REPORTS)/$(1)_timing_$(2)$(4).log; exit 1)
@@ -144,7 +154,8 @@ top-eco: $(TOP_STAMPS)/eco.done
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sha | $(TOP_STAMPS)/route.done
 	RESULTS_DIR=$(TOP_RESULTS) REPORTS_DIR=$(TOP_REPORTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	ECO_SLOW_LIBS='$(TOP_SLOW_LIBS) $(TOP_MACRO_SLOW_LIBS)' ECO_FAST_LIBS='$(TOP_FAST_LIBS) $(TOP_MACRO_FAST_LIBS)' \
-	ECO_SDC=$(TOP_RESULTS)/1_2_yosys.sdc ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) FILL_CELLS='$(TOP_FILL_CELLS)' \
+	ECO_SDC=$(TOP_RESULTS)/1_2_yosys.sdc ECO_SHIFT_SDC=$(abspath $(TOP_SHIFT_SDC)) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_SWAP_HOLD_GUARD=$(TOP_ECO_SWAP_HOLD_GUARD) \
+	FILL_CELLS='$(TOP_FILL_CELLS)' ECO_DONT_USE='$(TOP_DONT_USE)' NUM_CORES=$(NUM_CORES) TOP_ROOT=$(abspath .) $(TOP_EXTRACT) \
 	TOP_FLOW_DIR=$(abspath flow/top) TOP_PART_CORE_INSERTION=$(TOP_PART_CORE_INSERTION) \
 	$(PNR_EXE) -exit -threads $(NUM_CORES) flow/top/eco.tcl > $(TOP_LOGS)/5_4_eco.log 2>&1 \
 		|| (tail -20 $(TOP_LOGS)/5_4_eco.log; exit 1)
