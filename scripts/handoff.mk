@@ -48,7 +48,7 @@ $(eval $(call handoff_file,top/tcal_top.def,$(TOP_BUILD)/final/tcal_top.def,top 
 $(eval $(call handoff_file,top/tcal_top.v,$(TOP_FINAL_NETLIST),top 6_final,$(TOP_STAMPS)/final.done))
 $(eval $(call handoff_made,top/tcal_top_phys.v,$(TOP_RESULTS)/6_final.odb,top 6_final with physical cells))
 $(eval $(call handoff_file,top/tcal_top_ss.spef,$(call top_final_spef,slow),top 6_final slow $(HANDOFF_SAME_RC),$(TOP_STAMPS)/final.done))
-$(eval $(call handoff_made,top/tcal_top_tt.spef,$(TOP_RESULTS)/6_final.odb,top 6_final typical $(HANDOFF_SAME_RC)))
+$(eval $(call handoff_file,top/tcal_top_tt.spef,$(call top_final_spef,slow),top 6_final typical $(HANDOFF_SAME_RC),$(TOP_STAMPS)/final.done))
 $(eval $(call handoff_file,top/tcal_top_ff.spef,$(call top_final_spef,fast),top 6_final fast $(HANDOFF_SAME_RC),$(TOP_STAMPS)/final.done))
 $(eval $(call handoff_file,top/tcal_top.func.sdc,$(TOP_SDC),repository,$(TOP_SDC)))
 $(eval $(call handoff_file,top/tcal_top.shift.sdc,$(TOP_SHIFT_SDC),repository,$(TOP_SHIFT_SDC)))
@@ -74,12 +74,8 @@ $(foreach file,$(HANDOFF_LANE_SKEW_RUN),$(eval $(call handoff_made,logs/lane_ske
 # LOGS
 $(eval $(call handoff_made,logs/tcal_part_phys.log,scripts/write_phys_netlist.tcl,log))
 $(eval $(call handoff_made,logs/tcal_top_phys.log,scripts/write_phys_netlist.tcl,log))
-$(eval $(call handoff_made,logs/tcal_top_tt_spef.log,scripts/extract_corner.tcl,log))
 
 # WRITTEN VIEWS
-HANDOFF_TOP_TYPICAL_LIBS := $(filter-out %_250407.lib.gz,$(foreach vt,LVT RVT,$(sort $(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*)))) \
-	$(TOP_SRAM_LIB) $(PART_VIEWS)/tcal_part_typical.lib
-
 $(HANDOFF)/part/tcal_part_phys.v: $(PART_STAMPS)/final.done scripts/write_phys_netlist.tcl
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	NETLIST_DB=$(PART_RESULTS)/6_final.odb NETLIST_OUT=$@ \
@@ -91,12 +87,6 @@ $(HANDOFF)/top/tcal_top_phys.v: $(TOP_STAMPS)/final.done scripts/write_phys_netl
 	NETLIST_DB=$(TOP_RESULTS)/6_final.odb NETLIST_OUT=$@ \
 	$(PNR_EXE) -exit scripts/write_phys_netlist.tcl > $(HANDOFF_LOGS)/tcal_top_phys.log 2>&1 \
 		|| (rm -f $@; tail -20 $(HANDOFF_LOGS)/tcal_top_phys.log; exit 1)
-
-$(HANDOFF)/top/tcal_top_tt.spef: $(TOP_STAMPS)/final.done $(PART_STAMPS)/abstract.done scripts/extract_corner.tcl
-	@mkdir -p $(@D) $(HANDOFF_LOGS)
-	CORNER_LIBS='$(HANDOFF_TOP_TYPICAL_LIBS)' EXTRACT_DB=$(TOP_RESULTS)/6_final.odb EXTRACT_SPEF=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
-	$(PNR_EXE) -exit -threads $(NUM_CORES) scripts/extract_corner.tcl > $(HANDOFF_LOGS)/tcal_top_tt_spef.log 2>&1 \
-		|| (rm -f $@; tail -20 $(HANDOFF_LOGS)/tcal_top_tt_spef.log; exit 1)
 
 $(HANDOFF)/phy/phy_pin_timing.txt: $(TOP_SDC) $(TOP_STAMPS)/final.done scripts/phy_pin_timing.py
 	@mkdir -p $(@D)
