@@ -43,3 +43,8 @@ slack_mux_5,top,working tree,6_final,-23.0,-143.6,-2.7,,,,sign-off slack check a
 slack_mux_6,top,824b964,6_final,-9.6,-63.8,-6.8,,,,sign-off slack check alone: moved within 30 ps and no repair after; ready paths met
 release_1,part,f72fe44,6_final,15.2,0.0,7.5,24,0,8262,release run: make signoff from a clean clone with --record; SIGNOFF PASS (27 passed); overflow is the global route's final report
 release_1,top,f72fe44,6_final,-9.6,-63.8,-27.0,19,0,7878,release run: SIGNOFF OPEN (28 passed; slack open under signoff/pending); clocks pass; flat timing and pair skew fail; overflow is the global route's final report
+slack_wires_1,top,working tree,6_final,-8.8,,-5.6,,,,sign-off slack check alone: ECO on the sign-off's extraction in both modes (runs/top_closure_3.rst layout 1)
+slack_wires_4,top,working tree,6_final,-3.6,,-5.1,,,,sign-off slack check alone: threshold swaps guarded by hold at FF (layout 4)
+slack_wires_8,top,working tree,6_final,-14.0,,4.2,,,,sign-off slack check alone: taps resized and measured again after routing; delay cells barred (layout 8)
+slack_wires_9,top,working tree,6_final,-2.0,,0.9,,,,sign-off slack check alone: decoder tap from the north trunk's middle; top rebuilt from placement (layout 9)
+slack_wires_13,top,aafbb32,6_final,-0.3,-0.4,1.6,,,,sign-off slack check alone: committed flow rebuilt from placement; shift hold at FF -24.5 (layout 13)
