@@ -195,17 +195,28 @@ strip and 125 um down from the root at the middle of the north edge, about
   for each hub on the low trunk's first-level node over it, three in each
   stream stage (controller inputs, outputs, the rest), one for each eye
   writer, and one for the packet decoder's port registers at their middle,
-  fed from the nearest north column. The tree builder makes a tree behind
-  each tap. Each tap is then lengthened by delay buffers (``BUFx4f``) until
-  the mean arrival of its registers equals the mean of the partition pins
-  plus the partition's own insertion, measured on global routes.
+  fed from the north trunk's middle node right above them. The tree builder
+  makes a tree behind each tap. Each tap is then lengthened by delay
+  buffers (``BUFx4f``) until the mean arrival of its registers equals the
+  mean of the partition pins plus the partition's own insertion, measured
+  on global routes.
 * A delay buffer drives the wire to the first level of its tree, so its
   delay is known only once it is placed: a ``BUFx2`` there gave about 60 ps
   at 155 ps of slew where 20 ps were expected. A tap more than 8 ps off its
   target therefore has its last delay buffer resized, among ``BUFx2`` to
   ``BUFx12f``, once on global routes and again in the ECO on extracted
-  wires. Resizing keeps the wires, so the timer's parasitics stay valid; a
-  buffer added on the routed database would not, and is not used.
+  wires (5 ps bound there), after which the ECO routes and extracts the
+  change and measures the taps again. Resizing keeps the wires, so the
+  timer's parasitics stay valid; a buffer added on the routed database would
+  not, and is not used. The ECO extracts as the sign-off does, with its cut
+  resistances, since the router's own extraction put the trunk's far end
+  up to 37 ps early at FF.
+* A tap's wire delay hardly falls at FF, while cells speed up by about a
+  third, so a tap balanced at SS behind a long wire comes late at FF. The
+  decoder's tap was 160 um from its column node and its registers came
+  35 ps after the port budgets' reference at FF, which closed its ports'
+  window. Fed from the node above it and lengthened by cells, it keeps
+  with the rest at both corners.
 
 The skew of a timed pair between a partition and a stream stage or hub is
 the hardest target. The two share only the port buffer, root mux and root
