@@ -300,8 +300,8 @@ Cases found during closure and release
 
 These cases came from the CI run, the closure runs on the top and the
 readings of the documents against the layout scripts that went with the
-hand-off. Runs are those of the top's closure record (``top_closure_2``)
-and the release run (``release_1``).
+hand-off. Runs are those of the top's closure records (``top_closure_2``
+and ``top_closure_3``) and the release run (``release_1``).
 
 .. list-table::
    :header-rows: 1
@@ -340,6 +340,42 @@ and the release run (``release_1``).
      - serious
      - The ECO moves them onto the mux inputs that come from input ports.
      - ``slack_mux_6``; ``release_1``, slack
+   * - The flow extracted the routed top in the router and the sign-off in
+       the open timer. Their RC networks differ on the long clock trunk
+       nets, where the partitions' scan clock pins came 37 ps earlier at FF
+       in the flow's timer, so its taps, hold repair and figures rested on
+       arrivals that the sign-off does not see.
+     - serious
+     - The ECO and the top's final reports extract as the sign-off does
+       (``flow/common/extract.tcl``), and the ECO measures the taps again
+       after sizing them. The partition's flat-timing SPEF is still the
+       router's, and is listed in the README.
+     - ``slack_wires_1``; ``top_closure_3``
+   * - On the routed top, setup repair was taken back whole on every
+       layout, and hold repair padded with ``HB1xp67`` and ``HB4xp67``,
+       which slow down 2.2 times from FF to SS, so the padding took setup
+       at SS on the same port paths.
+     - serious
+     - The ECO swaps near-critical cells to their LVT twins, which keeps
+       every wire, where hold at FF allows it, and sets the don't-use list
+       before its hold repair.
+     - ``slack_wires_4``, ``slack_wires_8``
+   * - A tap balanced at SS behind a long wire comes late at FF, since wire
+       delay hardly falls there. The decoder's registers came 35 ps after
+       the port budgets' reference at FF, and hold padding on its inputs
+       then broke setup at SS.
+     - serious
+     - The decoder's tap is fed from the north trunk's middle node above
+       it and lengthened by cells. The scan trunk to the partitions has the
+       same fault (shift hold at FF), which is open.
+     - ``slack_wires_9``, ``slack_wires_13``
+   * - The flow's final report, on the sign-off's wires, reads the
+       controller and packet outputs up to 13.6 ps short of setup at SS
+       where the sign-off finds them met.
+     - minor
+     - None yet: the cause was not found. The sign-off's figures are the
+       ones recorded.
+     - ``top_closure_3``
    * - The sign-off counts each SRAM at 7.2 mW, the 3 mW of the limits on
        top of the 4.2 mW of the SRAM's view, where the requirements count
        3 mW.
