@@ -65,8 +65,8 @@ in the band below it, and their trees lie inside the partition.
 The core clock's insertion target is 650 ps at SS from the port to every
 flop of both levels (Bryony-TCAL specification, sections Clocks and Core
 clock budget). Flat on both levels' extracted wires, ``make
-clock-tree-report`` on the release layout measured 589.5 ps with the late
-derate (run ``release_1``). The controller and packet
+clock-tree-report`` on the latest whole run's layout measured 602.4 ps with
+the late derate (run ``release_2``). The controller and packet
 budgets count from the mean clock arrival of the block's port registers, so
 the chip's tree must give the controllers and the packet source their edge
 at that time, not at the time of the edge at the ``clk_core`` port.
@@ -411,7 +411,10 @@ was built, so those files came from no committed tree.
    * - ``top/tcal_top.v``, ``top/tcal_top_phys.v``
      - final netlists, as for the partition
    * - ``top/tcal_top_ss.spef``, ``_tt.spef``, ``_ff.spef``
-     - the parasitics of the top's own nets
+     - the parasitics of the top's own nets, one extraction made as the
+       sign-off makes it (three copies, since the rules have no corners).
+       The partition's files come from the router's extraction, which reads
+       long clock nets faster than the sign-off's
    * - ``top/tcal_top.func.sdc``, ``top/tcal_top.shift.sdc``
      - the top's constraints, which set the port budgets above
    * - ``sram/fakeram_256x128.lef``, ``sram/fakeram_256x128.lib``
@@ -474,12 +477,13 @@ static IR drop. It does not cover:
   own checks take (Bryony-TCAL specification, section Verification plan),
 * the SRAMs beyond their abstract, timing view and model.
 
-The partition is signed off (SIGNOFF PASS in the release run ``release_1``,
-as in ``signoff_part_7``), and none of its items is open. The top is not
-signed off. In ``release_1``, on the layout of release commit ``f72fe44``, it
-ended SIGNOFF OPEN with 28 checks passed and slack open. The sign-off's list
-of open items (``signoff/pending``) holds these rows, with the figures of
-that run:
+The partition is signed off (SIGNOFF PASS in the release runs ``release_1``
+and ``release_2``), and none of its items is open. The top is not signed off.
+In ``release_2``, on the layout of commit ``e0a8516``, it ended SIGNOFF FAIL
+with 27 checks passed, slack open and one item of the clocks check failed,
+the packet decoder's port registers at FF, which has a row since. The
+sign-off's list of open items (``signoff/pending``) holds these rows, with the
+figures of that run:
 
 .. list-table::
    :header-rows: 1
@@ -487,34 +491,38 @@ that run:
    * - row
      - what is open
    * - ``top_final_slack``
-     - the flow's own report: ``clk_core`` setup at -12.7 ps at SS on 38
-       endpoints of the controller ports, and the write groups through the
-       partition's views
+     - the flow's own report: ``clk_core`` setup at -13.6 ps at SS on 109
+       controller and packet outputs, which the sign-off finds met, and the
+       write groups through the partition's views
    * - ``top_final_hold``
-     - the flow's own report: hold at -4.3 ps at FF on controller inputs,
-       in shift on the PHY ports, and the write groups through the views
+     - the flow's own report: functional hold met; in shift the PHY ports
+       at -5.9 ps at SS and -25.0 ps at FF, and the write groups through
+       the views
    * - ``clock_tree``
      - our clock-tree report: a timed pair between a partition and a stream
-       stage or hub reaches 160.6 ps against 120 ps at SS, while insertion
-       (589.5 ps) and global skew (59.8 ps) are met
+       stage, hub or the decoder reaches 177.5 ps at SS and 144.5 ps at FF
+       against 120 ps, while insertion (602.4 ps) and global skew (66.0 ps)
+       are met
    * - ``flat_timing``
-     - our flat timing of both levels: ``clk_core`` setup -12.7 ps at SS,
-       hold -4.3 ps at FF, shift hold -20.6 ps at SS and -5.1 ps at FF on
-       the PHY ports
+     - our flat timing of both levels: ``clk_core`` setup -13.6 ps at SS on
+       the same outputs, hold met; shift hold -4.9 ps at SS and -24.6 ps at
+       FF on the PHY ports
    * - ``tcal_top:slack:setup/func/SS``
-     - -9.6 ps on 27 endpoints, the controller's write data into the write
-       stages
-   * - ``tcal_top:slack:hold/func/*``
-     - -6.8 ps at FF on 21 endpoints, ``ctl3_rd_ready`` into read stage 3
-       the worst
+     - -0.3 ps on 2 register paths from the packet decoder into the register
+       block
    * - ``tcal_top:slack:output_setup/func/*``
      - the write groups through the partition's views, -4.8 ps at SS with
        TT and FF met, marked as a limit of the tool, with ``make lane-skew``
-       standing in (every lane in its window, ``runs/lane_skew_2.rst``)
+       standing in (every lane in its window, ``runs/lane_skew_3.rst``)
    * - ``tcal_top:slack:output_hold/func/*``
      - the same, -11.8 ps at SS and -1.7 ps at TT
    * - ``tcal_top:slack:*/shift/*``
-     - hold on the PHY read inputs, -27.0 ps at FF
+     - hold on the PHY read inputs, -24.5 ps at FF
+   * - ``tcal_top:clocks:port_skew/func/FF/*``
+     - the packet decoder's output registers 44.2 ps before the port
+       registers' mean at FF, against 33.3 ps
 
-The causes are in runs ``top_closure_1`` and ``top_closure_2``, and the
-release run's figures in ``runs/release_1.rst`` and the README.
+The chip's tree should therefore not count on the decoder's port registers
+lying within 30 ps of the others at FF. The causes are in runs
+``top_closure_1`` to ``top_closure_3``, and the latest whole run's figures in
+``runs/release_2.rst`` and the README.

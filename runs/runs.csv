@@ -48,3 +48,5 @@ slack_wires_4,top,working tree,6_final,-3.6,,-5.1,,,,sign-off slack check alone:
 slack_wires_8,top,working tree,6_final,-14.0,,4.2,,,,sign-off slack check alone: taps resized and measured again after routing; delay cells barred (layout 8)
 slack_wires_9,top,working tree,6_final,-2.0,,0.9,,,,sign-off slack check alone: decoder tap from the north trunk's middle; top rebuilt from placement (layout 9)
 slack_wires_13,top,aafbb32,6_final,-0.3,-0.4,1.6,,,,sign-off slack check alone: committed flow rebuilt from placement; shift hold at FF -24.5 (layout 13)
+release_2,part,e0a8516,6_final,15.2,0.0,7.5,,0,8262,release run: make signoff from a clean clone with --record; SIGNOFF PASS (27 passed)
+release_2,top,e0a8516,6_final,-0.3,-0.4,-24.5,,0,7808,release run: SIGNOFF FAIL (27 passed; clocks port_skew at FF 44.2 ps over 33.3; slack open under signoff/pending); functional hold met; hold figure is shift at FF
