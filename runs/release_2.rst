@@ -110,5 +110,7 @@ decoder's tap.
 The hand-off manifest and the lane skew summary name the commit ``e0a8516+dirty``, since
 ``--record`` had written ``runs/signoff.csv`` in the clone by then.
 
-Not run in this run: CI (run separately, see the README), ``make checks-test``, and the sign-off's
-``--release`` bars, which cannot pass while items are open.
+After the run, ``make checks-test`` on the same build saw every own check, the hand-off manifest and
+the PHY pin-timing table fail on its bad input, and ended with status 0 (74 s). Not run in this run:
+CI (run separately on commit ``8e6195f``, see the README) and the sign-off's ``--release`` bars,
+which cannot pass while items are open.
