@@ -50,3 +50,4 @@ slack_wires_9,top,working tree,6_final,-2.0,,0.9,,,,sign-off slack check alone: 
 slack_wires_13,top,aafbb32,6_final,-0.3,-0.4,1.6,,,,sign-off slack check alone: committed flow rebuilt from placement; shift hold at FF -24.5 (layout 13)
 release_2,part,e0a8516,6_final,15.2,0.0,7.5,,0,8262,release run: make signoff from a clean clone with --record; SIGNOFF PASS (27 passed)
 release_2,top,e0a8516,6_final,-0.3,-0.4,-24.5,,0,7808,release run: SIGNOFF FAIL (27 passed; clocks port_skew at FF 44.2 ps over 33.3; slack open under signoff/pending); functional hold met; hold figure is shift at FF
+slack_wires_14,top,working tree,6_final,-1.3,-5.0,-0.3,,,,sign-off slack and clocks checks alone: decoder tap from the nearer first-level north trunk node; port skew 30.2/23.6/30.4 ps passes; shift hold at FF -20.6 (runs/top_closure_3.rst layout 14)

@@ -138,10 +138,33 @@ write groups. The worst core paths of layout 13 at SS are two register paths out
 
     setup/func/SS: -0.000325 ns, u_decoder.packet[40]/QN to u_regs.rdata[13]/D; 2 of 23568 endpoints miss
 
+Port skew at FF
+---------------
+
+The whole run ``release_2`` on layout 13's flow then failed the clocks check, which the trials had
+not run: the decoder's output registers came 44.2 ps before the port registers' mean at FF, against
+33.3 ps (29.0 ps at TT, met at SS). Fed by a long chain of delay cells, the tap now leads at FF as it
+lagged behind its long wire before.
+
+A trial fed the decoder's tap from the nearer of the north trunk's first-level nodes
+(``clk_trunk_north_1_0_1`` or ``clk_trunk_north_1_4_1``, 161 um from the decoder), between the two
+sources tried, and was judged by the slack and clocks checks alone (layout 14, not committed)::
+
+    port_skew/func/SS/clk_core 0.03015 ns (at most 0.03333)
+    port_skew/func/TT/clk_core 0.023555 ns (at most 0.03333)
+    port_skew/func/FF/clk_core 0.030355 ns (at most 0.03333), u_decoder.pkt_out_data[11] at 0.3057, mean 0.336
+    setup/func/SS: -0.001309 ns, pkt_in_valid to u_decoder.packet[36]; 7 of 23568 endpoints miss
+    hold/func/FF: -0.000275 ns, ctl2_wr_data[105] to gen_stage[2].u_wr_stage.skid_data[105]; 1 of 23516 endpoints miss
+    hold/shift/FF: -0.020615 ns, phy5_rdata1[56] to u_part_5/phy_rdata1[56]; 2112 of 23552 endpoints miss
+
+Port skew passes at every corner there, with 2.9 ps in hand at FF, for 1 ps of setup and 0.3 ps of
+hold. It is the next whole run's candidate; the release flow keeps layout 13's tap.
+
 Open
 ----
 
-* Core setup at SS misses by 0.3 ps on those two paths.
+* Core setup at SS misses by 0.3 ps on those two paths, and port skew at FF by 10.9 ps
+  (``release_2``); layout 14 trades them for the misses listed above.
 * Shift hold at FF misses by 24.5 ps on the PHY read inputs (2,166 endpoints). The scan trunk is
   balanced at SS, and the partitions' registers come 25 to 38 ps after the top's at FF. The ECO's
   hold repair now times shift mode but leaves these inputs, whose only cell is the held port buffer.
