@@ -301,7 +301,7 @@ Cases found during closure and release
 These cases came from the CI run, the closure runs on the top and the
 readings of the documents against the layout scripts that went with the
 hand-off. Runs are those of the top's closure records (``top_closure_2``
-and ``top_closure_3``) and the release run (``release_1``).
+and ``top_closure_3``) and the release runs (``release_1``, ``release_2``).
 
 .. list-table::
    :header-rows: 1
@@ -366,9 +366,12 @@ and ``top_closure_3``) and the release run (``release_1``).
        then broke setup at SS.
      - serious
      - The decoder's tap is fed from the north trunk's middle node above
-       it and lengthened by cells. The scan trunk to the partitions has the
-       same fault (shift hold at FF), which is open.
-     - ``slack_wires_9``, ``slack_wires_13``
+       it and lengthened by cells. That overshot: in ``release_2`` its
+       registers led the port mean by 44.2 ps at FF, failing port skew; a
+       first-level node met both in a trial. The scan trunk to the
+       partitions has the first fault (shift hold at FF), which is open.
+     - ``slack_wires_9``, ``slack_wires_13``, ``release_2``,
+       ``slack_wires_14``
    * - The flow's final report, on the sign-off's wires, reads the
        controller and packet outputs up to 13.6 ps short of setup at SS
        where the sign-off finds them met.
