@@ -332,10 +332,12 @@ dict for {p points} $eye_taps {
 
 # The packet decoder's port registers stand under the middle of the north edge, beside stream stage 3,
 # whose input tap put them up to 60 ps after that stage's own registers. They have a tap of their own
-# at their middle, fed from the north trunk's middle node above them. Fed from the nearest column,
-# 160 um of wire came before the tap, and wire delay hardly falls at FF: with the tap on time at SS,
-# its registers came 35 ps after the reference register at FF, and their input ports' window closed.
-# From the middle node, the delay that post_cts.tcl adds is made of cells, which speed up with the rest.
+# at their middle, fed from the nearer of the north trunk's two first repeaters. Fed from the nearest
+# column, 160 um of wire came before the tap, and wire delay hardly falls at FF: with the tap on time
+# at SS, its registers came 35 ps after the reference register at FF, and their input ports' window
+# closed. Fed from the trunk's middle node, the chain of delay cells that made up the missing wire sped
+# up at FF by as much too many, and its output registers led the mean by 44 ps there. A first repeater
+# stands between the two: part of the delay is wire, part cells.
 set packet_points {}
 foreach pin $sinks {
   set name [string map {\\ {}} [[$pin getInst] getName]]
@@ -345,7 +347,15 @@ foreach pin $sinks {
 }
 set x [expr {round([tcl::mathop::+ {*}[lmap point $packet_points { lindex $point 0 }]] / double([llength $packet_points]))}]
 set y [expr {round([tcl::mathop::+ {*}[lmap point $packet_points { lindex $point 1 }]] / double([llength $packet_points]))}]
-set ::taps(packet) [::make_tap clk_packet $tap_master $x $y [$block findNet clk_trunk_north_middle_out]]
+set source ""
+foreach name {clk_trunk_north_1_0_1 clk_trunk_north_1_4_1} {
+  set node [$block findInst $name]
+  set distance [expr {abs([lindex [$node getLocation] 0] - $x)}]
+  if {$source eq "" || $distance < [lindex $source 1]} {
+    set source [list [[$node findITerm Y] getNet] $distance]
+  }
+}
+set ::taps(packet) [::make_tap clk_packet $tap_master $x $y [lindex $source 0]]
 
 # Each register hangs on its hub's, eye writer's or the decoder's tap, or else on the nearest tap.
 foreach pin $sinks {
@@ -394,7 +404,7 @@ foreach p $::plan::partitions {
 }
 utl::info FLW 957 [format "hubs: %d registers on clk_hub_w, %d on clk_hub_e" [llength [[$block findNet clk_hub_w] getITerms]] \
   [llength [[$block findNet clk_hub_e] getITerms]]]
-utl::info FLW 958 [format "decoder: %d port registers on clk_packet, from the north trunk's middle" \
+utl::info FLW 958 [format "decoder: %d port registers on clk_packet, from the north trunk's first repeater" \
   [expr {[llength [[$block findNet clk_packet] getITerms]] - 1}]]
 utl::info FLW 953 [format "Trunks of %d buffers at y = %.1f and %.1f um." [llength $::trunk_cells] \
   [expr {$low_y / double($dbu)}] [expr {$north_y / double($dbu)}]]
