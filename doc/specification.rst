@@ -195,7 +195,8 @@ strip and 125 um down from the root at the middle of the north edge, about
   for each hub on the low trunk's first-level node over it, three in each
   stream stage (controller inputs, outputs, the rest), one for each eye
   writer, and one for the packet decoder's port registers at their middle,
-  fed from the north trunk's middle node right above them. The tree builder
+  fed from the nearer of the north trunk's two first repeaters, 160 um from
+  the trunk's middle on either side. The tree builder
   makes a tree behind each tap. Each tap is then lengthened by delay
   buffers (``BUFx4f``) until the mean arrival of its registers equals the
   mean of the partition pins plus the partition's own insertion, measured
@@ -215,8 +216,12 @@ strip and 125 um down from the root at the middle of the north edge, about
   third, so a tap balanced at SS behind a long wire comes late at FF. The
   decoder's tap was 160 um from its column node and its registers came
   35 ps after the port budgets' reference at FF, which closed its ports'
-  window. Fed from the node above it and lengthened by cells, it keeps
-  with the rest at both corners.
+  window. Fed from the trunk's middle node instead and lengthened by ten
+  delay cells, it went the other way: its output registers led the port
+  registers' mean by 44.2 ps at FF against the 33.3 ps limit (run
+  ``release_2``). Fed from a first repeater, half its missing delay is
+  wire and half cells, and its port registers lay within 30.4 ps of the
+  mean at every corner in trial layout 14 (run ``top_closure_3``).
 
 The skew of a timed pair between a partition and a stream stage or hub is
 the hardest target. The two share only the port buffer, root mux and root
@@ -1052,6 +1057,30 @@ repeaters like the core's low trunk, 3 um above it and fed from the scan
 clock's port buffer, so that each partition shifts with the top's registers.
 Before that trunk the partitions' inputs missed shift hold by 465.6 ps (run
 ``signoff_top_1``).
+
+The two paths do not scale alike with the corner. A partition's registers sit
+behind about 560 um of trunk wire, whose delay hardly falls from SS to FF;
+the top's registers sit behind the taps' delay cells and the tree builder's
+buffers, which speed up by about a third. With the scan trunk alone, the
+PHY read inputs, which reach a partition through their port buffer and
+nothing else, met shift hold by 78.6 to 97.2 ps at SS but missed it by 9.0
+ps (outer partitions) to 24.5 ps (middle ones) at FF (run ``release_2``).
+Three ``BUFx4f`` on the root mux's scan input, beside the mux, therefore make
+the top's registers later in shift alone. Being cells, they add about 29 ps
+at FF and 46 ps at SS. The count is set by the window that the partitions'
+ports leave, measured on the release layout:
+
+* at least 24.5 ps at FF, plus margin, for the read inputs of the middle
+  partitions (the outer ones need 9.8 ps);
+* at most the hold margin of the paths out of the partitions, into the
+  top's registers and to the PHY outputs: 38.0 ps at SS (partition 6) and
+  46.9 ps at FF (partition 1) before the change.
+
+Two cells would leave the middle partitions short at FF; four would take
+the partitions' outputs to within about 4 ps of missing hold at SS. With
+three, trial layout 15 (run ``top_closure_4``) met shift hold on these
+paths by 4.6 ps or more at FF and 19.5 ps or more at SS. The cells change
+nothing in ``func``, where ``scan_mode`` holds the mux on ``clk_core``.
 
 Chain inputs. The top's own chains start on flops whose shift clock comes late
 against the mean arrival that the scan inputs count from, and they missed hold

@@ -77,6 +77,30 @@ $mux setLocation $mux_x $mux_y
 $mux setPlacementStatus PLACED
 set driver [$mux findITerm Y]
 
+# SHIFT DELAY
+# In shift the partitions' registers come after the top's at FF: their scan clock runs on long trunk
+# wires, which hardly speed up there, and the top's on cells, which do. A chain of buffers on the mux's
+# scan input, beside it, makes the top's registers later in shift alone, by cells that scale with the
+# top's own tree (the count is derived in the specification, section "Scan", under "Shift clock").
+set shift_delay_master [[ord::get_db] findMaster $::env(TOP_SHIFT_DELAY_CELL)]
+set net [dict get $pins A2]
+set ::shift_delay_cells {}
+for {set step 1} {$step <= $::env(TOP_SHIFT_DELAY_COUNT)} {incr step} {
+  set inst [odb::dbInst_create $block $shift_delay_master clk_shift_delay_$step]
+  [$inst findITerm A] connect $net
+  set net [odb::dbNet_create $block clk_shift_delay_${step}_out]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {$mux_x - $step * [$shift_delay_master getWidth]}] $mux_y
+  $inst setPlacementStatus PLACED
+  lappend ::shift_delay_cells $inst
+}
+if {[llength $::shift_delay_cells]} {
+  [$mux findITerm A2] disconnect
+  [$mux findITerm A2] connect $net
+}
+utl::info FLW 973 "[llength $::shift_delay_cells] $::env(TOP_SHIFT_DELAY_CELL) on the root mux's scan input."
+
 # GEOMETRY
 # The low trunk runs in the band between the partitions' north edge and the SRAMs, where the keep-out
 # does not reach, and ends on the partitions' clock pins. The north trunk runs in the band above the
@@ -437,6 +461,10 @@ foreach net $::trunk_nets {
 global_connect
 foreach inst $::trunk_cells {
   set_dont_touch [get_cells [$inst getName]]
+}
+foreach inst $::shift_delay_cells {
+  set_dont_touch [get_cells [$inst getName]]
+  set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
 }
 # The reset trunk's last nets reach stages above the SRAM row, so repair may buffer them (362 ps of
 # slew at a reset stage when they were held).

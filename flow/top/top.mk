@@ -32,6 +32,10 @@ TOP_SYNTH_DONT_USE := $(TOP_DONT_USE) SDF*
 TOP_ECO_HOLD_MARGIN ?= 5
 TOP_ECO_SETUP_MARGIN ?= 20
 TOP_ECO_SWAP_HOLD_GUARD ?= 10
+# Buffers on the root mux's scan input, which make the top's registers later in shift alone
+# (pre_cts.tcl; the count is derived in the specification)
+TOP_SHIFT_DELAY_CELL ?= BUFx4f_ASAP7_75t_L
+TOP_SHIFT_DELAY_COUNT ?= 3
 
 # EXTRACTION
 # The ECO and the final reports extract as the sign-off does, in the open timer, from the same LEFs.
@@ -54,6 +58,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(TOP_DONT_USE)' SYNTH_NETLIST_FILES=$(TOP_NETLIST) \
 	TOP_PART_LEF=$(TOP_PART_LEF) TOP_PART_GDS=$(TOP_PART_GDS) TOP_PART_SLOW_LIB=$(TOP_PART_SLOW_LIB) TOP_PART_FAST_LIB=$(TOP_PART_FAST_LIB) \
 	TOP_PART_CORE_INSERTION=$(TOP_PART_CORE_INSERTION) \
+	TOP_SHIFT_DELAY_CELL=$(TOP_SHIFT_DELAY_CELL) TOP_SHIFT_DELAY_COUNT=$(TOP_SHIFT_DELAY_COUNT) \
 	$(TOP_FLOW_OVERRIDES) \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
@@ -71,7 +76,7 @@ $(eval $(call top_stage_hash,floorplan,$(TOP_STAMPS)/synth.sha $(TOP_PART_LEF) $
 	flow/top/plan.tcl flow/top/die.tcl flow/top/floorplan.tcl flow/top/port_buffers.tcl flow/top/pdn.tcl flow/common/scan_swap.tcl flow/top/repair_scope.sdc,$(TOP_DONT_USE) $(TOP_FLOW_OVERRIDES)))
 $(eval $(call top_stage_hash,place,$(TOP_STAMPS)/floorplan.sha flow/top/report_placed.tcl flow/top/stitch.tcl \
 	flow/common/scan_stitch.tcl flow/top/scan_enable.tcl flow/top/cells.tcl $(TOP_SHIFT_SDC)))
-$(eval $(call top_stage_hash,cts,$(TOP_STAMPS)/place.sha flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/top/taps.tcl flow/common/post_cts.tcl,$(PNR_TOP_CTS_ARGS) $(TOP_PART_CORE_INSERTION)))
+$(eval $(call top_stage_hash,cts,$(TOP_STAMPS)/place.sha flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/top/taps.tcl flow/common/post_cts.tcl,$(PNR_TOP_CTS_ARGS) $(TOP_PART_CORE_INSERTION) $(TOP_SHIFT_DELAY_CELL) $(TOP_SHIFT_DELAY_COUNT)))
 $(eval $(call top_stage_hash,route,$(TOP_STAMPS)/cts.sha))
 $(eval $(call top_stage_hash,eco,$(TOP_STAMPS)/route.sha flow/top/eco.tcl flow/top/taps.tcl flow/top/cells.tcl \
 	flow/common/extract.tcl $(TOP_SHIFT_SDC),$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_SWAP_HOLD_GUARD) $(TOP_PART_CORE_INSERTION)))
