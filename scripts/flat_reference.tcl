@@ -32,3 +32,7 @@ proc at_mean_arrival {clock} {
         $clock [get_full_name [lindex $nearest 0]] [lindex $nearest 1] [llength $arrivals] $mean]
     return [list -clock $clock -reference_pin [lindex $nearest 0]]
 }
+
+# The router's timer reads a budget's reference pin otherwise than the sign-off's does; the budgets
+# are set as the sign-off counts them (flow/common/reference_budgets.tcl).
+source [file join [file dirname [info script]] .. flow common reference_budgets.tcl]

@@ -28,6 +28,10 @@ if {[string match 6_* $::env(STAGE)]} {
 if {$::env(STAGE) ne "3_place"} {
   set ::clock_tree_built 1
 }
+# On the extracted final layout the budgets on reference pins are set as the sign-off counts them.
+if {[string match 6_* $::env(STAGE)]} {
+  source $::env(TOP_ROOT)/flow/common/reference_budgets.tcl
+}
 read_sdc $::env(STAGE_SDC)
 if {$::env(STAGE) ne "3_place"} {
   set_wire_rc -clock -layer M5
