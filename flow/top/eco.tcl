@@ -16,6 +16,11 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # FF, against 1.6 for a buffer, so hold padding made of them took the setup margin of the same port
 # paths at SS (the packet decoder's inputs missed by 26 ps).
 set_dont_use $::env(ECO_DONT_USE)
+# The RVT buffers are barred here too: at SS they are about 2.3 times as slow as at FF, the LVT
+# ones about 1.8 times. On the controller inputs into write stages 2 and 3, whose capture registers
+# come 64 ps after the budgets' reference at FF and 63 ps before it at SS, RVT padding for hold at FF
+# took 237 ps at SS for 68 ps at FF, and setup missed by 9.8 ps.
+set_dont_use [get_lib_cells -quiet */BUF*_ASAP7_75t_R]
 
 # EXTRACTED WIRES
 # The router's own extraction put the resistive trunk nets up to 37 ps early at FF against the
@@ -147,6 +152,14 @@ foreach tap $::tap_nets {
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
+# The port budgets count from the register nearest the clock's mean arrival, chosen when the
+# constraints are read. That was before the taps moved: the controller inputs into write stage 3 then
+# read under 30 ps of setup at SS where the final layout reads 42 ps, and their hold as much better,
+# so the last hold ends below were left as held by setup. The constraints are read again on the taps
+# as they now stand, as the sign-off reads them on the final layout.
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+
 # SHIFT MODE
 # Repair sees both modes at both corners. The taps are judged in the functional mode alone, since
 # a property such as a pin's arrival takes the latest scene of every mode.
@@ -155,6 +168,13 @@ define_scene shift_slow -mode shift -liberty $::env(ECO_SLOW_LIBS) -spef 5_4_eco
 define_scene shift_fast -mode shift -liberty $::env(ECO_FAST_LIBS) -spef 5_4_eco_sizes
 read_sdc -mode shift $::env(ECO_SHIFT_SDC)
 set_propagated_clock [all_clocks]
+# An output's budget counts from a reference register's clock pin. The router's timer takes that pin's
+# late arrival for the hold check and its early one for setup, the sign-off's timer the reverse, so the
+# router reads every output about the derates on that clock path (some 80 ps at SS in shift) short of
+# the sign-off. In shift the outputs met hold by 19.5 ps or more at the sign-off, while here their
+# phantom misses held hold repair at -58.8 ps and left real misses on the controller inputs open. The
+# repair therefore leaves outputs alone in shift; this session only, not the constraints.
+set_false_path -hold -to [all_outputs]
 set_mode func
 ::eco_report "after the clock taps"
 
@@ -191,17 +211,18 @@ proc ::lvt_twin {cell} {
   }
   return [lindex [get_lib_cells -quiet */$twin] 0]
 }
+proc ::threshold_swaps {margin} {
 set swapped 0
 for {set round 0} {$round < 6} {incr round} {
   set paths [find_timing_paths -scene slow -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
-    -slack_max $::env(ECO_SETUP_MARGIN)]
+    -slack_max $margin]
   set changed 0
   foreach path $paths {
     set end [get_property $path endpoint]
+    # Where the end has less hold than the guard at FF, only buffers swap: the LVT twin of a padding
+    # buffer gives back more at SS than it takes at FF, and hold repair pads again with LVT buffers.
     set early [find_timing_paths -scene fast -path_delay min -to $end -sort_by_slack]
-    if {[llength $early] && [get_property [lindex $early 0] slack] < $::env(ECO_SWAP_HOLD_GUARD)} {
-      continue
-    }
+    set buffers_only [expr {[llength $early] && [get_property [lindex $early 0] slack] < $::env(ECO_SWAP_HOLD_GUARD)}]
     foreach ref [get_property $path points] {
       set pin [get_property $ref pin]
       if {[get_property $pin direction] ne "output"} {
@@ -209,6 +230,9 @@ for {set round 0} {$round < 6} {incr round} {
       }
       set cell [get_cells -quiet -of_objects $pin]
       if {$cell eq "" || [get_full_name $cell] in $::port_buffer_names} {
+        continue
+      }
+      if {$buffers_only && ![string match BUF* [get_property $cell ref_name]]} {
         continue
       }
       set twin [::lvt_twin $cell]
@@ -223,10 +247,16 @@ for {set round 0} {$round < 6} {incr round} {
     break
   }
 }
+return $swapped
+}
+set swapped [::threshold_swaps $::env(ECO_SETUP_MARGIN)]
 utl::info FLW 968 "$swapped cells on paths within $::env(ECO_SETUP_MARGIN) ps of missing setup at SS took LVT."
 ::eco_report "after the threshold swaps"
 
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+# Hold repair keeps ECO_SETUP_KEEP ps of setup in hand: the controller inputs into write stages 2 and
+# 3 have a narrow window (hold short at FF, about 27 ps of setup at SS), and padded to the hold margin
+# they missed setup at SS by 8.9 ps once routed.
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_KEEP) -verbose
 
 # HOLD CELLS AHEAD OF A STAGE'S INPUT MUX
 # A write stage's output register takes either the controller's data or the partition's ready through
@@ -279,6 +309,52 @@ foreach path [find_timing_paths -corner slow -path_delay max -group_path_count 5
 }
 utl::info FLW 967 "$moved hold cells moved ahead of the input muxes of registers near or short of setup."
 
+# LAST HOLD ENDS
+# Hold repair leaves some ends short of the margin (RSZ-0064): on the release layout, the controller
+# inputs into write stages 2 and 3 stayed at -8.2 ps in shift at FF with 41 ps of setup to spare at
+# SS. Each register input still under the margin at FF in either mode takes a delay buffer right at
+# the pin, up to three, where its setup at SS keeps ECO_MEND_SETUP_GUARD ps. Inputs of the partitions
+# and SRAMs are left alone: a PHY read input padded for shift would shift its functional window.
+# This runs after the repair and again on the routed and extracted result, since the last routing
+# moved some of these ends by several ps.
+proc ::mend_hold {label} {
+  set mended 0
+  for {set round 0} {$round < 3} {incr round} {
+    set ends [dict create]
+    foreach scene {fast shift_fast} {
+      foreach path [find_timing_paths -scene $scene -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $::env(ECO_HOLD_MARGIN)] {
+        set pin [get_property $path endpoint]
+        if {[get_property $pin direction] ne "input" || [get_property [get_cells -of_objects $pin] is_macro]} {
+          continue
+        }
+        dict set ends [get_full_name $pin] $pin
+      }
+    }
+    set changed 0
+    set guarded 0
+    dict for {name pin} $ends {
+      set setup [find_timing_paths -scene slow -path_delay max -to $pin -sort_by_slack]
+      if {[llength $setup] && [get_property [lindex $setup 0] slack] < $::env(ECO_MEND_SETUP_GUARD)} {
+        incr guarded
+        continue
+      }
+      lassign [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] getLocation] x y
+      insert_buffer -load_pins [list $pin] -buffer_cell $::env(ECO_MEND_CELL) \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      incr changed
+    }
+    incr mended $changed
+    utl::info FLW 975 "$label, round [expr {$round + 1}]: [dict size $ends] register inputs under the margin, $changed buffered, $guarded held by setup."
+    if {!$changed} {
+      break
+    }
+  }
+  utl::info FLW 974 "$label: $mended delay buffers put at register inputs short of hold."
+  return $mended
+}
+::mend_hold "after the repair"
+
 # PORT BUFFERS
 # Any input port still without its buffer gets one at its pin.
 foreach inst $port_buffers {
@@ -307,6 +383,21 @@ utl::info FLW 963 "$restored input ports given back their buffer."
 filler_placement $::env(FILL_CELLS)
 global_connect
 
+::eco_extract 5_4_eco_routed
+remove_fillers
+::eco_begin
+# Hold repair and the buffers above take setup from paths that had more than the swaps' margin
+# before them: the controller input into write stage 3's out_data[116] ended 0.05 ps short at SS.
+# Paths within ECO_LATE_SWAP_MARGIN ps of setup on the routed result swap again, with the same rule.
+set swapped [::threshold_swaps $::env(ECO_LATE_SWAP_MARGIN)]
+utl::info FLW 968 "on the routed ECO: $swapped cells on paths within $::env(ECO_LATE_SWAP_MARGIN) ps of missing setup at SS took LVT."
+if {[::mend_hold "on the routed ECO"] || $swapped} {
+  ::eco_route 5_4_eco_mend
+} else {
+  global_route -end_incremental
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
 write_db $results/5_route.odb
 ::eco_extract 5_4_eco_after
 ::eco_report "after the ECO"

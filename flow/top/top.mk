@@ -29,9 +29,13 @@ TOP_MACRO_SLOW_LIBS := $(TOP_SRAM_LIB) $(TOP_PART_SLOW_LIB)
 TOP_MACRO_FAST_LIBS := $(TOP_SRAM_LIB) $(TOP_PART_FAST_LIB)
 TOP_DONT_USE := $(PART_DONT_USE)
 TOP_SYNTH_DONT_USE := $(TOP_DONT_USE) SDF*
-TOP_ECO_HOLD_MARGIN ?= 5
+TOP_ECO_HOLD_MARGIN ?= 8
 TOP_ECO_SETUP_MARGIN ?= 20
 TOP_ECO_SWAP_HOLD_GUARD ?= 10
+TOP_ECO_MEND_SETUP_GUARD ?= 30
+TOP_ECO_SETUP_KEEP ?= 10
+TOP_ECO_LATE_SWAP_MARGIN ?= 5
+TOP_ECO_MEND_CELL ?= BUFx2_ASAP7_75t_L
 # Buffers on the root mux's scan input, which make the top's registers later in shift alone
 # (pre_cts.tcl; the count is derived in the specification)
 TOP_SHIFT_DELAY_CELL ?= BUFx4f_ASAP7_75t_L
@@ -79,7 +83,7 @@ $(eval $(call top_stage_hash,place,$(TOP_STAMPS)/floorplan.sha flow/top/report_p
 $(eval $(call top_stage_hash,cts,$(TOP_STAMPS)/place.sha flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/top/taps.tcl flow/common/post_cts.tcl,$(PNR_TOP_CTS_ARGS) $(TOP_PART_CORE_INSERTION) $(TOP_SHIFT_DELAY_CELL) $(TOP_SHIFT_DELAY_COUNT)))
 $(eval $(call top_stage_hash,route,$(TOP_STAMPS)/cts.sha))
 $(eval $(call top_stage_hash,eco,$(TOP_STAMPS)/route.sha flow/top/eco.tcl flow/top/taps.tcl flow/top/cells.tcl \
-	flow/common/extract.tcl $(TOP_SHIFT_SDC),$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_SWAP_HOLD_GUARD) $(TOP_PART_CORE_INSERTION)))
+	flow/common/extract.tcl $(TOP_SHIFT_SDC),$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_SWAP_HOLD_GUARD) $(TOP_ECO_MEND_SETUP_GUARD) $(TOP_ECO_MEND_CELL) $(TOP_ECO_SETUP_KEEP) $(TOP_ECO_LATE_SWAP_MARGIN) $(TOP_PART_CORE_INSERTION)))
 $(eval $(call top_stage_hash,final,$(TOP_STAMPS)/eco.sha flow/top/final_report.tcl $(TOP_PART_GDS)))
 
 # top_report stage,mode,sdc[,fast]: timing by clock at SS, or at FF, and in the functional mode at SS a
@@ -160,6 +164,7 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sha | $(TOP_STAMPS)/route.done
 	RESULTS_DIR=$(TOP_RESULTS) REPORTS_DIR=$(TOP_REPORTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	ECO_SLOW_LIBS='$(TOP_SLOW_LIBS) $(TOP_MACRO_SLOW_LIBS)' ECO_FAST_LIBS='$(TOP_FAST_LIBS) $(TOP_MACRO_FAST_LIBS)' \
 	ECO_SDC=$(TOP_RESULTS)/1_2_yosys.sdc ECO_SHIFT_SDC=$(abspath $(TOP_SHIFT_SDC)) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_SWAP_HOLD_GUARD=$(TOP_ECO_SWAP_HOLD_GUARD) \
+	ECO_MEND_SETUP_GUARD=$(TOP_ECO_MEND_SETUP_GUARD) ECO_MEND_CELL=$(TOP_ECO_MEND_CELL) ECO_SETUP_KEEP=$(TOP_ECO_SETUP_KEEP) ECO_LATE_SWAP_MARGIN=$(TOP_ECO_LATE_SWAP_MARGIN) \
 	FILL_CELLS='$(TOP_FILL_CELLS)' ECO_DONT_USE='$(TOP_DONT_USE)' NUM_CORES=$(NUM_CORES) TOP_ROOT=$(abspath .) $(TOP_EXTRACT) \
 	TOP_FLOW_DIR=$(abspath flow/top) TOP_PART_CORE_INSERTION=$(TOP_PART_CORE_INSERTION) \
 	$(PNR_EXE) -exit -threads $(NUM_CORES) flow/top/eco.tcl > $(TOP_LOGS)/5_4_eco.log 2>&1 \
