@@ -53,3 +53,5 @@ release_2,top,e0a8516,6_final,-0.3,-0.4,-24.5,,0,7808,release run: SIGNOFF FAIL 
 slack_wires_14,top,working tree,6_final,-1.3,-5.0,-0.3,,,,sign-off slack and clocks checks alone: decoder tap from the nearer first-level north trunk node; port skew 30.2/23.6/30.4 ps passes; shift hold at FF -20.6 (runs/top_closure_3.rst layout 14)
 slack_shift_15,top,working tree,6_final,,,-7.8,,,,sign-off slack check alone: three buffers on the root mux's scan input; core setup at SS met; PHY read inputs meet shift hold (4.6 ps at FF); hold figure is shift at FF on controller inputs into write stages 2 and 3 (top_closure_4 layout 15)
 slack_eco_23,top,working tree,6_final,,,-0.09,,,,sign-off slack check alone: the committed ECO (budgets re-read after taps; LVT padding; last hold ends mended); core setup at SS and functional hold met; hold figure is shift at FF on 2 endpoints (top_closure_4 layout 23)
+release_3,part,fb06cb2,6_final,15.2,0.0,7.5,,0,8262,release run: make signoff from a clean clone with --record; SIGNOFF PASS (27 passed)
+release_3,top,fb06cb2,6_final,,,-0.09,,0,7947,release run: SIGNOFF OPEN (28 passed; slack open under signoff/pending only); core setup at SS and functional hold met; hold figure is shift at FF on 2 endpoints; flat timing passes
