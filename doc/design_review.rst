@@ -301,7 +301,7 @@ Cases found during closure and release
 These cases came from the CI run, the closure runs on the top and the
 readings of the documents against the layout scripts that went with the
 hand-off. Runs are those of the top's closure records (``top_closure_2``
-and ``top_closure_3``) and the release runs (``release_1``, ``release_2``).
+to ``top_closure_4``) and the release runs (``release_1`` to ``release_3``).
 
 .. list-table::
    :header-rows: 1
@@ -367,18 +367,45 @@ and ``top_closure_3``) and the release runs (``release_1``, ``release_2``).
      - serious
      - The decoder's tap is fed from the north trunk's middle node above
        it and lengthened by cells. That overshot: in ``release_2`` its
-       registers led the port mean by 44.2 ps at FF, failing port skew; a
-       first-level node met both in a trial. The scan trunk to the
-       partitions has the first fault (shift hold at FF), which is open.
+       registers led the port mean by 44.2 ps at FF, failing port skew. It
+       is now fed from the nearer first repeater of the north trunk, half
+       wire and half cells. The scan trunk to the partitions had the first
+       fault (shift hold at FF): see the next case.
      - ``slack_wires_9``, ``slack_wires_13``, ``release_2``,
-       ``slack_wires_14``
+       ``top_closure_4`` (layout 14)
+   * - In shift the partitions' registers sit behind about 560 um of scan
+       trunk wire and the top's behind cells, so the PHY read inputs met
+       shift hold by 78.6 ps at SS and missed it by 24.5 ps at FF.
+     - serious
+     - Three ``BUFx4f`` on the root mux's scan input make the top's
+       registers later in shift alone, by about 29 ps at FF and 46 ps at
+       SS, inside the window that the partitions' inputs and outputs leave
+       (specification, section Scan).
+     - ``top_closure_4`` (layout 15)
    * - The flow's final report, on the sign-off's wires, reads the
        controller and packet outputs up to 13.6 ps short of setup at SS
-       where the sign-off finds them met.
-     - minor
-     - None yet: the cause was not found. The sign-off's figures are the
-       ones recorded.
-     - ``top_closure_3``
+       where the sign-off finds them met. The router's timer reads a
+       budget's reference pin like a capture clock (early arrival for
+       setup, late for hold), the sign-off's timer the reverse; in the ECO
+       that held hold repair in shift at -58.8 ps on outputs it cannot
+       change.
+     - serious
+     - Flat timing and the final reports write the reference register's
+       arrival into each budget as the sign-off counts it
+       (``flow/common/reference_budgets.tcl``); the ECO leaves outputs out
+       of hold repair in shift.
+     - ``top_closure_3``, ``top_closure_4`` (layouts 16 to 19)
+   * - The ECO read the constraints before resizing the taps, so the port
+       budgets' reference register was no longer at the mean. It read the
+       controller inputs into write stages 2 and 3 short of setup, left
+       their hold misses at FF open (-5.7 ps in shift) and padded other
+       inputs with RVT buffers, which are 2.3 times as slow at SS as at FF.
+     - serious
+     - The ECO reads the constraints again once the taps are set, bars RVT
+       buffers in its repairs, keeps 10 ps of setup in hand in hold
+       repair, and buffers register inputs left under the hold margin,
+       before and after its last routing.
+     - ``top_closure_4`` (layouts 17 to 22)
    * - The sign-off counts each SRAM at 7.2 mW, the 3 mW of the limits on
        top of the 4.2 mW of the SRAM's view, where the requirements count
        3 mW.

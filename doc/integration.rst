@@ -58,15 +58,19 @@ the middle of the partition's north edge. The north trunk runs above the
 SRAMs and ends in the stream stages, which hold most of the top's registers,
 so their clock neither crosses the SRAM row nor runs round the keep-out. The
 partitions' ``scan_clk`` pins sit beside their ``clk_core`` pins and have a
-low trunk of their own from the scan clock's port buffer. The TSV clock and
+low trunk of their own from the scan clock's port buffer. Three ``BUFx4f``
+between that port buffer and the root mux make the top's registers later in
+shift alone, by about 29 ps at FF and 46 ps at SS, so that they shift with
+the partitions' registers at both corners (Bryony-TCAL specification, section
+Scan). The TSV clock and
 strobes of partition p reach only partition p, each through one port buffer
 in the band below it, and their trees lie inside the partition.
 
 The core clock's insertion target is 650 ps at SS from the port to every
 flop of both levels (Bryony-TCAL specification, sections Clocks and Core
 clock budget). Flat on both levels' extracted wires, ``make
-clock-tree-report`` on the latest whole run's layout measured 602.4 ps with
-the late derate (run ``release_2``). The controller and packet
+clock-tree-report`` on the latest whole run's layout measured 603.4 ps with
+the late derate (run ``release_3``). The controller and packet
 budgets count from the mean clock arrival of the block's port registers, so
 the chip's tree must give the controllers and the packet source their edge
 at that time, not at the time of the edge at the ``clk_core`` port.
@@ -478,12 +482,11 @@ static IR drop. It does not cover:
 * the SRAMs beyond their abstract, timing view and model.
 
 The partition is signed off (SIGNOFF PASS in the release runs ``release_1``
-and ``release_2``), and none of its items is open. The top is not signed off.
-In ``release_2``, on the layout of commit ``e0a8516``, it ended SIGNOFF FAIL
-with 27 checks passed, slack open and one item of the clocks check failed,
-the packet decoder's port registers at FF, which has a row since. The
-sign-off's list of open items (``signoff/pending``) holds these rows, with the
-figures of that run:
+to ``release_3``), and none of its items is open. The top is not signed off.
+In ``release_3``, on the layout of commit ``fb06cb2``, it ended SIGNOFF OPEN
+with 28 checks passed and slack open, every failing item under a row of the
+sign-off's list of open items (``signoff/pending``). The list holds these
+rows, with the figures of that run:
 
 .. list-table::
    :header-rows: 1
@@ -491,38 +494,28 @@ figures of that run:
    * - row
      - what is open
    * - ``top_final_slack``
-     - the flow's own report: ``clk_core`` setup at -13.6 ps at SS on 109
-       controller and packet outputs, which the sign-off finds met, and the
-       write groups through the partition's views
+     - the flow's own report: ``clk_core`` setup met at SS; the write groups
+       through the partition's views
    * - ``top_final_hold``
-     - the flow's own report: functional hold met; in shift the PHY ports
-       at -5.9 ps at SS and -25.0 ps at FF, and the write groups through
-       the views
+     - the flow's own report: functional hold met at every corner; in shift
+       the two controller inputs below; the write groups through the views
    * - ``clock_tree``
      - our clock-tree report: a timed pair between a partition and a stream
-       stage, hub or the decoder reaches 177.5 ps at SS and 144.5 ps at FF
-       against 120 ps, while insertion (602.4 ps) and global skew (66.0 ps)
+       stage, hub or the decoder reaches 179.8 ps at SS and 137.3 ps at FF
+       against 120 ps, while insertion (603.4 ps) and global skew (68.8 ps)
        are met
-   * - ``flat_timing``
-     - our flat timing of both levels: ``clk_core`` setup -13.6 ps at SS on
-       the same outputs, hold met; shift hold -4.9 ps at SS and -24.6 ps at
-       FF on the PHY ports
-   * - ``tcal_top:slack:setup/func/SS``
-     - -0.3 ps on 2 register paths from the packet decoder into the register
-       block
    * - ``tcal_top:slack:output_setup/func/*``
      - the write groups through the partition's views, -4.8 ps at SS with
        TT and FF met, marked as a limit of the tool, with ``make lane-skew``
-       standing in (every lane in its window, ``runs/lane_skew_3.rst``)
+       standing in (every lane in its window, ``runs/lane_skew_4.rst``)
    * - ``tcal_top:slack:output_hold/func/*``
      - the same, -11.8 ps at SS and -1.7 ps at TT
-   * - ``tcal_top:slack:*/shift/*``
-     - hold on the PHY read inputs, -24.5 ps at FF
-   * - ``tcal_top:clocks:port_skew/func/FF/*``
-     - the packet decoder's output registers 44.2 ps before the port
-       registers' mean at FF, against 33.3 ps
+   * - ``tcal_top:slack:hold/shift/FF``
+     - -0.09 ps on two controller inputs into write stage 3, whose capture
+       registers come about 64 ps after the budgets' reference at FF and
+       63 ps before it at SS
 
-The chip's tree should therefore not count on the decoder's port registers
-lying within 30 ps of the others at FF. The causes are in runs
-``top_closure_1`` to ``top_closure_3``, and the latest whole run's figures in
-``runs/release_2.rst`` and the README.
+A tester driving ``ctl3_wr_data`` in shift should hold it for a few ps past
+the edge at the top's mean arrival. The causes are in runs ``top_closure_1``
+to ``top_closure_4``, and the latest whole run's figures in
+``runs/release_3.rst`` and the README.
