@@ -115,5 +115,7 @@ partitions closer to hold at SS, and from the ECO's larger hold margin (8 ps aga
 The hand-off manifest and the lane skew summary name the commit ``fb06cb2+dirty``, since
 ``--record`` had written ``runs/signoff.csv`` in the clone by then.
 
-Not run in this run: ``make checks-test`` and CI (run separately, see the README), and the sign-off's
-``--release`` bars, which cannot pass while items are open.
+After the run, ``make checks-test`` on the same build saw every own check, the hand-off manifest and
+the PHY pin-timing table fail on its bad input, and ended with status 0 (99 s). Not run in this run:
+CI (run separately, see the README) and the sign-off's ``--release`` bars, which cannot pass while
+items are open.
