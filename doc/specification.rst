@@ -1108,7 +1108,10 @@ data ports           the same for ``ctl``, ``pkt``, the PHY data and command
 The resets are held inactive while shifting but still reach the synchronizers
 asynchronously, so they keep their functional bounds. The partition's own
 shift constraints bound them by the scan period. Run ``signoff_top_2`` met
-shift hold at SS and missed it by 25.2 ps at FF on the PHY read inputs.
+shift hold at SS and missed it by 25.2 ps at FF on the PHY read inputs. With
+the three buffers on the root mux's scan input, run ``release_3`` met it on
+those inputs at every corner and missed it by 0.09 ps at FF on two
+controller inputs into write stage 3 (shift clock above).
 
 Verification plan
 -----------------
