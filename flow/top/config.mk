@@ -72,7 +72,10 @@ export TNS_END_PERCENT = 100
 # CLOCK TREE
 # One tree behind the root clock mux feeds the registers and the partitions' clock pins, which are
 # sinks with the insertion that their views give. PNR_TOP_CTS_ARGS holds the router's own options.
-export CTS_ARGS = $(PNR_TOP_CTS_ARGS)
+# The trees behind the taps take low-threshold buffers, as the trunks and delay buffers do: left to
+# choose, the builder took regular-threshold ones, which slow down at SS more than the rest of the
+# path, so that taps balanced at SS came 12 to 51 ps ahead of the partitions' registers at FF.
+export CTS_ARGS = $(PNR_TOP_CTS_ARGS) -buf_list {$(TOP_CTS_BUFFERS)}
 
 # Port budgets follow the tree, so the constraints are read again before repair, with the repair
 # scope that the floorplan step appended.

@@ -123,7 +123,31 @@ proc ::tap_round {name} {
   set_timing_derate -early 1.0
   set_timing_derate -late 1.0
 }
+# A tap further ahead of its target than a resize can make up first takes delay buffers, one for each
+# ECO_TAP_STEP ps, routed and extracted before the sizes are chosen. On release_3 the taps came 10 to 47
+# ps ahead of the target on extracted wires, where the global routes behind their lengthening had
+# them on it, and the resize alone left clk_north_4 38 ps early.
 set target [::target_arrival]
+set added 0
+foreach tap $::tap_nets {
+  if {![llength [::tap_registers [get_nets $tap]]]} {
+    continue
+  }
+  set error [expr {[::tap_arrival $tap] - $target}]
+  if {$error < -$::env(ECO_TAP_ADD)} {
+    set count [expr {max(1, int(round(-$error / double($::env(ECO_TAP_STEP)))))}]
+    for {set step 0} {$step < $count} {incr step} {
+      ::lengthen_tap $tap
+    }
+    incr added $count
+    utl::info FLW 976 [format "%s: %+.1f ps, %d delay buffers added" $tap $error $count]
+  }
+}
+utl::info FLW 977 "$added delay buffers added behind the clock taps."
+if {$added} {
+  ::tap_round 5_4_eco_taps
+  set target [::target_arrival]
+}
 set resized 0
 foreach tap $::tap_nets {
   if {![llength [::tap_registers [get_nets $tap]]]} {
@@ -398,6 +422,132 @@ if {[::mend_hold "on the routed ECO"] || $swapped} {
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
-write_db $results/5_route.odb
 ::eco_extract 5_4_eco_after
 ::eco_report "after the ECO"
+
+# LAST SETUP ENDS
+# The last route moves some paths by a few ps again: trial layout 24 ended 2.7 ps short of setup at SS
+# at the sign-off (4.6 ps here) on a controller input into write stage 4, through a regular-threshold
+# hold cell from the flow's repair, with 30.8 ps of hold to spare at FF. On each path still short of ECO_FINAL_SETUP_MARGIN ps
+# at SS, the regular-threshold cells take their low-threshold twin one at a time, and a swap stays only
+# while its end keeps ECO_FINAL_HOLD_MARGIN ps of hold at FF in both modes. Twins share the footprint
+# and the pins, so the wires stay as routed and extracted. The input ports' buffers swap too.
+proc ::final_swaps {} {
+  set swapped 0
+  foreach path [find_timing_paths -scene slow -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $::env(ECO_FINAL_SETUP_MARGIN)] {
+    set end [get_property $path endpoint]
+    foreach ref [get_property $path points] {
+      set pin [get_property $ref pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq ""} {
+        continue
+      }
+      # An input port's buffer is held against removal, and may take its twin, which is a buffer too.
+      set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+      set master [get_property $cell ref_name]
+      set port_buffer [expr {[regexp {^(BUF|HB)} $master] && [llength [[[$inst findITerm A] getNet] getBTerms]]}]
+      set twin [::lvt_twin $cell]
+      if {$twin eq "" || ([$inst isDoNotTouch] && !$port_buffer)} {
+        continue
+      }
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      replace_cell $cell $twin
+      $inst setDoNotTouch $held
+      set hold_ok 1
+      foreach scene {fast shift_fast} {
+        set early [find_timing_paths -scene $scene -path_delay min -through $pin -sort_by_slack]
+        if {[llength $early] && [get_property [lindex $early 0] slack] < $::env(ECO_FINAL_HOLD_MARGIN)} {
+          set hold_ok 0
+        }
+      }
+      if {$hold_ok} {
+        incr swapped
+      } else {
+        $inst setDoNotTouch 0
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+        $inst setDoNotTouch $held
+      }
+    }
+  }
+  return $swapped
+}
+set swapped [::final_swaps]
+utl::info FLW 978 "last setup ends: $swapped cells took their low-threshold twin."
+
+# LAST HOLD ENDS, BY SWAPS
+# Likewise, a register input still short of ECO_FINAL_HOLD_MARGIN ps of hold at FF in either mode has the
+# low-threshold cells of its shortest path take their regular-threshold twin, one at a time, each kept
+# while the paths through it keep ECO_FINAL_SETUP_MARGIN ps of setup at SS, until the end meets the margin.
+proc ::rvt_twin {cell} {
+  set master [get_property $cell ref_name]
+  if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $master] || ![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} twin]} {
+    return ""
+  }
+  return [lindex [get_lib_cells -quiet */$twin] 0]
+}
+proc ::final_hold_swaps {} {
+  set swapped 0
+  foreach scene {fast shift_fast} {
+    foreach path [find_timing_paths -scene $scene -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $::env(ECO_FINAL_HOLD_MARGIN)] {
+      set end [get_property $path endpoint]
+      if {[get_property $end direction] ne "input" || [get_property [get_cells -of_objects $end] is_macro]} {
+        continue
+      }
+      foreach ref [get_property $path points] {
+        set pin [get_property $ref pin]
+        if {[get_property $pin direction] ne "output"} {
+          continue
+        }
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq ""} {
+          continue
+        }
+        set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+        set master [get_property $cell ref_name]
+        set port_buffer [expr {[regexp {^(BUF|HB)} $master] && [llength [[[$inst findITerm A] getNet] getBTerms]]}]
+        set twin [::rvt_twin $cell]
+        if {$twin eq "" || ([$inst isDoNotTouch] && !$port_buffer)} {
+          continue
+        }
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        replace_cell $cell $twin
+        $inst setDoNotTouch $held
+        set late [find_timing_paths -scene slow -path_delay max -through $pin -sort_by_slack]
+        if {[llength $late] && [get_property [lindex $late 0] slack] < $::env(ECO_FINAL_SETUP_MARGIN)} {
+          $inst setDoNotTouch 0
+          replace_cell $cell [lindex [get_lib_cells */$master] 0]
+          $inst setDoNotTouch $held
+          continue
+        }
+        incr swapped
+        set early [find_timing_paths -scene $scene -path_delay min -to $end -sort_by_slack]
+        if {![llength $early] || [get_property [lindex $early 0] slack] >= $::env(ECO_FINAL_HOLD_MARGIN)} {
+          break
+        }
+      }
+    }
+  }
+  return $swapped
+}
+set swapped [::final_hold_swaps]
+utl::info FLW 979 "last hold ends: $swapped cells took their regular-threshold twin."
+write_db $results/5_route.odb
+::eco_report "after the last swaps"
+
+# The ends still short of the hold margin at FF, with their setup at SS, for the record
+foreach scene {fast shift_fast} {
+  foreach path [find_timing_paths -scene $scene -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+    -slack_max $::env(ECO_FINAL_HOLD_MARGIN)] {
+    set end [get_property $path endpoint]
+    set late [find_timing_paths -scene slow -path_delay max -to $end -sort_by_slack]
+    utl::info FLW 980 [format "%s: %s hold %.1f ps, setup at SS %s ps" $scene [get_full_name $end] \
+      [get_property $path slack] [expr {[llength $late] ? [format %.1f [get_property [lindex $late 0] slack]] : "-"}]]
+  }
+}

@@ -1,7 +1,10 @@
 # SRAMS ON THE REGISTER TREE
-# An SRAM takes its clock from a buffer of its own, hung on the net two levels above the nearest leaf
-# buffer, so that it is clocked one level ahead of the registers that write it. Its inputs want about
-# 50 ps of hold at every corner, and its clock pin (25 fF) would slow a whole branch of the tree.
+# An SRAM takes its clock from a buffer of its own, hung on the net that feeds the nearest leaf buffer,
+# so that it is clocked with the registers around it, and its clock pin (25 fF) does not slow a whole
+# branch of the tree. Hung two levels above the leaf, to be clocked ahead of the registers that write
+# it, the pattern store's SRAM came 42 ps ahead of the registers on its own tap at SS (release_3, flat
+# timing), and its pair with a packet decoder register that writes it set the clock's worst timed-pair
+# skew, 179.8 ps against 120; its inputs had 108 ps of hold and 250 ps of setup to spare.
 set block [ord::get_db_block]
 set leaves {}
 foreach inst [$block getInsts] {
@@ -28,10 +31,6 @@ foreach entry $::sram_clocks {
     }
   }
   set net [[$nearest findITerm A] getNet]
-  set parent [[$net getFirstOutput] getInst]
-  if {[$parent findITerm A] ne "NULL" && ![[[$parent findITerm A] getNet] isDoNotTouch]} {
-    set net [[$parent findITerm A] getNet]
-  }
   set driver [odb::dbInst_create $block $sram_master clk_sram_[llength [$block getInsts]]]
   [$driver findITerm A] connect $net
   set output [odb::dbNet_create $block [$driver getName]_out]

@@ -19,7 +19,11 @@ TOP_PART_GDS := $(PART_BUILD)/final/tcal_part.gds
 # The partition's own core clock insertion at SS, the mean of its final layout's figures, to which the
 # top's register taps are lengthened
 TOP_PART_GROUPS := $(PART_REPORTS)/6_final_groups_slow.txt
-TOP_PART_CORE_INSERTION = $(shell awk '$$1 == "clk_core" { print ($$3 + $$4) / 2 }' $(TOP_PART_GROUPS) 2>/dev/null)
+# Driven by the top's trunk, whose slew at the pin is larger than the partition's own constraints give,
+# the partition's registers come TOP_PART_PIN_SLEW_DELAY ps later (flat timing of release_3 at SS:
+# 179.9 ps from pin to registers, mean of all eight, against 173.0 alone).
+TOP_PART_PIN_SLEW_DELAY ?= 7
+TOP_PART_CORE_INSERTION = $(shell awk '$$1 == "clk_core" { print ($$3 + $$4) / 2 + $(TOP_PART_PIN_SLEW_DELAY) }' $(TOP_PART_GROUPS) 2>/dev/null)
 TOP_SRAM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 
 # LIBRARIES
@@ -32,14 +36,26 @@ TOP_SYNTH_DONT_USE := $(TOP_DONT_USE) SDF*
 TOP_ECO_HOLD_MARGIN ?= 8
 TOP_ECO_SETUP_MARGIN ?= 20
 TOP_ECO_SWAP_HOLD_GUARD ?= 10
-TOP_ECO_MEND_SETUP_GUARD ?= 30
+# A register input short of hold at FF is padded where its setup at SS keeps this much: at 25, trial
+# layout 26 left five controller inputs up to 1.1 ps short of shift hold at FF with 19.8 to 25.8 ps of
+# setup at SS; the last swaps in the ECO give back setup that the pads take.
+TOP_ECO_MEND_SETUP_GUARD ?= 20
 TOP_ECO_SETUP_KEEP ?= 10
 TOP_ECO_LATE_SWAP_MARGIN ?= 5
 TOP_ECO_MEND_CELL ?= BUFx2_ASAP7_75t_L
 # Buffers on the root mux's scan input, which make the top's registers later in shift alone
 # (pre_cts.tcl; the count is derived in the specification)
 TOP_SHIFT_DELAY_CELL ?= BUFx4f_ASAP7_75t_L
-TOP_SHIFT_DELAY_COUNT ?= 3
+TOP_SHIFT_DELAY_COUNT ?= 2
+# The buffers of the register trees behind the taps (config.mk)
+TOP_CTS_BUFFERS ?= BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+# ECO: a tap more than TOP_ECO_TAP_ADD ps early on extracted wires takes one delay buffer for each
+# TOP_ECO_TAP_STEP ps before its last one is sized
+TOP_ECO_TAP_ADD ?= 12
+TOP_ECO_TAP_STEP ?= 25
+# ECO: last swaps on paths short of this setup at SS, each kept while its path keeps this hold at FF
+TOP_ECO_FINAL_SETUP_MARGIN ?= 2
+TOP_ECO_FINAL_HOLD_MARGIN ?= 2
 
 # EXTRACTION
 # The ECO and the final reports extract as the sign-off does, in the open timer, from the same LEFs.
@@ -63,7 +79,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	TOP_PART_LEF=$(TOP_PART_LEF) TOP_PART_GDS=$(TOP_PART_GDS) TOP_PART_SLOW_LIB=$(TOP_PART_SLOW_LIB) TOP_PART_FAST_LIB=$(TOP_PART_FAST_LIB) \
 	TOP_PART_CORE_INSERTION=$(TOP_PART_CORE_INSERTION) \
 	TOP_SHIFT_DELAY_CELL=$(TOP_SHIFT_DELAY_CELL) TOP_SHIFT_DELAY_COUNT=$(TOP_SHIFT_DELAY_COUNT) \
-	$(TOP_FLOW_OVERRIDES) \
+	TOP_CTS_BUFFERS='$(TOP_CTS_BUFFERS)' $(TOP_FLOW_OVERRIDES) \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 # CONTENT STAMPS
@@ -80,10 +96,10 @@ $(eval $(call top_stage_hash,floorplan,$(TOP_STAMPS)/synth.sha $(TOP_PART_LEF) $
 	flow/top/plan.tcl flow/top/die.tcl flow/top/floorplan.tcl flow/top/port_buffers.tcl flow/top/pdn.tcl flow/common/scan_swap.tcl flow/top/repair_scope.sdc,$(TOP_DONT_USE) $(TOP_FLOW_OVERRIDES)))
 $(eval $(call top_stage_hash,place,$(TOP_STAMPS)/floorplan.sha flow/top/report_placed.tcl flow/common/reference_budgets.tcl flow/top/stitch.tcl \
 	flow/common/scan_stitch.tcl flow/top/scan_enable.tcl flow/top/cells.tcl $(TOP_SHIFT_SDC)))
-$(eval $(call top_stage_hash,cts,$(TOP_STAMPS)/place.sha flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/top/taps.tcl flow/common/post_cts.tcl,$(PNR_TOP_CTS_ARGS) $(TOP_PART_CORE_INSERTION) $(TOP_SHIFT_DELAY_CELL) $(TOP_SHIFT_DELAY_COUNT)))
+$(eval $(call top_stage_hash,cts,$(TOP_STAMPS)/place.sha flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/top/taps.tcl flow/common/post_cts.tcl,$(PNR_TOP_CTS_ARGS) $(TOP_PART_CORE_INSERTION) $(TOP_SHIFT_DELAY_CELL) $(TOP_SHIFT_DELAY_COUNT) $(TOP_CTS_BUFFERS)))
 $(eval $(call top_stage_hash,route,$(TOP_STAMPS)/cts.sha))
 $(eval $(call top_stage_hash,eco,$(TOP_STAMPS)/route.sha flow/top/eco.tcl flow/top/taps.tcl flow/top/cells.tcl \
-	flow/common/extract.tcl $(TOP_SHIFT_SDC),$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_SWAP_HOLD_GUARD) $(TOP_ECO_MEND_SETUP_GUARD) $(TOP_ECO_MEND_CELL) $(TOP_ECO_SETUP_KEEP) $(TOP_ECO_LATE_SWAP_MARGIN) $(TOP_PART_CORE_INSERTION)))
+	flow/common/extract.tcl $(TOP_SHIFT_SDC),$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_SWAP_HOLD_GUARD) $(TOP_ECO_MEND_SETUP_GUARD) $(TOP_ECO_MEND_CELL) $(TOP_ECO_SETUP_KEEP) $(TOP_ECO_LATE_SWAP_MARGIN) $(TOP_PART_CORE_INSERTION) $(TOP_ECO_TAP_ADD) $(TOP_ECO_TAP_STEP) $(TOP_ECO_FINAL_SETUP_MARGIN) $(TOP_ECO_FINAL_HOLD_MARGIN)))
 $(eval $(call top_stage_hash,final,$(TOP_STAMPS)/eco.sha flow/top/final_report.tcl $(TOP_PART_GDS)))
 
 # top_report stage,mode,sdc[,fast]: timing by clock at SS, or at FF, and in the functional mode at SS a
@@ -165,6 +181,8 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sha | $(TOP_STAMPS)/route.done
 	ECO_SLOW_LIBS='$(TOP_SLOW_LIBS) $(TOP_MACRO_SLOW_LIBS)' ECO_FAST_LIBS='$(TOP_FAST_LIBS) $(TOP_MACRO_FAST_LIBS)' \
 	ECO_SDC=$(TOP_RESULTS)/1_2_yosys.sdc ECO_SHIFT_SDC=$(abspath $(TOP_SHIFT_SDC)) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_SWAP_HOLD_GUARD=$(TOP_ECO_SWAP_HOLD_GUARD) \
 	ECO_MEND_SETUP_GUARD=$(TOP_ECO_MEND_SETUP_GUARD) ECO_MEND_CELL=$(TOP_ECO_MEND_CELL) ECO_SETUP_KEEP=$(TOP_ECO_SETUP_KEEP) ECO_LATE_SWAP_MARGIN=$(TOP_ECO_LATE_SWAP_MARGIN) \
+	ECO_TAP_ADD=$(TOP_ECO_TAP_ADD) ECO_TAP_STEP=$(TOP_ECO_TAP_STEP) \
+	ECO_FINAL_SETUP_MARGIN=$(TOP_ECO_FINAL_SETUP_MARGIN) ECO_FINAL_HOLD_MARGIN=$(TOP_ECO_FINAL_HOLD_MARGIN) \
 	FILL_CELLS='$(TOP_FILL_CELLS)' ECO_DONT_USE='$(TOP_DONT_USE)' NUM_CORES=$(NUM_CORES) TOP_ROOT=$(abspath .) $(TOP_EXTRACT) \
 	TOP_FLOW_DIR=$(abspath flow/top) TOP_PART_CORE_INSERTION=$(TOP_PART_CORE_INSERTION) \
 	$(PNR_EXE) -exit -threads $(NUM_CORES) flow/top/eco.tcl > $(TOP_LOGS)/5_4_eco.log 2>&1 \
