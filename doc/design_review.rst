@@ -241,11 +241,13 @@ of the second layout.
        derate on 490 ps of unshared clock path, 20 ps of uncertainty and
        about 61 ps of raw spread.
      - serious
-     - Open. The budget is now written in the specification (section Core
-       clock budget); a shared path for those pairs (stage taps fed from
-       the low trunk over their partition) and tighter tap trees are the
-       fixes not yet made.
-     - ``make clock-tree-report`` at SS (fails), top sign-off, clocks
+     - The budget is written in the specification (section Core clock
+       budget). The raw spread is now held by the taps: low-threshold tap
+       trees, taps aimed at the partitions' flat insertion and lengthened
+       again on extracted wires, and SRAM clocks at the leaf level. The
+       pairs still share only the root, so the target passes with a few
+       ps to spare.
+     - ``make clock-tree-report`` at SS and FF, ``top_closure_5``
    * - The controller ports' budgets lose about 52 ps to derates on the
        whole clock insertion at SS, so an input path has about 65 to 230 ps
        (FF hold to SS setup) rather than 316 ps, and hold padding pushes
@@ -377,11 +379,12 @@ to ``top_closure_4``) and the release runs (``release_1`` to ``release_3``).
        trunk wire and the top's behind cells, so the PHY read inputs met
        shift hold by 78.6 ps at SS and missed it by 24.5 ps at FF.
      - serious
-     - Three ``BUFx4f`` on the root mux's scan input make the top's
-       registers later in shift alone, by about 29 ps at FF and 46 ps at
-       SS, inside the window that the partitions' inputs and outputs leave
-       (specification, section Scan).
-     - ``top_closure_4`` (layout 15)
+     - Buffers on the root mux's scan input make the top's registers
+       later in shift alone, inside the window that the partitions' inputs
+       and outputs leave (specification, section Scan): three from layout
+       15, two since the taps of ``top_closure_5`` moved the top's
+       registers later.
+     - ``top_closure_4`` (layout 15), ``top_closure_5`` (layout 29)
    * - The flow's final report, on the sign-off's wires, reads the
        controller and packet outputs up to 13.6 ps short of setup at SS
        where the sign-off finds them met. The router's timer reads a
@@ -406,6 +409,36 @@ to ``top_closure_4``) and the release runs (``release_1`` to ``release_3``).
        repair, and buffers register inputs left under the hold margin,
        before and after its last routing.
      - ``top_closure_4`` (layouts 17 to 22)
+   * - The SRAMs' clock buffers hung two tree levels above the nearest
+       leaf, so the pattern store's SRAM came 42 ps ahead of its own tap,
+       and its pair with a packet decoder register that writes it set the
+       worst timed-pair skew, 179.8 ps at SS against 120 ps.
+     - serious
+     - Each SRAM's clock buffer hangs on the net that feeds the nearest
+       leaf buffer; its inputs had 108 ps of hold and 250 ps of setup to
+       spare.
+     - ``make clock-tree-report``, ``top_closure_5`` (layout 24)
+   * - The tree builder, left to choose, built the taps' trees of
+       regular-threshold buffers, which slow down at SS more than the
+       trunks and the partitions' trees; taps balanced at SS led the
+       partitions' registers by 12 to 51 ps more at FF. On extracted wires
+       the taps also came 10 to 47 ps early, more than the ECO's resize
+       could make up.
+     - serious
+     - Low-threshold tap trees; the ECO adds a delay buffer per 25 ps to a
+       tap more than 12 ps early, routes and extracts, then resizes.
+     - ``make clock-tree-report`` at FF, ``top_closure_5`` (layout 24)
+   * - The controller inputs' window, setup at SS against hold at FF, is
+       a few ps wide once the taps are tight, and the ECO's last route
+       moved ends by a few ps after its swaps and pads (-2.7 ps of setup
+       at SS, -1.6 ps of shift hold at FF on layout 24).
+     - serious
+     - After its last route the ECO swaps regular-threshold cells to
+       low-threshold ones on paths short of setup, and the reverse on ends
+       short of hold, each kept only while the other check keeps 2 ps; no
+       wire changes. Hold pads go where 20 ps of setup stay.
+     - top sign-off, slack; ``make flat-timing``; ``top_closure_5``
+       (layouts 25 to 29)
    * - The sign-off counts each SRAM at 7.2 mW, the 3 mW of the limits on
        top of the 4.2 mW of the SRAM's view, where the requirements count
        3 mW.

@@ -58,9 +58,9 @@ the middle of the partition's north edge. The north trunk runs above the
 SRAMs and ends in the stream stages, which hold most of the top's registers,
 so their clock neither crosses the SRAM row nor runs round the keep-out. The
 partitions' ``scan_clk`` pins sit beside their ``clk_core`` pins and have a
-low trunk of their own from the scan clock's port buffer. Three ``BUFx4f``
+low trunk of their own from the scan clock's port buffer. Two ``BUFx4f``
 between that port buffer and the root mux make the top's registers later in
-shift alone, by about 29 ps at FF and 46 ps at SS, so that they shift with
+shift alone, by about 20 ps at FF and 30 ps at SS, so that they shift with
 the partitions' registers at both corners (Bryony-TCAL specification, section
 Scan). The TSV clock and
 strobes of partition p reach only partition p, each through one port buffer

@@ -197,21 +197,37 @@ strip and 125 um down from the root at the middle of the north edge, about
   writer, and one for the packet decoder's port registers at their middle,
   fed from the nearer of the north trunk's two first repeaters, 160 um from
   the trunk's middle on either side. The tree builder
-  makes a tree behind each tap. Each tap is then lengthened by delay
-  buffers (``BUFx4f``) until the mean arrival of its registers equals the
-  mean of the partition pins plus the partition's own insertion, measured
-  on global routes.
+  makes a tree behind each tap, of low-threshold buffers (``BUFx4f`` to
+  ``BUFx24``) like the trunks and the delay buffers. Each tap is then
+  lengthened by delay buffers (``BUFx4f``) until the mean arrival of its
+  registers equals the mean of the partition pins plus the partition's own
+  insertion, measured on global routes.
+* Left to choose, the tree builder took regular-threshold buffers, which slow
+  down at SS more than the rest of the path: taps balanced at SS came 12 to
+  51 ps further ahead of the partitions' registers at FF than at SS (flat
+  arrivals on the ``release_3`` layout, the more the more delay buffers a
+  tap had).
+* The partition's own insertion is the mean of its final layout's figure at
+  SS (173 ps), plus 7 ps: driven by the top's trunk, whose slew at the pin
+  is larger than the partition's constraints give, its registers came
+  179.9 ps after their pin at SS in flat timing of ``release_3``.
 * A delay buffer drives the wire to the first level of its tree, so its
   delay is known only once it is placed: a ``BUFx2`` there gave about 60 ps
   at 155 ps of slew where 20 ps were expected. A tap more than 8 ps off its
   target therefore has its last delay buffer resized, among ``BUFx2`` to
   ``BUFx12f``, once on global routes and again in the ECO on extracted
   wires (5 ps bound there), after which the ECO routes and extracts the
-  change and measures the taps again. Resizing keeps the wires, so the
-  timer's parasitics stay valid; a buffer added on the routed database would
-  not, and is not used. The ECO extracts as the sign-off does, with its cut
-  resistances, since the router's own extraction put the trunk's far end
-  up to 37 ps early at FF.
+  change and measures the taps again. The ECO extracts as the sign-off
+  does, with its cut resistances, since the router's own extraction put the
+  trunk's far end up to 37 ps early at FF.
+* On extracted wires the taps came 10 to 47 ps ahead of where the global
+  routes had put them (``release_3``), more than a resize makes up, and
+  resizing alone left one tap 38 ps early. The ECO therefore first gives a
+  tap more than 12 ps early one more delay buffer for each 25 ps, routes
+  and extracts them, and only then resizes the last buffer of each tap, so
+  that every size is chosen on the wires that it drives. On trial layout 24
+  (run ``top_closure_5``) the taps ended 9.7 ps early to 12.5 ps late
+  against the target, most within 5 ps.
 * A tap's wire delay hardly falls at FF, while cells speed up by about a
   third, so a tap balanced at SS behind a long wire comes late at FF. The
   decoder's tap was 160 um from its column node and its registers came
@@ -230,9 +246,14 @@ of the 120 ps, and the skew report counts the 20 ps setup uncertainty too.
 The raw arrivals of both levels' registers must then lie within about 51 ps
 of each other: the partition pins' spread (about 21 ps), the partition's own
 (7 ps), the trees behind the taps (bounded at 20 ps) and the taps' match to
-the target. The SRAMs' clock pins hang two tree levels above the nearest
-leaf, about 100 ps ahead of the registers, because their inputs need about
-50 ps of hold at every corner. They are left out of the register skew.
+the target. Each SRAM's clock pin has a buffer of its own on the net that
+feeds the nearest leaf buffer, so it is clocked with the registers around
+it. Hung two levels higher, to be clocked ahead of the registers that write
+it, the pattern store's SRAM came 42 ps ahead of its own tap's registers at
+SS, and its pair with a packet decoder register set the worst timed-pair
+skew, 179.8 ps (``release_3``); its inputs had 108 ps of hold and 250 ps of
+setup to spare. The SRAMs are left out of insertion and global skew, and
+counted in the skew of timed pairs.
 
 On the final layout of commit ``bb93e2a`` the partition pins see the clock at
 364.7 to 385.7 ps at SS, against 401.9 to 421.2 ps in the first pass. The
@@ -1065,10 +1086,10 @@ buffers, which speed up by about a third. With the scan trunk alone, the
 PHY read inputs, which reach a partition through their port buffer and
 nothing else, met shift hold by 78.6 to 97.2 ps at SS but missed it by 9.0
 ps (outer partitions) to 24.5 ps (middle ones) at FF (run ``release_2``).
-Three ``BUFx4f`` on the root mux's scan input, beside the mux, therefore make
-the top's registers later in shift alone. Being cells, they add about 29 ps
-at FF and 46 ps at SS. The count is set by the window that the partitions'
-ports leave, measured on the release layout:
+Buffers (``BUFx4f``) on the root mux's scan input, beside the mux, therefore
+make the top's registers later in shift alone. Being cells, each adds about
+10 ps at FF and 15 ps at SS. The count is set by the window that the
+partitions' ports leave, measured on the release layout:
 
 * at least 24.5 ps at FF, plus margin, for the read inputs of the middle
   partitions (the outer ones need 9.8 ps);
@@ -1076,11 +1097,32 @@ ports leave, measured on the release layout:
   top's registers and to the PHY outputs: 38.0 ps at SS (partition 6) and
   46.9 ps at FF (partition 1) before the change.
 
-Two cells would leave the middle partitions short at FF; four would take
-the partitions' outputs to within about 4 ps of missing hold at SS. With
-three, trial layout 15 (run ``top_closure_4``) met shift hold on these
-paths by 4.6 ps or more at FF and 19.5 ps or more at SS. The cells change
-nothing in ``func``, where ``scan_mode`` holds the mux on ``clk_core``.
+Two cells would then have left the middle partitions short at FF; four would
+take the partitions' outputs to within about 4 ps of missing hold at SS.
+With three, trial layout 15 (run ``top_closure_4``) met shift hold on these
+paths by 4.6 ps or more at FF and 19.5 ps or more at SS.
+
+The taps of run ``top_closure_5`` moved the top's registers about 12 ps
+later against the partitions at FF and 18 ps at SS, in both modes, and with
+three cells the sign-off read (trial layout 27, ps):
+
+============================================  =======  =======
+paths in shift                                FF       SS
+============================================  =======  =======
+PHY read inputs into the partitions           +14.6    +137.6
+partitions' outputs to the PHY ports          +27.1    +6.4
+partitions' outputs into the top's registers  +12.6    +12.3
+============================================  =======  =======
+
+Flat timing, which counts the shift budgets from a register near the mean of
+both levels, left the controller inputs 1.0 ps short of hold at FF. One cell
+less gives the PHY read inputs about 10 ps less at FF and the rest that much
+more, so the count is now two. On trial layout 29 the sign-off read +7.1 ps
+on the PHY read inputs at FF, +24.0 ps on the outputs to the PHY ports at SS
+and +30.1 and +33.4 ps into the top's registers at FF and SS, and flat
+timing passed in shift at both corners (hold +1.0 ps at FF). The cells
+change nothing in ``func``, where ``scan_mode`` holds the mux on
+``clk_core``.
 
 Chain inputs. The top's own chains start on flops whose shift clock comes late
 against the mean arrival that the scan inputs count from, and they missed hold
@@ -1111,7 +1153,8 @@ shift constraints bound them by the scan period. Run ``signoff_top_2`` met
 shift hold at SS and missed it by 25.2 ps at FF on the PHY read inputs. With
 the three buffers on the root mux's scan input, run ``release_3`` met it on
 those inputs at every corner and missed it by 0.09 ps at FF on two
-controller inputs into write stage 3 (shift clock above).
+controller inputs into write stage 3 (shift clock above); trial layout 29,
+with two buffers and the ECO's last swaps, met it everywhere.
 
 Verification plan
 -----------------
