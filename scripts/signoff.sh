@@ -20,6 +20,8 @@ step signoff_part signoff run -j "$SIGNOFF_JOBS" $SIGNOFF_ARGS signoff/tcal_part
 # TOP
 step layout_top make top-final
 step signoff_top signoff run -j "$SIGNOFF_JOBS" $SIGNOFF_ARGS signoff/tcal_top.toml
+# The worst slack of each group of outputs, which the pending rows on the write groups' items cover
+step output_groups make output-groups
 
 # OWN CHECKS
 step scan_shift_part make scan-shift-part
