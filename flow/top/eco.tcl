@@ -341,19 +341,30 @@ utl::info FLW 967 "$moved hold cells moved ahead of the input muxes of registers
 # and SRAMs are left alone: a PHY read input padded for shift would shift its functional window.
 # This runs after the repair and again on the routed and extracted result, since the last routing
 # moved some of these ends by several ps.
+# The paths of the given scenes whose end, a register input and not an SRAM's, has less hold than
+# the margin
+proc ::short_hold_paths {margin scenes} {
+  set found {}
+  foreach scene $scenes {
+    foreach path [find_timing_paths -scene $scene -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $margin] {
+      set pin [get_property $path endpoint]
+      if {[get_property $pin direction] ne "input" || [get_property [get_cells -of_objects $pin] is_macro]} {
+        continue
+      }
+      lappend found $path
+    }
+  }
+  return $found
+}
+
 proc ::mend_hold {label} {
   set mended 0
   for {set round 0} {$round < 3} {incr round} {
     set ends [dict create]
-    foreach scene {fast shift_fast} {
-      foreach path [find_timing_paths -scene $scene -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-        -slack_max $::env(ECO_HOLD_MARGIN)] {
-        set pin [get_property $path endpoint]
-        if {[get_property $pin direction] ne "input" || [get_property [get_cells -of_objects $pin] is_macro]} {
-          continue
-        }
-        dict set ends [get_full_name $pin] $pin
-      }
+    foreach path [::short_hold_paths $::env(ECO_HOLD_MARGIN) {fast shift_fast}] {
+      set pin [get_property $path endpoint]
+      dict set ends [get_full_name $pin] $pin
     }
     set changed 0
     set guarded 0
@@ -432,32 +443,54 @@ global_connect
 # at SS, the regular-threshold cells take their low-threshold twin one at a time, and a swap stays only
 # while its end keeps ECO_FINAL_HOLD_MARGIN ps of hold at FF in both modes. Twins share the footprint
 # and the pins, so the wires stay as routed and extracted. The input ports' buffers swap too.
+# The cell behind an output pin of a path, as {cell inst master} where it may take the twin that
+# twin_proc names, or {} where it has none or is held (an input port's buffer is held against
+# removal, and may take its twin, which is a buffer too)
+proc ::swap_candidate {pin twin_proc} {
+  set cell [get_cells -quiet -of_objects $pin]
+  if {$cell eq ""} {
+    return {}
+  }
+  set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+  set master [get_property $cell ref_name]
+  set port_buffer [expr {[regexp {^(BUF|HB)} $master] && [llength [[[$inst findITerm A] getNet] getBTerms]]}]
+  if {[$twin_proc $cell] eq "" || ([$inst isDoNotTouch] && !$port_buffer)} {
+    return {}
+  }
+  return [list $cell $inst $master]
+}
+
+# The candidates of a path, one for each output pin along it, as {pin cell inst master}
+proc ::path_candidates {path twin_proc} {
+  set candidates {}
+  foreach ref [get_property $path points] {
+    set pin [get_property $ref pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set candidate [::swap_candidate $pin $twin_proc]
+    if {[llength $candidate]} {
+      lappend candidates [list $pin {*}$candidate]
+    }
+  }
+  return $candidates
+}
+
+# Gives a cell another master, keeping its don't-touch mark
+proc ::swap_master {cell inst master} {
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  replace_cell $cell $master
+  $inst setDoNotTouch $held
+}
+
 proc ::final_swaps {} {
   set swapped 0
   foreach path [find_timing_paths -scene slow -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
     -slack_max $::env(ECO_FINAL_SETUP_MARGIN)] {
-    set end [get_property $path endpoint]
-    foreach ref [get_property $path points] {
-      set pin [get_property $ref pin]
-      if {[get_property $pin direction] ne "output"} {
-        continue
-      }
-      set cell [get_cells -quiet -of_objects $pin]
-      if {$cell eq ""} {
-        continue
-      }
-      # An input port's buffer is held against removal, and may take its twin, which is a buffer too.
-      set inst [[ord::get_db_block] findInst [get_full_name $cell]]
-      set master [get_property $cell ref_name]
-      set port_buffer [expr {[regexp {^(BUF|HB)} $master] && [llength [[[$inst findITerm A] getNet] getBTerms]]}]
-      set twin [::lvt_twin $cell]
-      if {$twin eq "" || ([$inst isDoNotTouch] && !$port_buffer)} {
-        continue
-      }
-      set held [$inst isDoNotTouch]
-      $inst setDoNotTouch 0
-      replace_cell $cell $twin
-      $inst setDoNotTouch $held
+    foreach candidate [::path_candidates $path ::lvt_twin] {
+      lassign $candidate pin cell inst master
+      ::swap_master $cell $inst [::lvt_twin $cell]
       set hold_ok 1
       foreach scene {fast shift_fast} {
         set early [find_timing_paths -scene $scene -path_delay min -through $pin -sort_by_slack]
@@ -468,9 +501,7 @@ proc ::final_swaps {} {
       if {$hold_ok} {
         incr swapped
       } else {
-        $inst setDoNotTouch 0
-        replace_cell $cell [lindex [get_lib_cells */$master] 0]
-        $inst setDoNotTouch $held
+        ::swap_master $cell $inst [lindex [get_lib_cells */$master] 0]
       }
     }
   }
@@ -493,37 +524,14 @@ proc ::rvt_twin {cell} {
 proc ::final_hold_swaps {} {
   set swapped 0
   foreach scene {fast shift_fast} {
-    foreach path [find_timing_paths -scene $scene -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-      -slack_max $::env(ECO_FINAL_HOLD_MARGIN)] {
+    foreach path [::short_hold_paths $::env(ECO_FINAL_HOLD_MARGIN) $scene] {
       set end [get_property $path endpoint]
-      if {[get_property $end direction] ne "input" || [get_property [get_cells -of_objects $end] is_macro]} {
-        continue
-      }
-      foreach ref [get_property $path points] {
-        set pin [get_property $ref pin]
-        if {[get_property $pin direction] ne "output"} {
-          continue
-        }
-        set cell [get_cells -quiet -of_objects $pin]
-        if {$cell eq ""} {
-          continue
-        }
-        set inst [[ord::get_db_block] findInst [get_full_name $cell]]
-        set master [get_property $cell ref_name]
-        set port_buffer [expr {[regexp {^(BUF|HB)} $master] && [llength [[[$inst findITerm A] getNet] getBTerms]]}]
-        set twin [::rvt_twin $cell]
-        if {$twin eq "" || ([$inst isDoNotTouch] && !$port_buffer)} {
-          continue
-        }
-        set held [$inst isDoNotTouch]
-        $inst setDoNotTouch 0
-        replace_cell $cell $twin
-        $inst setDoNotTouch $held
+      foreach candidate [::path_candidates $path ::rvt_twin] {
+        lassign $candidate pin cell inst master
+        ::swap_master $cell $inst [::rvt_twin $cell]
         set late [find_timing_paths -scene slow -path_delay max -through $pin -sort_by_slack]
         if {[llength $late] && [get_property [lindex $late 0] slack] < $::env(ECO_FINAL_SETUP_MARGIN)} {
-          $inst setDoNotTouch 0
-          replace_cell $cell [lindex [get_lib_cells */$master] 0]
-          $inst setDoNotTouch $held
+          ::swap_master $cell $inst [lindex [get_lib_cells */$master] 0]
           continue
         }
         incr swapped
