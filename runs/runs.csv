@@ -55,3 +55,9 @@ slack_shift_15,top,working tree,6_final,,,-7.8,,,,sign-off slack check alone: th
 slack_eco_23,top,working tree,6_final,,,-0.09,,,,sign-off slack check alone: the committed ECO (budgets re-read after taps; LVT padding; last hold ends mended); core setup at SS and functional hold met; hold figure is shift at FF on 2 endpoints (top_closure_4 layout 23)
 release_3,part,fb06cb2,6_final,15.2,0.0,7.5,,0,8262,release run: make signoff from a clean clone with --record; SIGNOFF PASS (27 passed)
 release_3,top,fb06cb2,6_final,,,-0.09,,0,7947,release run: SIGNOFF OPEN (28 passed; slack open under signoff/pending only); core setup at SS and functional hold met; hold figure is shift at FF on 2 endpoints; flat timing passes
+slack_taps_24,top,working tree,6_final,-2.7,,-1.6,,,,sign-off slack check alone: LVT tap trees; SRAM clocks at the leaf level; taps aimed at the flat partition insertion; ECO adds tap buffers on extracted wires; timed pair 113.9 ps at SS and 114.5 ps at FF flat; hold figure is shift at FF (top_closure_5 layout 24)
+slack_swaps_26,top,working tree,6_final,,,-1.1,,,,sign-off slack check alone: ECO last threshold swaps after its last route, port buffers included; core setup at SS met; hold figure is shift at FF on 5 controller inputs (top_closure_5 layout 26)
+slack_mend_27,top,working tree,6_final,,,,,,,sign-off slack check alone: hold pads where 20 ps of setup stay; only the write groups' tool rows fail; flat timing fails shift hold at FF by 1.0 ps on 2 controller inputs (top_closure_5 layout 27)
+slack_shift_29,top,working tree,6_final,,,,,,,sign-off slack check alone: two buffers on the root mux's scan input; only the write groups' tool rows fail; flat timing and clock-tree report pass (top_closure_5 layout 29)
+release_4,part,1f56c5a,6_final,15.2,0.0,7.5,,0,8262,release run: make signoff from a clean clone with --record; SIGNOFF PASS (27 passed)
+release_4,top,1f56c5a,6_final,,,,,0,8044,release run: SIGNOFF FAIL only on a pending row that covered nothing (shift hold at FF now met); the top's sign-off run again on the same build after ff19438: SIGNOFF OPEN (28 passed; slack open under the write groups' tool rows only); flat timing and the clock-tree report pass (timed pair 118.3 ps at SS)
