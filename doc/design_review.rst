@@ -303,7 +303,7 @@ Cases found during closure and release
 These cases came from the CI run, the closure runs on the top and the
 readings of the documents against the layout scripts that went with the
 hand-off. Runs are those of the top's closure records (``top_closure_2``
-to ``top_closure_4``) and the release runs (``release_1`` to ``release_3``).
+to ``top_closure_5``) and the release runs (``release_1`` to ``release_4``).
 
 .. list-table::
    :header-rows: 1

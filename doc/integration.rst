@@ -69,8 +69,8 @@ in the band below it, and their trees lie inside the partition.
 The core clock's insertion target is 650 ps at SS from the port to every
 flop of both levels (Bryony-TCAL specification, sections Clocks and Core
 clock budget). Flat on both levels' extracted wires, ``make
-clock-tree-report`` on the latest whole run's layout measured 603.4 ps with
-the late derate (run ``release_3``). The controller and packet
+clock-tree-report`` on the latest whole run's layout measured 595.7 ps with
+the late derate (run ``release_4``). The controller and packet
 budgets count from the mean clock arrival of the block's port registers, so
 the chip's tree must give the controllers and the packet source their edge
 at that time, not at the time of the edge at the ``clk_core`` port.
@@ -482,11 +482,12 @@ static IR drop. It does not cover:
 * the SRAMs beyond their abstract, timing view and model.
 
 The partition is signed off (SIGNOFF PASS in the release runs ``release_1``
-to ``release_3``), and none of its items is open. The top is not signed off.
-In ``release_3``, on the layout of commit ``fb06cb2``, it ended SIGNOFF OPEN
-with 28 checks passed and slack open, every failing item under a row of the
-sign-off's list of open items (``signoff/pending``). The list holds these
-rows, with the figures of that run:
+to ``release_4``), and none of its items is open. The top is not signed off.
+In ``release_4``, on the layout of commit ``1f56c5a``, it ended SIGNOFF OPEN
+with 28 checks passed and slack open (once a row that covered nothing had
+gone from the list), every failing item under a row of the sign-off's list of
+open items (``signoff/pending``). The list holds these rows, with the figures
+of that run:
 
 .. list-table::
    :header-rows: 1
@@ -497,25 +498,15 @@ rows, with the figures of that run:
      - the flow's own report: ``clk_core`` setup met at SS; the write groups
        through the partition's views
    * - ``top_final_hold``
-     - the flow's own report: functional hold met at every corner; in shift
-       the two controller inputs below; the write groups through the views
-   * - ``clock_tree``
-     - our clock-tree report: a timed pair between a partition and a stream
-       stage, hub or the decoder reaches 179.8 ps at SS and 137.3 ps at FF
-       against 120 ps, while insertion (603.4 ps) and global skew (68.8 ps)
-       are met
+     - the flow's own report: hold met at every corner in both modes; the
+       write groups through the views
    * - ``tcal_top:slack:output_setup/func/*``
      - the write groups through the partition's views, -4.8 ps at SS with
        TT and FF met, marked as a limit of the tool, with ``make lane-skew``
-       standing in (every lane in its window, ``runs/lane_skew_4.rst``)
+       standing in (every lane in its window, ``runs/lane_skew_4.rst``); the
+       other outputs meet (``make output-groups``, ``runs/release_4.rst``)
    * - ``tcal_top:slack:output_hold/func/*``
      - the same, -11.8 ps at SS and -1.7 ps at TT
-   * - ``tcal_top:slack:hold/shift/FF``
-     - -0.09 ps on two controller inputs into write stage 3, whose capture
-       registers come about 64 ps after the budgets' reference at FF and
-       63 ps before it at SS
 
-A tester driving ``ctl3_wr_data`` in shift should hold it for a few ps past
-the edge at the top's mean arrival. The causes are in runs ``top_closure_1``
-to ``top_closure_4``, and the latest whole run's figures in
-``runs/release_3.rst`` and the README.
+The causes are in runs ``top_closure_1`` to ``top_closure_5``, and the latest
+whole run's figures in ``runs/release_4.rst`` and the README.
