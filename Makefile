@@ -47,9 +47,17 @@ PART_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(PART_RESULTS)/1_2_yosys.v -o $(PART_RESULTS)/1_2_yosys.sdc
 
 
+# EXTRACTION
+# The routed partition is extracted as the sign-off does (flow/common/extract.tcl: the open timer,
+# the kit's rules and the cut resistances), from the final DEF. Its final reports, its views, flat
+# timing and lane skew read that one SPEF; the kit has one set of rules, so it serves every corner.
+PART_EXTRACT_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL SRAM,asap7sc7p5t_28_$(vt)_1x_220121a.lef) fakeram_256x128.lef)
+PART_FINAL_SPEF = $(PART_REPORTS)/6_final_extracted.spef
+
 # part_report stage,corner,libraries: timing by clock at one corner, and a DEF of the stage
 define part_report
-	RESULTS_DIR=$(PART_RESULTS) REPORTS_DIR=$(PART_REPORTS) PLATFORM_DIR=$(PLATFORM_DIR) STAGE=$(1) \
+	RESULTS_DIR=$(PART_RESULTS) REPORTS_DIR=$(PART_REPORTS) PLATFORM_DIR=$(PLATFORM_DIR) STAGE=$(1) STAGE_SPEF=$(PART_FINAL_SPEF) \
 	STAGE_SDC=$(abspath $(PART_SDC)) CORNER_NAME=$(2) CORNER_LIBS='$(3)' STAGE_REPORT_TCL=flow/part/report_groups.tcl \
 	$(PNR_EXE) -exit -threads $(NUM_CORES) flow/common/report_placed.tcl > $(PART_REPORTS)/$(1)_report_$(2).log 2>&1 \
 		|| (tail -20 $(PART_REPORTS)/$(1)_report_$(2).log; exit 1)
@@ -75,7 +83,8 @@ $(eval $(call stage_hash,cts,$(PART_STAMPS)/place.sha flow/part/clock_spines.tcl
 	flow/common/shift_mode.tcl $(PART_SHIFT_SDC)))
 $(eval $(call stage_hash,grt,$(PART_STAMPS)/cts.sha))
 $(eval $(call stage_hash,route,$(PART_STAMPS)/grt.sha))
-$(eval $(call stage_hash,final,$(PART_STAMPS)/route.sha flow/common/report_placed.tcl flow/part/report_groups.tcl))
+$(eval $(call stage_hash,final,$(PART_STAMPS)/route.sha flow/common/report_placed.tcl flow/part/report_groups.tcl \
+	flow/common/extract.tcl))
 
 # SYNTHESIS
 part-synth: $(PART_STAMPS)/synth.done
@@ -126,6 +135,10 @@ $(PART_STAMPS)/route.done: $(PART_STAMPS)/route.sha | $(PART_STAMPS)/grt.done
 # The sign-off reads the final layout as DEF and GDS at fixed paths.
 $(PART_STAMPS)/final.done: $(PART_STAMPS)/final.sha | $(PART_STAMPS)/route.done
 	$(PART_FLOW) do-finish do-gds
+	EXTRACT_LEFS='$(PART_EXTRACT_LEFS)' EXTRACT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+		EXTRACT_DEF=$(PART_RESULTS)/6_final.def EXTRACT_SPEF=$(PART_FINAL_SPEF) \
+		openroad -no_splash -no_init -threads $(NUM_CORES) -exit flow/common/extract.tcl > $(PART_REPORTS)/6_final_extract.log 2>&1 \
+		|| (tail -20 $(PART_REPORTS)/6_final_extract.log; exit 1)
 	$(call part_report,6_final,slow,$(PART_SLOW_LIBS))
 	$(call part_report,6_final,fast,$(PART_FAST_LIBS))
 	mkdir -p $(PART_BUILD)/final
@@ -149,7 +162,7 @@ $(PART_STAMPS)/abstract.done: $(PART_STAMPS)/abstract.sha | $(PART_STAMPS)/final
 	mkdir -p $(PART_VIEWS)
 	{ grep -v -e '^set_driving_cell' -e '^set_case_analysis' $(PART_SDC); cat $(PART_VIEWS_SDC); } > $(PART_VIEWS)/tcal_part.views.sdc
 	$(foreach corner,slow typical fast,RESULTS_DIR=$(PART_RESULTS) VIEWS_DIR=$(PART_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
-		STAGE=$(PART_ABSTRACT_SOURCE) CORNER_NAME=$(corner) VIEWS_SDC=$(PART_VIEWS)/tcal_part.views.sdc \
+		STAGE=$(PART_ABSTRACT_SOURCE) CORNER_NAME=$(corner) VIEWS_SDC=$(PART_VIEWS)/tcal_part.views.sdc VIEWS_SPEF=$(PART_FINAL_SPEF) \
 		CORNER_LIBS='$(call part_corner_libs,$(corner))' \
 		$(PNR_EXE) -exit -threads $(NUM_CORES) flow/common/write_views.tcl > $(PART_VIEWS)/$(corner).log 2>&1 \
 		|| (tail -20 $(PART_VIEWS)/$(corner).log; exit 1);)
@@ -200,7 +213,7 @@ FLAT_SLOW_LIBS := $(PART_SLOW_LIBS) $(ASAP7_LIB)/fakeram_256x128.lib
 FLAT_FAST_LIBS := $(PART_FAST_LIBS) $(ASAP7_LIB)/fakeram_256x128.lib
 PART_FINAL_NETLIST := $(PART_RESULTS)/6_final.v
 TOP_FINAL_NETLIST := $(TOP_RESULTS)/6_final.v
-part_final_spef = $(PART_REPORTS)/6_final_$(1).spef
+part_final_spef = $(PART_FINAL_SPEF)
 top_final_spef = $(TOP_REPORTS)/6_final$(if $(filter fast,$(1)),_fast).spef
 
 -include $(sort $(wildcard scripts/*.mk))

@@ -417,8 +417,8 @@ was built, so those files came from no committed tree.
    * - ``top/tcal_top_ss.spef``, ``_tt.spef``, ``_ff.spef``
      - the parasitics of the top's own nets, one extraction made as the
        sign-off makes it (three copies, since the rules have no corners).
-       The partition's files come from the router's extraction, which reads
-       long clock nets faster than the sign-off's
+       The partition's files are made the same way, and its views are
+       written from them
    * - ``top/tcal_top.func.sdc``, ``top/tcal_top.shift.sdc``
      - the top's constraints, which set the port budgets above
    * - ``sram/fakeram_256x128.lef``, ``sram/fakeram_256x128.lib``

@@ -20,11 +20,13 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if {$built} {
     set_propagated_clock [all_clocks]
 }
-# The timer sees extracted wires only once they are read back as SPEF.
+# The final stage reads the SPEF that the Makefile extracted as the sign-off does.
 if {[string match 6_* $stage]} {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $reports/${stage}_$corner.spef
-    read_spef $reports/${stage}_$corner.spef
+    if {![info exists ::env(STAGE_SPEF)] || ![file readable $::env(STAGE_SPEF)]} {
+        puts "ERROR: the final stage needs STAGE_SPEF, the extracted wires"
+        exit 1
+    }
+    read_spef $::env(STAGE_SPEF)
 } elseif {[string match 5_* $stage]} {
     estimate_parasitics -global_routing
 } else {
