@@ -202,6 +202,15 @@ strip and 125 um down from the root at the middle of the north edge, about
   lengthened by delay buffers (``BUFx4f``) until the mean arrival of its
   registers equals the mean of the partition pins plus the partition's own
   insertion, measured on global routes.
+* Two of the top's registers on different taps share only the trunk above
+  them, so a path between them loses the derates on about 450 ps of trunk on
+  each side, some 45 ps at SS. The sweep sequencer's code and state
+  registers sit together at the die's middle, where the nearest tap
+  changes; on trial layout 31 (run ``top_closure_6``) its counter paths were
+  split between taps 3 and 4 and missed setup by 21.4 ps. Registers tied by
+  register-to-register paths within 120 ps of setup at placement (ideal
+  clocks) therefore form clusters while they lie within 40 um of each
+  other, and each cluster hangs on the tap nearest its middle.
 * Left to choose, the tree builder took regular-threshold buffers, which slow
   down at SS more than the rest of the path: taps balanced at SS came 12 to
   51 ps further ahead of the partitions' registers at FF than at SS (flat
@@ -228,6 +237,14 @@ strip and 125 um down from the root at the middle of the north edge, about
   that every size is chosen on the wires that it drives. On trial layout 24
   (run ``top_closure_5``) the taps ended 9.7 ps early to 12.5 ps late
   against the target, most within 5 ps.
+* Inside a tap, the tree builder can leave a leaf well ahead of the rest:
+  on trial layout 33 (run ``top_closure_6``) two leaves behind the eye
+  writer 6's tap, each with one register, came about 40 ps ahead of the
+  tap's mean at SS on extracted wires, and one of them set the worst timed
+  pair, 121.1 ps. The ECO therefore also gives a leaf whose registers come
+  more than 15 ps ahead of their tap's mean one delay buffer at its input
+  for each 25 ps, before the taps are resized; the SRAMs' clock buffers,
+  which run late by design, are left.
 * A tap's wire delay hardly falls at FF, while cells speed up by about a
   third, so a tap balanced at SS behind a long wire comes late at FF. The
   decoder's tap was 160 um from its column node and its registers came

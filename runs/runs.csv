@@ -61,3 +61,7 @@ slack_mend_27,top,working tree,6_final,,,,,,,sign-off slack check alone: hold pa
 slack_shift_29,top,working tree,6_final,,,,,,,sign-off slack check alone: two buffers on the root mux's scan input; only the write groups' tool rows fail; flat timing and clock-tree report pass (top_closure_5 layout 29)
 release_4,part,1f56c5a,6_final,15.2,0.0,7.5,,0,8262,release run: make signoff from a clean clone with --record; SIGNOFF PASS (27 passed)
 release_4,top,1f56c5a,6_final,,,,,0,8044,release run: SIGNOFF FAIL only on a pending row that covered nothing (shift hold at FF now met); the top's sign-off run again on the same build after ff19438: SIGNOFF OPEN (28 passed; slack open under the write groups' tool rows only); flat timing and the clock-tree report pass (timed pair 118.3 ps at SS)
+layout_31,top,working tree,6_final,-21.4,-50.2,4.5,,,,flow's final report: partition views from the sign-off's extraction; sweep sequencer counter paths split across two taps (top_closure_6 layout 31)
+slack_clusters_33,top,working tree,6_final,,,,,,,sign-off slack check alone: critical register clusters on one tap; only the write groups' tool rows fail; flat timing passes; clock-tree report fails timed pair 121.1 ps at SS (top_closure_6 layout 33)
+slack_leaves_34,top,working tree,6_final,-0.7,,,,,,sign-off slack check alone: ECO delay buffers on early leaves; setup/func/SS misses by 0.7 ps on one controller input; clock-tree report passes (105.4 ps) (top_closure_6 layout 34)
+slack_capture_36,top,working tree,6_final,,,,,,,sign-off slack check alone: ECO last swaps take capture registers too; only the write groups' tool rows fail; flat timing and clock-tree report pass (top_closure_6 layout 36)

@@ -144,6 +144,65 @@ foreach tap $::tap_nets {
   }
 }
 utl::info FLW 977 "$added delay buffers added behind the clock taps."
+
+# EARLY LEAVES
+# Inside a tap the tree builder left some leaves well ahead of the rest: on trial layout 33 two leaves
+# of clk_eye_6 with one register each came 40 ps ahead of the tap's mean at SS on extracted wires, and
+# one of those registers set the worst timed-pair skew, 121.1 ps against 120. A leaf buffer whose
+# registers come more than ECO_LEAF_ADD ps ahead of their tap's mean takes delay buffers at its input,
+# one for each ECO_TAP_STEP ps, routed and extracted with the taps' own. The SRAMs' clock buffers,
+# which are meant to run late, are left as they are.
+proc ::tap_leaves {net} {
+  set leaves {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] ne "A"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set out [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    set registers {}
+    foreach load [get_pins -of_objects $out -filter "direction == input"] {
+      if {[get_property $load lib_pin_name] ne "A" && ![get_property [get_cells -of_objects $load] is_macro]} {
+        lappend registers $load
+      }
+    }
+    if {[llength $registers] && ![string match clk_sram_* [get_full_name $cell]]} {
+      lappend leaves [list $pin $registers]
+    }
+    lappend leaves {*}[::tap_leaves $out]
+  }
+  return $leaves
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach tap $::tap_nets {
+  if {![llength [::tap_registers [get_nets $tap]]]} {
+    continue
+  }
+  set mean [::tap_arrival $tap]
+  foreach leaf [::tap_leaves [get_nets $tap]] {
+    lassign $leaf pin registers
+    set total 0.0
+    foreach register $registers {
+      set total [expr {$total + [lindex [get_property $register arrival_max_rise] 0]}]
+    }
+    set early [expr {$mean - $total / [llength $registers]}]
+    if {$early <= $::env(ECO_LEAF_ADD)} {
+      continue
+    }
+    set count [expr {max(1, int(round($early / double($::env(ECO_TAP_STEP)))))}]
+    set name [get_full_name [get_cells -of_objects $pin]]
+    set box [[$block findInst $name] getBBox]
+    set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    for {set step 0} {$step < $count} {incr step} {
+      insert_buffer -load_pins [get_pins [get_full_name $pin]] -buffer_cell $::delay_master -location $location \
+        -buffer_name clk_leaf_delay -net_name clk_leaf_delay_net
+    }
+    incr added $count
+    utl::info FLW 981 [format "%s: leaf %s %.1f ps ahead of the tap's mean, %d delay buffers added" \
+      $tap $name $early $count]
+  }
+}
 if {$added} {
   ::tap_round 5_4_eco_taps
   set target [::target_arrival]
@@ -173,6 +232,7 @@ foreach tap $::tap_nets {
 foreach tap $::tap_nets {
   set_dont_touch [get_cells -quiet "${tap}_buffer ${tap}_delay*"]
 }
+set_dont_touch [get_cells -quiet clk_leaf_delay*]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
@@ -503,6 +563,35 @@ proc ::final_swaps {} {
       } else {
         ::swap_master $cell $inst [lindex [get_lib_cells */$master] 0]
       }
+    }
+    # The capture register takes its twin too, for its shorter setup time, while the paths into it
+    # and out of it keep the hold margin. On trial layout 35 every cell of a controller input's path
+    # into write stage 3 was shared with a branch that had 1.6 ps of hold in shift, and the input
+    # stayed 0.7 ps short of setup at the sign-off.
+    set end [get_property $path endpoint]
+    set cell [get_cells -quiet -of_objects $end]
+    if {$cell eq "" || [::lvt_twin $cell] eq ""} {
+      continue
+    }
+    set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+    if {[$inst isDoNotTouch]} {
+      continue
+    }
+    set master [get_property $cell ref_name]
+    ::swap_master $cell $inst [::lvt_twin $cell]
+    set hold_ok 1
+    foreach scene {fast shift_fast} {
+      foreach early [list [find_timing_paths -scene $scene -path_delay min -to $end] \
+          [find_timing_paths -scene $scene -path_delay min -through [get_pins -of_objects $cell -filter "direction == output"] -sort_by_slack]] {
+        if {[llength $early] && [get_property [lindex $early 0] slack] < $::env(ECO_FINAL_HOLD_MARGIN)} {
+          set hold_ok 0
+        }
+      }
+    }
+    if {$hold_ok} {
+      incr swapped
+    } else {
+      ::swap_master $cell $inst [lindex [get_lib_cells */$master] 0]
     }
   }
   return $swapped

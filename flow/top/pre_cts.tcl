@@ -14,6 +14,72 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 950 "[llength $::sram_clocks] SRAM clock pins held off the tree."
 
+# CRITICAL CLUSTERS
+# Registers on two different taps share only the trunk above them, and the derates on the rest, about
+# 450 ps of trunk on each side at SS, cost a path between them some 45 ps. The sweep sequencer's code,
+# step and state registers sit together at the die's middle, where the nearest tap changes, so in
+# trial layout 31 its counter paths lost that much between tap 3 and tap 4 and missed setup by 21 ps.
+# Registers of the top tied by register-to-register paths within TOP_CLUSTER_SLACK ps of setup (ideal
+# clocks, placement estimate) join one cluster while its registers lie within TOP_CLUSTER_SPAN um of
+# each other, and each cluster hangs on the tap nearest its middle (below).
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+set ::cluster_of [dict create]
+set ::cluster_members [dict create]
+proc ::register_cell {pin} {
+  if {[get_property $pin is_port]} {
+    return ""
+  }
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell is_hierarchical] || ![regexp {DFF|^SDF} [get_property [get_lib_cells -of_objects $cell] name]]} {
+    return ""
+  }
+  return [get_name $cell]
+}
+proc ::cluster_box {names} {
+  set block [ord::get_db_block]
+  set xs {}
+  set ys {}
+  foreach name $names {
+    lassign [[$block findInst $name] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+set cluster_count 0
+foreach path [find_timing_paths -path_group clk_core -group_path_count 20000 -endpoint_path_count 3 \
+    -slack_max $::env(TOP_CLUSTER_SLACK) -sort_by_slack] {
+  set from [::register_cell [get_property $path startpoint]]
+  set to [::register_cell [get_property $path endpoint]]
+  if {$from eq "" || $to eq "" || $from eq $to} {
+    continue
+  }
+  set members {}
+  foreach name [list $from $to] {
+    if {[dict exists $::cluster_of $name]} {
+      lappend members {*}[dict get $::cluster_members [dict get $::cluster_of $name]]
+    } else {
+      lappend members $name
+    }
+  }
+  set members [lsort -unique $members]
+  lassign [::cluster_box $members] x1 y1 x2 y2
+  if {max($x2 - $x1, $y2 - $y1) > $::env(TOP_CLUSTER_SPAN) * $dbu} {
+    continue
+  }
+  set id [incr cluster_count]
+  foreach name $members {
+    if {[dict exists $::cluster_of $name]} {
+      dict unset ::cluster_members [dict get $::cluster_of $name]
+    }
+    dict set ::cluster_of $name $id
+  }
+  dict set ::cluster_members $id $members
+}
+utl::info FLW 959 [format "%d registers in %d clusters within %s ps of setup share a tap each." \
+  [dict size $::cluster_of] [dict size $::cluster_members] $::env(TOP_CLUSTER_SLACK)]
+
 # ROOT AND SINKS
 # The partitions' clock pins share the root clock mux's output net with the top's registers.
 source $::env(TOP_FLOW_DIR)/plan.tcl
@@ -418,6 +484,11 @@ foreach pin $sinks {
       }
     }
     $pin connect $::taps([dict get $port_kind $name],[lindex $best 0])
+    continue
+  }
+  if {[dict exists $::cluster_of $name]} {
+    lassign [::cluster_box [dict get $::cluster_members [dict get $::cluster_of $name]]] x1 y1 x2 y2
+    $pin connect [::nearest_net [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] $taps]
     continue
   }
   $pin connect [::nearest_net $x $y $taps]
