@@ -1148,6 +1148,15 @@ therefore passes three ``HB4xp67`` delay cells before its first flop, while
 setup has the whole 10 ns period. In the partition each scan input passes one
 ``HB3xp67``, which keeps the first flop's hold in functional mode.
 
+Scan enable. The top's ``scan_en`` drives a tree of buffers rebuilt by
+location after placement (leaves over at most 32 scan flops, branches over
+at most 8 loads). Both modes hold ``scan_en`` constant, so the flow's repair
+never sees the tree's slew and may size its buffers down: on trial layout 36
+(run ``top_closure_6``) five branch buffers ended as ``BUFx2`` and the
+sign-off, which reads the net switching, found 28 pins over the 320 ps slew
+limit at SS. The ECO therefore lifts the case analysis, and each buffer of
+the tree whose loads see more than 250 ps at SS takes the next size up.
+
 The shift constraints hold ``scan_mode`` and ``scan_en`` at 1 and the
 functional clocks at 0, and time ``clk_scan`` at 10 ns with 20 ps of setup and
 8 ps of hold uncertainty. The ports are bounded as follows:

@@ -65,3 +65,4 @@ layout_31,top,working tree,6_final,-21.4,-50.2,4.5,,,,flow's final report: parti
 slack_clusters_33,top,working tree,6_final,,,,,,,sign-off slack check alone: critical register clusters on one tap; only the write groups' tool rows fail; flat timing passes; clock-tree report fails timed pair 121.1 ps at SS (top_closure_6 layout 33)
 slack_leaves_34,top,working tree,6_final,-0.7,,,,,,sign-off slack check alone: ECO delay buffers on early leaves; setup/func/SS misses by 0.7 ps on one controller input; clock-tree report passes (105.4 ps) (top_closure_6 layout 34)
 slack_capture_36,top,working tree,6_final,,,,,,,sign-off slack check alone: ECO last swaps take capture registers too; only the write groups' tool rows fail; flat timing and clock-tree report pass (top_closure_6 layout 36)
+slack_scan_enable_37,top,working tree,6_final,,,,,,,sign-off slack and electrical checks alone: ECO sizes up the scan-enable tree's buffers over 250 ps of slew; electrical passes; only the write groups' tool rows fail; flat timing and clock-tree report pass (top_closure_6 layout 37)

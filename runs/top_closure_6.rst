@@ -110,7 +110,24 @@ for its shorter setup time, while the paths into it and out of it keep 2 ps of h
 modes.
 
 In the ECO 37 cells took their low-threshold twin at the end, and the input's capture register among
-them.
+them. The same layout came out of the ECO with its swap procedures merged into one (final DEF with
+the same checksum).
+
+On layout 36 the sign-off's ``clocks`` check passed (10 of 10 items, run ``so_exp36c``), and its
+``electrical`` check failed the slew at SS in both modes: 28 pins over 320 ps, worst 390.8 ps at a
+buffer of the scan-enable tree. The flow's repair at global route had taken five of the tree's
+branch buffers down from ``BUFx4f`` to ``BUFx2`` (one of them drives 45 fF over 270 um): both modes
+hold ``scan_en`` constant, so no slew reaches the tree in the flow's timing, while the sign-off reads
+the net switching. ``release_4``'s tree had kept ``BUFx3`` and larger.
+
+Trial layout 37: the scan-enable tree's sizes
+---------------------------------------------
+
+Fix (ECO): with ``scan_en``'s case analysis lifted in shift, each buffer of the tree whose loads see
+more than ``TOP_ECO_SCAN_SLEW`` (250) ps at SS takes the next size up, a round at a time, before the
+ECO's first routing. Six buffers were sized up. The sign-off's ``electrical`` check then passed (13
+of 13 items, run ``so_exp37``), and ``slack`` failed only the write groups' items under their 'tool:'
+rows, as before.
 
 Results
 -------
@@ -124,33 +141,39 @@ Results
      - 33
      - 34
      - 36
+     - 37
    * - clk_core setup at SS
      - +2.2
      - -21.4
      - +2.4
      - +0.1
      - +2.9
+     - +2.4
    * - clk_core hold at FF
      - +4.2
      - +4.5
      - +4.6
      - +4.9
      - +5.4
+     - +4.5
    * - shift hold at FF
      - +1.0
      - +1.2
      - +1.4
      - +1.7
      - +1.6
+     - +1.3
    * - sign-off slack check, items open
      - tool rows
      - not run
      - tool rows
      - tool rows and setup/func/SS (-0.7)
      - tool rows
+     - tool rows
    * - flat timing
      - pass
      - not run
+     - pass
      - pass
      - pass
      - pass
@@ -160,12 +183,14 @@ Results
      - 121.1 / 115.7
      - 105.4 / 105.4
      - 105.4 / 105.4
+     - 105.4 / 105.5
 
-On layout 36 the clock-tree report gives, at SS, insertion 601.0 ps, global skew 32.2 ps and
-timed pair 105.4 ps; at FF insertion 416.2 ps, global skew 66.3 ps and timed pair 105.4 ps. Flat,
-``clk_core`` meets setup at SS by 2.9 ps and hold at FF by 5.4 ps, and shift hold at FF by 1.6 ps.
-Lane skew passes at both levels and both corners on the new partition SPEF. The write groups through
+On layout 37 the clock-tree report gives, at SS, insertion 601.1 ps, global skew 32.2 ps and
+timed pair 105.4 ps; at FF insertion 416.2 ps, global skew 66.3 ps and timed pair 105.5 ps. Flat,
+``clk_core`` meets setup at SS by 2.4 ps and hold at FF by 4.5 ps, and shift hold at FF by 1.3 ps.
+Lane skew passed at both levels and both corners on the new partition SPEF (layout 36). The write groups through
 the views read as before: setup -5.3 ps and hold -11.3 ps at SS, hold -1.4 ps at TT.
 
-Not run on the trial layouts: the sign-off's checks other than ``slack``, and the partition's
-sign-off, whose layout did not change. The release run that follows runs them all.
+Not run on the trial layouts: the sign-off's checks other than ``slack``, ``electrical`` and
+``clocks``, and the partition's sign-off, whose layout did not change. The release run that follows
+runs them all.

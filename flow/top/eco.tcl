@@ -259,6 +259,57 @@ set_propagated_clock [all_clocks]
 # phantom misses held hold repair at -58.8 ps and left real misses on the controller inputs open. The
 # repair therefore leaves outputs alone in shift; this session only, not the constraints.
 set_false_path -hold -to [all_outputs]
+
+# SCAN ENABLE
+# The flow's repair sees the functional mode alone, where scan_en is constant, so it sizes the
+# scan-enable tree without its slew: on trial layout 36 the repair at global route took five branch
+# buffers down to BUFx2, and the sign-off found 28 pins over the 320 ps slew limit in shift at SS
+# (390.8 ps at the input of a buffer 130 um from its BUFx2). Each buffer of the tree whose loads see
+# more than ECO_SCAN_SLEW ps in shift at SS takes the next size up, a round at a time; the sizes go
+# in with the ECO's first routing below. The shift constraints hold scan_en at 1, as the functional
+# ones hold it at 0, so its case analysis is lifted for the count; the sign-off's slew check reads
+# the net switching too.
+set_mode shift
+unset_case_analysis [get_ports scan_en]
+set ::scan_sizes {BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+proc ::scan_enable_buffers {net} {
+  set buffers {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[regexp {^BUF} [get_property $cell ref_name]]} {
+      lappend buffers $cell
+      lappend buffers {*}[::scan_enable_buffers [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+    }
+  }
+  return $buffers
+}
+set upsized 0
+for {set round 0} {$round < 4} {incr round} {
+  set changed 0
+  foreach cell [::scan_enable_buffers [get_nets -of_objects [get_ports scan_en]]] {
+    set out [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    set slew 0.0
+    foreach load [get_pins -of_objects $out -filter "direction == input"] {
+      set slew [expr {max($slew, [get_property $load slew_max])}]
+    }
+    set size [lsearch $::scan_sizes [regsub {_ASAP7_75t_[RL]$} [get_property $cell ref_name] {_ASAP7_75t_L}]]
+    if {$slew > $::env(ECO_SCAN_SLEW) && $size < [llength $::scan_sizes] - 1} {
+      set master [lindex $::scan_sizes [expr {$size < 0 ? 1 : $size + 1}]]
+      set inst [$block findInst [get_full_name $cell]]
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      replace_cell $cell $master
+      $inst setDoNotTouch $held
+      incr changed
+    }
+  }
+  incr upsized $changed
+  if {!$changed} {
+    break
+  }
+}
+utl::info FLW 982 "scan enable: $upsized buffer sizes raised for loads over $::env(ECO_SCAN_SLEW) ps of slew in shift at SS."
+set_case_analysis 1 [get_ports scan_en]
 set_mode func
 ::eco_report "after the clock taps"
 
@@ -544,25 +595,30 @@ proc ::swap_master {cell inst master} {
   $inst setDoNotTouch $held
 }
 
+# Gives a cell its low-threshold twin, and takes the twin back unless the worst path that each
+# argument list of path_args finds keeps ECO_FINAL_HOLD_MARGIN ps of hold at FF in both modes;
+# 1 if the swap stays
+proc ::guarded_swap {cell inst master path_args} {
+  ::swap_master $cell $inst [::lvt_twin $cell]
+  foreach scene {fast shift_fast} {
+    foreach arguments $path_args {
+      set early [find_timing_paths -scene $scene -path_delay min {*}$arguments -sort_by_slack]
+      if {[llength $early] && [get_property [lindex $early 0] slack] < $::env(ECO_FINAL_HOLD_MARGIN)} {
+        ::swap_master $cell $inst [lindex [get_lib_cells */$master] 0]
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 proc ::final_swaps {} {
   set swapped 0
   foreach path [find_timing_paths -scene slow -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
     -slack_max $::env(ECO_FINAL_SETUP_MARGIN)] {
     foreach candidate [::path_candidates $path ::lvt_twin] {
       lassign $candidate pin cell inst master
-      ::swap_master $cell $inst [::lvt_twin $cell]
-      set hold_ok 1
-      foreach scene {fast shift_fast} {
-        set early [find_timing_paths -scene $scene -path_delay min -through $pin -sort_by_slack]
-        if {[llength $early] && [get_property [lindex $early 0] slack] < $::env(ECO_FINAL_HOLD_MARGIN)} {
-          set hold_ok 0
-        }
-      }
-      if {$hold_ok} {
-        incr swapped
-      } else {
-        ::swap_master $cell $inst [lindex [get_lib_cells */$master] 0]
-      }
+      incr swapped [::guarded_swap $cell $inst $master [list [list -through $pin]]]
     }
     # The capture register takes its twin too, for its shorter setup time, while the paths into it
     # and out of it keep the hold margin. On trial layout 35 every cell of a controller input's path
@@ -577,22 +633,8 @@ proc ::final_swaps {} {
     if {[$inst isDoNotTouch]} {
       continue
     }
-    set master [get_property $cell ref_name]
-    ::swap_master $cell $inst [::lvt_twin $cell]
-    set hold_ok 1
-    foreach scene {fast shift_fast} {
-      foreach early [list [find_timing_paths -scene $scene -path_delay min -to $end] \
-          [find_timing_paths -scene $scene -path_delay min -through [get_pins -of_objects $cell -filter "direction == output"] -sort_by_slack]] {
-        if {[llength $early] && [get_property [lindex $early 0] slack] < $::env(ECO_FINAL_HOLD_MARGIN)} {
-          set hold_ok 0
-        }
-      }
-    }
-    if {$hold_ok} {
-      incr swapped
-    } else {
-      ::swap_master $cell $inst [lindex [get_lib_cells */$master] 0]
-    }
+    incr swapped [::guarded_swap $cell $inst [get_property $cell ref_name] \
+      [list [list -to $end] [list -through [get_pins -of_objects $cell -filter "direction == output"]]]]
   }
   return $swapped
 }
