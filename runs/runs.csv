@@ -66,3 +66,5 @@ slack_clusters_33,top,working tree,6_final,,,,,,,sign-off slack check alone: cri
 slack_leaves_34,top,working tree,6_final,-0.7,,,,,,sign-off slack check alone: ECO delay buffers on early leaves; setup/func/SS misses by 0.7 ps on one controller input; clock-tree report passes (105.4 ps) (top_closure_6 layout 34)
 slack_capture_36,top,working tree,6_final,,,,,,,sign-off slack check alone: ECO last swaps take capture registers too; only the write groups' tool rows fail; flat timing and clock-tree report pass (top_closure_6 layout 36)
 slack_scan_enable_37,top,working tree,6_final,,,,,,,sign-off slack and electrical checks alone: ECO sizes up the scan-enable tree's buffers over 250 ps of slew; electrical passes; only the write groups' tool rows fail; flat timing and clock-tree report pass (top_closure_6 layout 37)
+release_5,part,d991eb8,6_final,15.2,0.0,7.5,,0,8262,release run: make signoff from a clean clone with --record; SIGNOFF PASS (27 passed); layout as release_4, views and SPEF from the sign-off's extraction
+release_5,top,d991eb8,6_final,,,,,0,8137,release run: SIGNOFF OPEN (28 passed; slack open under the write groups' tool rows only); flat timing and the clock-tree report pass (timed pair 105.4 ps at SS); layout equals top_closure_6 layout 37

@@ -18,18 +18,18 @@ tcal_part,timed_endpoints,47466
 tcal_part,wire_length_um,254799
 tcal_top,bench_slices,1
 tcal_top,bench_sweep_step_tsv_clocks,1149.3
-tcal_top,cell_area_um2,8044.14
+tcal_top,cell_area_um2,8136.69
 tcal_top,core_area_um2,267630
 tcal_top,die_area_um2,267630
 tcal_top,excepted_endpoints,2384
 tcal_top,exceptions,20
-tcal_top,hold_slack_ns,-0.0118
+tcal_top,hold_slack_ns,-0.011261
 tcal_top,max_delays_ns,2.1
 tcal_top,multicycles,-1
 tcal_top,period_ns,0.6666
-tcal_top,power_mw,438.796
-tcal_top,setup_slack_ns,-0.004776
+tcal_top,power_mw,439.316
+tcal_top,setup_slack_ns,-0.005325
 tcal_top,sweep_step_slice_clocks,1149.3
-tcal_top,synth_cells,25832
+tcal_top,synth_cells,25849
 tcal_top,timed_endpoints,51884
-tcal_top,wire_length_um,1.49526e+06
+tcal_top,wire_length_um,1.52134e+06
