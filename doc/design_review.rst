@@ -303,7 +303,7 @@ Cases found during closure and release
 These cases came from the CI run, the closure runs on the top and the
 readings of the documents against the layout scripts that went with the
 hand-off. Runs are those of the top's closure records (``top_closure_2``
-to ``top_closure_5``) and the release runs (``release_1`` to ``release_4``).
+to ``top_closure_6``) and the release runs (``release_1`` to ``release_5``).
 
 .. list-table::
    :header-rows: 1
@@ -463,3 +463,32 @@ to ``top_closure_5``) and the release runs (``release_1`` to ``release_4``).
      - minor
      - The specification says so.
      - ``release_1``, drc
+   * - The partition's views, flat timing and lane skew read the router's
+       extraction, on which the arc from ``clk_core`` to ``ctl_wr_ready``
+       was 6.7 ps slower at SS than on the sign-off's wires, so the top read
+       hold on the partition's outputs better than it is.
+     - serious
+     - The partition's final layout is extracted as the sign-off extracts
+       it (the same SPEF), and its views, reports, flat timing and lane
+       skew read that file.
+     - ``release_5``; ``make flat-timing``, ``make lane-skew``
+   * - On the new views the sweep sequencer's counter registers, 5 um apart
+       at the die's middle, hung on two taps and lost the derates on about
+       450 ps of trunk each: setup missed by 21.4 ps.
+     - serious
+     - Registers tied by paths within 120 ps of setup at placement share
+       one tap while they lie within 40 um of each other.
+     - ``top_closure_6``; sign-off, slack
+   * - The tree builder left two leaves behind an eye writer's tap 40 ps
+       ahead of the tap's mean, and the timed-pair skew reached 121.1 ps.
+     - serious
+     - The ECO gives a leaf more than 15 ps early a delay buffer for each
+       25 ps.
+     - ``make clock-tree-report``
+   * - Both modes hold ``scan_en`` constant, so the flow's repair sized the
+       scan-enable tree's buffers down unseen, and 28 pins broke the 320 ps
+       slew limit at the sign-off.
+     - serious
+     - The ECO lifts the case analysis and sizes up each buffer whose loads
+       see more than 250 ps at SS.
+     - ``release_5``, electrical

@@ -69,8 +69,8 @@ in the band below it, and their trees lie inside the partition.
 The core clock's insertion target is 650 ps at SS from the port to every
 flop of both levels (Bryony-TCAL specification, sections Clocks and Core
 clock budget). Flat on both levels' extracted wires, ``make
-clock-tree-report`` on the latest whole run's layout measured 595.7 ps with
-the late derate (run ``release_4``). The controller and packet
+clock-tree-report`` on the latest whole run's layout measured 601.1 ps with
+the late derate (run ``release_5``). The controller and packet
 budgets count from the mean clock arrival of the block's port registers, so
 the chip's tree must give the controllers and the packet source their edge
 at that time, not at the time of the edge at the ``clk_core`` port.
@@ -482,11 +482,10 @@ static IR drop. It does not cover:
 * the SRAMs beyond their abstract, timing view and model.
 
 The partition is signed off (SIGNOFF PASS in the release runs ``release_1``
-to ``release_4``), and none of its items is open. The top is not signed off.
-In ``release_4``, on the layout of commit ``1f56c5a``, it ended SIGNOFF OPEN
-with 28 checks passed and slack open (once a row that covered nothing had
-gone from the list), every failing item under a row of the sign-off's list of
-open items (``signoff/pending``). The list holds these rows, with the figures
+to ``release_5``), and none of its items is open. The top is not signed off.
+In ``release_5``, on the layout of commit ``d991eb8``, it ended SIGNOFF OPEN
+with 28 checks passed and slack open, every failing item under a row of the
+sign-off's list of open items (``signoff/pending``). The list holds these rows, with the figures
 of that run:
 
 .. list-table::
@@ -501,12 +500,12 @@ of that run:
      - the flow's own report: hold met at every corner in both modes; the
        write groups through the views
    * - ``tcal_top:slack:output_setup/func/*``
-     - the write groups through the partition's views, -4.8 ps at SS with
+     - the write groups through the partition's views, -5.3 ps at SS with
        TT and FF met, marked as a limit of the tool, with ``make lane-skew``
-       standing in (every lane in its window, ``runs/lane_skew_4.rst``); the
-       other outputs meet (``make output-groups``, ``runs/release_4.rst``)
+       standing in (every lane in its window, ``runs/lane_skew_5.rst``); the
+       other outputs meet (``make output-groups``, ``runs/release_5.rst``)
    * - ``tcal_top:slack:output_hold/func/*``
-     - the same, -11.8 ps at SS and -1.7 ps at TT
+     - the same, -11.3 ps at SS and -1.4 ps at TT
 
-The causes are in runs ``top_closure_1`` to ``top_closure_5``, and the latest
-whole run's figures in ``runs/release_4.rst`` and the README.
+The causes are in runs ``top_closure_1`` to ``top_closure_6``, and the latest
+whole run's figures in ``runs/release_5.rst`` and the README.
