@@ -217,7 +217,8 @@ strip and 125 um down from the root at the middle of the north edge, about
   arrivals on the ``release_3`` layout, the more the more delay buffers a
   tap had).
 * The partition's own insertion is the mean of its final layout's figure at
-  SS (173 ps), plus 7 ps: driven by the top's trunk, whose slew at the pin
+  SS (171.8 ps on the sign-off's extraction since ``release_5``, 173 ps on
+  the router's before), plus 7 ps: driven by the top's trunk, whose slew at the pin
   is larger than the partition's constraints give, its registers came
   179.9 ps after their pin at SS in flat timing of ``release_3``.
 * A delay buffer drives the wire to the first level of its tree, so its
