@@ -43,6 +43,14 @@ file. The partition's own figures moved little (flow report, SS setup and FF hol
      - 15.8, 16.6 / 16.7, 15.1
      - 15.2, 16.2 / 16.9, 15.3
 
+The views and the derates. The partition's constraints carry the 5% derates, and the views are
+written from them, so the views were read for a derate counted twice at the top. Written again from
+``release_4``'s partition with the derates set to 1.0, the slow view came out the same file, arc for
+arc: the timing model holds nominal delays, and its late and early arcs differ by the libraries'
+pin-capacitance ranges and the rise and fall of each path (for ``phy_wdata0[5]`` at SS, the clock
+reached the launch flop at 129.8 ps late and 121.3 ps early with no derate). The write windows'
+loss at the top is the top's own 5% on each whole arc, as ``runs/top_write_windows.rst`` found.
+
 Trial layout 31: the top on the new views
 -----------------------------------------
 
