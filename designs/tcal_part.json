@@ -22,6 +22,16 @@
       "target_ns": 1.0
     },
     {
+      "port": "phy_tsv_clk_w0",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "phy_tsv_clk_w1",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
       "port": "phy_rstrobe0",
       "period_ns": 1.0,
       "target_ns": 1.0

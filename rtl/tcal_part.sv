@@ -40,6 +40,8 @@ module tcal_part #(
   output logic         core_phy_rst_n,   // phy_rst_n in the core domain, for the top's stream stages
 
   input  logic         phy_tsv_clk,
+  input  logic         phy_tsv_clk_w0,   // launch clock of write group 0, fed from phy_tsv_clk's port
+  input  logic         phy_tsv_clk_w1,   // launch clock of write group 1
   input  logic         phy_rst_n,
   output logic         phy_wclk0,
   output logic [63:0]  phy_wdata0,
@@ -70,6 +72,8 @@ module tcal_part #(
   // CLOCKS
   logic clk_c;
   logic clk_t;
+  logic clk_w0;
+  logic clk_w1;
   logic clk_s0;
   logic clk_s1;
 
@@ -85,6 +89,20 @@ module tcal_part #(
     .clk_scan  (scan_clk),
     .scan_mode (scan_mode),
     .clk_out   (clk_t)
+  );
+
+  tcal_clk_mux u_clk_mux_w0 (
+    .clk_func  (phy_tsv_clk_w0),
+    .clk_scan  (scan_clk),
+    .scan_mode (scan_mode),
+    .clk_out   (clk_w0)
+  );
+
+  tcal_clk_mux u_clk_mux_w1 (
+    .clk_func  (phy_tsv_clk_w1),
+    .clk_scan  (scan_clk),
+    .scan_mode (scan_mode),
+    .clk_out   (clk_w1)
   );
 
   tcal_clk_mux u_clk_mux_rstb0 (
@@ -446,7 +464,7 @@ module tcal_part #(
   );
 
   tcal_write_launch u_launch0 (
-    .clk_tsv     (clk_t),
+    .clk_tsv     (clk_w0),
     .rst_n       (tsv_rst_n),
     .valid_rst_n (tsv_both_n),
     .sel_valid  (sel_valid[0]),
@@ -457,7 +475,7 @@ module tcal_part #(
   );
 
   tcal_write_launch u_launch1 (
-    .clk_tsv     (clk_t),
+    .clk_tsv     (clk_w1),
     .rst_n       (tsv_rst_n),
     .valid_rst_n (tsv_both_n),
     .sel_valid  (sel_valid[1]),
