@@ -71,6 +71,11 @@ $(foreach table,slow.csv slow.txt fast.csv fast.txt,$(eval $(call handoff_file,l
 $(HANDOFF_LANE_SKEW)/lane_skew_top_$(table),top lane skew $(basename $(table)),$(HANDOFF_LANE_SKEW)/lane_skew_top_$(table))))
 $(foreach file,$(HANDOFF_LANE_SKEW_RUN),$(eval $(call handoff_made,logs/lane_skew/$(notdir $(file)),make lane-skew,top lane skew)))
 
+# SPARE CELLS
+# Written by scripts/spares.mk from each final layout.
+$(eval $(call handoff_made,part/tcal_part_spares.csv,$(PART_RESULTS)/6_final.odb,part 6_final spare cells))
+$(eval $(call handoff_made,top/tcal_top_spares.csv,$(TOP_RESULTS)/6_final.odb,top 6_final spare cells))
+
 # LOGS
 $(eval $(call handoff_made,logs/tcal_part_phys.log,scripts/write_phys_netlist.tcl,log))
 $(eval $(call handoff_made,logs/tcal_top_phys.log,scripts/write_phys_netlist.tcl,log))
