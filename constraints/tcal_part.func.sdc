@@ -10,15 +10,32 @@ create_clock -name clk_tsv -period $tsv_period [get_ports phy_tsv_clk]
 create_clock -name clk_rstb0 -period $tsv_period [get_ports phy_rstrobe0]
 create_clock -name clk_rstb1 -period $tsv_period [get_ports phy_rstrobe1]
 
-# The forwarded write clocks leave on the TSV edge that launches their data, so each is a
-# generated clock on its own port and the write lanes are timed against it there.
-create_generated_clock -name clk_wfwd0 -source [get_ports phy_tsv_clk] -master_clock clk_tsv -divide_by 1 [get_ports phy_wclk0]
-create_generated_clock -name clk_wfwd1 -source [get_ports phy_tsv_clk] -master_clock clk_tsv -divide_by 1 [get_ports phy_wclk1]
+# LAUNCH CLOCKS
+# Each write group's launch flops and forwarded clock hang on a pin of their own, which the top
+# feeds from phy_tsv_clk's port through a delay that brings them in with the other TSV registers.
+# They are related to clk_tsv, and that delay stands here as a source latency, so the paths into
+# the launch flops are timed as synchronous ones. The views leave the latency out, so that each arc
+# starts at its pin. The flow repairs both corners in one session and takes the fast figure.
+create_clock -name clk_tsv_w0 -period $tsv_period [get_ports phy_tsv_clk_w0]
+create_clock -name clk_tsv_w1 -period $tsv_period [get_ports phy_tsv_clk_w1]
+set launch_feed {SS 42 TT 37 FF 32}
+set feed_corner FF
+if {[info exists ::env(SIGNOFF_CORNER)]} {
+    set feed_corner [string map {slow SS typical TT fast FF} $::env(SIGNOFF_CORNER)]
+} elseif {[info exists ::env(CORNER_NAME)]} {
+    set feed_corner [string map {slow SS typical TT fast FF} $::env(CORNER_NAME)]
+}
+set_clock_latency -source [dict get $launch_feed $feed_corner] [get_clocks {clk_tsv_w0 clk_tsv_w1}]
+
+# The forwarded write clocks leave on the launch edge of their data, so each is a generated
+# clock on its own port and the write lanes are timed against it there.
+create_generated_clock -name clk_wfwd0 -source [get_ports phy_tsv_clk_w0] -master_clock clk_tsv_w0 -divide_by 1 [get_ports phy_wclk0]
+create_generated_clock -name clk_wfwd1 -source [get_ports phy_tsv_clk_w1] -master_clock clk_tsv_w1 -divide_by 1 [get_ports phy_wclk1]
 
 set_clock_uncertainty -setup 20 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
-set_clock_uncertainty -setup 30 [get_clocks {clk_tsv clk_rstb0 clk_rstb1}]
-set_clock_uncertainty -hold 8 [get_clocks {clk_tsv clk_rstb0 clk_rstb1}]
+set_clock_uncertainty -setup 30 [get_clocks {clk_tsv clk_tsv_w0 clk_tsv_w1 clk_rstb0 clk_rstb1}]
+set_clock_uncertainty -hold 8 [get_clocks {clk_tsv clk_tsv_w0 clk_tsv_w1 clk_rstb0 clk_rstb1}]
 
 # The forwarded clocks share the jitter of the edge that launches their data, so the 30 ps
 # write window is the whole skew budget. Sign-off wants some uncertainty on every clock, and
@@ -37,7 +54,7 @@ set_case_analysis 0 [get_ports scan_clk]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {clk_core phy_tsv_clk phy_rstrobe0 phy_rstrobe1}]
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {clk_core phy_tsv_clk phy_tsv_clk_w0 phy_tsv_clk_w1 phy_rstrobe0 phy_rstrobe1}]
 set_load 4 [all_outputs]
 
 # CONTROLLER STREAMS
@@ -75,9 +92,9 @@ foreach group {0 1} {
     # The PHY captures each lane on the forwarded edge that left with it, so setup is checked
     # on that same edge and not one period later.
     # Every testbench run checks that lanes change only on the forwarded clock's rising edge.
-    set_multicycle_path 0 -setup -from [get_clocks clk_tsv] -to $lanes
+    set_multicycle_path 0 -setup -from [get_clocks clk_tsv_w$group] -to $lanes
     # Hold moves with setup onto the launching edge, which gives the window of -30 to +30 ps.
-    set_multicycle_path -1 -hold -from [get_clocks clk_tsv] -to $lanes
+    set_multicycle_path -1 -hold -from [get_clocks clk_tsv_w$group] -to $lanes
 }
 
 # READ GROUPS
@@ -107,19 +124,20 @@ set_max_delay $core_period -ignore_clock_latency -to [get_ports scan_out[*]]
 # Every crossing between the core, TSV and strobe clocks ends in a synchronizer or on a
 # Gray-coded FIFO pointer. Each is bounded by the shorter period of its two clocks, so that
 # the bits of a pointer never arrive a whole cycle apart, and has no hold check.
-# Core to TSV and strobe domains: write and pattern FIFOs, command queue, read FIFO pointers.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks {clk_tsv clk_rstb0 clk_rstb1}]
+# Core to TSV and strobe domains: write and pattern FIFOs, command queue, read FIFO pointers, and
+# scan wires into the launch flops, which a chain reaches through a lockup latch.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks {clk_tsv clk_tsv_w0 clk_tsv_w1 clk_rstb0 clk_rstb1}]
 # TSV and strobe domains to core: FIFO pointers, read data and status flags.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks {clk_tsv clk_rstb0 clk_rstb1}] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks {clk_tsv clk_tsv_w0 clk_tsv_w1 clk_rstb0 clk_rstb1}] -to [get_clocks clk_core]
 # Strobe domains to TSV: drift tracker nudges.
-set_max_delay $tsv_period -ignore_clock_latency -from [get_clocks {clk_rstb0 clk_rstb1}] -to [get_clocks clk_tsv]
+set_max_delay $tsv_period -ignore_clock_latency -from [get_clocks {clk_rstb0 clk_rstb1}] -to [get_clocks {clk_tsv clk_tsv_w0 clk_tsv_w1}]
 # TSV to strobe domains: nudge acknowledgements and the PHY-side reset flag.
-set_max_delay $tsv_period -ignore_clock_latency -from [get_clocks clk_tsv] -to [get_clocks {clk_rstb0 clk_rstb1}]
+set_max_delay $tsv_period -ignore_clock_latency -from [get_clocks {clk_tsv clk_tsv_w0 clk_tsv_w1}] -to [get_clocks {clk_rstb0 clk_rstb1}]
 # Crossings have no hold check: the synchronizer or FIFO tolerates any early arrival.
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks {clk_tsv clk_rstb0 clk_rstb1}]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks {clk_tsv clk_tsv_w0 clk_tsv_w1 clk_rstb0 clk_rstb1}]
 # Crossings have no hold check: the synchronizer or FIFO tolerates any early arrival.
-set_false_path -hold -from [get_clocks {clk_tsv clk_rstb0 clk_rstb1}] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks {clk_tsv clk_tsv_w0 clk_tsv_w1 clk_rstb0 clk_rstb1}] -to [get_clocks clk_core]
 # Crossings have no hold check: the synchronizer or FIFO tolerates any early arrival.
-set_false_path -hold -from [get_clocks {clk_rstb0 clk_rstb1}] -to [get_clocks clk_tsv]
+set_false_path -hold -from [get_clocks {clk_rstb0 clk_rstb1}] -to [get_clocks {clk_tsv clk_tsv_w0 clk_tsv_w1}]
 # Crossings have no hold check: the synchronizer or FIFO tolerates any early arrival.
-set_false_path -hold -from [get_clocks clk_tsv] -to [get_clocks {clk_rstb0 clk_rstb1}]
+set_false_path -hold -from [get_clocks {clk_tsv clk_tsv_w0 clk_tsv_w1}] -to [get_clocks {clk_rstb0 clk_rstb1}]

@@ -16,7 +16,7 @@ set_timing_derate -late 1.05
 set_case_analysis 1 [get_ports {scan_mode scan_en}]
 # The functional clocks are held low while shifting. Left free, they would be timed as data
 # against scan_clk at the root muxes, as inferred clock gating checks.
-set_case_analysis 0 [get_ports {clk_core phy_tsv_clk phy_rstrobe0 phy_rstrobe1}]
+set_case_analysis 0 [get_ports {clk_core phy_tsv_clk phy_tsv_clk_w0 phy_tsv_clk_w1 phy_rstrobe0 phy_rstrobe1}]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]

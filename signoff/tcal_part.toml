@@ -1,5 +1,7 @@
 include = "signoff/tcal_part.limits.toml"
 design = "designs/tcal_part.json"
+# The top feeds both launch clock pins from the port of phy_tsv_clk, so the three clocks keep one phase.
+related_clocks = [["clk_tsv", "clk_tsv_w0", "clk_tsv_w1"]]
 
 [files]
 synth = "build/part/synth/tcal_part.v"
@@ -140,8 +142,9 @@ load_ff = 4
 name = "clk_core"
 driver = "BUFx8_ASAP7_75t_R"
 
+# the TSV clock and the two launch clocks
 [[timing.port]]
-name = "phy_tsv_clk"
+name = "phy_tsv_clk*"
 driver = "BUFx8_ASAP7_75t_R"
 
 [[timing.port]]
