@@ -78,7 +78,7 @@ $(eval $(call stage_hash,synth,$(PART_RTL) $(PART_SDC) tools/synth.tcl tools/too
 $(eval $(call stage_hash,floorplan,$(PART_STAMPS)/synth.sha flow/part/config.mk flow/part/pins.tcl \
 	flow/part/floorplan.tcl flow/part/pdn.tcl flow/part/port_flops.tcl flow/part/keep_cells.tcl flow/part/lanes.tcl \
 	flow/common/scan_swap.tcl,$(PART_FLOW_DONT_USE)))
-$(eval $(call stage_hash,place,$(PART_STAMPS)/floorplan.sha flow/part/stitch.tcl flow/common/scan_stitch.tcl))
+$(eval $(call stage_hash,place,$(PART_STAMPS)/floorplan.sha flow/part/stitch.tcl flow/common/scan_stitch.tcl flow/common/spares.tcl))
 $(eval $(call stage_hash,cts,$(PART_STAMPS)/place.sha flow/part/clock_spines.tcl flow/common/post_cts.tcl \
 	flow/common/shift_mode.tcl $(PART_SHIFT_SDC)))
 $(eval $(call stage_hash,grt,$(PART_STAMPS)/cts.sha))
@@ -160,13 +160,15 @@ part-abstract: $(PART_STAMPS)/abstract.done
 
 $(PART_STAMPS)/abstract.done: $(PART_STAMPS)/abstract.sha | $(PART_STAMPS)/final.done
 	mkdir -p $(PART_VIEWS)
-	{ grep -v -e '^set_driving_cell' -e '^set_case_analysis' $(PART_SDC); cat $(PART_VIEWS_SDC); } > $(PART_VIEWS)/tcal_part.views.sdc
+	{ grep -v -e '^set_driving_cell' -e '^set_case_analysis' -e '^set_clock_latency' $(PART_SDC); cat $(PART_VIEWS_SDC); } > $(PART_VIEWS)/tcal_part.views.sdc
 	$(foreach corner,slow typical fast,RESULTS_DIR=$(PART_RESULTS) VIEWS_DIR=$(PART_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
 		STAGE=$(PART_ABSTRACT_SOURCE) CORNER_NAME=$(corner) VIEWS_SDC=$(PART_VIEWS)/tcal_part.views.sdc VIEWS_SPEF=$(PART_FINAL_SPEF) \
 		CORNER_LIBS='$(call part_corner_libs,$(corner))' \
 		$(PNR_EXE) -exit -threads $(NUM_CORES) flow/common/write_views.tcl > $(PART_VIEWS)/$(corner).log 2>&1 \
 		|| (tail -20 $(PART_VIEWS)/$(corner).log; exit 1);)
 	grep -c 'related_pin : "phy_tsv_clk"' $(PART_VIEWS)/tcal_part_slow.lib
+	grep -c 'related_pin : "phy_tsv_clk_w0"' $(PART_VIEWS)/tcal_part_slow.lib
+	grep -c 'related_pin : "phy_tsv_clk_w1"' $(PART_VIEWS)/tcal_part_slow.lib
 	grep -c 'related_pin : "scan_clk"' $(PART_VIEWS)/tcal_part_slow.lib
 	ls -l $(PART_VIEWS)
 	touch $@
@@ -226,4 +228,4 @@ signoff:
 
 # Each own check on its bad input, where it must fail
 checks-test: scan-shift-test xcheck-test vt-share-test core-util-test flat-timing-test clock-tree-report-test lane-skew-test \
-	write-window-test top-power-sources-test handoff-test output-groups-test
+	write-window-test top-power-sources-test handoff-test output-groups-test spare-list-test

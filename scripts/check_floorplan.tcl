@@ -113,7 +113,7 @@ foreach group {0 1} {
             set middle_east [pin_x $block "phy_wdata$group\[$lane\]"]
         }
     }
-    foreach name [list phy_wclk$group phy_wvalid$group phy_rstrobe$group phy_rvalid$group phy_rseq$group phy_rdie$group] {
+    foreach name [list phy_tsv_clk_w$group phy_wclk$group phy_wvalid$group phy_rstrobe$group phy_rvalid$group phy_rseq$group phy_rdie$group] {
         foreach bit [bits $block $name] {
             set x [pin_x $block $bit]
             if {$x <= $middle_west || $x >= $middle_east} {
@@ -255,9 +255,10 @@ check {![llength $far]} [format "launch and capture flops within %.0f um of thei
 # SCAN CHAINS
 # Each chain is walked back from scan_out through buffers, inverters, lockup latches and the
 # scan inputs of the flops, and must end at its own scan_in.
+# Spare flops stay off the chains.
 set scan_flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         incr scan_flops
     }
 }

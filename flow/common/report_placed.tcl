@@ -39,7 +39,7 @@ if {$corner eq "slow"} {
 }
 
 # TIMING BY CLOCK
-set clocks {clk_core clk_tsv clk_rstb0 clk_rstb1 clk_wfwd0 clk_wfwd1}
+set clocks {clk_core clk_tsv clk_tsv_w0 clk_tsv_w1 clk_rstb0 clk_rstb1 clk_wfwd0 clk_wfwd1}
 set summary [open $reports/${stage}_timing_$corner.txt w]
 puts $summary "$stage at $corner"
 puts $summary [format "%-10s %10s %12s %8s %10s %12s %8s" clock wns_ps tns_ps failing hold_ps hold_tns failing]

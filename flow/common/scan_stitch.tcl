@@ -110,16 +110,65 @@ set trees [lmap entry [lsort -integer -decreasing -index 1 [lmap {tree size} $tr
 # that is left joins two trees, so no chain depends on the skew between them.
 set by_x [lsort -integer -index 1 [lmap inst $flops {list $inst [lindex [center $inst] 0]}]]
 set total [llength $by_x]
+set chain_of {}
+set index 0
+foreach entry $by_x {
+    dict set chain_of [lindex $entry 0] [expr {$index * $chain_count / $total}]
+    incr index
+}
+
+# A tree of at most SCAN_SEGMENT_MAX flops joins the chain that holds most of it, so that the
+# chain enters and leaves it once, through a lockup latch each way. The other flops then fill
+# the chains from west to east to equal lengths.
+set segment_max [expr {[info exists ::env(SCAN_SEGMENT_MAX)] ? $::env(SCAN_SEGMENT_MAX) : 0}]
+set filled {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    dict set filled $chain 0
+}
+set whole {}
+foreach tree $trees {
+    if {[dict get $tree_size $tree] > $segment_max} continue
+    set votes {}
+    dict for {inst chain} $chain_of {
+        if {[dict get $tree_of $inst] eq $tree} {
+            dict incr votes $chain
+        }
+    }
+    set home [lindex [lsort -integer -decreasing -index 1 [lsort -integer -index 0 [lmap {chain count} $votes {list $chain $count}]]] 0 0]
+    dict for {inst chain} $chain_of {
+        if {[dict get $tree_of $inst] eq $tree} {
+            dict set chain_of $inst $home
+            dict set whole $inst 1
+            dict incr filled $home
+        }
+    }
+    utl::info FLW 937 "Scan tree $tree: [dict get $tree_size $tree] flops in chain $home as one segment."
+}
+if {[dict size $whole]} {
+    set chain 0
+    foreach entry $by_x {
+        set inst [lindex $entry 0]
+        if {[dict exists $whole $inst]} continue
+        while {$chain < $chain_count - 1 && [dict get $filled $chain] >= ($chain + 1) * $total / $chain_count - $chain * $total / $chain_count} {
+            incr chain
+        }
+        dict set chain_of $inst $chain
+        dict incr filled $chain
+    }
+}
+
+set segments [lmap tree $trees {expr {[dict get $tree_size $tree] <= $segment_max ? $tree : [continue]}}]
+set tree_order [concat [lrange $trees 0 0] $segments [lmap tree [lrange $trees 1 end] {expr {$tree in $segments ? [continue] : $tree}}]]
+
 set latches 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set first [expr {$chain * $total / $chain_count}]
-    set last [expr {($chain + 1) * $total / $chain_count - 1}]
-    set members [lmap entry [lrange $by_x $first $last] {lindex $entry 0}]
+    set members [lmap entry $by_x {expr {[dict get $chain_of [lindex $entry 0]] == $chain ? [lindex $entry 0] : [continue]}}]
 
     # Order: tree by tree, then bands of eight rows from north to south, turning at each band.
-    # Bands count from the core's south edge, so the strip of port flops is one band.
+    # Bands count from the core's south edge, so the strip of port flops is one band. A tree that
+    # forms one segment comes second, so that a lockup latch stands on both sides of it.
     set order {}
-    foreach tree $trees {
+    foreach tree $tree_order {
         set keyed {}
         foreach inst $members {
             if {[dict get $tree_of $inst] ne $tree} continue

@@ -51,8 +51,11 @@ proc fix_master {inst master} {
 
 # build_spine name sinks: a driver at the middle of the sinks, and under it one segment
 # driver for each run of sinks in x order, so that no segment is long enough to slow the
-# edge at its far end.
-proc build_spine {name sinks} {
+# edge at its far end. With no spine master the segments hang on the source net itself.
+proc build_spine {name sinks {master ""}} {
+    if {$master eq ""} {
+        set master $::env(SPINE_BUFFER)
+    }
     set placed [lmap iterm $sinks {list [lindex [[$iterm getInst] getLocation] 0] $iterm}]
     set ordered [lmap pair [lsort -integer -index 0 $placed] {lindex $pair 1}]
     set size [expr {int(ceil([llength $ordered] / double($::env(SPINE_SEGMENTS))))}]
@@ -62,7 +65,10 @@ proc build_spine {name sinks} {
         set segment [insert_driver ${name}_segment$index $::env(SEGMENT_BUFFER) $run]
         lappend inputs [$segment findITerm A]
     }
-    return [insert_driver $name $::env(SPINE_BUFFER) $inputs]
+    if {$master eq "none"} {
+        return [[lindex $inputs 0] getInst]
+    }
+    return [insert_driver $name $master $inputs]
 }
 
 proc clock_pin {inst} {
@@ -95,7 +101,8 @@ foreach bterm [$block getBTerms] {
     set first [[lindex $loads 0] getInst]
     if {[llength $loads] == 1 && [string match BUF* [[$first getMaster] getName]]} continue
     set box [[lindex [$bterm getBPins] 0] getBBox]
-    set buffer [insert_driver port_[regsub -all {\W} [$bterm getName] _] $::env(PORT_INPUT_BUFFER) $loads]
+    set master [expr {[string match phy_tsv_clk_w* [$bterm getName]] ? $::env(LAUNCH_PORT_BUFFER) : $::env(PORT_INPUT_BUFFER)}]
+    set buffer [insert_driver port_[regsub -all {\W} [$bterm getName] _] $master $loads]
     set x [expr {max([$core xMin], min([$box xMin], [$core xMax] - [[$buffer getMaster] getWidth]))}]
     set y [expr {[$box yMin] < [$core yMin] ? [$core yMin] : [$core yMax] - $row_height}]
     $buffer setLocation $x $y
@@ -175,22 +182,26 @@ proc rebuild_mux {mux port} {
 
 # The placer leaves each mux among its sinks, on a long unbuffered wire from its port, and
 # that cost over 100 ps at SS. The mux moves next to its port in SLVT, and the tree carries
-# the clock from there.
+# the clock from there. The launch clocks get no tree: their mux drives the group's spine.
+set tree_ports {clk_core phy_tsv_clk phy_rstrobe0 phy_rstrobe1}
+set clock_ports [concat $tree_ports phy_tsv_clk_w0 phy_tsv_clk_w1]
 set roots {}
 set muxes {}
-foreach port {clk_core phy_tsv_clk phy_rstrobe0 phy_rstrobe1} {
+foreach port $clock_ports {
     set mux [rebuild_mux [root_mux $block $port] $port]
     set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
     set x [expr {max([$core xMin], min([$box xMin], [$core xMax] - [[$mux getMaster] getWidth]))}]
     set y [expr {[$box yMin] < [$core yMin] ? [$core yMin] : [$core yMax] - $row_height}]
     $mux setLocation $x $y
     lappend muxes $mux
-    lappend roots [[[single_output $mux] getNet] getName]
+    if {$port in $tree_ports} {
+        lappend roots [[[single_output $mux] getNet] getName]
+    }
 }
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $roots]]
 
 # SCAN CLOCK
-# scan_clk enters on the north edge and three of its muxes stand on the south one. A repair
+# scan_clk enters on the north edge and five of its muxes stand on the south one. A repair
 # buffer on that wire left 105 ps of slew at the strobe muxes, which put the strobe trees
 # 70 ps behind the mean arrival in shift. Each mux gets a driver of its own beside it, and
 # the nets are kept from repair, which sees no clock on them in functional mode.
@@ -198,7 +209,7 @@ set scan_loads [lmap iterm [[[$block findBTerm scan_clk] getNet] getITerms] {exp
 set scan_buffer [[lindex $scan_loads 0] getInst]
 fix_master $scan_buffer $::env(SPINE_BUFFER)
 set scan_net [[single_output $scan_buffer] getNet]
-foreach port {clk_core phy_tsv_clk phy_rstrobe0 phy_rstrobe1} mux $muxes {
+foreach port $clock_ports mux $muxes {
     set pins [lmap iterm [$mux getITerms] {expr {[$iterm getNet] eq $scan_net ? $iterm : [continue]}}]
     set driver [insert_driver scan_clk_$port $::env(SEGMENT_BUFFER) $pins]
     [[single_output $driver] getNet] setDoNotTouch 1
@@ -220,7 +231,8 @@ foreach bterm [$block getBTerms] {
 }
 
 # WRITE GROUPS
-# Every lane leaves through the same inverter and port buffer, and the forward cell of the
+# Each group's launch flops and forwarded clock hang on one spine buffer under the group's own
+# launch clock mux, so that the arcs of the partition's view stay short. Every lane leaves through the same inverter and port buffer, and the forward cell of the
 # RTL becomes the clock's port buffer. A chain of buffers ahead of it matches the launch
 # flop's clock to output and inverter, so that clock and data part only on the group's spine.
 # The launch flop's output also carries the scan wire to the next flop of its chain, up to
@@ -270,8 +282,10 @@ foreach group {0 1} {
     }
     lappend sinks $input
 
-    set spine [build_spine wclk${group}_spine $sinks]
-    utl::info FLW 932 "Write group $group: [llength $sinks] pins on [$spine getName], $index cells ahead of [$forward getName]."
+    # The launch mux drives the segments itself: a spine buffer above them added 21 ps to both arcs
+    # at SS, and one buffer over the whole group left its lanes 8 ps apart.
+    set spine [build_spine wclk${group}_spine $sinks none]
+    utl::info FLW 932 "Write group $group: [llength $sinks] pins on $::env(SPINE_SEGMENTS) segments from the launch mux, $index cells ahead of [$forward getName]."
 }
 
 # READ GROUPS

@@ -41,6 +41,18 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PART_FLOW)/stitch.tcl
 export SCAN_CHAINS = 4
+# Each write group's launch tree is one segment of a chain.
+export SCAN_SEGMENT_MAX = 100
+
+# SPARE CELLS
+# About 1% of the cells, in groups on a grid over the core after global placement, out of the chains.
+# The kit has no 2:1 mux cell, so an AO22 stands in. Eight rows stay free at the south edge for the
+# port flops and one at the north edge.
+export SPARE_CELLS = NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx3_ASAP7_75t_R BUFx2_ASAP7_75t_R AO22x1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_R
+export SPARE_PERCENT = 1
+export SPARE_EDGE_ROWS = 8 1
+export SPARE_CLOCK_PORT = clk_core
 
 # REPAIR
 # From the tree on, hold is repaired in shift mode too (common/shift_mode.tcl).
@@ -65,6 +77,8 @@ export ROOT_MUX_CELL = AO22x2_ASAP7_75t_SL
 export SPINE_BUFFER = BUFx12f_ASAP7_75t_SL
 export SPINE_SEGMENTS = 4
 export SEGMENT_BUFFER = BUFx8_ASAP7_75t_SL
+# The launch clock pins' buffers drive only their mux, where a BUFx3 is 7 ps faster at SS than a BUFx4.
+export LAUNCH_PORT_BUFFER = BUFx3_ASAP7_75t_SL
 export WRITE_PORT_BUFFER = BUFx4f_ASAP7_75t_SL
 export WRITE_LANE_INVERTER = INVx2_ASAP7_75t_SL
 export WRITE_LAUNCH_FLOP = SDFHx4_ASAP7_75t_SL

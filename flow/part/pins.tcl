@@ -19,15 +19,15 @@ proc port_bits {block name} {
 }
 
 # SOUTH EDGE
-# Each lane has its write, read and edge pins side by side, and the forwarded clock,
-# strobe and beat controls of a group sit between lanes 31 and 32.
+# Each lane has its write, read and edge pins side by side, and the forwarded clock, its
+# launch clock, the strobe and the beat controls of a group sit between lanes 31 and 32.
 proc group_pins {block group} {
     set lanes [llength [port_bits $block phy_wdata$group]]
     set middle [expr {$lanes / 2}]
     set pins {}
     for {set lane 0} {$lane < $lanes} {incr lane} {
         if {$lane == $middle} {
-            foreach name [list phy_wclk$group phy_wvalid$group phy_rstrobe$group phy_rvalid$group phy_rseq$group phy_rdie$group] {
+            foreach name [list phy_tsv_clk_w$group phy_wclk$group phy_wvalid$group phy_rstrobe$group phy_rvalid$group phy_rseq$group phy_rdie$group] {
                 lappend pins {*}[port_bits $block $name]
             }
         }

@@ -50,7 +50,7 @@ set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 puts $table ""
 puts $table [format "%-10s %8s %12s %12s %8s" clock sinks latency_min latency_max skew]
-foreach clock {clk_core clk_tsv clk_rstb0 clk_rstb1} {
+foreach clock {clk_core clk_tsv clk_tsv_w0 clk_tsv_w1 clk_rstb0 clk_rstb1} {
     set latencies {}
     foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
         lappend latencies [get_property $pin arrival_max_rise]

@@ -1,1 +1,2 @@
 source $::env(COMMON_FLOW)/scan_stitch.tcl
+source $::env(COMMON_FLOW)/spares.tcl
