@@ -127,6 +127,12 @@ Clocks
      - 1000 ps
      - 30 / 8 ps
      - 380 / 60 ps
+   * - ``clk_tsv_w<g>`` (top: ``clk_tsv<p>``)
+     - ``phy_tsv_clk_w<g>``
+     - fed from ``phy<p>_tsv_clk``
+     - 1000 ps
+     - 30 / 8 ps
+     - with ``clk_tsv``
    * - ``clk_rstb<g>`` (top: ``clk_rstb<p>_<g>``)
      - ``phy_rstrobe<g>``
      - ``phy<p>_rstrobe<g>``
@@ -134,7 +140,7 @@ Clocks
      - 30 / 8 ps
      - 380 / 60 ps, and under about 220 ps to the capture flops
    * - ``clk_wfwd<g>`` (top: ``clk_wfwd<p>_<g>``)
-     - generated on ``phy_wclk<g>``
+     - generated from ``clk_tsv_w<g>`` on ``phy_wclk<g>``
      - generated on ``phy<p>_wclk<g>``
      - 1000 ps
      - 1 / 1 ps
@@ -149,15 +155,18 @@ Clocks
 The core clock comes from the base-die PLL, the TSV clock of each partition
 from its PHY, and the strobes from the core dies with the read data. All
 functional clocks are asynchronous to each other, and each crossing goes
-through an asynchronous FIFO or a wrapped synchronizer.
+through an asynchronous FIFO or a wrapped synchronizer. The two launch clocks
+of a partition come from its TSV clock's port at the top and keep one phase
+with it, so paths between them are synchronous.
 
 The insertion and skew targets of ``clk_core`` apply from the top's port to
 every core flop of both levels, flat on extracted wires at SS: insertion at
 most 650 ps with the late derate, global skew at most 120 ps without
 derates, and the skew of every timed register pair, with derates and
-reconvergence credit, at most 120 ps. The TSV and strobe trees lie wholly
-inside the partition, because their ports abut the PHY through the top's
-port buffers.
+reconvergence credit, at most 120 ps. The strobe trees lie wholly inside the
+partition, because their ports abut the PHY through the top's port buffers.
+Each partition's TSV domain, launch flops included, is held flat from
+``phy<p>_tsv_clk`` to 380 ps of insertion and 60 ps of skew at SS and FF.
 
 Core clock budget
 ~~~~~~~~~~~~~~~~~
@@ -282,60 +291,82 @@ The constraints are written in ps and fF.
 Forwarded write clocks
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each group's forwarded clock leaves through a wrapped clock-forward cell on
-the same TSV leaf and the same edge as its 64 data lanes and ``phy_wvalid``.
-The jitter of that edge is common to clock and data. The forwarded clock
-therefore carries only 1 ps of uncertainty, and the 30 ps window of the
-write group is spent on path mismatch. The arithmetic shows that nothing else closes:
+Each group's forwarded clock leaves on the same edge as its 64 data lanes
+and ``phy_wvalid``. The jitter of that edge is common to clock and data, so
+the forwarded clock carries only 1 ps of uncertainty, and the 30 ps window of
+the group is spent on path mismatch. The check is a generated clock on the
+port, with output delays of 30 ps either side of it and a multicycle of 0 for
+setup and -1 for hold, so data is compared with the edge on which it leaves.
 
-* The window is data within 30 ps either side of the forwarded edge, 60 ps
-  wide in all.
-* With the TSV clock's uncertainty applied to the forwarded clock, 30 ps of
-  setup and 8 ps of hold would leave 60 - 38 = 22 ps.
-* The launch path after the common point was estimated at about 135 ps at
-  SS; on the routed partition the shared path is about 135 to 156 ps and the
-  unshared part about 60 ps, so the cost below is pessimistic. A 5% derate
-  late on data and early on clock, or the reverse, costs 2 x 0.05 x 135 =
-  13.5 ps on each side, 27 ps in all.
-* With both, the window is 22 - 27 = -5 ps. Without the uncertainty it is
-  60 - 27 = 33 ps, which leaves about 16 ps either side for the mismatch
-  between the 66 launch paths of a group (64 data, valid and clock).
+Launch clock pins. Each group has a clock pin of its own,
+``phy_tsv_clk_w<g>``, on the south edge beside its forwarded-clock pin. It
+clocks only the group's 66 launch sinks: 64 data flops, the ``phy_wvalid``
+flop and the input of the forwarded clock's chain. Its tree is the pin's
+``BUFx3`` port buffer, the group's clock mux (an ``AO22x2``, which selects
+``scan_clk`` in shift) and four ``BUFx8`` segments over the sinks in lane
+order. No tree builder runs on it. The launch flops are ``SDFHx4`` and drive
+only the lane's inverter and a buffer that carries the scan chain on. The
+forwarded clock passes three buffers, which match the flop's clock to output
+and inverter, and then its forward cell, which has the lanes' port-buffer
+master.
 
-The check is a generated clock on the port, with output delays of 30 ps
-either side of it and a multicycle of 0 for setup and -1 for hold. Data
-is then compared with the edge on which it leaves.
+At the top the three TSV clock pins of partition p hang on the port buffer of
+``phy<p>_tsv_clk``. Each launch pin is fed through a chain of three
+``BUFx4f`` cells in the port buffer band, whose delay brings the launch flops
+in with the partition's other TSV registers. That chain lies on the path that
+lanes and forwarded clock share at the top, where the top's reconvergence
+credit covers it, so it costs the window nothing.
 
-The TSV tree is shallow: the 542 registers of the TSV domain hang below the
-root mux, one root buffer and two levels. Each write group's launch flops
-and the input of its forwarded-clock chain share the group's spine, a
-``BUFx12f`` at the middle of the group over four ``BUFx8`` segments in lane
-order, which the tree builder balances against the other TSV registers as a
-branch. The root muxes of all four domains are AO22 cells, so each clock
-drives one pin. The OA222 that synthesis made took the clock on two pins,
-each with arcs for every state of the other inputs, and with ``scan_mode``
-free, as in the views, those put 18 ps between the late and early arcs at
-SS. The launch flops are ``SDFHx4`` and drive only the lane's inverter and a
-buffer that carries the scan chain on. The forwarded clock passes three
-buffers, which match the flop's clock to output and inverter, and then its
-forward cell, which has the lanes' port-buffer master.
+.. list-table:: TSV insertion inside the partition, without derates (run ``part_launch_3``)
+   :header-rows: 1
 
-The top times each lane through the partition's views, with no credit for
-the path that lane and forwarded clock share. With data arc D and clock arc
-C, each under its 5% derate, setup needs 1.05 D_late - 0.95 C_early <= 29 ps
-and hold needs 1.05 C_late - 0.95 D_early <= 29 ps, less the top's port
-buffers: lane and clock pass the same ``BUFx4f``, but the lane is judged on
-its slower falling edge and the clock on its rising one, which costs about
-4 ps for setup and 2 ps for hold at SS. The partition's own check takes back the
-reconvergence pessimism R of the shared path, so the two agree when the
-partition's window is W = 30 - 1 - R. On the routed partition (run
-``part_tsv_tree_3``) W is 11.8 ps at SS and 18.8 ps at FF, while the lanes
-keep 11.0 ps of slack in the 30 ps window at SS. The top's check therefore
-fails at SS by about 10 ps (9.5 ps setup, 8.4 ps hold measured at the top)
-and passes at FF. A window of 11.8 ps in the partition's constraints would
-fail the partition by about 7 ps, so the
-partition keeps the 30 ps window, ``make write-window`` foretells the top's
-check from the views, and the flat lane-skew check on both levels' extracted
-wires judges the windows.
+   * - corner
+     - TSV registers from ``phy_tsv_clk``
+     - launch flops from ``phy_tsv_clk_w<g>``
+     - feed that the top must add
+   * - SS
+     - 143 ps
+     - 100 ps
+     - 42 ps
+   * - FF
+     - 89 ps
+     - 58 ps
+     - 32 ps
+
+The partition's constraints state the launch clocks ``clk_tsv_w0`` and
+``clk_tsv_w1`` as related to ``clk_tsv``, with the feed as their source
+latency at each corner (42, 37 and 32 ps at SS, TT and FF). The paths from
+the TSV domain into the launch flops are then timed as synchronous paths. The
+flow repairs both corners in one session and takes the fast figure, which
+leaves setup on these paths pessimistic by 10 ps at SS, with over 300 ps to
+spare. The timing views are written without source latency or driving cells,
+so each arc starts at its pin.
+
+Window. The top times each lane through the partition's view, with data arc D
+and clock arc C from the launch pin. Setup needs 1.05 D_late - 0.95 C_early
+to stay within 29 ps, and hold needs 1.05 C_late - 0.95 D_early to stay within
+29 ps, less about 1 ps for the top's port buffers on the two arcs. The 5%
+derates late on one arc and early on the other cost 0.1 ps of window a side
+for every picosecond of arc. The view's own late and early arcs of one edge
+part by about 5.5% of the arc at SS, which costs another 0.05 ps. With A the
+length of both arcs and m the lanes' mismatch, each side keeps about
+
+    29 - 1 - 0.15 A - m
+
+At the 211 ps arcs of release 1.0, whose arcs started at ``phy_tsv_clk``, that
+is -3.7 ps before any mismatch, and the top missed by 5.3 ps of setup and
+11.3 ps of hold at SS (run ``release_5``). For a lane mismatch of about 4 ps
+both sides pass while A stays under 160 ps at SS. The moved shared path left
+arcs of 160 to 175 ps at SS (the pin's buffer 16 ps, the mux 45 ps, a segment
+43 ps, then 76 ps of flop, inverter and port buffer), because the mux drives
+the four segments over the group's 70 um of edge. The write-window forecast
+from these views gives -0.4 ps of setup and -0.5 ps of hold at SS and over
+11 ps at FF (run ``part_launch_3``).
+
+The partition's own check takes back the reconvergence pessimism of the
+path that lane and clock share after the launch pin, and keeps the 30 ps
+window. ``make write-window`` foretells the top's check from the views, and
+the flat lane-skew check on both levels' extracted wires judges the windows.
 
 Modes
 -----
