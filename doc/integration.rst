@@ -66,6 +66,19 @@ Scan). The TSV clock and
 strobes of partition p reach only partition p, each through one port buffer
 in the band below it, and their trees lie inside the partition.
 
+A partition has seven clock pins: ``clk_core`` and ``scan_clk`` on its
+north edge, and on its south edge ``phy_tsv_clk``, the two strobes and two
+launch clock pins, ``phy_tsv_clk_w0`` and ``phy_tsv_clk_w1``. A launch pin
+sits between lanes 31 and 32 of its write group, beside ``phy_wclk<g>``, and
+clocks only that group's 64 launch flops, its ``phy_wvalid`` flop and its
+forwarded clock. The top feeds all three TSV clock pins of partition p from
+the port buffer of ``phy<p>_tsv_clk``, each launch pin through a chain of
+three ``BUFx4f`` in the band. The chain is meant to bring the launch flops in
+with the partition's other TSV registers (42 ps at SS and 32 ps at FF,
+Bryony-TCAL specification, section Forwarded write clocks). The top's ports
+do not change, so the chip needs nothing new for them: ``phy<p>_tsv_clk``
+still loads one port buffer.
+
 The core clock's insertion target is 650 ps at SS from the port to every
 flop of both levels (Bryony-TCAL specification, sections Clocks and Core
 clock budget). Flat on both levels' extracted wires, ``make
@@ -285,9 +298,13 @@ Pins are on the north and south edges only.
   the PHY's lane order, group 0 west of group 1, with the TSV clock,
   ``phy<p>_rst_n`` and the command pins between the groups, and each group's
   forwarded clock, strobe and beat controls between its lanes 31 and 32.
-  The port buffers stand in the band's five rows of one orientation, so that
-  every lane, valid, strobe and forwarded clock has the same cell and wires
-  of the same length.
+  The partition has 430 pins on that edge and the top 428 ports under it.
+  The two left over are the launch clock pins beside each forwarded clock,
+  which the launch feed drives (section Clocks). The port buffers stand in
+  the band's five rows of one orientation, so that every lane, valid, strobe
+  and forwarded clock has the same cell and wires of the same length. The
+  feed's 48 cells stand in the same band, the first of each chain beside the
+  TSV clock's port buffer and the other two under the launch pin.
 * North edge, on M5. The controller ports of partition p and the ends of
   its four chains (``scan_in`` and ``scan_out`` bits 4p to 4p + 3) lie over
   partition p, in the order of the partition pins that they serve. A 50 um
@@ -373,6 +390,30 @@ kit's view gives), run ``release_1`` measured 0.29% on ``VDD`` and 0.28%
 on ``VSS`` inside a partition at 32.2 mW, and 1.55% and 1.57% at the top at
 443.1 mW in all.
 
+Spare cells
+-----------
+
+Both levels carry spare cells for metal-only changes, about 1% of their
+standard cells: 65 groups (455 cells) in each partition (run
+``part_launch_5``) and 73 groups (511 cells) in the top's first placement
+with them. A group is a ``NAND2x1``, ``NOR2x1``, ``INVx3``, ``BUFx2``,
+``AO22x1`` (in place of a 2:1 mux) and ``SDFHx1``, all RVT, with a
+``TIELOx1`` in the middle whose output ties every input of the group. The
+groups stand on a regular grid clear of the port rows. The combinational
+spares and ties are kept from repair. The spare flops hang on the core
+clock tree as ordinary sinks and are on no scan chain. The Bryony-TCAL
+specification, section Spare cells, gives the rules.
+
+A metal-only change at either level goes as follows:
+
+* Find in the level's spare list (section Hand-off views) the group
+  nearest the change that holds the cells it needs.
+* Disconnect from the group's tie net only the pins that the change uses.
+  The other pins stay tied.
+* Route to those pins on metal alone. A spare flop takes its clock from the
+  core tree already, and its SI and SE can stay tied. A register on another
+  clock needs a clock wire of its own.
+
 Hand-off views
 --------------
 
@@ -435,6 +476,10 @@ was built, so those files came from no committed tree.
    * - ``lane_skew/lane_skew_top_slow.csv``, ``.txt``, and ``_fast``
      - every write and read lane of all 32 groups against its forwarded
        clock or group mean, at SS and FF, from ``make lane-skew``
+   * - ``part/tcal_part_spares.csv``, ``top/tcal_top_spares.csv``
+     - every spare cell of the level, tie cells included, one row each with
+       its instance, master, lower-left corner (x and y in um) and
+       orientation, from ``make spare-list`` on the final layout
 
 The kit has one extraction rule set with no corners, so the three SPEF files
 of a level hold the same parasitics and the corners differ only in their cell

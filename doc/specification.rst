@@ -837,11 +837,12 @@ exactly 2:1. One more row would make it 11,512 um2, over the sign-off's goal of
 Every signal pin is on M3, and the pins of an edge are spread evenly over the
 core's width:
 
-* South edge, 428 pins, one every 0.348 um: group 0, then ``phy_tsv_clk``,
-  ``phy_rst_n`` and the 20 command pins, then group 1. A group has 203 pins,
-  the write, read and edge pins of each lane side by side in lane order, and
-  between lanes 31 and 32 the forwarded clock, write valid, strobe, read
-  valid, 4 beat-number and 3 die pins.
+* South edge, 430 pins, one every 0.347 um (149.04 um / 430): group 0, then
+  ``phy_tsv_clk``, ``phy_rst_n`` and the 20 command pins, then group 1. A
+  group has 204 pins, the write, read and edge pins of each lane side by side
+  in lane order, and between lanes 31 and 32 the launch clock
+  (``phy_tsv_clk_w<g>``), forwarded clock, write valid, strobe, read valid,
+  4 beat-number and 3 die pins, in that order from west to east.
 * North edge, 677 pins, one every 0.220 um, in groups: controller streams
   (260, write and read data bit by bit), broadcast (278), configuration (79),
   records (44), then handshake, resets, scan controls and chain ends.
@@ -849,10 +850,17 @@ core's width:
   the top's trunk reaches every partition alike and the partition's trees
   reach both halves alike.
 
+The launch pin sits right beside its group's forwarded-clock pin, so the
+group's launch tree starts at the middle of the 64 lanes it clocks. Its
+``BUFx3`` port buffer and clock mux are placed under the pin, among the
+port flops of the lowest rows, and the tree's four segments run along the
+lanes (section Forwarded write clocks).
+
 The lowest eight rows of the core (2.16 um) hold the write launch and read
 capture flops in pin order, each in the row where it lands nearest its pin (a
 row height counts as one micron sideways) and clear of the M3 straps. The
-placer places the rest at a density of 0.74, without regions.
+placer places the rest at a density of 0.74, without regions. Spare cells
+keep out of those eight rows and the top row (section Spare cells).
 
 Top
 ~~~
@@ -875,12 +883,22 @@ Its size follows from the partition's and the SRAM's LEF:
 
 Port buffer band. Every PHY port lies on the south edge right below its
 partition pin, on M3 with the same shape, with a ``BUFx4f`` (0.432 um) between
-them. A partition's 428 buffers take 185 um of row under its 151.2 um, 1.22
-rows. Drawn alike, they need rows of one orientation, which come every other
-row, so at least four rows and a free one next to the partitions, where the
-top's rails would meet the partition's own. The band has ten, five of one
+them. A partition's 428 buffers (its two launch clock pins have no port)
+take 185 um of row under its 151.2 um, 1.22 rows. Drawn alike, they need
+rows of one orientation, which come every other row, so at least four rows
+and a free one next to the partitions, where the top's rails would meet the
+partition's own. The band has ten, five of one
 orientation. In the layout of run ``signoff_top_2`` the 3,424 buffers fill
 three of them (2,414, 1,007 and 3 cells), each within 0.26 um of its pin.
+
+Launch clock feed. Each launch pin hangs on the port buffer of
+``phy<p>_tsv_clk`` through a chain of three ``BUFx4f``, the port buffers'
+master, in the band: the first beside the port buffer, the other two under
+the launch pin, about 37 um (group 0) and 41 um (group 1) away. That makes
+48 cells in all, six a partition, kept from repair with the port buffer's
+output net. The chain is meant to give the 42 ps at SS and 32 ps at FF that
+the partition's constraints take as the launch clocks' source latency
+(section Forwarded write clocks). No routed top layout has measured it yet.
 
 ==============  ========================================  ======================
 object          rule                                      as built (um)
@@ -1095,14 +1113,19 @@ port buffer each way, and bits 32 to 35 are the top's own.
 ====================================  =====  ==============  =============
 chains                                flops  lockup latches  polarity
 ====================================  =====  ==============  =============
-partition 0, 1, 2 (top 4p to 4p + 2)  2,917  2, 3, 2         inverting
-partition 3 (top 4p + 3)              2,918  2               non-inverting
+partition 0, 1, 2 (top 4p to 4p + 2)  2,917  3 each          inverting
+partition 3 (top 4p + 3)              2,918  3               non-inverting
 top 32 to 35                          1,908  none            non-inverting
 ====================================  =====  ==============  =============
 
-The scan shift check gave these lengths on the final netlists of commit
-``2abe8c6``, where all 36 chains shift, and earlier in run ``own_checks_1``.
-The longest chain loads in 2,918 x 10 ns = 29.2 us at 100 MHz.
+The partition's figures are from run ``part_launch_5``: the stitch's log,
+and a trace of each chain through its final layout, which also found the
+polarities. Its chains have not been shifted in the simulator since the
+launch trees came in. The top's figures are unchanged from the scan shift
+check on the final netlists of commit ``2abe8c6``, where all 36 chains
+shift (and earlier run ``own_checks_1``), and the top's first placement with
+the launch feed stitched its four chains to 1,908 flops again. The longest
+chain loads in 2,918 x 10 ns = 29.2 us at 100 MHz.
 
 * Each chain takes an equal share of the scan flops from west to east. Within
   it the flops go tree by tree, the largest tree first, and within a tree in
@@ -1110,8 +1133,14 @@ The longest chain loads in 2,918 x 10 ns = 29.2 us at 100 MHz.
 * Where a chain passes from one clock tree to another, a ``DLLx1`` latch
   clocked by the tree that it leaves holds the bit for half a period, so the
   shift does not depend on the skew between the trees. A partition shifts on
-  four trees (core, TSV and two strobes). All the top's flops hang on the one
-  tree behind its root mux and need no latch.
+  six trees (core, TSV, two launch trees and two strobes). All the top's
+  flops hang on the one tree behind its root mux and need no latch.
+* A tree of at most 100 flops (``SCAN_SEGMENT_MAX``) is one segment of the
+  chain that holds most of it, and comes second in that chain, right after
+  the largest tree, so that a lockup latch stands on each side of it. The
+  other flops then fill the four chains to equal lengths. Only the two
+  launch trees (65 flops each) are that small. In run ``part_launch_5``
+  group 0's tree lies in chain 0 and group 1's in chain 3.
 * The kit's scan flops have only QN, and each QN drives the next flop's SI, so
   a chain inverts when its length is odd. The check also counts the inverters
   that repair puts on scan wires.
@@ -1119,6 +1148,18 @@ The longest chain loads in 2,918 x 10 ns = 29.2 us at 100 MHz.
   whose output may be metastable in capture. Such a flop is moved back from
   the end, and a ``BUFx2`` from the last flop replaces the RTL's tie on
   ``scan_out``.
+
+Launch segments. In shift the launch flops take ``scan_clk`` through their
+mux and one segment, while the TSV registers take it through their mux and
+the tree builder's levels, so the launch trees lead the TSV tree. Each launch
+tree is therefore kept whole in one chain between two lockup latches, the
+first on the core tree and the second on the launch tree, and no chain
+starts or ends on it. The shift then depends on no skew between a launch
+tree and its neighbours in the chain, and the scan ports keep the trees that
+they had. In ``func`` the scan wire from the first latch into the launch
+tree is a crossing from ``clk_core`` and is bounded like the others. Without
+that bound run ``part_launch_4`` timed it as a synchronous path, and setup of
+``clk_tsv_w0`` failed by 155.9 ps at SS.
 
 Shift clock. Every root clock mux selects ``scan_clk`` in shift, and the top's
 registers take it through the root mux and the core trunks. The partitions'
@@ -1186,8 +1227,13 @@ at most 8 loads). Both modes hold ``scan_en`` constant, so the flow's repair
 never sees the tree's slew and may size its buffers down: on trial layout 36
 (run ``top_closure_6``) five branch buffers ended as ``BUFx2`` and the
 sign-off, which reads the net switching, found 28 pins over the 320 ps slew
-limit at SS. The ECO therefore lifts the case analysis, and each buffer of
-the tree whose loads see more than 250 ps at SS takes the next size up.
+limit at SS. The tree is therefore sized where it is built. With the case
+analysis lifted, each buffer whose loads see more than 200 ps at SS on
+placement wires takes the next size up, and the whole tree is then kept from
+repair. The 200 ps leaves room for the routed wires, which read longer. The
+top's first placement with the launch feed built 274 buffers in three levels
+and raised none. The ECO's step, which raises any buffer whose loads see
+more than 250 ps at SS after routing, stays as a guard.
 
 The shift constraints hold ``scan_mode`` and ``scan_en`` at 1 and the
 functional clocks at 0, and time ``clk_scan`` at 10 ns with 20 ps of setup and
@@ -1213,6 +1259,68 @@ the three buffers on the root mux's scan input, run ``release_3`` met it on
 those inputs at every corner and missed it by 0.09 ps at FF on two
 controller inputs into write stage 3 (shift clock above); trial layout 29,
 with two buffers and the ECO's last swaps, met it everywhere.
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a late fix can be made by changing
+metal alone. They are placed after global placement, right after the scan
+stitch (at the top after the scan-enable tree too), in groups of seven cells
+side by side in one row, all RVT:
+
+* ``NAND2x1``, ``NOR2x1``, ``INVx3``, ``BUFx2`` and ``AO22x1`` (the kit has
+  no 2:1 mux cell, so the AO22 with the inverter on the select stands in
+  for one),
+* one ``SDFHx1`` scan flop,
+* one ``TIELOx1`` in the middle of the group, whose output ties every input
+  of the other six, the flop's D, SI and SE included.
+
+We aim at about 1% of a level's standard cells, counted at placement before
+the spares come in (tap cells, fillers and macros left out). A group holds
+seven cells, so the target is that count / 700 groups, rounded. The groups stand on a
+regular grid over the free rows. Of the grids whose pitch is close to
+square, the one with the number of usable points nearest the target is
+taken, and a point that falls on a macro or a blockage is dropped.
+
+=========================  =============  ======  ======  ======  =====  ========
+level                      cells counted  target  grid    groups  cells  area
+=========================  =============  ======  ======  ======  =====  ========
+partition (part_launch_5)  44,393         63      13 x 5  65      455    55.9 um2
+top (first placement)      49,471         71      31 x 5  73      511    62.8 um2
+=========================  =============  ======  ======  ======  =====  ========
+
+The top's figures come from its first placement with the spares, which is
+not yet a whole run. At the top 82 of the grid's 155 points have no room,
+most of them over the partitions and SRAMs. A group that falls inside a
+region (hubs and stream stages) joins the region, because the legalizer
+moves cells of no region out of one.
+
+Rows kept free. The partition keeps its eight south rows for the port
+flops and its north row for the clock muxes and port buffers there. The top
+keeps its ten south rows for the port buffer band and its six north rows for
+the north port buffers.
+
+Kept and free cells. The combinational spares, their tie cell and the tie
+net are kept from repair, which would otherwise remove or resize cells
+that drive nothing. The flops stay free, because the tree builder stops at
+a kept flop. Each spare flop's clock is on the net behind the core clock's
+root mux, so the tree builder takes it as an ordinary sink of the core tree.
+With SE tied low it captures 0 in both modes and stays out of the chains.
+The spares are placed, not fixed, so detailed placement may move a group's
+cells a row or a few sites apart (in run ``part_launch_5`` group 0 spans
+three rows).
+
+The spares count in each level's cell area but not among its synthesized
+cells. In the partition they take 55.9 um2, 0.5% of the core.
+
+Metal-only change. A change takes the cells that it needs from the nearest
+group, frees each pin that it uses from the tie net and routes to it on
+metal. Unused pins stay tied. A spare flop brings its core clock with it,
+and its SI and SE can stay tied. A register of another clock domain cannot
+use one without a new clock wire. ``make spare-list`` writes the list of
+each level's spares for the hand-off (instance, master, place and
+orientation) and refuses a level without spares, an unplaced spare or an
+untied input. ``make spare-list-test`` sees each refusal.
 
 Verification plan
 -----------------
