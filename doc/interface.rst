@@ -30,7 +30,9 @@ Clocks and resets
    * - ``phy_tsv_clk`` (``phy<p>_tsv_clk``)
      - PHY p
      - 1000 ps
-     - write launch, pattern play-out and PHY commands of partition p
+     - write launch, pattern play-out and PHY commands of partition p; inside
+       the partition it also reaches the pins ``phy_tsv_clk_w0`` and
+       ``phy_tsv_clk_w1``, which clock each write group's launch flops
    * - ``phy_rstrobe<g>`` (``phy<p>_rstrobe<g>``)
      - core dies, returned with read data
      - 1000 ps
@@ -221,6 +223,12 @@ its own domain, except ``phy_wclk<g>``, which is the forwarded TSV clock.
      - 1
      -
      - TSV clock and PHY-side reset
+   * - ``phy_tsv_clk_w<g>``
+     - in
+     - 1
+     -
+     - launch clock of write group g; the top feeds it from
+       ``phy<p>_tsv_clk``, so it keeps one phase with ``phy_tsv_clk``
    * - ``phy_wclk<g>``
      - out
      - 1

@@ -372,12 +372,13 @@ Modes
 -----
 
 There are two constraint modes. In ``func``, ``scan_mode`` and ``scan_en``
-are 0 and the four functional clocks of each partition are defined. Traffic
+are 0 and the six functional clocks of each partition are defined. Traffic
 and sweep both run in ``func``. In ``shift``, both pins are 1 and
 ``clk_scan`` is the only clock.
 
 A wrapped clock mux sits at the root of every domain, in each partition
-(core, TSV, strobe 0 and strobe 1) and at the top (core). It selects
+(core, TSV, the two launch trees, strobe 0 and strobe 1) and at the top
+(core). It selects
 ``scan_clk`` when ``scan_mode`` is 1, and all flops shift on one clock. The
 trees keep their own insertion in shift, which is why chains that cross trees
 need lockup latches (section Scan).

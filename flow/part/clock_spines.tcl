@@ -282,7 +282,7 @@ foreach group {0 1} {
     }
     lappend sinks $input
 
-    # The launch mux drives the segments itself: a spine buffer above them added 21 ps to both arcs
+    # The launch mux drives the segments itself. A spine buffer above them made both arcs 5 ps longer
     # at SS, and one buffer over the whole group left its lanes 8 ps apart.
     set spine [build_spine wclk${group}_spine $sinks none]
     utl::info FLW 932 "Write group $group: [llength $sinks] pins on $::env(SPINE_SEGMENTS) segments from the launch mux, $index cells ahead of [$forward getName]."
