@@ -89,7 +89,7 @@ ci-top-early: top-$(CI_TOP_STAGE)
 # scan outputs off, so they leave both sides, and scan_en is held low.
 CI_PART_EQUIV := $(CI_BUILD)/equiv_part
 CI_TOP_EQUIV := $(CI_BUILD)/equiv_top
-PART_CLOCKS := clk_core phy_tsv_clk phy_rstrobe0 phy_rstrobe1 scan_clk
+PART_CLOCKS := clk_core phy_tsv_clk phy_tsv_clk_w0 phy_tsv_clk_w1 phy_rstrobe0 phy_rstrobe1 scan_clk
 
 # write_netlist database,folder,ports left out of the copy
 define write_netlist

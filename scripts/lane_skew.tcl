@@ -115,8 +115,8 @@ proc group_lanes {group expected patterns} {
 foreach p $partitions {
     set prefix [expr {$p eq "" ? "phy_" : "phy${p}_"}]
     set label [expr {$p eq "" ? "" : "phy$p."}]
-    set tsv_clock [expr {$p eq "" ? "clk_tsv" : "clk_tsv$p"}]
     foreach g {0 1} {
+        set tsv_clock [expr {$p eq "" ? "clk_tsv_w$g" : "clk_tsv$p"}]
         set group ${label}write$g
         set forward_clock [expr {$p eq "" ? "clk_wfwd$g" : "clk_wfwd${p}_$g"}]
         lappend groups [list $group write $write_budget]

@@ -57,6 +57,7 @@ class Constraints:
         commands = {
             'get_ports': self.get_ports, 'all_inputs': self.all_inputs, 'all_outputs': self.all_outputs,
             'get_clocks': self.get_clocks, 'all_clocks': self.all_clocks, 'get_lib_cells': self.get_lib_cells,
+            'get_pins': self.get_pins,
             'create_clock': self.create_clock, 'create_generated_clock': self.create_generated_clock,
             'set_clock_uncertainty': self.set_clock_uncertainty, 'set_propagated_clock': self.set_propagated_clock,
             'set_input_delay': lambda *words: self.set_delay('input', words),
@@ -177,6 +178,13 @@ class Constraints:
     def all_clocks(self):
         return tuple('clock:' + name for name in self.clocks)
 
+    # Instance pins are named as written; the netlist's ports alone are known here.
+    def get_pins(self, *words):
+        names = [item for word in words for item in self.tcl.splitlist(word)]
+        if any(char in name for name in names for char in '*?'):
+            raise ValueError(f'get_pins {names} has a wildcard, which cannot be matched without the layout')
+        return tuple('pin:' + name for name in names)
+
     def get_lib_cells(self, *words):
         return tuple('lib_cell:' + item for word in words for item in self.tcl.splitlist(word))
 
@@ -223,6 +231,8 @@ class Constraints:
         value, targets = rest[0], self.ports_of(rest[1:])
         clock = self.clock_name(found['-clock']) if '-clock' in found else '-'
         reference = found.get('-reference_pin', 'clock edge')
+        if reference.startswith('pin:'):
+            reference = 'pin ' + reference[4:]
         if '-clock_fall' in found:
             reference += ', falling'
         sides = [side for side in ('max', 'min') if f'-{side}' in found] or ['max', 'min']

@@ -456,7 +456,8 @@ class Design:
                 chain["error"] = f"reaches {chain['source']} instead of {sink.replace('scan_out', 'scan_in')}"
             chain["elements"].reverse()
             chains.append(chain)
-        scan_flops = sum(1 for cell, *_ in module.instances if cell_class(cell) == "flop")
+        # Spare flops stay off the chains.
+        scan_flops = sum(1 for cell, name, *_ in module.instances if cell_class(cell) == "flop" and not name.startswith("spare_"))
         on_chains = sum(1 for cell, name, *_ in module.instances if cell_class(cell) == "flop" and name in owner)
         summary = {"module": name, "chains": chains, "scan_flops": scan_flops, "unchained": scan_flops - on_chains}
         self.summaries[name] = summary

@@ -23,4 +23,4 @@ write-window-test:
 	@mkdir -p $(BUILD)/write_window
 	python3 scripts/write_window.py --corner slow --slew 14 --load 4 --groups 1 --lanes 2 \
 		tests/cases/write_window_missing_arc.lib > $(BUILD)/write_window/test.log; test $$? -eq 2
-	grep -x 'FAIL phy_wdata0\[1\]: no early arc from phy_tsv_clk' $(BUILD)/write_window/test.log
+	grep -x 'FAIL phy_wdata0\[1\]: no early arc from phy_tsv_clk_w0' $(BUILD)/write_window/test.log

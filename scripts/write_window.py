@@ -4,7 +4,6 @@ import gzip
 import re
 import sys
 
-CLOCK_PORT = "phy_tsv_clk"
 TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[{}();:,]|[^\s{}();:,"]+')
 
 
@@ -106,34 +105,34 @@ def lookup(table, templates, slew, load, where):
     return low + (high - low) * tx
 
 
-# ARCS FROM THE TSV CLOCK
+# ARCS FROM THE LAUNCH CLOCK
 # The view holds a late and an early arc for each pin; the early ones carry an sdf_cond.
-def arcs(pin, templates, slew, load):
+def arcs(pin, templates, slew, load, clock_port):
     found = {}
     name = pin[1][0]
     for timing in children(pin, "timing"):
-        if timing[2].get("related_pin") != CLOCK_PORT:
+        if timing[2].get("related_pin") != clock_port:
             continue
         kind = "early" if "sdf_cond" in timing[2] else "late"
         if kind in found:
-            fail(f"{name}: two {kind} arcs from {CLOCK_PORT}")
+            fail(f"{name}: two {kind} arcs from {clock_port}")
         delays = {}
         for edge in ("rise", "fall"):
             tables = children(timing, "cell_" + edge)
             if len(tables) != 1:
-                fail(f"{name}: {kind} arc from {CLOCK_PORT} has no cell_{edge} table")
+                fail(f"{name}: {kind} arc from {clock_port} has no cell_{edge} table")
             delays[edge] = lookup(tables[0], templates, slew, load, f"{name} {kind} cell_{edge}")
         found[kind] = (delays, timing[2].get("timing_type", ""))
     for kind in ("late", "early"):
         if kind not in found:
-            fail(f"{name}: no {kind} arc from {CLOCK_PORT}")
+            fail(f"{name}: no {kind} arc from {clock_port}")
     return found
 
 
 parser = argparse.ArgumentParser(description="Write windows at the top, foretold from the partition's Liberty view")
 parser.add_argument("liberty")
 parser.add_argument("--corner", required=True)
-parser.add_argument("--slew", type=float, required=True, help="transition at phy_tsv_clk, ps")
+parser.add_argument("--slew", type=float, required=True, help="transition at the launch clock pins, ps")
 parser.add_argument("--load", type=float, required=True, help="load on each write pin, fF")
 parser.add_argument("--groups", type=int, default=2)
 parser.add_argument("--lanes", type=int, default=64)
@@ -176,16 +175,17 @@ budget = arguments.window - arguments.uncertainty - arguments.port_allowance
 rows = []
 for group in range(arguments.groups):
     clock_name = f"phy_wclk{group}"
+    clock_port = f"phy_tsv_clk_w{group}"
     if clock_name not in pins:
         fail(f"{clock_name} is not in the view")
-    clock = arcs(pins[clock_name], templates, arguments.slew, arguments.load)
+    clock = arcs(pins[clock_name], templates, arguments.slew, arguments.load, clock_port)
     clock_late = clock["late"][0]["rise"]
     clock_early = clock["early"][0]["rise"]
     lanes = [f"phy_wdata{group}[{bit}]" for bit in range(arguments.lanes)] + [f"phy_wvalid{group}"]
     for lane in lanes:
         if lane not in pins:
             fail(f"{lane} is not in the view")
-        data = arcs(pins[lane], templates, arguments.slew, arguments.load)
+        data = arcs(pins[lane], templates, arguments.slew, arguments.load, clock_port)
         data_late = max(data["late"][0].values())
         data_early = min(data["early"][0].values())
         setup = budget + early * clock_early - late * data_late
@@ -195,7 +195,7 @@ for group in range(arguments.groups):
 
 # REPORT
 print(f"Write windows at the top from {arguments.liberty}")
-print(f"corner {arguments.corner}, {arguments.slew:.1f} ps at {CLOCK_PORT}, {arguments.load:.2f} fF a pin, "
+print(f"corner {arguments.corner}, {arguments.slew:.1f} ps at the launch clock pins, {arguments.load:.2f} fF a pin, "
       f"{100 * arguments.derate:.0f}% on each whole arc, {arguments.port_allowance:.1f} ps for the top's port buffers")
 print(f"{'group':<6} {'lanes':>5} {'D_min':>7} {'D_max':>7} {'C_early':>8} {'C_late':>7} "
       f"{'setup':>7} {'hold':>7} {'window':>7}")

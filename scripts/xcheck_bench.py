@@ -12,6 +12,7 @@ INPUTS = [
     # name, kind, value, reason
     ("clk_core", "clock", 666, ""),
     ("phy{p}_tsv_clk", "clock", 1000, ""),
+    ("phy{p}_tsv_clk_w{g}", "clock", 1000, ""),
     ("phy{p}_rstrobe{g}", "clock", 1000, ""),
     ("scan_clk", "clock", 10000, ""),
     ("rst_core_n", "reset", "core", ""),

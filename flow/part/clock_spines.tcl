@@ -285,6 +285,25 @@ foreach group {0 1} {
     # The launch mux drives the segments itself. A spine buffer above them made both arcs 5 ps longer
     # at SS, and one buffer over the whole group left its lanes 8 ps apart.
     set spine [build_spine wclk${group}_spine $sinks none]
+
+    # The lockup latch that leaves the group's scan segment was left on the mux output, 42 ps ahead
+    # of the flops, which made a timed pair 71 ps apart. It moves to the nearest segment.
+    set root [[$spine findITerm A] getNet]
+    set segments [lmap iterm [$root getITerms] {
+        expr {[$iterm isInputSignal] && [string match wclk${group}_spine_segment* [[$iterm getInst] getName]] ? [$iterm getInst] : [continue]}
+    }]
+    foreach iterm [$root getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || $inst in $segments} continue
+        lassign [$inst getLocation] x y
+        set nearest [lindex [lsort -real -index 0 [lmap segment $segments {
+            lassign [$segment getLocation] sx sy
+            list [expr {hypot($sx - $x, $sy - $y)}] $segment
+        }]] 0 1]
+        $iterm disconnect
+        $iterm connect [[single_output $nearest] getNet]
+        utl::info FLW 938 "[$inst getName] moved from the launch mux to [$nearest getName]."
+    }
     utl::info FLW 932 "Write group $group: [llength $sinks] pins on $::env(SPINE_SEGMENTS) segments from the launch mux, $index cells ahead of [$forward getName]."
 }
 

@@ -8,21 +8,21 @@ library (tcal_part_slow) {
     index_2("1,8");
   }
   cell (tcal_part) {
-    pin("phy_tsv_clk") {
+    pin("phy_tsv_clk_w0") {
       direction : input;
       clock : true;
     }
     pin("phy_wclk0") {
       direction : output;
       timing() {
-        related_pin : "phy_tsv_clk";
+        related_pin : "phy_tsv_clk_w0";
         timing_type : combinational;
         sdf_cond : "1'b1";
         cell_rise(delay) { values("140,150","142,152"); }
         cell_fall(delay) { values("141,151","143,153"); }
       }
       timing() {
-        related_pin : "phy_tsv_clk";
+        related_pin : "phy_tsv_clk_w0";
         timing_type : combinational;
         cell_rise(delay) { values("146,156","148,158"); }
         cell_fall(delay) { values("147,157","149,159"); }
@@ -32,14 +32,14 @@ library (tcal_part_slow) {
       pin("phy_wdata0[0]") {
         direction : output;
         timing() {
-          related_pin : "phy_tsv_clk";
+          related_pin : "phy_tsv_clk_w0";
           timing_type : rising_edge;
           sdf_cond : "1'b1";
           cell_rise(delay) { values("139,149","141,151"); }
           cell_fall(delay) { values("140,150","142,152"); }
         }
         timing() {
-          related_pin : "phy_tsv_clk";
+          related_pin : "phy_tsv_clk_w0";
           timing_type : rising_edge;
           cell_rise(delay) { values("145,155","147,157"); }
           cell_fall(delay) { values("146,156","148,158"); }
@@ -48,7 +48,7 @@ library (tcal_part_slow) {
       pin("phy_wdata0[1]") {
         direction : output;
         timing() {
-          related_pin : "phy_tsv_clk";
+          related_pin : "phy_tsv_clk_w0";
           timing_type : rising_edge;
           cell_rise(delay) { values("145,155","147,157"); }
           cell_fall(delay) { values("146,156","148,158"); }
@@ -58,14 +58,14 @@ library (tcal_part_slow) {
     pin("phy_wvalid0") {
       direction : output;
       timing() {
-        related_pin : "phy_tsv_clk";
+        related_pin : "phy_tsv_clk_w0";
         timing_type : rising_edge;
         sdf_cond : "1'b1";
         cell_rise(delay) { values("139,149","141,151"); }
         cell_fall(delay) { values("140,150","142,152"); }
       }
       timing() {
-        related_pin : "phy_tsv_clk";
+        related_pin : "phy_tsv_clk_w0";
         timing_type : rising_edge;
         cell_rise(delay) { values("145,155","147,157"); }
         cell_fall(delay) { values("146,156","148,158"); }
