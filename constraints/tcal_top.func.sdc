@@ -69,9 +69,11 @@ set_output_delay {*}$core_edge -max 300 $packet_outputs
 set_output_delay {*}$core_edge -min 0 $packet_outputs
 
 # PHY COMMANDS
+# The commands leave the partition's TSV registers, which its phy_tsv_clk pin feeds, so that pin is the
+# reference. The launch clock pins beside it come about 40 ps later at SS and launch no command.
 foreach p $partitions {
   set commands [get_ports phy${p}_cmd*]
-  set tsv_edge [at_mean_arrival clk_tsv$p]
+  set tsv_edge [list -clock clk_tsv$p -reference_pin [get_pins u_part_$p/phy_tsv_clk]]
   set_output_delay {*}$tsv_edge -max 360 $commands
   set_output_delay {*}$tsv_edge -min 0 $commands
 }

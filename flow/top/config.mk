@@ -46,6 +46,11 @@ export MACRO_ROWS_HALO_Y = 0.27
 # ports in the band below their partition pins, the others in the rows under the north edge.
 export POST_TAPCELL_TCL = $(TOP_FLOW_DIR)/port_buffers.tcl
 export PORT_BUFFER = BUFx4f_ASAP7_75t_L
+# The chains from each TSV clock port buffer to its partition's launch clock pins, 37 and 41 um away,
+# whose delay brings the launch flops in with the partition's other TSV registers. The ECO adds one
+# more cell to each (top.mk).
+export LAUNCH_FEED_CELLS_0 = BUFx4f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+export LAUNCH_FEED_CELLS_1 = BUFx4f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
@@ -61,6 +66,18 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/stitch.tcl
 export SCAN_CHAINS = 4
 export SCAN_FIRST_PORT = 32
+
+# SPARE CELLS
+# About 1% of the cells, in groups on a grid over the free rows after global placement, out of the
+# chains; the port buffer band and the north port rows stay free. An AO22 stands in for a 2:1 mux.
+export SPARE_CELLS = NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx3_ASAP7_75t_R BUFx2_ASAP7_75t_R AO22x1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_R
+export SPARE_PERCENT = 1
+export SPARE_EDGE_ROWS = 10 6
+export SPARE_CLOCK_PORT = clk_core
+# The scan-enable tree is sized at placement for this slew (ps) at its loads, below the 320 ps limit,
+# since placement wires read short against the routed ones.
+export SCAN_ENABLE_SLEW = 200
 
 # REPAIR
 export SETUP_SLACK_MARGIN = 0

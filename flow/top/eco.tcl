@@ -260,6 +260,40 @@ set_propagated_clock [all_clocks]
 # repair therefore leaves outputs alone in shift; this session only, not the constraints.
 set_false_path -hold -to [all_outputs]
 
+# LAUNCH FEED
+# Flat, the launch flops came 8 ps ahead of their partition's other TSV registers at SS and 15 ps at FF
+# behind the floorplan's feed, and a timed pair into a launch flop stood 62.7 ps apart with derates and
+# uncertainty, against 60 ps. Each launch pin takes ECO_LAUNCH_FEED_ADD more cells beside it. Cells
+# added to the feed in the floorplan instead moved the whole placement.
+set fed 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || ![regexp {^u_part_(\d+)$} [$inst getName] -> p]} {
+    continue
+  }
+  foreach g {0 1} {
+    set iterm [$inst findITerm phy_tsv_clk_w$g]
+    set net [$iterm getNet]
+    $net setDoNotTouch 0
+    set driver [lindex [lmap term [$net getITerms] {expr {[$term isOutputSignal] ? [$term getInst] : [continue]}}] 0]
+    set location [lmap value [$driver getLocation] {expr {$value / double($dbu)}}]
+    for {set step 0} {$step < $::env(ECO_LAUNCH_FEED_ADD)} {incr step} {
+      insert_buffer -load_pins [get_pins u_part_$p/phy_tsv_clk_w$g] -buffer_cell $::env(ECO_LAUNCH_FEED_CELL) \
+        -location $location -buffer_name phy${p}_launch${g}_feed_eco -net_name phy${p}_launch${g}_feed_eco_net
+      incr fed
+    }
+    $net setDoNotTouch 1
+    set added_net [$iterm getNet]
+    $added_net setSigType CLOCK
+    $added_net setDoNotTouch 1
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match phy*_launch*_feed_eco* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+utl::info FLW 944 "$fed cells added to the launch clock feeds."
+
 # SCAN ENABLE
 # The flow's repair sees the functional mode alone, where scan_en is constant, so it sizes the
 # scan-enable tree without its slew: on trial layout 36 the repair at global route took five branch

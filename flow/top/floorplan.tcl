@@ -176,6 +176,10 @@ foreach p $::plan::partitions {
       continue
     }
     foreach bterm [$net getBTerms] {
+      # The TSV clock's net also reaches the launch clock pins, but its port goes under its own pin.
+      if {[$bterm getName] ne [regsub {^phy_} [[$iterm getMTerm] getName] "phy${p}_"]} {
+        continue
+      }
       set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
       set x [expr {[::plan::um [expr {[$box xMin] + [$box xMax]}]] / 2}]
       place_pin -pin_name [$bterm getName] -layer [[$shape getTechLayer] getName] -location "$x 0" \

@@ -160,5 +160,51 @@ foreach entry [lsort -integer -index 0 $ports] {
   }
   incr count
 }
+
+# LAUNCH CLOCK FEED
+# Each partition's two launch clock pins hang on its TSV clock port buffer through a chain of their
+# own, whose delay brings the launch flops in with the partition's other TSV registers. The chain lies
+# on the path that lanes and forwarded clock share, so it costs the write window nothing. Its first
+# cell stands beside the port buffer, the others under the launch pin.
+set feeds 0
+set kept {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^phy(\d+)_tsv_clk$} [$bterm getName] -> p]} {
+    continue
+  }
+  set port_buffer [$block findInst phy${p}_tsv_clk_port_buffer]
+  set inner [[$port_buffer findITerm Y] getNet]
+  lassign [$port_buffer getLocation] buffer_x
+  $inner setDoNotTouch 0
+  foreach g {0 1} {
+    set pin [[$block findInst u_part_$p] findITerm phy_tsv_clk_w$g]
+    if {[$pin getNet] ne $inner} {
+      utl::error FLW 942 "u_part_$p/phy_tsv_clk_w$g is not on the net of phy${p}_tsv_clk's port buffer"
+    }
+    lassign [$pin getAvgXY] found pin_x
+    $pin disconnect
+    set source $inner
+    set stage 0
+    foreach cell_master $::env(LAUNCH_FEED_CELLS_$g) {
+      set cell [odb::dbInst_create $block [[ord::get_db] findMaster $cell_master] phy${p}_launch${g}_feed$stage]
+      set net [odb::dbNet_create $block phy${p}_launch${g}_feed${stage}_y]
+      $net setSigType CLOCK
+      [$cell findITerm A] connect $source
+      [$cell findITerm Y] connect $net
+      ::place_buffer $cell $band_rows [expr {$stage == 0 ? $buffer_x : $pin_x}]
+      lappend kept $cell $net
+      set source $net
+      incr stage
+    }
+    $pin connect $source
+    incr feeds
+  }
+  lappend kept $inner
+}
+foreach object $kept {
+  $object setDoNotTouch 1
+}
+utl::info FLW 943 "$feeds launch clock pins fed through [llength $::env(LAUNCH_FEED_CELLS_0)] and [llength $::env(LAUNCH_FEED_CELLS_1)] cells."
+
 global_connect
 utl::info FLW 962 "$count port buffers of $::env(PORT_BUFFER), [llength $band_rows] band rows in $orient."

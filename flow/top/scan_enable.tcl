@@ -128,3 +128,37 @@ foreach load $loads {
 }
 utl::info FLW 940 "scan_en: [llength $old_buffers] buffers of the placer's tree removed, [llength $scan_loads] scan flops\
   now under $buffers buffers in [expr {$level + 1}] levels, [llength $other_loads] other loads on the root."
+
+# SIZING
+# Both modes hold scan_en constant, so the flow's repair would size this tree by fanout and wire
+# alone and take buffers down unseen. Each buffer is sized here with the case analysis lifted, by the
+# slew at its loads at the slow corner on placement wires, and then kept from repair.
+set sizes {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set tree [lmap inst [$block getInsts] {expr {[string match scan_enable_* [$inst getName]] ? $inst : [continue]}}]
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+set upsized 0
+for {set round 0} {$round < 4} {incr round} {
+  set changed 0
+  foreach inst $tree {
+    set slew 0.0
+    foreach iterm [driven_loads [[$inst findITerm Y] getNet]] {
+      set load [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set slew [expr {max($slew, [get_property $load slew_max])}]
+    }
+    set size [lsearch $sizes [[$inst getMaster] getName]]
+    if {$slew > $::env(SCAN_ENABLE_SLEW) && $size >= 0 && $size < [llength $sizes] - 1} {
+      replace_cell [get_cells [$inst getName]] [lindex $sizes [expr {$size + 1}]]
+      incr changed
+    }
+  }
+  incr upsized $changed
+  if {!$changed} {
+    break
+  }
+}
+set_case_analysis 0 [get_ports scan_en]
+foreach inst $tree {
+  $inst setDoNotTouch 1
+}
+utl::info FLW 941 "scan_en: $upsized buffer sizes raised for loads over $::env(SCAN_ENABLE_SLEW) ps of slew at SS; [llength $tree] buffers kept from repair."

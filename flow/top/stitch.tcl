@@ -22,3 +22,6 @@ foreach bit {32 33 34 35} {
   }
 }
 global_connect
+
+# SPARE CELLS
+source $::env(TOP_ROOT)/flow/common/spares.tcl

@@ -38,8 +38,9 @@ TOP_ECO_SETUP_MARGIN ?= 20
 TOP_ECO_SWAP_HOLD_GUARD ?= 10
 # A register input short of hold at FF is padded where its setup at SS keeps this much: at 25, trial
 # layout 26 left five controller inputs up to 1.1 ps short of shift hold at FF with 19.8 to 25.8 ps of
-# setup at SS; the last swaps in the ECO give back setup that the pads take.
-TOP_ECO_MEND_SETUP_GUARD ?= 20
+# setup at SS, and at 20 the first layout with launch clock pins left one 3.5 ps short with 16.8 ps;
+# the last swaps in the ECO give back setup that the pads take.
+TOP_ECO_MEND_SETUP_GUARD ?= 14
 TOP_ECO_SETUP_KEEP ?= 10
 TOP_ECO_LATE_SWAP_MARGIN ?= 5
 TOP_ECO_MEND_CELL ?= BUFx2_ASAP7_75t_L
@@ -67,6 +68,9 @@ TOP_ECO_SCAN_SLEW ?= 250
 # route: on trial layout 34 one input read +0.07 ps in the final report and -0.7 ps at the sign-off.
 TOP_ECO_FINAL_SETUP_MARGIN ?= 4
 TOP_ECO_FINAL_HOLD_MARGIN ?= 2
+# ECO: cells added to each launch clock pin's feed (eco.tcl)
+TOP_ECO_LAUNCH_FEED_ADD ?= 1
+TOP_ECO_LAUNCH_FEED_CELL ?= BUFx4f_ASAP7_75t_L
 
 # EXTRACTION
 # The ECO and the final reports extract as the sign-off does, in the open timer, from the same LEFs.
@@ -106,11 +110,11 @@ $(eval $(call top_stage_hash,synth,$(TOP_RTL) $(TOP_SDC) $(TOP_PART_SLOW_LIB) to
 $(eval $(call top_stage_hash,floorplan,$(TOP_STAMPS)/synth.sha $(TOP_PART_LEF) $(TOP_PART_FAST_LIB) flow/top/config.mk \
 	flow/top/plan.tcl flow/top/die.tcl flow/top/floorplan.tcl flow/top/port_buffers.tcl flow/top/pdn.tcl flow/common/scan_swap.tcl flow/top/repair_scope.sdc,$(TOP_DONT_USE) $(TOP_FLOW_OVERRIDES)))
 $(eval $(call top_stage_hash,place,$(TOP_STAMPS)/floorplan.sha flow/top/report_placed.tcl flow/common/reference_budgets.tcl flow/top/stitch.tcl \
-	flow/common/scan_stitch.tcl flow/top/scan_enable.tcl flow/top/cells.tcl $(TOP_SHIFT_SDC)))
+	flow/common/scan_stitch.tcl flow/common/spares.tcl flow/top/scan_enable.tcl flow/top/cells.tcl $(TOP_SHIFT_SDC)))
 $(eval $(call top_stage_hash,cts,$(TOP_STAMPS)/place.sha flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/top/taps.tcl flow/common/post_cts.tcl,$(PNR_TOP_CTS_ARGS) $(TOP_PART_CORE_INSERTION) $(TOP_SHIFT_DELAY_CELL) $(TOP_SHIFT_DELAY_COUNT) $(TOP_CTS_BUFFERS) $(TOP_CLUSTER_SLACK) $(TOP_CLUSTER_SPAN)))
 $(eval $(call top_stage_hash,route,$(TOP_STAMPS)/cts.sha))
 $(eval $(call top_stage_hash,eco,$(TOP_STAMPS)/route.sha flow/top/eco.tcl flow/top/taps.tcl flow/top/cells.tcl \
-	flow/common/extract.tcl $(TOP_SHIFT_SDC),$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_SWAP_HOLD_GUARD) $(TOP_ECO_MEND_SETUP_GUARD) $(TOP_ECO_MEND_CELL) $(TOP_ECO_SETUP_KEEP) $(TOP_ECO_LATE_SWAP_MARGIN) $(TOP_PART_CORE_INSERTION) $(TOP_ECO_TAP_ADD) $(TOP_ECO_TAP_STEP) $(TOP_ECO_LEAF_ADD) $(TOP_ECO_SCAN_SLEW) $(TOP_ECO_FINAL_SETUP_MARGIN) $(TOP_ECO_FINAL_HOLD_MARGIN)))
+	flow/common/extract.tcl $(TOP_SHIFT_SDC),$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_SWAP_HOLD_GUARD) $(TOP_ECO_MEND_SETUP_GUARD) $(TOP_ECO_MEND_CELL) $(TOP_ECO_SETUP_KEEP) $(TOP_ECO_LATE_SWAP_MARGIN) $(TOP_PART_CORE_INSERTION) $(TOP_ECO_TAP_ADD) $(TOP_ECO_TAP_STEP) $(TOP_ECO_LEAF_ADD) $(TOP_ECO_SCAN_SLEW) $(TOP_ECO_FINAL_SETUP_MARGIN) $(TOP_ECO_FINAL_HOLD_MARGIN) $(TOP_ECO_LAUNCH_FEED_ADD) $(TOP_ECO_LAUNCH_FEED_CELL)))
 $(eval $(call top_stage_hash,final,$(TOP_STAMPS)/eco.sha flow/top/final_report.tcl $(TOP_PART_GDS)))
 
 # top_report stage,mode,sdc[,fast]: timing by clock at SS, or at FF, and in the functional mode at SS a
@@ -194,6 +198,7 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sha | $(TOP_STAMPS)/route.done
 	ECO_MEND_SETUP_GUARD=$(TOP_ECO_MEND_SETUP_GUARD) ECO_MEND_CELL=$(TOP_ECO_MEND_CELL) ECO_SETUP_KEEP=$(TOP_ECO_SETUP_KEEP) ECO_LATE_SWAP_MARGIN=$(TOP_ECO_LATE_SWAP_MARGIN) \
 	ECO_TAP_ADD=$(TOP_ECO_TAP_ADD) ECO_TAP_STEP=$(TOP_ECO_TAP_STEP) ECO_LEAF_ADD=$(TOP_ECO_LEAF_ADD) ECO_SCAN_SLEW=$(TOP_ECO_SCAN_SLEW) \
 	ECO_FINAL_SETUP_MARGIN=$(TOP_ECO_FINAL_SETUP_MARGIN) ECO_FINAL_HOLD_MARGIN=$(TOP_ECO_FINAL_HOLD_MARGIN) \
+	ECO_LAUNCH_FEED_ADD=$(TOP_ECO_LAUNCH_FEED_ADD) ECO_LAUNCH_FEED_CELL=$(TOP_ECO_LAUNCH_FEED_CELL) \
 	FILL_CELLS='$(TOP_FILL_CELLS)' ECO_DONT_USE='$(TOP_DONT_USE)' NUM_CORES=$(NUM_CORES) TOP_ROOT=$(abspath .) $(TOP_EXTRACT) \
 	TOP_FLOW_DIR=$(abspath flow/top) TOP_PART_CORE_INSERTION=$(TOP_PART_CORE_INSERTION) \
 	$(PNR_EXE) -exit -threads $(NUM_CORES) flow/top/eco.tcl > $(TOP_LOGS)/5_4_eco.log 2>&1 \
@@ -243,3 +248,18 @@ top-power-sources-test: $(TOP_STAMPS)/floorplan.done
 # EARLY SIGN-OFF
 top-early: $(TOP_STAMPS)/place.done
 	signoff run signoff/tcal_top.toml --early $(TOP_RESULTS)/3_place.def --out $(BUILD)/signoff_early_top
+
+# PHY PORTS
+# Each PHY port right below the partition pin of its own name, on the floorplan.
+.PHONY: top-phy-ports top-phy-ports-test
+top-phy-ports: $(TOP_STAMPS)/floorplan.done
+	PHY_PORTS_DB=$(TOP_RESULTS)/2_floorplan.odb $(PNR_EXE) -exit scripts/check_phy_ports.tcl
+
+# The TSV clock's port moved under a launch pin must fail.
+top-phy-ports-test: $(TOP_STAMPS)/floorplan.done
+	mkdir -p $(TOP_BUILD)/phy_ports_test
+	PHY_PORTS_DB=$(TOP_RESULTS)/2_floorplan.odb PHY_PORTS_EDIT=$(abspath tests/cases/phy_port_moved.tcl) \
+		$(PNR_EXE) -exit scripts/check_phy_ports.tcl > $(TOP_BUILD)/phy_ports_test/check.log 2>&1; test $$? -eq 1
+	cat $(TOP_BUILD)/phy_ports_test/check.log
+	grep -q '^FAIL phy0_tsv_clk at x = ' $(TOP_BUILD)/phy_ports_test/check.log
+	@echo "PASS top-phy-ports-test: a PHY port away from its pin fails"
