@@ -228,4 +228,4 @@ signoff:
 
 # Each own check on its bad input, where it must fail
 checks-test: scan-shift-test xcheck-test vt-share-test core-util-test flat-timing-test clock-tree-report-test lane-skew-test \
-	write-window-test top-power-sources-test handoff-test output-groups-test spare-list-test
+	write-window-test top-power-sources-test handoff-test output-groups-test spare-list-test top-phy-ports-test

@@ -110,6 +110,8 @@ foreach clock [lsort -dictionary [lmap clock [all_clocks] { get_name $clock }]] 
     set earliest_late Inf
     set slew 0.0
     set unread 0
+    set launch_late {}
+    set other_late {}
     foreach pin $sinks {
         set latency [sink_latency $clock $pin]
         if {[llength $latency] == 0} {
@@ -117,6 +119,11 @@ foreach clock [lsort -dictionary [lmap clock [all_clocks] { get_name $clock }]] 
             continue
         }
         lassign $latency early late
+        if {[string match */u_launch* [get_full_name $pin]]} {
+            lappend launch_late $late
+        } else {
+            lappend other_late $late
+        }
         if {$early < $earliest} {
             set earliest $early
             set first [get_full_name $pin]
@@ -160,6 +167,14 @@ foreach clock [lsort -dictionary [lmap clock [all_clocks] { get_name $clock }]] 
     puts $table [format "%-12s %6d %9.1f %9.1f %9.1f %8.1f %7s %7s %8s %8s %8.1f  %s" $clock [llength $sinks] \
         $earliest $latest $skew $late_skew $insertion_limit $skew_limit $setup_skew $hold_skew $slew $verdict]
     puts $table [format "%-12s   earliest %s, latest %s" "" $first $last]
+    # A TSV domain holds its write groups' launch flops, which the top feeds through a pin of their own.
+    if {[llength $launch_late]} {
+        set launch_mean [expr {[tcl::mathop::+ {*}$launch_late] / [llength $launch_late]}]
+        set other_mean [expr {[tcl::mathop::+ {*}$other_late] / max(1, [llength $other_late])}]
+        puts $table [format "%-12s   %d launch flops at %.1f to %.1f ps (mean %.1f), %d other registers at mean %.1f ps" "" \
+            [llength $launch_late] [tcl::mathfunc::min {*}$launch_late] [tcl::mathfunc::max {*}$launch_late] $launch_mean \
+            [llength $other_late] $other_mean]
+    }
 }
 close $table
 
@@ -172,6 +187,7 @@ puts $notes "earliest early over all sinks of the clock. late_sk is the same ove
 puts $notes "without the derates' spread. A forwarded clock's one sink is its port, so its skew is only"
 puts $notes "that spread. setup_sk and hold_sk are the worst skew between launch and capture flops of"
 puts $notes "timed paths, with uncertainty and CRPR. slew_ps is the largest transition at a sink."
+puts $notes "A TSV clock's sinks include its write groups' launch flops, whose late arrivals are listed apart."
 puts $notes "Judged: insert_ps against ins_max, and late_sk and the larger of setup_sk and hold_sk against skew_max."
 puts $notes "$memories SRAM clock pins are left out. $unannotated drivers have no wires (flat-timing lists those with loads)."
 foreach text $faults {

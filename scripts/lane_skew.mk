@@ -8,14 +8,17 @@ LANE_SKEW_TEST_LEVEL ?= part
 FLAT_DEV_NO_TOP_SPEF ?= 0
 
 lane_skew_libs = $(if $(filter top,$(1)),$(if $(filter fast,$(2)),$(FLAT_FAST_LIBS),$(FLAT_SLOW_LIBS)),$(if $(filter fast,$(2)),$(PART_FAST_LIBS),$(PART_SLOW_LIBS)))
-lane_skew_sdc = $(abspath $(if $(filter top,$(1)),$(TOP_SDC),$(PART_SDC)))
+lane_skew_sdc = $(abspath $(if $(filter top,$(1)),$(3)/lane_skew_top.sdc,$(PART_SDC)))
 
-# lane_skew level,corner,output folder,edit: one timing session, then its table or why it stopped
+# lane_skew level,corner,output folder,edit: one timing session, then its table or why it stopped.
+# Flat, the top's budgets on a partition pin are set as flat timing sets them (flat_reference.tcl).
 define lane_skew
 rm -f $(3)/lane_skew_$(1)_$(2).txt $(3)/lane_skew_$(1)_$(2).csv; \
+sed 's#^source /opt/signoff/sdc.tcl$$#&\nsource $(abspath scripts/flat_reference.tcl)#' $(TOP_SDC) > $(3)/lane_skew_top.sdc; \
+grep -q '^source .*flat_reference.tcl' $(3)/lane_skew_top.sdc || status=1; \
 LANE_SKEW_LEVEL=$(1) LANE_SKEW_OUT=$(3) LANE_SKEW_EDIT='$(4)' \
 FLAT_CORNER=$(2) FLAT_MODE=func FLAT_LIBS='$(call lane_skew_libs,$(1),$(2))' FLAT_LEFS='$(FLAT_LEFS)' \
-FLAT_SDC=$(call lane_skew_sdc,$(1)) FLAT_DEV_NO_TOP_SPEF=$(FLAT_DEV_NO_TOP_SPEF) \
+FLAT_SDC=$(call lane_skew_sdc,$(1),$(2),$(3)) FLAT_DEV_NO_TOP_SPEF=$(FLAT_DEV_NO_TOP_SPEF) \
 FLAT_PART_NETLIST=$(LANE_SKEW_PART_NETLIST) FLAT_PART_SPEF=$(call part_final_spef,$(2)) \
 FLAT_TOP_NETLIST=$(LANE_SKEW_TOP_NETLIST) FLAT_TOP_SPEF=$(call top_final_spef,$(2)) \
 $(PNR_EXE) -exit -threads $(NUM_CORES) scripts/lane_skew.tcl > $(3)/lane_skew_$(1)_$(2).log 2>&1 || status=1; \

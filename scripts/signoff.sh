@@ -36,6 +36,7 @@ step lane_skew_part make lane-skew-part
 step lane_skew make lane-skew
 step lane_skew_summary make lane-skew-summary LANE_SKEW_RUN="${SIGNOFF_RUN:-signoff}"
 step write_window make write-window
+step phy_ports make top-phy-ports
 
 # HAND-OFF
 step handoff make handoff
