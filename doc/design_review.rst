@@ -492,3 +492,113 @@ to ``top_closure_6``) and the release runs (``release_1`` to ``release_5``).
      - The ECO lifts the case analysis and sizes up each buffer whose loads
        see more than 250 ps at SS.
      - ``release_5``, electrical
+
+Review of the launch clock change
+---------------------------------
+
+The launch clock pins of release 1.1 were reviewed before the layout, and the
+changed specification, constraints and scripts once more by a reader who had
+no part in them, against the first layouts of both levels. The first five
+cases are the plan's; the rest came from that reading and from the layouts.
+Runs are those of ``runs/part_launch_1.rst`` and ``runs/top_launch_1.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 36 16
+
+   * - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - The top's ``clk_tsv<p>`` has no register of its own. Were the
+       partition's three pins its sinks, the launch pins would pull the
+       mean arrival about 30 ps off the command registers, and a budget
+       counted from a launch pin would give the commands time that the
+       PHY does not give.
+     - serious
+     - The ``phy*_cmd*`` budgets take ``u_part_<p>/phy_tsv_clk`` as
+       their reference pin. The sign-off's clocks check counts no partition
+       pin as a register at the top, so no timing offset is listed.
+     - top sign-off, clocks; ``make output-groups`` (PHY commands)
+   * - A view written with the launch clocks' source latency counts the
+       top's feed into every arc, and 29 - 0.15 A then leaves less window
+       than release 1.0.
+     - serious
+     - The views' constraints drop the source latency and the driving
+       cells, and each corner is written in a session of its own. The arcs
+       start at their pin (163 to 176 ps at SS, against 188 to 207 ps).
+     - ``make part-abstract``, ``make write-window``
+   * - One source latency cannot serve both corners: with the SS feed,
+       hold repair at FF would see the launch flops later than they are
+       and pad the paths into them.
+     - minor
+     - Each corner's timing takes its own figure (42, 37 and 32 ps), the
+       flow's repair the fast one. No hold cell stands ahead of a launch
+       flop, as in ``release_5``; the partition holds 5,912 hold cells
+       against 5,697 there.
+     - ``part_launch_12``, hold cell count
+   * - In shift the launch trees' scan clock passes only the pin's mux and
+       a segment and leads the TSV tree, so a chain step from a launch
+       flop into a TSV flop would miss hold.
+     - minor
+     - Each group's 65 flops form one segment of one chain, entered and
+       left through a lockup latch.
+     - partition sign-off, shift hold at FF; ``make scan-shift-part``
+   * - A spare flop kept from repair stops the tree builder.
+     - minor
+     - Only the combinational spares and their ties are kept; the spare
+       flops hang on the core clock's root as ordinary sinks.
+     - both levels' clock tree stage; sign-off placement and clocks
+   * - A chain reaches the first launch flop through a lockup latch on
+       ``clk_core``, and that scan wire was timed in functional mode as a
+       synchronous path into ``clk_tsv_w0``: -155.9 ps at SS.
+     - serious
+     - The crossing bounds between the core, TSV and strobe clocks take in
+       the launch clocks.
+     - ``part_launch_5``
+   * - The latch that leaves a launch segment stayed on the launch mux's
+       output, 42 ps ahead of the group's flops, and made a timed pair
+       71 ps apart against the 60 ps limit.
+     - serious
+     - The flow moves any other load of the launch mux to its nearest
+       segment.
+     - ``part_launch_9``; ``make clock-tree-report``
+   * - The top's floorplan placed each PHY port under every partition pin
+       of its net, so ``phy<p>_tsv_clk`` ended under the group 1 launch
+       pin, 41 um from its own pin, and group 0's feed ran 78 um of wire.
+     - serious
+     - A port goes only under the pin of its own name. ``make
+       top-phy-ports`` checks every PHY port against its pin, and fails on
+       the floorplan that had the fault.
+     - ``make top-phy-ports``, ``make top-phy-ports-test``
+   * - The hand-off's PHY pin table could not read a reference pin in the
+       top's constraints, so ``make handoff`` failed.
+     - serious
+     - The generator reads ``get_pins`` and names the pin as reference.
+     - ``make handoff``, ``make handoff-test``
+   * - The reset-bypass bench's port table had no row for the launch clock
+       pins, so ``make xcheck-part`` failed.
+     - serious
+     - A row gives them the TSV clock's period and phase.
+     - ``make xcheck-part``
+   * - A chain of cells slows by about twice from FF to SS while the feed
+       that the partition needs slows by 1.4, so one feed cannot match
+       both corners. With two cells a pin the launch flops came 8 ps ahead
+       of the other TSV registers at SS and 15 ps at FF, and a timed pair
+       into a launch flop stood 62.7 ps apart (derates and uncertainty
+       included) against 60 ps. A third cell in the floorplan moved the
+       whole placement, and core setup then missed by 9.2 ps.
+     - The ECO adds the third cell beside each launch pin. Flat, the launch
+       flops come 9.7 ps after the other TSV registers at SS and 5.6 ps
+       before them at FF, and the worst pair is 47.4 and 51.6 ps. The
+       constraints state the measured feed at SS and TT (62 and 45 ps) and
+       keep 32 ps at FF, against 34 to 36 ps measured, since the flow's
+       layout follows that figure.
+     - ``make clock-tree-report``; ``top_launch_1`` layout 7
+   * - The write items still miss at SS through the views: the arcs are
+       166 to 176 ps, and 0.15 A takes about 26 of the 28 ps.
+     - serious
+     - Open under the 'tool:' rows with this change's figures. Moving the
+       group's mux out of the partition would take about 60 ps from both
+       arcs, and needs an RTL change that the plan does not make.
+     - top sign-off, output_setup and output_hold; ``make write-window``

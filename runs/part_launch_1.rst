@@ -27,6 +27,28 @@ Runs
    wire from a lockup latch on ``clk_core`` into the first launch flop was timed as a
    synchronous path in functional mode.
 5. The crossing bounds take in the launch clocks. Every clock meets at both corners.
+6. A buffer on each select pin of every root mux, beside the mux. The select wires reached the
+   muxes with 110 to 156 ps of slew at SS, and that was thought to part the views' late and
+   early arcs. They stayed 9 ps apart: +1.0/-0.6 and +4.4/-4.1 ps, no better in sum.
+7. A ``BUFx12f`` spine between the mux and the segments again. Both arcs grew by about 5 ps,
+   and the forecast was +1.1/-0.4 and +0.8/-2.4 ps.
+8. Run 5 again (same flow inputs but a comment): the same figures, so the layout repeats.
+9. The lockup latch that leaves each launch segment moves from the mux to its nearest segment
+   (on the mux it came 42 ps ahead of the flops). The mux drives less, the launch trees are
+   93 to 99 ps long, and the forecast is +1.3/+0.2 and +2.2/-1.2 ps.
+10. The launch clocks' source latency at 59, 44 and 33 ps, for a three-cell feed at the top. The
+    placer, driven by the new figures, laid the partition out afresh: the TSV registers now came
+    at 151 to 158 ps at SS, and the mean scan clock arrival, from which the partition's own shift
+    budgets count, 23 ps later than in ``release_5``. The flow then padded each PHY read input
+    with three hold buffers where ``release_5`` had six, and the top (layout 4 of
+    ``runs/top_launch_1.rst``) missed shift hold at FF on those inputs by 21 ps.
+11. Each chain ends in the core tree, so that no flop of another domain drives a scan output,
+    and the PHY read inputs keep 40 ps more hold in shift. The partition's core setup fell to
+    +2.4 ps at SS, and the top (layout 5) missed core setup by 7.8 ps on paths through
+    partition 7's configuration and broadcast ports and shift hold at FF by 7.0 ps.
+12. The inputs of run 9 again, for the release. Runs 10 and 11 show how far a small change in
+    the constraints moves this partition's layout, and neither change went in. The chains still
+    end on TSV-domain flops, which the sign-off's crossings entry names one by one.
 
 .. list-table:: Forecast of the top's write items and the launch trees (ps, SS unless marked)
    :header-rows: 1
@@ -96,7 +118,11 @@ The arcs are longer than the specification's 160 ps at which both sides would ke
 for lane mismatch: the pin buffer (16 ps), the mux (40 to 45 ps into 12 fF), a segment (37 to
 43 ps) and the lane's flop, inverter and port buffer (76 ps). A faster edge out of the mux, from
 a spine buffer, brought the lanes apart again in runs 1 and 2. The view's late and early arcs of
-one edge still part by about 9 ps at SS on each arc, about 5.5%.
+one edge still part by about 9 ps at SS on each arc, about 5.5%. That spread is the kit's own:
+its Liberty gives each input pin a capacitance range (0.657 to 0.850 fF on a ``BUFx8`` at SS),
+the timer takes the low end for early arcs and the high end for late ones, and the mux and the
+segments each drive a dozen or more pins. Written with the derates at 1.0, the slow view's arcs
+of ``phy_wclk0`` came out the same, and holding ``scan_mode`` at 0 changed them by 0.1 ps.
 
 Not checked here: the partition's sign-off (run after the top's first layout) and the top's own
 write items, which the first top layout on these views gives.
