@@ -78,7 +78,7 @@ $(eval $(call stage_hash,synth,$(PART_RTL) $(PART_SDC) tools/synth.tcl tools/too
 $(eval $(call stage_hash,floorplan,$(PART_STAMPS)/synth.sha flow/part/config.mk flow/part/pins.tcl \
 	flow/part/floorplan.tcl flow/part/pdn.tcl flow/part/port_flops.tcl flow/part/keep_cells.tcl flow/part/lanes.tcl \
 	flow/common/scan_swap.tcl,$(PART_FLOW_DONT_USE)))
-$(eval $(call stage_hash,place,$(PART_STAMPS)/floorplan.sha flow/part/stitch.tcl flow/common/scan_stitch.tcl flow/common/spares.tcl))
+$(eval $(call stage_hash,place,$(PART_STAMPS)/floorplan.sha flow/part/stitch.tcl flow/common/scan_stitch.tcl flow/common/spares.tcl flow/common/spares.mk))
 $(eval $(call stage_hash,cts,$(PART_STAMPS)/place.sha flow/part/clock_spines.tcl flow/common/post_cts.tcl \
 	flow/common/shift_mode.tcl $(PART_SHIFT_SDC)))
 $(eval $(call stage_hash,grt,$(PART_STAMPS)/cts.sha))

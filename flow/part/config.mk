@@ -45,14 +45,9 @@ export SCAN_CHAINS = 4
 export SCAN_SEGMENT_MAX = 100
 
 # SPARE CELLS
-# About 1% of the cells, in groups on a grid over the core after global placement, out of the chains.
-# The kit has no 2:1 mux cell, so an AO22 stands in. Eight rows stay free at the south edge for the
-# port flops and one at the north edge.
-export SPARE_CELLS = NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx3_ASAP7_75t_R BUFx2_ASAP7_75t_R AO22x1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
-export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_R
-export SPARE_PERCENT = 1
+# Eight rows stay free at the south edge for the port flops and one at the north edge.
+include $(PART_ROOT)/flow/common/spares.mk
 export SPARE_EDGE_ROWS = 8 1
-export SPARE_CLOCK_PORT = clk_core
 
 # REPAIR
 # From the tree on, hold is repaired in shift mode too (common/shift_mode.tcl).

@@ -68,13 +68,9 @@ export SCAN_CHAINS = 4
 export SCAN_FIRST_PORT = 32
 
 # SPARE CELLS
-# About 1% of the cells, in groups on a grid over the free rows after global placement, out of the
-# chains; the port buffer band and the north port rows stay free. An AO22 stands in for a 2:1 mux.
-export SPARE_CELLS = NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx3_ASAP7_75t_R BUFx2_ASAP7_75t_R AO22x1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
-export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_R
-export SPARE_PERCENT = 1
+# The port buffer band and the north port rows stay free.
+include $(TOP_ROOT)/flow/common/spares.mk
 export SPARE_EDGE_ROWS = 10 6
-export SPARE_CLOCK_PORT = clk_core
 # The scan-enable tree is sized at placement for this slew (ps) at its loads, below the 320 ps limit,
 # since placement wires read short against the routed ones.
 export SCAN_ENABLE_SLEW = 200
