@@ -73,8 +73,8 @@ sits between lanes 31 and 32 of its write group, beside ``phy_wclk<g>``, and
 clocks only that group's 64 launch flops, its ``phy_wvalid`` flop and its
 forwarded clock. The top feeds all three TSV clock pins of partition p from
 the port buffer of ``phy<p>_tsv_clk``, each launch pin through a chain of
-three ``BUFx4f`` in the band. The chain is meant to bring the launch flops in
-with the partition's other TSV registers (42 ps at SS and 32 ps at FF,
+three ``BUFx4f`` in the band, which brings the launch flops in with the
+partition's other TSV registers (60 to 64 ps at SS and 34 to 36 ps at FF,
 Bryony-TCAL specification, section Forwarded write clocks). The top's ports
 do not change, so the chip needs nothing new for them: ``phy<p>_tsv_clk``
 still loads one port buffer.
@@ -304,7 +304,8 @@ Pins are on the north and south edges only.
   the band's five rows of one orientation, so that every lane, valid, strobe
   and forwarded clock has the same cell and wires of the same length. The
   feed's 48 cells stand in the same band, the first of each chain beside the
-  TSV clock's port buffer and the other two under the launch pin.
+  TSV clock's port buffer and the other two under the launch pin; the ECO
+  adds the third.
 * North edge, on M5. The controller ports of partition p and the ends of
   its four chains (``scan_in`` and ``scan_out`` bits 4p to 4p + 3) lie over
   partition p, in the order of the partition pins that they serve. A 50 um
@@ -395,8 +396,8 @@ Spare cells
 
 Both levels carry spare cells for metal-only changes, about 1% of their
 standard cells: 65 groups (455 cells) in each partition (run
-``part_launch_5``) and 73 groups (511 cells) in the top's first placement
-with them. A group is a ``NAND2x1``, ``NOR2x1``, ``INVx3``, ``BUFx2``,
+``part_launch_12``) and 73 groups (511 cells) in the top (``top_launch_1``
+layout 7). A group is a ``NAND2x1``, ``NOR2x1``, ``INVx3``, ``BUFx2``,
 ``AO22x1`` (in place of a 2:1 mux) and ``SDFHx1``, all RVT, with a
 ``TIELOx1`` in the middle whose output ties every input of the group. The
 groups stand on a regular grid clear of the port rows. The combinational

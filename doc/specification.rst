@@ -311,36 +311,55 @@ and inverter, and then its forward cell, which has the lanes' port-buffer
 master.
 
 At the top the three TSV clock pins of partition p hang on the port buffer of
-``phy<p>_tsv_clk``. Each launch pin is fed through a chain of three
-``BUFx4f`` cells in the port buffer band, whose delay brings the launch flops
-in with the partition's other TSV registers. That chain lies on the path that
-lanes and forwarded clock share at the top, where the top's reconvergence
-credit covers it, so it costs the window nothing.
+``phy<p>_tsv_clk``, which stands under the partition's ``phy_tsv_clk`` pin.
+Each launch pin, 37 or 41 um away, is fed through three ``BUFx4f`` cells: the
+first beside the port buffer, the second under the pin, both placed with the
+port buffers, and the third added beside the pin by the ECO. That chain lies
+on the path that lanes and forwarded clock share at the top, where the top's
+reconvergence credit covers it, so it costs the window nothing. Its delay
+brings the launch flops in with the partition's other TSV registers.
 
-.. list-table:: TSV insertion inside the partition, without derates (run ``part_launch_3``)
+.. list-table:: TSV insertion without derates (partition run ``part_launch_12``, top ``top_launch_1`` layout 7)
    :header-rows: 1
 
    * - corner
      - TSV registers from ``phy_tsv_clk``
      - launch flops from ``phy_tsv_clk_w<g>``
-     - feed that the top must add
+     - feed needed
+     - feed built
    * - SS
-     - 143 ps
-     - 100 ps
-     - 42 ps
+     - 145.7 to 148.5 ps
+     - 92.8 to 99.3 ps
+     - 51 ps
+     - 60 to 64 ps
+   * - TT
+     -
+     -
+     -
+     - 43.5 to 46 ps
    * - FF
-     - 89 ps
-     - 58 ps
-     - 32 ps
+     - 93.0 to 96.5 ps
+     - 53.0 to 58.0 ps
+     - 39 ps
+     - 34 to 36 ps
+
+A chain of cells slows about twice from FF to SS, while the feed that the
+partition needs slows about 1.3 times, so no chain meets both corners. With
+two cells the launch flops came 8 ps ahead at SS and 15 ps at FF, and a timed
+pair into a launch flop stood 62.7 ps apart (derates and uncertainty
+included, against 60 ps). With three, flat on both levels' wires, they come
+9.7 ps after the other TSV registers at SS and 5.6 ps before them at FF, and
+the worst pair is 47.4 ps at SS and 51.6 ps at FF.
 
 The partition's constraints state the launch clocks ``clk_tsv_w0`` and
 ``clk_tsv_w1`` as related to ``clk_tsv``, with the feed as their source
-latency at each corner (42, 37 and 32 ps at SS, TT and FF). The paths from
-the TSV domain into the launch flops are then timed as synchronous paths. The
-flow repairs both corners in one session and takes the fast figure, which
-leaves setup on these paths pessimistic by 10 ps at SS, with over 300 ps to
-spare. The timing views are written without source latency or driving cells,
-so each arc starts at its pin.
+latency at each corner: 62 and 45 ps at SS and TT, as built, and 32 ps at
+FF, the figure that the partition was laid out with, against 34 to 36 ps
+built. The paths from the TSV domain into the launch flops are then timed as
+synchronous paths, with over 300 ps of setup and 50 ps of hold to spare. The
+flow repairs both corners in one session and takes the fast figure. The
+timing views are written without source latency or driving cells, so each
+arc starts at its pin.
 
 Window. The top times each lane through the partition's view, with data arc D
 and clock arc C from the launch pin. Setup needs 1.05 D_late - 0.95 C_early
@@ -357,11 +376,14 @@ At the 211 ps arcs of release 1.0, whose arcs started at ``phy_tsv_clk``, that
 is -3.7 ps before any mismatch, and the top missed by 5.3 ps of setup and
 11.3 ps of hold at SS (run ``release_5``). For a lane mismatch of about 4 ps
 both sides pass while A stays under 160 ps at SS. The moved shared path left
-arcs of 160 to 175 ps at SS (the pin's buffer 16 ps, the mux 45 ps, a segment
-43 ps, then 76 ps of flop, inverter and port buffer), because the mux drives
-the four segments over the group's 70 um of edge. The write-window forecast
-from these views gives -0.4 ps of setup and -0.5 ps of hold at SS and over
-11 ps at FF (run ``part_launch_3``).
+arcs of 156 to 172 ps at SS (the pin's buffer 16 ps, the mux about 40 ps, a
+segment about 40 ps, then 76 ps of flop, inverter and port buffer), because
+the mux drives the four segments over the group's 70 um of edge. The
+write-window forecast from these views gives +1.3 ps of setup and -1.2 ps of
+hold at SS and over 10 ps at FF (run ``part_launch_12``), and the top's
+sign-off -1.9 and -2.6 ps at SS, where its own port buffers cost about 2 ps
+a side more than the forecast allows; TT and FF pass (``top_launch_1``
+layout 7).
 
 The partition's own check takes back the reconvergence pessimism of the
 path that lane and clock share after the launch pin, and keeps the 30 ps
@@ -895,11 +917,12 @@ three of them (2,414, 1,007 and 3 cells), each within 0.26 um of its pin.
 Launch clock feed. Each launch pin hangs on the port buffer of
 ``phy<p>_tsv_clk`` through a chain of three ``BUFx4f``, the port buffers'
 master, in the band: the first beside the port buffer, the other two under
-the launch pin, about 37 um (group 0) and 41 um (group 1) away. That makes
-48 cells in all, six a partition, kept from repair with the port buffer's
-output net. The chain is meant to give the 42 ps at SS and 32 ps at FF that
-the partition's constraints take as the launch clocks' source latency
-(section Forwarded write clocks). No routed top layout has measured it yet.
+the launch pin, about 37 um (group 0) and 41 um (group 1) away. The
+floorplan places two and the ECO adds the third, since a third cell in the
+floorplan moved the whole placement. That makes 48 cells in all, six a
+partition, kept from repair with the port buffer's output net. The chain
+gives 60 to 64 ps at SS and 34 to 36 ps at FF (``top_launch_1`` layout 7,
+section Forwarded write clocks).
 
 ==============  ========================================  ======================
 object          rule                                      as built (um)
@@ -1121,11 +1144,12 @@ top 32 to 35                          1,908  none            non-inverting
 
 The partition's figures are from run ``part_launch_5``: the stitch's log,
 and a trace of each chain through its final layout, which also found the
-polarities. Its chains have not been shifted in the simulator since the
-launch trees came in. The top's figures are unchanged from the scan shift
+polarities. ``make scan-shift-part`` shifted all four on the final netlist
+of run ``part_launch_9``, whose chains are those of run ``part_launch_12``.
+The top's figures are unchanged from the scan shift
 check on the final netlists of commit ``2abe8c6``, where all 36 chains
-shift (and earlier run ``own_checks_1``), and the top's first placement with
-the launch feed stitched its four chains to 1,908 flops again. The longest
+shift (and earlier run ``own_checks_1``), and the top's placement of
+``top_launch_1`` layout 7 stitched its four chains to 1,908 flops again. The longest
 chain loads in 2,918 x 10 ns = 29.2 us at 100 MHz.
 
 * Each chain takes an equal share of the scan flops from west to east. Within
@@ -1232,9 +1256,10 @@ limit at SS. The tree is therefore sized where it is built. With the case
 analysis lifted, each buffer whose loads see more than 200 ps at SS on
 placement wires takes the next size up, and the whole tree is then kept from
 repair. The 200 ps leaves room for the routed wires, which read longer. The
-top's first placement with the launch feed built 274 buffers in three levels
-and raised none. The ECO's step, which raises any buffer whose loads see
-more than 250 ps at SS after routing, stays as a guard.
+top's placement (``top_launch_1`` layout 7) built 274 buffers in three
+levels and raised none. The ECO's step, which raises any buffer whose loads
+see more than 250 ps at SS after routing, still raised four on that layout,
+so the placement's estimate reads the routed slews short.
 
 The shift constraints hold ``scan_mode`` and ``scan_en`` at 1 and the
 functional clocks at 0, and time ``clk_scan`` at 10 ns with 20 ps of setup and
@@ -1287,11 +1312,11 @@ taken, and a point that falls on a macro or a blockage is dropped.
 level                      cells counted  target  grid    groups  cells  area
 =========================  =============  ======  ======  ======  =====  ========
 partition (part_launch_5)  44,393         63      13 x 5  65      455    55.9 um2
-top (first placement)      49,471         71      31 x 5  73      511    62.8 um2
+top (top_launch_1, 7)      50,294         72      31 x 5  73      511    62.8 um2
 =========================  =============  ======  ======  ======  =====  ========
 
-The top's figures come from its first placement with the spares, which is
-not yet a whole run. At the top 82 of the grid's 155 points have no room,
+The partition's placement of run ``part_launch_5`` is also that of
+``part_launch_12``, whose later stages alone differ. At the top 82 of the grid's 155 points have no room,
 most of them over the partitions and SRAMs. A group that falls inside a
 region (hubs and stream stages) joins the region, because the legalizer
 moves cells of no region out of one.
