@@ -1689,6 +1689,7 @@ module tcal_tb;
     drift_below_threshold(20, 1'b0);
     drift_below_threshold(TRACK_THRESHOLD_MIN, 1'b1);
     drift_one_crossing();
+    drift_drains();
     track_refused();
     for (int p = 0; p < 8; p++) begin
       check_nudges(p);
@@ -1883,6 +1884,61 @@ module tcal_tb;
       check_one_nudge_a_lane(p, first[p], $sformatf("with TRACK.threshold %0d and traffic after the nudges",
                                                     TRACK_THRESHOLD_MIN));
     end
+  endtask
+
+  // NUDGES DROPPED AT A DRAIN
+  // Partition 1 tracks lanes 40 codes off their targets under full-rate traffic, while sweeps with
+  // the first die above the last drain it and end at once. A drain drops at most the one nudge that
+  // each group has waiting, and the trackers stop before they raise another. The loop runs until
+  // LOSSES has counted eight drops, so the count also passes through 8 to 15.
+  task automatic drift_drains();
+    logic [31:0] losses;
+    logic [31:0] ctrl;
+    int base;
+    int dropped;
+    int drains;
+    int waited;
+    drift_prepare(TRACK_THRESHOLD_MIN);
+    for (int i = 0; i < 128; i++) begin
+      phy[1].set_drift(0, i, i % 2 == 0 ? 40 : -40);
+    end
+    u_pkt.reg_write(1, PREG_CTRL, 32'd1);
+    read_raw(1, PREG_LOSSES, losses);
+    base = int'(losses[31:16]);
+    write_raw(8, TREG_SWEEP_DIES, {25'd0, 3'd0, 1'b0, 3'd1});
+    write_raw(8, TREG_SWEEP_MASK, 32'h02);
+    traffic(8'h02, 0, 0);
+
+    dropped = 0;
+    drains = 0;
+    while (dropped < 8 && drains < 60) begin
+      cycles(rand_range(20, 80));
+      write_raw(8, TREG_SWEEP_CTRL, 32'd1);
+      drains++;
+      waited = 0;
+      read_raw(8, TREG_SWEEP_CTRL, ctrl);
+      while (!(ctrl[0] == 1'b0 && ctrl[1] == 1'b1) && waited < 2000) begin
+        cycles(20);
+        waited += 20;
+        read_raw(8, TREG_SWEEP_CTRL, ctrl);
+      end
+      if (!(ctrl[0] == 1'b0 && ctrl[1] == 1'b1) || ctrl[15:8] != 8'd0) begin
+        fail($sformatf("sweep with no die not done cleanly, SWEEP_CTRL %08h", ctrl));
+        break;
+      end
+      read_raw(1, PREG_LOSSES, losses);
+      dropped = int'(losses[31:16]) - base;
+      if (dropped < 0 || dropped > 2 * drains) begin
+        fail($sformatf("LOSSES of partition 1 counts %0d dropped nudges after %0d drains, at most 2 each", dropped,
+                       drains));
+        break;
+      end
+    end
+    if (trace) begin
+      $display("%t: %0d nudges of partition 1 dropped in %0d drains", $realtime, dropped, drains);
+    end
+    quiesce(8'h02, 1'b0);
+    u_pkt.reg_write(1, PREG_CTRL, 32'd0);
   endtask
 
   // The register model refuses a threshold below the legal range, so no run programs one.
