@@ -228,11 +228,25 @@ reason = "no broadcast command carries more than eight bits of argument; the upp
 # MUTANTS
 # Five survivors of the whole run change nothing that the top's ports can be judged by, so
 # no test is forced on them:
-# - u_underflow_cross.src_bin[1] stuck at 1 counts pattern underflows by 3 and 1 in turn but
-#   never by 0, and only "some underflow" reaches STATUS and the step result.
-# - u_rst_core_rstb0.rst_out_n without its asynchronous reset enters reset on the first edge
-#   of strobe 0 after rst_core_n falls, not at once. A reset of the minimum length with the
-#   clocks running still holds that domain for ten edges or more, and clears all it touched.
+# - u_underflow_cross.src_bin[1] stuck at 1 counts pattern underflows as 3, 4, 7, 8 and so on.
+#   Each underflow still moves the Gray count by one bit on the same TSV edge as in the design,
+#   and the core clock (666.6 ps) samples faster than the TSV clock (1000 ps) can change it, so
+#   every underflow shows alone as a delta of 3 or 1 where the design shows 1, never as 0. Only
+#   "some underflow" (pattern_underflows != 0) reaches STATUS and the step result.
+# - u_rst_core_rstb0.rst_out_n without its asynchronous reset falls on the first edge of
+#   strobe 0 after rst_core_n falls instead of at once, and rises on the same edge as before,
+#   since meta still clears at once. The flops behind it reset synchronously, so the strobe 0
+#   side takes that first edge as an ordinary one and enters reset on the second. In that edge
+#   read FIFO 0 can take one beat, u_drop0_cross can count one drop and u_track_cfg0 can load
+#   one word. The second edge clears all three while the core side is held in reset for at
+#   least 16 core cycles and 12 ns (the interface's minimum, with all clocks running), so no
+#   beat or count reaches a port. Tracker 0 is reset by phy_rst_n alone and keeps running until
+#   track_run, cleared on the first core edge of the reset, has passed its two-flop synchronizer,
+#   which is the second or third strobe edge after the fall, depending on the phase of clk_core.
+#   Because its TRACK word returns to the reset value one edge later (or after one word in
+#   between), its counts and quiet time restart one edge later too, and it can raise a nudge on
+#   the third strobe edge that the design does not raise. The interface does not say on which
+#   edge a core reset stops drift tracking, so a nudge raised in that window is legal either way.
 # - u_track_cfg1 handshaking while its word is unchanged (src_data != held stuck at 1) reloads
 #   the same word over and over, which the tracker does not see, since only a changed threshold
 #   clears its counts. A TRACK write can then find a handshake of the old word in flight and wait
@@ -242,9 +256,14 @@ reason = "no broadcast command carries more than eight bits of argument; the upp
 #   tracker acts on it at the next edge. Both lie within the 8 clocks after the partition's
 #   response in which the interface lets a TRACK write during traffic take effect, and no port
 #   marks the beat on which the tracker takes the word, so no port sequence tells them apart.
-# - The checker slice not refilling best_low[31] while the ring turns for the records leaves
-#   stale low edges that PASS hides: a lane's low edge is written again at its first passing
-#   code, a lane with none reports 0, and the top's sequencer sends PASS before every pass.
+# - The checker slice not refilling best_low[31] while the ring turns for the records (turns at
+#   0) shifts lane 31's low edge into every entry over the writer's 32 turns. Lane k is read at
+#   entry 0 after k turns, before anything stale reaches it, so the records of that pass are
+#   right. The stale entries are never read again: PASS clears every best_length, the first
+#   passing code after it makes better true (a run of 1 against 0) and writes the lane's low
+#   edge, and a lane with no passing code reports 0 (read_none). The top's sequencer sends PASS
+#   before the first CODE of every pass, and the partition starts its records only after
+#   PASS_END, so no record follows these turns without a PASS in between.
 # - u_sweep.stop_nudges stuck at 0 never raises the arbiter's drain input. track_run falls and
 #   stop_nudges rises on the same core edge, when the partition leaves traffic, so the trackers
 #   raise no request after the second strobe edge that follows it. The only nudges that the
