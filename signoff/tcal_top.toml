@@ -72,3 +72,30 @@ reason = "the partitions' scan inputs carry data only in shift mode, where the s
 #   of a reset that lasts at least 12 ns with all clocks running. The broadcast input is held in
 #   reset, so the state stays there, and every other register of the sweep control keeps its
 #   reset.
+# - u_part_6.u_arbiter with frame stuck at 0 in its priority condition still sends FRAME in a
+#   frame cycle, since the output gives FRAME priority by itself, but it would take a queued
+#   command or a nudge in that cycle and drop it. No frame cycle meets either. Frames come only
+#   from pattern words written in the SWEEP state, while stop_nudges holds the drain input high,
+#   so no nudge is taken, and a reset that ends a sweep clears sel_frame on the next TSV edge,
+#   two TSV edges or more before the drain input can fall. In a step the queue holds only the
+#   sweep's DIE, LOOP and CODE entries: the interface forbids PHY_CMD writes in a sweep, the
+#   records' centre codes follow PASS_END, and the sequencer sends the next PASS only after the
+#   partition has flushed its queue. With TIMING.settle at 0 the fourth pattern word of a step is
+#   written five core cycles (3.3 ns) after its CODE. The CODE entry, behind a DIE and a LOOP
+#   written two and three core cycles before it, crosses in two TSV edges and is taken at most
+#   3 ns after it was written, while the frame cycle starts on the third TSV edge after the fourth
+#   word, 5.3 ns or more after the CODE. A STATUS write that clears calibration_lost queues an
+#   entry that is never sent. The mutant may take it in a frame cycle, which clears the flag one
+#   TSV clock sooner, and the interface does not say how long that clear waits in the queue.
+# - u_part_2.u_pattern_fifo with bit 4 of wr_bin_next stuck at 0 counts its write pointer modulo
+#   16 against a read pointer modulo 32. The flags still agree while the FIFO holds 1 to 15
+#   words, and when it is empty with the read pointer at 0 to 15 modulo 32. The read count differs
+#   only when the write pointer is at 16 to 31, and it matters only when a frame starts. Every
+#   step writes exactly 256 words, a multiple of 32, and every reset clears both pointers, so
+#   between steps the FIFO is empty with both pointers at 0 modulo 32, and each frame starts with
+#   4 to about 7 words written since. In the frame it is never empty or full: play-out starts on
+#   four counted words and takes one a TSV clock, and at the 3:2 ratio of clk_core to the TSV
+#   clock that the interface assumes, the sequencer writes two words in every three core cycles,
+#   one a TSV period on average with no gap over 1.33 ns. Only an overflow, an underflow or a
+#   discarded word could leave the pointers off a multiple of 32, and the interface leaves those
+#   to other ratios.
