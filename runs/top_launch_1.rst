@@ -31,7 +31,17 @@ Layouts
    padded them less (run 10).
 5. Partition run 11: core setup -7.8 ps at SS through partition 7's ports, shift hold -7.0 ps at
    FF on read inputs, write groups -0.4/-2.8 and -2.2/-1.8 ps.
-6. Partition run 12 (the inputs of run 9), three cells a pin, the ECO's guard at 14 ps.
+6. Partition run 12 (the inputs of run 9), three cells a pin, the ECO's guard at 14 ps. The
+   third cell in the floorplan moved the global placement of the core logic, and core setup
+   missed by 9.2 ps at SS in the flow's report.
+7. Partition run 12, two cells a pin in the floorplan as in layout 3, and a third added beside
+   each pin by the ECO (``TOP_ECO_LAUNCH_FEED_ADD``), so that placement is that of layout 3; the
+   ECO's guard at 14 ps. The flow's report met core setup at SS (+3.4 ps), hold at FF (+3.6 ps)
+   and shift hold at FF (+0.3 ps). The sign-off's slack check left only the write groups open at
+   SS: output_setup -1.9 ps on 206 lanes and output_hold -2.6 ps on 620 lanes, TT and FF passed.
+   Flat timing and the clock-tree report passed: the launch flops came 9.7 ps late at SS and
+   5.6 ps early at FF against the other TSV registers, with timed-pair skew of 47.4 ps at SS and
+   51.6 ps at FF in the TSV domain. This is the release layout.
 
 .. list-table:: Write groups at SS, worst of the eight partitions (ps)
    :header-rows: 1
