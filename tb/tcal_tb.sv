@@ -875,10 +875,14 @@ module tcal_tb;
   endtask
 
   task automatic sweep(bit [7:0] mask, int first_die, int last_die, logic [1:0] dirs, int start, int stop, int step);
-    logic [31:0] ctrl;
-    logic [31:0] steps;
     sweep_setup(first_die, last_die, dirs, start, stop, step);
     sweep_start(mask);
+    sweep_finish(mask);
+  endtask
+
+  task automatic sweep_finish(bit [7:0] mask);
+    logic [31:0] ctrl;
+    logic [31:0] steps;
     sweep_wait(ctrl);
     if (ctrl[15:8] != 8'd0) begin
       fail($sformatf("sweep reports aborted partitions %02h", ctrl[15:8]));
@@ -892,6 +896,161 @@ module tcal_tb;
         check_sweep(p);
       end
     end
+  endtask
+
+  // CENTRE CODE TIMING
+  // A queue write on core edge c sets phy_cmd_valid on the third TSV edge after c, so a
+  // SET_LANE sampled on TSV edge J was queued on a core edge after TSV edge J-4 and no
+  // later than TSV edge J-3.
+  typedef struct {
+    int     lane;
+    longint first;                          // earliest core edge of its queue write
+    longint last;                           // latest
+  } centre_seen_t;
+
+  longint core_edges = 0;
+  longint packet_taken = -1;                // core edge that took the last packet
+  int centre_part = -1;
+  centre_seen_t centre_seen[$];
+
+  always @(posedge clk_core) begin
+    core_edges++;
+    if (pkt_in_valid === 1'b1 && pkt_in_ready === 1'b1) begin
+      packet_taken = core_edges;
+    end
+  end
+
+  for (genvar p = 0; p < 8; p++) begin : gen_centre
+    longint counted[4] = '{4{0}};            // core edges before each of the last four TSV edges
+
+    always @(posedge phy_tsv_clk[p]) begin
+      if (p == centre_part && phy_cmd_valid[p] === 1'b1 && phy_cmd_op[p] == CMD_SET_LANE) begin
+        centre_seen.push_back('{int'(phy_cmd_lane[p][6:0]), counted[0] + 1, counted[1]});
+      end
+      counted[0] = counted[1];
+      counted[1] = counted[2];
+      counted[2] = counted[3];
+      counted[3] = core_edges;
+    end
+  end
+
+  // A lane of the first pass that passes some code of the sweep gets a centre code.
+  function automatic bit centre_expected(int p, int lane);
+    int d;
+    int dir;
+    d = sref[p].first_die;
+    dir = sref[p].dir_write ? 0 : 1;
+    if (phy[p].eye_err(d, 1 - dir, lane, int'(phy[p].table_code[d][1 - dir][lane])) != 0) begin
+      return 1'b0;
+    end
+    for (int c = 0; c < sref[p].codes.size(); c++) begin
+      if (phy[p].eye_err(d, dir, lane, sref[p].codes[c]) == 0) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Writes 1 to STATUS.calibration_lost of partition p so that the clear reaches the sweep
+  // control in the cycle that a centre code of the first pass is queued, and expects the flag
+  // to read 0 well before SWEEP_END. A packet posted after core edge k is taken on edge k+2,
+  // and its clear reaches the queue writer 6 edges later.
+  task automatic clear_lost_on_centre(int p);
+    int lanes[$];
+    int slot[int];
+    bit [3:0] phase;
+    bit [3:0] seen;
+    centre_seen_t last;
+    int target;
+    longint queue_edge;
+    longint post_edge;
+    int waited;
+    bit found;
+
+    expect_field(p, PREG_STATUS, ST_CAL_LOST, 1'b1, "calibration lost before the first sweep");
+    window_lanes(slices, 0, lanes);
+    foreach (lanes[n]) begin
+      slot[lanes[n]] = n;
+    end
+    centre_part = p;
+    centre_seen.delete();
+
+    // phase of the centre codes, one every 4 core cycles
+    phase = 4'hF;
+    waited = 0;
+    while (!$onehot(phase) && phase != 4'h0 && waited < 40000) begin
+      @(posedge clk_core);
+      waited++;
+      while (centre_seen.size() > 0) begin
+        last = centre_seen.pop_front();
+        seen = '0;
+        for (longint e = last.first; e <= last.last; e++) begin
+          seen[e % 4] = 1'b1;
+        end
+        phase &= seen;
+      end
+    end
+    if (!$onehot(phase)) begin
+      fail($sformatf("bench: no steady phase of centre codes in partition %0d (%04b after %0d cycles)", p, phase, waited));
+      centre_part = -1;
+      return;
+    end
+    for (longint e = last.first; e <= last.last; e++) begin
+      if (phase[e % 4]) begin
+        queue_edge = e;
+      end
+    end
+
+    // a later lane with a centre code, far enough ahead for the packet
+    target = slot[last.lane] + 1;
+    while (target < lanes.size() && (queue_edge + 4 * (target - slot[last.lane]) - 8 <= core_edges + 1
+                                     || !centre_expected(p, lanes[target]))) begin
+      target++;
+    end
+    if (target >= lanes.size()) begin
+      fail($sformatf("bench: no lane left for the calibration-lost clear in partition %0d", p));
+      centre_part = -1;
+      return;
+    end
+    queue_edge += 4 * (target - slot[last.lane]);
+    post_edge = queue_edge - 8;
+
+    #((core_ps / 4) / 1000.0);
+    while (core_edges < post_edge) begin
+      @(posedge clk_core);
+      #((core_ps / 4) / 1000.0);
+    end
+    write_raw(p, PREG_STATUS, 32'h80);
+    if (packet_taken != queue_edge - 6) begin
+      fail($sformatf("bench: STATUS write taken on core edge %0d, %0d edges before the centre code of lane %0d",
+                     packet_taken, queue_edge - packet_taken, lanes[target]));
+    end
+
+    // centre code queued on the predicted edge
+    found = 1'b0;
+    waited = 0;
+    while (!found && waited < 200) begin
+      foreach (centre_seen[n]) begin
+        if (centre_seen[n].lane == lanes[target]) begin
+          found = 1'b1;
+          if (queue_edge < centre_seen[n].first || queue_edge > centre_seen[n].last) begin
+            fail($sformatf("bench: centre code of lane %0d queued on core edges %0d to %0d, not %0d", lanes[target],
+                           centre_seen[n].first, centre_seen[n].last, queue_edge));
+          end
+        end
+      end
+      @(posedge clk_core);
+      waited++;
+    end
+    centre_part = -1;
+    if (!found) begin
+      fail($sformatf("bench: no centre code for lane %0d of partition %0d", lanes[target], p));
+    end
+    if (trace) begin
+      $display("%t: partition %0d STATUS write on the centre code of lane %0d, core edge %0d", $realtime, p,
+               lanes[target], queue_edge);
+    end
+    poll_field(p, PREG_STATUS, ST_CAL_LOST, 1'b0, 400, "calibration lost cleared by a write of 1 as a centre code is queued");
   endtask
 
   // A sweep with no beat lost in the PHY has no FIFO fault and no invalid step.
@@ -1517,7 +1676,8 @@ module tcal_tb;
   endtask
 
   // A looped beat lost in one step marks that pass invalid, and the next pass is clean. The
-  // other seven partitions sweep clean beside it. Nine codes 8 apart across the middle of the
+  // other seven partitions sweep clean beside it, and partition 7 clears its calibration-lost
+  // flag as one of its centre codes is queued. Nine codes 8 apart across the middle of the
   // range give many lanes a passing run of all nine, so run lengths count past 8.
   task automatic test_frame_drop();
     logic [31:0] losses;
@@ -1527,7 +1687,10 @@ module tcal_tb;
     phy[0].drop_step = 2;
     phy[0].drop_beat = 100;
     // the next pass is the next lane window, or the read eye with a single window
-    sweep(8'hFF, 0, 0, passes_of(slices) > 1 ? 2'b01 : 2'b11, 96, 160, 8);
+    sweep_setup(0, 0, passes_of(slices) > 1 ? 2'b01 : 2'b11, 96, 160, 8);
+    sweep_start(8'hFF);
+    clear_lost_on_centre(7);
+    sweep_finish(8'hFF);
     for (int p = 0; p < 8; p++) begin
       if (invalid_passes[p] != (p == 0 ? 1 : 0)) begin
         fail($sformatf("bench: %0d invalid passes in partition %0d, expected %0d", invalid_passes[p], p, p == 0));
