@@ -1,5 +1,9 @@
 include = ["signoff/tcal_top.limits.toml", "flow/top/power_sources.toml"]
 design = "designs/tcal_top.json"
+# In release_7 the top's timing audit in func mode at SS reached its time-out of 60 minutes
+# (patience 3), beside the other checks on every core of this machine, about half-way through
+# the ports; 6 gives it 120 minutes.
+patience = 6
 
 [files]
 synth = "build/top/synth/tcal_top.v"
@@ -99,3 +103,14 @@ reason = "the partitions' scan inputs carry data only in shift mode, where the s
 #   one a TSV period on average with no gap over 1.33 ns. Only an overflow, an underflow or a
 #   discarded word could leave the pointers off a multiple of 32, and the interface leaves those
 #   to other ratios.
+# - u_part_3.u_join.out_valid stuck at 1 in 'out_valid <= pair' forces the value that the output
+#   register holds when it is not free. That branch is taken only when out_free is 0, that is
+#   with out_valid already 1 and out_ready 0, so the register holds 1 either way: the mutant is
+#   equivalent in every state. The mutated netlist shows it as out_valid | mutant on the hold arm
+#   of the out_free mux.
+# - u_part_1.u_sweep.state with bit 3 of the DRAIN_READ branch's value stuck at 0: that branch
+#   gives SWEEP (5) or holds DRAIN_READ (4), both with bit 3 at 0, and the mutated netlist uses
+#   its value only when state == 4, so the mutant is equivalent in every state.
+# Both arguments come from reading the mutated netlist at these nodes, not from a formal proof.
+# The sign-off's own proof left them survivors in release_7; func_top_8, on the same RTL, did
+# not list them.
