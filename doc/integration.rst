@@ -477,6 +477,10 @@ was built, so those files came from no committed tree.
    * - ``lane_skew/lane_skew_top_slow.csv``, ``.txt``, and ``_fast``
      - every write and read lane of all 32 groups against its forwarded
        clock or group mean, at SS and FF, from ``make lane-skew``
+   * - ``logs/lane_skew/``
+     - the lane skew run's logs and tables, and ``lane_skew_top.sdc``, the
+       top's functional constraints with the budgets set on the partitions'
+       pins, with which that run timed the lanes
    * - ``part/tcal_part_spares.csv``, ``top/tcal_top_spares.csv``
      - every spare cell of the level, tie cells included, one row each with
        its instance, master, lower-left corner (x and y in um) and

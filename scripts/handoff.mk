@@ -66,7 +66,9 @@ $(eval $(call handoff_made,phy/phy_pin_timing.txt,$(TOP_SDC),generated from the 
 # LANE SKEW
 # make lane-skew runs again with its tables and logs in the folder, and the tables are copied beside.
 HANDOFF_LANE_SKEW := $(HANDOFF_LOGS)/lane_skew
-HANDOFF_LANE_SKEW_RUN := $(foreach corner,slow fast,$(foreach type,csv txt log,$(HANDOFF_LANE_SKEW)/lane_skew_top_$(corner).$(type)))
+# The run also writes the top SDC that it times with (budgets on the partitions' pins).
+HANDOFF_LANE_SKEW_RUN := $(foreach corner,slow fast,$(foreach type,csv txt log,$(HANDOFF_LANE_SKEW)/lane_skew_top_$(corner).$(type))) \
+	$(HANDOFF_LANE_SKEW)/lane_skew_top.sdc
 $(foreach table,slow.csv slow.txt fast.csv fast.txt,$(eval $(call handoff_file,lane_skew/lane_skew_top_$(table),\
 $(HANDOFF_LANE_SKEW)/lane_skew_top_$(table),top lane skew $(basename $(table)),$(HANDOFF_LANE_SKEW)/lane_skew_top_$(table))))
 $(foreach file,$(HANDOFF_LANE_SKEW_RUN),$(eval $(call handoff_made,logs/lane_skew/$(notdir $(file)),make lane-skew,top lane skew)))
