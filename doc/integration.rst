@@ -532,11 +532,13 @@ static IR drop. It does not cover:
 * the SRAMs beyond their abstract, timing view and model.
 
 The partition is signed off (SIGNOFF PASS in the release runs ``release_1``
-to ``release_5``), and none of its items is open. The top is not signed off.
-In ``release_5``, on the layout of commit ``d991eb8``, it ended SIGNOFF OPEN
-with 28 checks passed and slack open, every failing item under a row of the
-sign-off's list of open items (``signoff/pending``). The list holds these rows, with the figures
-of that run:
+to ``release_7``), and none of its items is open. The top is not signed off.
+In ``release_7``, on the release 1.1 layout of commit ``753079e``, the
+slack check failed only under rows of the sign-off's list of open items
+(``signoff/pending``), and four checks that share one timing audit (clocks,
+sdc, exceptions, constrained) ended in ERROR on its time-out; see the
+README for their run again with more patience. The list holds these rows,
+with the figures of that run:
 
 .. list-table::
    :header-rows: 1
@@ -544,18 +546,21 @@ of that run:
    * - row
      - what is open
    * - ``top_final_slack``
-     - the flow's own report: ``clk_core`` setup met at SS; the write groups
-       through the partition's views
+     - the flow's own report: ``clk_core`` setup met at SS (+3.4 ps); the
+       write groups through the partition's views
    * - ``top_final_hold``
      - the flow's own report: hold met at every corner in both modes; the
        write groups through the views
    * - ``tcal_top:slack:output_setup/func/*``
-     - the write groups through the partition's views, -5.3 ps at SS with
-       TT and FF met, marked as a limit of the tool, with ``make lane-skew``
-       standing in (every lane in its window, ``runs/lane_skew_5.rst``); the
-       other outputs meet (``make output-groups``, ``runs/release_5.rst``)
+     - the write groups through the partition's views, -1.9 ps at SS with
+       TT and FF met (-5.3 ps in ``release_5``), marked as a limit of the
+       tool, with ``make lane-skew`` standing in (every lane within 3.6 ps
+       of its forwarded clock, ``runs/lane_skew_6.rst``); the other outputs
+       meet (``make output-groups``, ``runs/release_7.rst``)
    * - ``tcal_top:slack:output_hold/func/*``
-     - the same, -11.3 ps at SS and -1.4 ps at TT
+     - the same, -2.6 ps at SS with TT and FF met (-11.3 ps at SS and
+       -1.4 ps at TT in ``release_5``)
 
-The causes are in runs ``top_closure_1`` to ``top_closure_6``, and the latest
-whole run's figures in ``runs/release_5.rst`` and the README.
+The causes are in runs ``top_closure_1`` to ``top_closure_6``,
+``part_launch_1`` and ``top_launch_1``, and the latest whole run's figures
+in ``runs/release_7.rst`` and the README.

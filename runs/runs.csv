@@ -23,18 +23,18 @@ top_grt_2,top,working tree,5_1_grt,-90.1,-152175.1,-3.1,13,,,crosstalk buffering
 top_cts_3,top,working tree,4_cts,-79.2,-18173.8,8.5,,,,own trunk of 18 BUFx24 on M6/M7 with taps per partition column; partition pins on the column nodes; register taps trimmed to 200 ps after the pin (port registers 190); 575.7 to 674.3 ps at SS (98.6 ps skew); 4889 hold cells with delay cells freed
 top_grt_3,top,working tree,5_1_grt,-22.3,-2387.9,-3.2,0,,,as top_cts_3; 544.1 to 641.7 ps at SS (97.6) and 342.1 to 418.8 at FF (76.7); port registers -30.9 to +33.8 ps from the mean at SS; 10343 more hold cells (15232 in all); FF +84.4/+5.3
 signoff_part_1,part,295d17e,6_final,8.7,0.0,-33.2,0,0,8131,whole sign-off run: 14 passed; netlist unreadable (cell and net of one name); shift hold on synchronizer first stages
-signoff_part_2,part,f07a15d,6_final,9.6,0.0,8.9,0,0,8131,restricted sign-off runs: slack, power (32.1 mW), ir (0.40%), equiv, rtl, structure, crossings and parasitics pass
+signoff_part_2,part,f07a15d,6_final,9.6,0.0,8.9,0,0,8131,"restricted sign-off runs: slack, power (32.1 mW), ir (0.40%), equiv, rtl, structure, crossings and parasitics pass"
 signoff_part_3,part,f07a15d,6_final,9.6,0.0,8.9,0,0,8131,whole sign-off with --record: 26 checks pass; failed only on a stale pending row for the record
-signoff_part_4,part,7028d66,6_final,9.6,0.0,8.9,0,0,8196,whole sign-off run: SIGNOFF PASS, 27 checks passed; 32.13 mW; coverage 99.0/97.1%; mutants 26/30 and 16/20
+signoff_part_4,part,7028d66,6_final,9.6,0.0,8.9,0,0,8196,"whole sign-off run: SIGNOFF PASS, 27 checks passed; 32.13 mW; coverage 99.0/97.1%; mutants 26/30 and 16/20"
 top_route_1,top,working tree,6_final,-54.1,-6837.2,-1.8,0,24,,first detailed route; 24 shorts where phy<p>_rst_n left its partition's south pin for the top's synchronizer; FF hold -1.8
 top_route_2,top,ff2a99b,6_final,-16.1,-403.9,-28.8,0,0,,partition's core_phy_rst_n; read stage two entries; regional reset release as data; hold -17.9 SS and -28.8 FF on controller write-data inputs
 top_eco_1,top,bda49e4,6_final,-23.6,-1515.6,-14.3,0,0,,ECO stage after routing: hold at both corners on extracted wires; write groups -26.7/-26.8 through the views; shift hold -610.5 SS
-signoff_part_5,part,b99a821,6_final,9.0,0.0,8.3,0,0,8191,whole sign-off with --record: SIGNOFF PASS, 26 checks; 32.34 mW; mutants 28/30 and 17/20
+signoff_part_5,part,b99a821,6_final,9.0,0.0,8.3,0,0,8191,"whole sign-off with --record: SIGNOFF PASS, 26 checks; 32.34 mW; mutants 28/30 and 17/20"
 signoff_top_1,top,b99a821,6_final,-30.7,-6024,-21.8,0,0,7708,first whole sign-off: SIGNOFF FAIL; 22 passed; slack clocks parasitics electrical ir mutants record fail; levels passes on the partition's PASS
 top_final_8,top,f3d37b8,6_final,-10.8,-62.6,2.9,0,0,,new clock/reset/port structure on the AO22 partition; ctl2_rd_data outputs at SS; shift hold -18.4 SS / -6.2 FF
 so_part_q5,part,21415d4,6_final,11.7,0.0,20.5,0,0,,quick sign-off timing and electrical pass after repair margins and no INVx1/INVx2 repair cells
-signoff_part_7,part,2abe8c6,6_final,15.2,0.0,7.5,0,0,8262,whole sign-off with --record: SIGNOFF PASS, 27 checks; 32.2 mW; mutants 28/30 and 17/20
-top_final_11,top,2abe8c6,6_final,-5.9,,-19.7,0,0,,eye writer taps and keep-out rows cut; flat clk_core SS 624.7 ps insertion, 95.7 ps skew, 152.9 ps pair skew; hold at FF on ctl2_wr_data
+signoff_part_7,part,2abe8c6,6_final,15.2,0.0,7.5,0,0,8262,"whole sign-off with --record: SIGNOFF PASS, 27 checks; 32.2 mW; mutants 28/30 and 17/20"
+top_final_11,top,2abe8c6,6_final,-5.9,,-19.7,0,0,,"eye writer taps and keep-out rows cut; flat clk_core SS 624.7 ps insertion, 95.7 ps skew, 152.9 ps pair skew; hold at FF on ctl2_wr_data"
 slack_taps_1,top,efa113d,6_final,-28.3,-1110.0,-6.3,,,,sign-off slack check alone: decoder tap and resized tap delay buffers; port registers within 29.4 ps of their mean
 slack_skew_2,top,working tree,6_final,-18.3,-6744.0,-18.5,,,,sign-off slack check alone: input taps of stages 4 and 6 20 ps late; dropped
 slack_ref_3,top,2d6fc8c,6_final,-29.2,-823.0,-5.8,,,,sign-off slack check alone: final report and ECO read the wires before the constraints; partition 6 ready path left
@@ -56,7 +56,7 @@ slack_eco_23,top,working tree,6_final,,,-0.09,,,,sign-off slack check alone: the
 release_3,part,fb06cb2,6_final,15.2,0.0,7.5,,0,8262,release run: make signoff from a clean clone with --record; SIGNOFF PASS (27 passed)
 release_3,top,fb06cb2,6_final,,,-0.09,,0,7947,release run: SIGNOFF OPEN (28 passed; slack open under signoff/pending only); core setup at SS and functional hold met; hold figure is shift at FF on 2 endpoints; flat timing passes
 slack_taps_24,top,working tree,6_final,-2.7,,-1.6,,,,sign-off slack check alone: LVT tap trees; SRAM clocks at the leaf level; taps aimed at the flat partition insertion; ECO adds tap buffers on extracted wires; timed pair 113.9 ps at SS and 114.5 ps at FF flat; hold figure is shift at FF (top_closure_5 layout 24)
-slack_swaps_26,top,working tree,6_final,,,-1.1,,,,sign-off slack check alone: ECO last threshold swaps after its last route, port buffers included; core setup at SS met; hold figure is shift at FF on 5 controller inputs (top_closure_5 layout 26)
+slack_swaps_26,top,working tree,6_final,,,-1.1,,,,"sign-off slack check alone: ECO last threshold swaps after its last route, port buffers included; core setup at SS met; hold figure is shift at FF on 5 controller inputs (top_closure_5 layout 26)"
 slack_mend_27,top,working tree,6_final,,,,,,,sign-off slack check alone: hold pads where 20 ps of setup stay; only the write groups' tool rows fail; flat timing fails shift hold at FF by 1.0 ps on 2 controller inputs (top_closure_5 layout 27)
 slack_shift_29,top,working tree,6_final,,,,,,,sign-off slack check alone: two buffers on the root mux's scan input; only the write groups' tool rows fail; flat timing and clock-tree report pass (top_closure_5 layout 29)
 release_4,part,1f56c5a,6_final,15.2,0.0,7.5,,0,8262,release run: make signoff from a clean clone with --record; SIGNOFF PASS (27 passed)
@@ -66,5 +66,10 @@ slack_clusters_33,top,working tree,6_final,,,,,,,sign-off slack check alone: cri
 slack_leaves_34,top,working tree,6_final,-0.7,,,,,,sign-off slack check alone: ECO delay buffers on early leaves; setup/func/SS misses by 0.7 ps on one controller input; clock-tree report passes (105.4 ps) (top_closure_6 layout 34)
 slack_capture_36,top,working tree,6_final,,,,,,,sign-off slack check alone: ECO last swaps take capture registers too; only the write groups' tool rows fail; flat timing and clock-tree report pass (top_closure_6 layout 36)
 slack_scan_enable_37,top,working tree,6_final,,,,,,,sign-off slack and electrical checks alone: ECO sizes up the scan-enable tree's buffers over 250 ps of slew; electrical passes; only the write groups' tool rows fail; flat timing and clock-tree report pass (top_closure_6 layout 37)
-release_5,part,d991eb8,6_final,15.2,0.0,7.5,,0,8262,release run: make signoff from a clean clone with --record; SIGNOFF PASS (27 passed); layout as release_4, views and SPEF from the sign-off's extraction
+release_5,part,d991eb8,6_final,15.2,0.0,7.5,,0,8262,"release run: make signoff from a clean clone with --record; SIGNOFF PASS (27 passed); layout as release_4, views and SPEF from the sign-off's extraction"
 release_5,top,d991eb8,6_final,,,,,0,8137,release run: SIGNOFF OPEN (28 passed; slack open under the write groups' tool rows only); flat timing and the clock-tree report pass (timed pair 105.4 ps at SS); layout equals top_closure_6 layout 37
+part_launch_12,part,working tree,6_final,11.0,,8.6,,0,8364,make part-abstract with the inputs of run 9 (runs/part_launch_1.rst); the release 1.1 partition layout; forecast and sign-off figures as release_7
+top_launch_7,top,working tree,6_final,3.4,,3.6,,,,flow's final report on partition run 12: clk_core setup at SS and hold at FF; sign-off slack check alone: only the write groups' tool rows fail (-1.9 ps setup and -2.6 ps hold at SS); flat timing and clock-tree report pass (runs/top_launch_1.rst layout 7; the release 1.1 top layout)
+func_top_8,top,753079e,,,,,,,,sign-off bench gatesim coverage and mutants checks alone (-j 4): all pass; mutants 28 of 30 and 18 of 20 (survivors 0 12 95 104); lines 98.5% and branches 96.6%; the bench's runs 44 s together
+release_7,part,753079e,6_final,11.0,0.0,8.6,,0,8364,release run: make signoff from a clean clone with --record; SIGNOFF PASS (27 passed); layout equals part_launch_12; setup and hold figures are the write groups' (clk_core setup +16.0 ps)
+release_7,top,753079e,6_final,-1.9,-82.1,-2.6,,0,7988,release run: SIGNOFF FAIL (24 passed; clocks sdc exceptions and constrained in ERROR on the timing audit's 60-minute time-out; slack open under the write groups' tool rows only); layout equals top_launch_7; flat timing and the clock-tree report pass; hand-off failed on an unlisted file and passed at f16eec3

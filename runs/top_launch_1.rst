@@ -70,3 +70,7 @@ Layouts
      - -1.9 / -2.7 (both groups)
      -
      - sign-off, slack
+   * - 7
+     - -1.9 / -2.6 (worst of both groups)
+     -
+     - sign-off, slack; the same in ``release_7``
