@@ -208,7 +208,9 @@ CI, in a clean clone of ``f16eec3`` (``.ci/run``, empty ``HOME``, four cores a s
 top's audit run above: 12 passed, 0 failed, 61.3 minutes (3,680 s), over the 30-minute target.
 The top's layout took 1,694 s and its early sign-off 1,044 s, in series after the partition's
 flow, early checks and views (about 15 minutes); the partition's bench, coverage and mutant
-checks took 2,799 s beside them.
+checks took 2,799 s beside them. Run again alone in a clean clone of ``4f787b5`` (records only
+since ``f16eec3``): 12 passed, 0 failed, 57.3 minutes (3,436 s), the top's layout 1,594 s and its
+early sign-off 872 s, so the machine and not the load sets the time.
 
 Not run in this run: the sign-off's ``--release`` bars, which cannot pass while items are open; the
 top's whole sign-off with patience 6 (only its four timed-out checks ran again).
