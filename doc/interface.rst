@@ -36,7 +36,9 @@ Clocks and resets
    * - ``phy_rstrobe<g>`` (``phy<p>_rstrobe<g>``)
      - core dies, returned with read data
      - 1000 ps
-     - read capture and drift tracker of group g
+     - read capture and drift tracker of group g. It runs without a break in
+       ``func`` mode, because a beat enters its read FIFO only on the next
+       rising edge after the one that captures it.
    * - ``scan_clk``
      - tester
      - 10 ns
@@ -74,8 +76,11 @@ port accepts a transfer:
 
 * ``pkt_in_ready``, ``ctl<p>_wr_ready``, ``ctl<p>_rd_valid``,
   ``pkt_out_valid`` and ``seq_ready`` are 0 during ``rst_core_n``.
-* ``phy<p>_cmd_valid`` and ``phy<p>_wvalid<g>`` are 0 and
-  ``phy<p>_wdata<g>`` is 0 during ``phy<p>_rst_n``.
+* ``phy<p>_cmd_valid`` is 0 during ``phy<p>_rst_n``, and
+  ``phy<p>_wvalid<g>`` and ``phy<p>_wdata<g>`` are 0 during both
+  ``phy<p>_rst_n`` and ``rst_core_n``. Under ``rst_core_n`` alone the lanes
+  clear on the second TSV clock, because they follow the selector's
+  register, which the reset clears on the first.
 * ``ctl<p>_wr_ready`` is 0 from the assertion of ``phy<p>_rst_n`` until the
   TSV side of partition p has finished the work below and its ready flag has
   crossed into the core domain. Write beats held in the write stream stages
@@ -102,10 +107,20 @@ reaching its pins until its ``SWEEP_END`` work is done, its PHY-side reset
 as synchronized into the core domain is asserted or its TSV ready flag is 0.
 It then sets ``STATUS.sweep_aborted`` and ``seq_abort``, leaves the sweep,
 returns to traffic mode once its TSV side is ready, and ignores broadcast
-commands until the next ``DRAIN``. ``seq_abort`` is a level, cleared by the
-next ``DRAIN`` or by ``rst_core_n``. The sequencer drops an aborting
+commands until the next ``DRAIN``. An aborting partition may also set
+``STATUS`` bits 3 and 9, because a pattern word or a command that meets the
+PHY-side reset finds its FIFO in reset, and the reset sets bit 7 as always.
+``seq_abort`` is a level, cleared by the next ``DRAIN`` or by
+``rst_core_n``. The sequencer drops an aborting
 partition from the sweep, releases its hold on that partition's
 ``ctl<p>_wr_ready`` at once, and carries on with the others.
+
+After the release of ``phy<p>_rst_n`` the TSV ready flag (``STATUS[18]``)
+rises within 5 TSV clocks and then 3 ``clk_core`` cycles, about 7 ns. The
+TSV side takes two or three clocks in its reset synchronizer, one to send
+the loopback-off command and one to set the flag, and the flag then
+crosses a two-flop synchronizer into the core domain. A sweep started after
+software has read ``STATUS[18]`` as 1 does not abort that partition.
 
 A register write is never lost to a PHY-side reset. A ``PHY_CMD`` write whose
 command cannot be queued because the TSV side is in reset or not ready is
@@ -272,14 +287,15 @@ A beat of the write stream is accepted on a ``clk_core`` edge with
 write lanes in order, bits 63:0 on group 0 and 127:64 on group 1, each with
 ``phy_wvalid<g>`` 1 for exactly one TSV clock. A TSV clock with no beat has
 ``phy_wvalid<g>`` 0 and the lanes at their last value, except that
-``phy_rst_n`` clears the lanes to 0. The PHY captures a
+``phy_rst_n`` and ``rst_core_n`` clear the lanes to 0. The PHY captures a
 beat on the rising edge of ``phy_wclk<g>`` that follows its launch.
 
 ``WSEL`` chooses for each group what it sends in traffic mode: the write
 stream (0), the pattern stream (1), or a fixed level (2) on every lane with
 ``phy_wvalid<g>`` 0. In a sweep both groups send the pattern stream whatever
-``WSEL`` holds. ``WINV`` inverts single lanes in all three cases. The
-pattern stream carries words only during a sweep. A write-stream beat is
+``WSEL`` holds. ``WINV`` inverts single lanes in all three cases, and does
+not act on the read data on ``ctl_rd_data``. The pattern stream carries
+words only during a sweep. A write-stream beat is
 consumed for both groups at once, so a group that is not set to traffic
 discards its half, and with neither group set to traffic every beat is
 accepted and discarded. ``WSEL`` source 3 acts as 2.
@@ -293,21 +309,32 @@ in ``phy_rseq<g>``, modulo 16, with the same number for the two halves of one
 writes its beats into its own 8-entry read FIFO. The join pops the two FIFO
 heads together when their numbers are equal. When they differ it discards
 the older head, the one whose number is 1 to 7 behind the other, and counts
-a join loss. A difference of 8 discards both.
+a join loss. A difference of 8 discards both. A head whose partner FIFO is
+empty waits for its partner, except in the two cases below.
+
+In the last state of a drain (after ``DRAIN_WAIT``, section Sweep), a head
+whose partner FIFO has stayed empty for three core cycles is discarded and
+counted as a join loss, so a drain always ends.
 
 A beat that finds its FIFO full is dropped and counted. After any drop, both
 groups refuse beats (counted as dropped too) until the join has emptied both
-FIFOs, then both accept again. A half without a partner is discarded during
-that time. No word delivered on ``ctl_rd_data`` ever holds halves with
-different beat numbers.
+FIFOs, then both accept again. The two groups start and stop refusing on
+their own strobe edges, so one group can take a half whose partner the other
+group refused. While the join holds the groups after a drop, every half
+without a partner is discarded at once. After the join has released them, a
+half whose partner the other group still refused waits at its FIFO head
+until a beat arrives on the other group, and is then discarded by the
+beat-number rule. Both count as join losses. No word delivered on
+``ctl_rd_data`` ever holds halves with different beat numbers.
 
 In traffic mode, joined beats go to ``ctl_rd_*`` in order through a
-two-entry stage. With beats arriving on both groups at one a nanosecond, the
+two-entry stage. With beats arriving on both groups at one a nanosecond, and
+the two halves of each read arriving within 1,000 ps of each other, the
 controller may hold ``ctl_rd_ready`` at 0 for up to 6 ``clk_core`` cycles at
 a time (``ctl<p>_rd_ready`` at the top), with at least 18 cycles of 1
 between stalls, and no beat is lost. Join losses are counted whatever their
 cause, including halves left unpaired when one strobe domain leaves reset a
-beat before the other.
+beat before the other, which are discarded in the same way.
 
 Drift tracking
 --------------
@@ -334,11 +361,12 @@ or 0, which acts as 1, the stale vote alone does, so a lane can be nudged
 twice for one crossing. The design takes any value; a threshold below 3 is
 illegal programming.
 
-A nudge waits for a TSV clock on which the arbiter has no other command. It
-is dropped and counted (``NUDGE_DROPS``) if the partition starts to drain
-before it is sent, and the votes then build up again after the sweep.
-Trackers stop counting from ``DRAIN`` until the end of the sweep, and when
-``CTRL.track`` is 0.
+A nudge waits for a TSV clock on which the arbiter has no other command. The
+drain reaches the TSV side through a two-flop synchronizer, and a nudge not
+sent by the TSV clock on which the drain has passed that synchronizer is
+dropped and counted (``LOSSES[31:16]``), one a clock. The votes then build
+up again after the sweep. Trackers stop counting from ``DRAIN`` until the
+end of the sweep, and when ``CTRL.track`` is 0.
 
 PHY commands
 ------------
@@ -436,7 +464,8 @@ alignment with ``bc_op``.
      -
      - drop ``ctl_wr_ready``, stop trackers, wait until the write path is
        empty, wait ``DRAIN_WAIT`` cycles, wait until the read FIFOs and the
-       read stage are empty, enter sweep mode and raise ``seq_ready``.
+       read stage are empty (section Read path), enter sweep mode and raise
+       ``seq_ready``.
        Clear the trackers' counts.
    * - 2
      - ``DIE``
@@ -491,7 +520,10 @@ The sequencer's loop, for each partition in the mask:
    on the first, the 256 expected words, ``TIMING.tail`` cycles after the
    last expected word, and ``STEP_END``. After the last code, ``PASS_END``, and it waits for
    ``seq_ready`` as in step 2.
-#. ``SWEEP_END``, then ``SWEEP_CTRL.done``.
+#. ``SWEEP_END``, and ``SWEEP_CTRL.done`` in the same cycle. ``done`` does not
+   wait for the partitions' ``SWEEP_END`` work. A partition that aborts
+   during that work sets ``STATUS.sweep_aborted`` and calibration-lost but
+   is not in the aborted mask.
 
 Pattern and expected words go out at two words in three cycles. The
 expected stream starts when ``READ_LAT[die] - 4`` pattern words have been
@@ -501,7 +533,18 @@ words wait in the partition when the first read beat returns.
 reaching the partition's pins to the pop of its read beat: the PHY's
 loopback latency plus the partition's own share of 12 TSV clocks (play-out
 fill, crossing, launch, capture and the return crossing), within 1 either
-way. Codes count in a 9-bit loop variable from ``start`` while not above
+way.
+
+``TIMING.tail`` is legal from 6 with ``READ_LAT`` set so. The last expected
+word reaches the partition's pins 1.5 x (``READ_LAT`` - 4) cycles after the
+last pattern word, rounded up (with it, if that is not positive), and
+``STEP_END`` acts in the partition tail + 2 cycles after the last expected
+word. The last read beat is joined within ``READ_LAT`` + 1 TSV clocks of
+its pattern word reaching the pins and reaches the checker one cycle later,
+which a tail of 6 covers at any ``READ_LAT``. This is a bound, and a shorter
+round trip lets a smaller tail pass.
+
+Codes count in a 9-bit loop variable from ``start`` while not above
 ``stop``, so a sweep never wraps, and ``SWEEP_DIES`` with first above last
 covers no die. The sequencer looks at ``seq_ready`` no earlier than 12
 cycles after it sends ``DRAIN`` or ``PASS_END``, and a partition drops
@@ -509,11 +552,13 @@ cycles after it sends ``DRAIN`` or ``PASS_END``, and a partition drops
 ``seq_ready`` is 0 outside the sweep mode.
 
 With the default ``TIMING`` and ``READ_LAT`` of 20 (a PHY latency of 8), the
-sequencer's step is 12 + 384 + 24 + 12 cycles plus one cycle each for
-``CODE`` and ``STEP_END``, 434 core cycles or about 289 TSV clocks. A step
-is one code of one pass, and ``STEPS`` counts them. The throughput figure
-is the mean interval between consecutive ``FRAME`` commands within a pass,
-times the passes that 128 lanes need.
+sequencer's step is 12 + 407 + 12 cycles plus one cycle each for ``CODE``
+and ``STEP_END``, 433 core cycles or 288.7 TSV clocks. The stream holds 256
+pattern words and 16 words of expected-stream lag, and ends in its 407th
+cycle with the last expected word, not on the idle third cycle of that
+word's group. A step is one code of one pass, and ``STEPS`` counts them.
+The throughput figure is the mean interval between consecutive ``FRAME``
+commands within a pass, times the passes that 128 lanes need.
 
 The pattern FIFO has 16 entries. The TSV side waits for a marked word at
 its head, discarding any unmarked word (an overflow), and once its view of
@@ -528,10 +573,12 @@ which its received bit, inverted where its ``WINV`` bit is 1, differs from
 the expected bit, saturating at 255. The window closes at the 256th pop.
 ``STEP_END`` closes a window that is still open and marks the step invalid.
 A read beat that arrives with the window closed sets
-``STATUS.expected_underflow`` and marks the pass invalid. A step is valid
-when its window closed on the 256th pop and no pattern or expected FIFO
-overflowed or underflowed during it, otherwise ``STATUS.invalid_step`` is
-set. When the window closes, a lane passes if the step is valid and its
+``STATUS.expected_underflow`` and marks the pass invalid. It does not set
+``STATUS.invalid_step``. ``PASS`` clears the mark, so a beat joined after the
+drain and before the cycle in which the first ``PASS`` reaches the partition
+marks no pass invalid. A step is valid when its window closed on the 256th
+pop and no pattern or expected FIFO overflowed or underflowed during it,
+otherwise ``STATUS.invalid_step`` is set. When the window closes, a lane passes if the step is valid and its
 count is at most ``ERR_LIMIT``.
 
 Across the codes of a pass each lane keeps the widest run of passing codes,
@@ -616,7 +663,8 @@ unlisted address returns 0, and a write to it does nothing.
    * - 0x014
      - ``NUDGES``
      - RO
-     - [15:0] group 0 nudges sent, [31:16] group 1, saturating
+     - [15:0] group 0 nudges sent by the tracker, [31:16] group 1,
+       saturating. ``PHY_CMD`` commands are not counted.
    * - 0x018
      - ``WSEL``
      - RW
@@ -674,7 +722,9 @@ order, held until ``pkt_out_ready`` is 1.
      - op
    * - 59:56
      - target
-     - status: 0 done, 1 refused, 2 bad op, target or address
+     - status: 0 done, 1 refused, 2 bad op, target or address, including an
+       address with a bit set above its field (``REG`` [11:0], ``PAT`` and
+       ``EYE`` [9:0])
    * - 55:48
      - tag
      - tag
@@ -723,8 +773,9 @@ that SRAM, and then returns the record as stored. A packet's register
 access to a partition waits for that partition's response. After
 ``rst_core_n`` the top writes 0 to every eye SRAM word, which takes 256
 cycles, and ``pkt_in_ready`` stays 0 until that is done. Words that no sweep
-has written since then read as 0. A register read of an unlisted address
-returns status 0 and data 0.
+has written since then read as 0. The pattern SRAMs keep their words through
+``rst_core_n``, but the reset clears the ``PAT_WR`` staging register. A
+register read of an unlisted address returns status 0 and data 0.
 
 .. list-table::
    :header-rows: 1
@@ -757,11 +808,12 @@ returns status 0 and data 0.
    * - 0x014
      - ``CODES``
      - RW
-     - [7:0] start, [15:8] stop, [23:16] step, 0 read as 1 (0, 255, 1)
+     - [7:0] start, [15:8] stop, [23:16] step (0, 255, 1). A step of 0 is
+       stored, and reads back, as 1.
    * - 0x018
      - ``TIMING``
      - RW
-     - [7:0] settle cycles (12), [15:8] tail cycles (12)
+     - [7:0] settle cycles (12), [15:8] tail cycles, legal from 6 (12)
    * - 0x020 to 0x03C
      - ``READ_LAT0`` to ``READ_LAT7``
      - RW
