@@ -139,10 +139,13 @@ ps. "Mean" counts from the mean clock arrival of the block's registers on
 those ports, so only the skew among them counts against the budget
 (Bryony-TCAL specification, section Timing budgets at the ports). "Pin"
 counts from the clock's edge at the block's own pin. The constraints find
-that reference with ``at_mean_arrival``, a procedure of the sign-off
+the mean reference with ``at_mean_arrival``, a procedure of the sign-off
 installation that they source, which picks the register nearest the mean
 arrival once the clock tree is built; a chip-level flow must provide the same
-procedure or give the reference register's clock latency in its place.
+procedure or give the reference register's clock latency in its place. The
+PHY commands of partition p count from the edge of ``clk_tsv<p>`` at the
+partition's own ``phy_tsv_clk`` pin, which feeds the command registers
+(``-reference_pin u_part_<p>/phy_tsv_clk``).
 
 .. list-table::
    :header-rows: 1
@@ -170,7 +173,7 @@ procedure or give the reference register's clock latency in its place.
      - 3 fF
    * - func
      - ``phy<p>_cmd_*``
-     - ``clk_tsv<p>``, mean
+     - ``clk_tsv<p>``, ``u_part_<p>/phy_tsv_clk``
      -
      - 0 / 360
      -
@@ -255,8 +258,8 @@ above state it:
   at the pins, which makes them valid 250 ps either side of the capturing
   edge.
 * Commands. The PHY captures ``phy<p>_cmd_*`` with 360 ps of setup and no
-  hold, against its TSV clock edge taken at the mean arrival of the
-  partition's command registers.
+  hold, against its TSV clock edge taken at partition p's ``phy_tsv_clk``
+  pin.
 * Clocks. ``phy<p>_tsv_clk`` and both strobes have a 1,000 ps period, with
   30 ps of setup and 8 ps of hold uncertainty.
 * Drive and load. The PHY is taken to drive each of the block's inputs like

@@ -570,9 +570,11 @@ A partition in the mask runs the sweep in this order:
 
 #. Drain. On ``DRAIN`` it drops ``ctl_wr_ready`` and stops its trackers,
    waits until the write path is empty, waits ``DRAIN_WAIT`` for reads in
-   flight, then waits until its read FIFOs and read stage are empty. It then
-   enters sweep mode and raises ``seq_ready``. The sequencer sends nothing
-   more until every partition in the sweep is ready.
+   flight, then waits until its read FIFOs and read stage are empty. In that
+   last wait the join discards a half whose partner FIFO has stayed empty
+   for three cycles, so the wait ends. It then enters sweep mode and raises
+   ``seq_ready``. The sequencer sends nothing more until every partition in
+   the sweep is ready.
 #. Passes. With SLICES slices a step covers 32 x SLICES lanes, so 128 lanes
    take 4 / SLICES passes (rounded up) over lane windows. The loop order is
    die, direction, pass and then code. Each slice keeps edge state only for
@@ -780,25 +782,28 @@ loopback latency of 8), fits inside it:
      - 256
    * - loopback and checking
      - 28
-     - 24 of expected-stream lag (16 words) and 12 of ``TIMING.tail``
-     - 24
+     - 23 of expected-stream lag (16 words, without the idle third cycle of
+       the last group) and 12 of ``TIMING.tail``
+     - 23.3
    * - edge update
      - 4
      - 1 for ``STEP_END``
      - 0.7
    * - total
      - 300
-     - 434
-     - 289.3
+     - 433
+     - 288.7
 
 The expected-stream lag is ``READ_LAT - 4`` words, which is 20 - 4 = 16
-words or 24 cycles. ``READ_LAT`` is the PHY's loopback latency plus 12 TSV
+words or 24 cycles. The stream ends on its last expected word, not on the
+idle third cycle of that word's group, so the lag adds 23 cycles to the
+step. ``READ_LAT`` is the PHY's loopback latency plus 12 TSV
 clocks inside the partition for the pattern FIFO fill, the two crossings,
 launch and capture (11.1 to 12.7 measured in RTL simulation over 96 clock
 phase combinations). The edge update itself runs in the partition
 while the next code settles, so only ``STEP_END`` shows in the schedule. The
-default schedule leaves 10.7 TSV clocks a step against the budget, and the
-goal below holds with 289.3 x 4 = 1,157 against 1,200 at any of the sizing
+default schedule leaves 11.3 TSV clocks a step against the budget, and the
+goal below holds with 288.7 x 4 = 1,154.7 against 1,200 at any of the sizing
 choices. A die with a longer
 loopback needs a larger ``READ_LAT``, and each extra TSV clock of it costs
 one clock a step.
@@ -1089,8 +1094,9 @@ Timing budgets at the ports
    * - abutting PHY
      - ``phy*_cmd*``
      - 360 ps out, of the partition's ``clk_tsv<p>``
-     - mean arrival
-     - 610 ps
+     - partition p's ``phy_tsv_clk`` pin
+     - 610 ps including the TSV clock's insertion; slack +160.8 ps setup at
+       SS and +166.3 ps hold at FF (``release_7``)
    * - write groups
      - ``phy*_wdata*``, ``phy*_wvalid*``
      - within 30 ps of the group's ``clk_wfwd<p>_<g>``
@@ -1109,6 +1115,11 @@ mean clock arrival of our port registers, so only the skew among those
 registers counts against the budget. The amount left inside is the period
 less the budget and the setup uncertainty (666.6 - 330 - 20 = 316.6 ps for
 a controller input, and 1000 - 360 - 30 = 610 ps for a PHY command).
+
+The PHY commands count from the TSV clock's edge at the ``phy_tsv_clk`` pin
+of partition p (``u_part_<p>/phy_tsv_clk``), which feeds the command
+registers, so the TSV clock's insertion inside the partition counts against
+their 610 ps.
 
 Read hold margin. The data changes 250 ps after the strobe edge at the pins,
 and the capture flop sees the strobe after the spine's insertion. Hold is met

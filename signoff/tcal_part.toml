@@ -190,7 +190,7 @@ reason = "Gray-coded FIFO pointers and event counts, request and acknowledge lev
 [[crossing]]
 scheme = "reset"
 from = ["phy_rst_n", "rst_core_n", "u_arbiter.ready"]
-reason = "both resets, and the TSV side's ready flag, reach the other domains only through reset synchronizers"
+reason = "both resets reach the other domains only through reset synchronizers, and the TSV side's ready flag reaches the core domain through the two-flop synchronizer u_sweep.u_tsv_ready_sync"
 
 [[crossing]]
 scheme = "qualified"
