@@ -554,13 +554,13 @@ with the figures of that run:
    * - ``top_final_hold``
      - the flow's own report: hold met at every corner in both modes; the
        write groups through the views
-   * - ``tcal_top:slack:output_setup/func/*``
+   * - ``tcal_top:slack:output_setup/func/SS``
      - the write groups through the partition's views, -1.9 ps at SS with
        TT and FF met (-5.3 ps in ``release_5``), marked as a limit of the
        tool, with ``make lane-skew`` standing in (every lane within 3.6 ps
        of its forwarded clock, ``runs/lane_skew_6.rst``); the other outputs
        meet (``make output-groups``, ``runs/release_7.rst``)
-   * - ``tcal_top:slack:output_hold/func/*``
+   * - ``tcal_top:slack:output_hold/func/SS``
      - the same, -2.6 ps at SS with TT and FF met (-11.3 ps at SS and
        -1.4 ps at TT in ``release_5``)
 

@@ -3,13 +3,17 @@
 own per-endpoint slack tables (OUT/timing/MODE/CORNER/sta.tsv). A group that a mode does not time
 (the forwarded clocks in func, which are clocks there) reads 'untimed'.
 
-The sign-off's output_setup and output_hold items cover every output of the top, so while a pending
-row stands on them, this table shows how each group of outputs other than the row's own fares. A
-missing table, an unparsed slack line, an output in no group or a group that no table times is an
-error, never a blank.
+The sign-off's output_setup and output_hold items of a mode and corner cover every output of the top,
+so while a pending row stands on one of them, this table shows how each group of outputs other than
+the row's own fares. Negative slack fails, a FAIL line naming its group, mode, corner and slack, but
+in the write data and write valid groups in func mode at SS while signoff/pending holds the row of
+that item (tcal_top:slack:output_setup/func/SS, tcal_top:slack:output_hold/func/SS): those are
+printed, as OPEN. A missing table, an unparsed slack line, an output in no group or a group that no
+table times is an error, never a blank.
 """
 import argparse
 import fnmatch
+import re
 import sys
 from pathlib import Path
 
@@ -24,6 +28,36 @@ GROUPS = [
 ]
 MODES = ["func", "shift"]
 CORNERS = ["SS", "TT", "FF"]
+# The groups, mode and corner that the write groups' pending rows cover, and the sign-off items of those rows
+PENDING_GROUPS = ["PHY write data", "PHY write valid"]
+PENDING_MODE = "func"
+PENDING_CORNER = "SS"
+PENDING_ITEMS = {"setup": "output_setup", "hold": "output_hold"}
+
+
+def read_pending(path):
+    """The keys of signoff/pending's rows."""
+    keys = []
+    if path and Path(path).is_file():
+        for line in Path(path).read_text().splitlines():
+            if line.strip() and not line.lstrip().startswith("#"):
+                keys.append(line.split()[0])
+    return keys
+
+
+def matches(pattern, name):
+    """As the sign-off matches a row: only * is special, since item names hold brackets."""
+    return re.fullmatch(".*".join(map(re.escape, pattern.split("*"))), name) is not None
+
+
+def pending_row(keys, kind, mode, corner):
+    """The row of the top's slack check that covers the output item of this kind, mode and corner."""
+    item = f"{PENDING_ITEMS[kind]}/{mode}/{corner}"
+    for key in keys:
+        name, check, row_item = (key.split(":", 2) + ["", ""])[:3]
+        if matches(name, "tcal_top") and check == "slack" and matches(row_item or "*", item):
+            return key
+    return None
 
 
 def group_of(port):
@@ -59,7 +93,9 @@ def read_table(path, outputs):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--signoff", required=True, help="the top's sign-off folder (OUT)")
+    parser.add_argument("--pending", default="signoff/pending", help="the sign-off's list of open items")
     args = parser.parse_args()
+    pending = read_pending(args.pending)
 
     # The output ports, from the port lines of the functional table at SS
     first = Path(args.signoff) / "timing" / MODES[0] / CORNERS[0] / "sta.tsv"
@@ -81,6 +117,7 @@ def main():
 
     print(f"{'group':22} {'mode':6} {'corner':6} {'setup_ps':>9} {'hold_ps':>9}")
     seen = set()
+    misses = []
     for mode in MODES:
         for corner in CORNERS:
             path = Path(args.signoff) / "timing" / mode / corner / "sta.tsv"
@@ -95,12 +132,24 @@ def main():
                     else:
                         seen.add(name)
                         values.append(f"{worst[(name, kind)]:+.1f}")
+                        if worst[(name, kind)] < 0.0:
+                            misses.append((name, mode, corner, kind, worst[(name, kind)]))
                 print(f"{name:22} {mode:6} {corner:6} {values[0]:>9} {values[1]:>9}")
+    failed = 0
+    # Negative slack fails but in the write groups at the mode and corner of their pending rows.
+    for name, mode, corner, kind, slack in misses:
+        row = pending_row(pending, kind, mode, corner)
+        if name in PENDING_GROUPS and mode == PENDING_MODE and corner == PENDING_CORNER and row:
+            print(f"OPEN {name} {mode} {corner} {kind} {slack:+.1f} ps (pending: {row})")
+        else:
+            print(f"FAIL {name} {mode} {corner} {kind} {slack:+.1f} ps")
+            failed += 1
     never = [name for name, _ in GROUPS if name not in seen]
     if never:
         print(f"FAIL no timed output endpoint in any table for: {', '.join(never)}")
-        return 1
-    return 0
+        failed += 1
+    print(f"output groups: {failed} failed")
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":
