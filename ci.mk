@@ -1,6 +1,6 @@
 include tools/equiv.mk
 
-.PHONY: ci ci-bench-part ci-bench-top part-ci top-ci part-ci-test part-ci-budget-test part-early ci-top-early \
+.PHONY: ci ci-bench-part ci-bench-top part-ci top-ci part-ci-test part-ci-budget-test top-ci-slack-test part-early ci-top-early \
         part-equiv top-equiv bench-slices bench-four-state
 
 CI_BUILD := $(BUILD)/ci
@@ -75,6 +75,30 @@ part-ci-budget-test: part-$(CI_PART_STAGE)
 		--timing $(CI_PART_TIMING) --logs $(PART_BUILD)/logs/asap7/tcal_part/base > $(CI_BUILD)/part_budget_check.log; test $$? -eq 1
 	grep -A1 '^FAIL part_$(CI_PART_STAGE)_unconstrained' $(CI_BUILD)/part_budget_check.log
 	grep -A1 '^FAIL part_$(CI_PART_STAGE)_unconstrained' $(CI_BUILD)/part_budget_check.log | grep -q ' 1 unconstrained endpoints: seq_abort$$'
+
+# The top's pending rows on slack and hold are keyed by clock (top_final_slack:clk_wfwd*), so a final summary
+# in which clk_core misses 25.0 ps of setup and 12.0 ps of hold must fail both, beside the write groups'
+# forwarded clocks, which stay open; with those alone short, the check passes.
+CI_SLACK_TEST := $(CI_BUILD)/slack_test
+top-ci-slack-test:
+	rm -rf $(CI_SLACK_TEST)
+	mkdir -p $(CI_SLACK_TEST)/open $(CI_SLACK_TEST)/bad $(CI_SLACK_TEST)/logs
+	cp tests/cases/top_final_route_clean.log $(CI_SLACK_TEST)/logs/5_2_route.log
+	cp tests/cases/top_final_timing_open.txt $(CI_SLACK_TEST)/open/6_final_timing.txt
+	cp tests/cases/top_final_timing_bad.txt $(CI_SLACK_TEST)/bad/6_final_timing.txt
+	python3 scripts/check_flow.py --level top --stage final --audit tests/cases/top_final_audit_clean.log \
+		--timing $(CI_SLACK_TEST)/open/6_final_timing.txt --logs $(CI_SLACK_TEST)/logs > $(CI_SLACK_TEST)/open.log \
+		|| (cat $(CI_SLACK_TEST)/open.log; exit 1)
+	cat $(CI_SLACK_TEST)/open.log
+	grep -A1 '^OPEN top_final_slack$$' $(CI_SLACK_TEST)/open.log | grep -q 'clk_wfwd5_1 setup -1.9 ps (slow)  (pending: top_final_slack:clk_wfwd\*)'
+	grep -q '^OPEN top_final_hold$$' $(CI_SLACK_TEST)/open.log
+	python3 scripts/check_flow.py --level top --stage final --audit tests/cases/top_final_audit_clean.log \
+		--timing $(CI_SLACK_TEST)/bad/6_final_timing.txt --logs $(CI_SLACK_TEST)/logs > $(CI_SLACK_TEST)/bad.log; test $$? -eq 1
+	cat $(CI_SLACK_TEST)/bad.log
+	grep -A1 '^FAIL top_final_slack$$' $(CI_SLACK_TEST)/bad.log | grep -q '^     clk_core setup -25.0 ps (slow)$$'
+	grep -A1 '^FAIL top_final_hold$$' $(CI_SLACK_TEST)/bad.log | grep -q '^     clk_core hold -12.0 ps (slow)$$'
+	grep -q '^top at final: 2 failed$$' $(CI_SLACK_TEST)/bad.log
+	@echo "PASS top-ci-slack-test: clk_core short at the top fails beside the forwarded clocks' pending rows"
 
 # EARLY SIGN-OFF
 # The top's own target writes elsewhere; CI keeps both levels' runs under its folder.

@@ -548,10 +548,10 @@ with the figures of that run:
 
    * - row
      - what is open
-   * - ``top_final_slack``
+   * - ``top_final_slack:clk_wfwd*``
      - the flow's own report: ``clk_core`` setup met at SS (+3.4 ps); the
        write groups through the partition's views
-   * - ``top_final_hold``
+   * - ``top_final_hold:clk_wfwd*``
      - the flow's own report: hold met at every corner in both modes; the
        write groups through the views
    * - ``tcal_top:slack:output_setup/func/SS``

@@ -8,6 +8,11 @@ from pathlib import Path
 STAGE_NUMBER = {"floorplan": 2, "place": 3, "cts": 4, "route": 5, "final": 6}
 
 
+# Checks whose findings are each a clock's: a pending row covers them as CHECK:CLOCK (* allowed in both),
+# so that a row on one clock's slack waives no other clock's. A row on the whole check covers none.
+KEYED = {"slack": "clock", "hold": "clock"}
+
+
 def read_pending(path):
     rows = {}
     if path and Path(path).exists():
@@ -41,6 +46,17 @@ def read_timing(path):
     return clocks
 
 
+def timing_label(path):
+    """Mode and corner of a timing summary from its name: 3_place_timing_slow.txt reads 'slow',
+    6_final_shift_fast_timing.txt 'shift fast', 6_final_timing.txt (the top's functional one at SS) 'slow'."""
+    stage = re.match(r"\d(?:_\d)?_[a-z]+", Path(path).stem)
+    if not stage:
+        return Path(path).stem
+    rest = Path(path).stem[stage.end():].split("_")
+    label = " ".join(word for word in rest if word and word != "timing")
+    return label if label and label != "shift" else (label + " slow").strip()
+
+
 def stage_logs(folder, stage):
     logs = []
     for log in sorted(Path(folder).glob("*.log")):
@@ -65,8 +81,8 @@ def main():
     prefix = f"{args.level}_{args.stage}"
     findings = {}
 
-    def finding(name, text):
-        findings.setdefault(f"{prefix}_{name}", []).append(text)
+    def finding(name, text, item=None):
+        findings.setdefault(f"{prefix}_{name}", []).append((text, item))
 
     # AUDIT OF THE DATABASE
     audit = Path(args.audit).read_text()
@@ -125,11 +141,11 @@ def main():
     # Hold is judged once the clock tree stands; before it the clocks are ideal.
     kinds = ["setup", "hold"] if STAGE_NUMBER[args.stage] >= STAGE_NUMBER["cts"] else ["setup"]
     for summary in args.timing:
-        corner = Path(summary).stem.split("_")[-1]
+        corner = timing_label(summary)
         for clock, slack in read_timing(summary).items():
             for kind in kinds:
                 if slack.get(kind, 0.0) < 0.0:
-                    finding("slack" if kind == "setup" else "hold", f"{clock} {kind} {slack[kind]:.1f} ps ({corner})")
+                    finding("slack" if kind == "setup" else "hold", f"{clock} {kind} {slack[kind]:.1f} ps ({corner})", clock)
 
     # VERDICT
     checks = ["unconstrained", "constraints", "placement", "macros", "supply", "errors", "slack"]
@@ -141,20 +157,45 @@ def main():
     for check in checks:
         key = f"{prefix}_{check}"
         lines = findings.get(key, [])
-        reason = next((pending[row] for row in pending if fnmatch.fnmatchcase(key, row)), None)
+        notes = []
+        if check in KEYED:
+            # Rows keyed CHECK:CLOCK, each covering the lines of the clocks that it names
+            rows = {row: reason for row, reason in pending.items()
+                    if ":" in row and fnmatch.fnmatchcase(key, row.split(":", 1)[0])}
+            for row in pending:
+                if ":" not in row and fnmatch.fnmatchcase(key, row):
+                    notes.append(f"     note: the pending row {row} names no {KEYED[check]} and covers nothing; "
+                                 f"key it as {row}:{KEYED[check].upper()}")
+        else:
+            rows = {row: reason for row, reason in pending.items() if ":" not in row and fnmatch.fnmatchcase(key, row)}
+
+        def cover(item):
+            if check in KEYED:
+                return next((row for row in rows if fnmatch.fnmatchcase(item or "", row.split(":", 1)[1])), None)
+            return next(iter(rows), None)
+
+        covered = [(text, cover(item)) for text, item in lines]
+        open_lines = [(text, row) for text, row in covered if row is not None]
+        failing = [text for text, row in covered if row is None]
+        used = {row for _, row in open_lines}
         if not lines:
             print(f"PASS {key}")
-            if reason is not None:
-                print(f"     note: the pending row for {key} covers nothing and should go")
-        elif reason is not None:
-            print(f"OPEN {key}  (pending: {reason})")
-        else:
+        elif failing:
             print(f"FAIL {key}")
             failed += 1
-        for line in lines[:12]:
-            print(f"     {line}")
-        if len(lines) > 12:
-            print(f"     and {len(lines) - 12} more")
+        else:
+            print(f"OPEN {key}")
+        shown = [f"     {text}" for text in failing] + [f"     {text}  (pending: {row})" for text, row in open_lines]
+        for line in shown[:12]:
+            print(line)
+        if len(shown) > 12:
+            print(f"     and {len(shown) - 12} more")
+        for row in sorted(set(rows) - used):
+            print(f"     note: the pending row {row} covers nothing here and should go")
+        for note in notes:
+            print(note)
+        for row in sorted(used):
+            print(f"     pending {row}: {rows[row]}")
     print(f"{args.level} at {args.stage}: {failed} failed")
     return 1 if failed else 0
 

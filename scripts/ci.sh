@@ -23,6 +23,7 @@ step floorplan_test make part-check-test
 # The top reads the partition's views, which must stand before make reads the top's rules.
 step abstract_part make part-abstract
 step flow_top make top-ci
+step flow_top_test make top-ci-slack-test
 step early_top make ci-top-early
 step equiv_top make top-equiv
 
