@@ -1,6 +1,6 @@
 include tools/equiv.mk
 
-.PHONY: ci ci-bench-part ci-bench-top part-ci top-ci part-ci-test part-ci-budget-test top-ci-slack-test part-early ci-top-early \
+.PHONY: ci ci-bench-part ci-bench-top part-ci top-ci part-ci-test part-ci-budget-test top-ci-slack-test top-check top-check-test part-early ci-top-early \
         part-equiv top-equiv bench-slices bench-four-state
 
 CI_BUILD := $(BUILD)/ci
@@ -47,11 +47,43 @@ part-ci: part-$(CI_PART_STAGE)
 		--timing $(CI_PART_TIMING) --logs $(PART_BUILD)/logs/asap7/tcal_part/base \
 		--reports $(wildcard $(PART_REPORTS)/$(call ci_stage_file,$(CI_PART_STAGE))_report_*.log)
 
-top-ci: top-$(CI_TOP_STAGE)
+top-ci: top-$(CI_TOP_STAGE) top-check
 	$(call audit_layout,top,$(CI_TOP_DB),$(TOP_SLOW_LIBS) $(TOP_MACRO_SLOW_LIBS),$(abspath $(TOP_SDC)),$(abspath $(TOP_SHIFT_SDC)),$(CI_TOP_STAGE))
 	python3 scripts/check_flow.py --level top --stage $(CI_TOP_STAGE) --audit $(CI_BUILD)/top_audit.log \
 		--timing $(CI_TOP_TIMING) --logs $(TOP_LOGS) \
 		--reports $(wildcard $(TOP_REPORTS)/$(call ci_stage_file,$(CI_TOP_STAGE))_timing_*.log)
+
+# FLOORPLAN CHECK OF THE TOP
+# The placed top, and the routed one when CI runs that far, against the floorplan's targets and the flow's
+# settings (scripts/check_floorplan.tcl, CHECK_LEVEL=top): layers, outline, partitions and channels, keep-out,
+# SRAM pairs and their orientation, pin sides and windows, chains; routed, the signal wires' layers too.
+TOP_CHECK = CHECK_LEVEL=top CHECK_CONFIG=flow/top/config.mk $(PNR_EXE) -exit scripts/check_floorplan.tcl
+
+# top_check stage,database,log[,edit]
+define top_check
+	mkdir -p $(CI_BUILD)
+	CHECK_STAGE=$(1) CHECK_DB=$(2) CHECK_EDIT='$(4)' $(TOP_CHECK) > $(3) 2>&1; status=$$?; \
+		grep -E '^(FAIL|PASS|INFO)|checks failed|ERROR' $(3); exit $$status
+endef
+
+top-check: top-$(CI_TOP_STAGE)
+	$(call top_check,placed,$(TOP_RESULTS)/3_place.odb,$(CI_BUILD)/top_check_placed.log)
+	$(if $(filter route final,$(CI_TOP_STAGE)),$(call top_check,routed,$(CI_TOP_DB).odb,$(CI_BUILD)/top_check_$(CI_TOP_STAGE).log))
+
+# The check must fail on a placed top with partitions 0 and 1 swapped, a channel of 15.5 um, a west SRAM
+# not mirrored, a cell and an M5 strap in the keep-out, and the core clock's port on the south edge.
+top-check-test: top-place
+	mkdir -p $(CI_BUILD)
+	CHECK_STAGE=placed CHECK_DB=$(TOP_RESULTS)/3_place.odb CHECK_EDIT=tests/cases/bad_floorplan_top.tcl \
+		$(TOP_CHECK) > $(CI_BUILD)/top_check_bad_case.log 2>&1; test $$? -eq 1
+	grep -E '^(FAIL|PASS)' $(CI_BUILD)/top_check_bad_case.log
+	grep -q '^FAIL partitions as drawn (R0) .*u_part_1 not east of the one before' $(CI_BUILD)/top_check_bad_case.log
+	grep -q '^FAIL channels between partitions at most 10.0 um (.* 15.504 ' $(CI_BUILD)/top_check_bad_case.log
+	grep -q '^FAIL west SRAM of each pair mirrored (MY).*u_eye_2.u_sram_0.u_ram R0' $(CI_BUILD)/top_check_bad_case.log
+	grep -q '^FAIL no cell or macro in the keep-out (1 found' $(CI_BUILD)/top_check_bad_case.log
+	grep -q '^FAIL no supply shape below M8 in the keep-out (1 found: {VDD M5})' $(CI_BUILD)/top_check_bad_case.log
+	grep -q '^FAIL PHY ports on the south edge on M3, every other port on the north edge on M5 (1 off: {clk_core' $(CI_BUILD)/top_check_bad_case.log
+	@echo "PASS top-check-test: the top's floorplan check fails on each edit of the bad case"
 
 # The check must fail on a placed partition with an open supply, a cell off its row, a constraint
 # that matches nothing, an unconstrained output and negative slack, with nothing pending.

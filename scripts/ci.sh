@@ -26,5 +26,6 @@ step flow_top make top-ci
 step flow_top_test make top-ci-slack-test
 step early_top make ci-top-early
 step equiv_top make top-equiv
+step floorplan_top_test make top-check-test
 
 finish_steps
