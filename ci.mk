@@ -12,7 +12,7 @@ ci:
 # Coverage has joined since the RTL freeze; CI_COVERAGE= leaves it out of a trial run.
 CI_COVERAGE ?= coverage
 CI_PART_CHECKS := lock,design,bench,mutants$(if $(CI_COVERAGE),$(comma)$(CI_COVERAGE))
-CI_TOP_CHECKS := lock,design,bench$(if $(CI_COVERAGE),$(comma)$(CI_COVERAGE))
+CI_TOP_CHECKS := lock,design,bench,mutants$(if $(CI_COVERAGE),$(comma)$(CI_COVERAGE))
 
 ci-bench-part:
 	signoff run -j $(NUM_CORES) signoff/tcal_part.toml --only $(CI_PART_CHECKS) --out $(CI_BUILD)/bench_part
