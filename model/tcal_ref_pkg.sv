@@ -626,6 +626,11 @@ package tcal_ref_pkg;
     int err[128];
   endclass
 
+  // A lane's error count saturates at 255.
+  function automatic int error_count(int errors);
+    return errors > 255 ? 255 : errors;
+  endfunction
+
   // Records, centre commands and final tables of one partition's sweep, from its steps.
   class sweep_ref;
     int slices;
@@ -683,7 +688,7 @@ package tcal_ref_pkg;
         bit pass[$];
         eye_record_t rec;
         foreach (steps[k]) begin
-          pass.push_back(steps[k].valid && steps[k].err[lanes[n]] <= err_limit);
+          pass.push_back(steps[k].valid && error_count(steps[k].err[lanes[n]]) <= err_limit);
         end
         rec = eye_find(codes, pass, read_eye, invalid);
         recs.push_back(rec);

@@ -435,6 +435,7 @@ package tcal_bench_pkg;
     bit eye2_on[8][2][128];
     int margin_width = 6;
     int margin_err = 2;
+    bit perfect = 1'b0;              // every lane returns what it was sent, whatever its codes
 
     // drift targets of the read lanes, and the edge votes they give
     logic [7:0] target[8][128];
@@ -478,6 +479,8 @@ package tcal_bench_pkg;
     step_result current;
     int drop_step = -1;
     int drop_beat = 0;
+    int flip_err[128];               // the PHY's own errors in the current step
+    realtime stream_words[logic [127:0]];   // reads with no write behind them, by due time
     int pattern_errors = 0;
 
     // write lanes
@@ -611,6 +614,9 @@ package tcal_bench_pkg;
     function int lane_err(int d, int i);
       int write_err;
       int read_err;
+      if (perfect) begin
+        return 0;
+      end
       write_err = eye_err(d, 0, i, loop_on && !loop_read ? int'(sweep_code[0]) : int'(table_code[d][0][i]));
       read_err = eye_err(d, 1, i, loop_on && loop_read ? int'(sweep_code[1]) : int'(table_code[d][1][i]));
       return write_err > read_err ? write_err : read_err;
@@ -785,8 +791,10 @@ package tcal_bench_pkg;
       current.valid = 1'b1;
       current.frame_cycle = cycle;
       for (int i = 0; i < 128; i++) begin
-        current.err[i] = lane_err(sel_die, i);
+        flip_err[i] = lane_err(sel_die, i);
+        current.err[i] = flip_err[i];
       end
+      checked_errors();
       steps.push_back(current);
       frame_left[0] = BEATS;
       frame_left[1] = BEATS;
@@ -794,19 +802,48 @@ package tcal_bench_pkg;
       frame_beat[1] = 0;
     endfunction
 
+    function bit flip(int lane, int beat);
+      int k;
+      k = flip_err[lane];
+      if (k >= 256) begin
+        return 1'b1;
+      end
+      return k > 0 && int'((beat * 53 + lane * 97 + current.code * 31) & 255) < k;
+    endfunction
+
     function logic [63:0] flips(int group, int beat);
       logic [63:0] mask;
-      mask = '0;
       for (int n = 0; n < 64; n++) begin
-        int k;
-        k = current.err[64 * group + n];
-        if (k >= 256) begin
-          mask[n] = 1'b1;
-        end else if (k > 0) begin
-          mask[n] = int'((beat * 53 + (64 * group + n) * 97 + current.code * 31) & 255) < k;
-        end
+        mask[n] = flip(64 * group + n, beat);
       end
       return mask;
+    endfunction
+
+    // Where pat_e differs from pat_w, the checker counts a lane's beats in which its flip and
+    // the difference disagree.
+    function void checked_errors();
+      logic [127:0] diff[BEATS];
+      bit differs;
+      differs = 1'b0;
+      for (int w = 0; w < BEATS; w++) begin
+        diff[w] = pat.sram[0][w] ^ pat.sram[1][w];
+        if (diff[w] != '0) begin
+          differs = 1'b1;
+        end
+      end
+      if (!differs) begin
+        return;
+      end
+      for (int i = 0; i < 128; i++) begin
+        int count;
+        count = 0;
+        for (int w = 0; w < BEATS; w++) begin
+          if (flip(i, w) != diff[w][i]) begin
+            count++;
+          end
+        end
+        current.err[i] = count;
+      end
     endfunction
 
     function logic [2:0] next_echo_die();
@@ -948,6 +985,29 @@ package tcal_bench_pkg;
       end else begin
         rref[part].push(word);
       end
+    endfunction
+
+    // A read with no write behind it, due now on both strobes. The PHY returns none in its own reset.
+    function void stream_beat(realtime now);
+      logic [127:0] word;
+      read_beat_t beat;
+      if (in_reset) begin
+        return;
+      end
+      word = rand128();
+      for (int g = 0; g < 2; g++) begin
+        beat.data = word[64 * g +: 64];
+        beat.edges = '0;
+        beat.toggle = 1'b0;
+        beat.loop = 1'b0;
+        beat.seq = seq[g];
+        beat.die = 3'd0;
+        beat.due = now;
+        seq[g]++;
+        outq[g].push_back(beat);
+      end
+      stream_words[word] = now;
+      rref[part].push_optional(word);
     endfunction
 
     // Next beat for strobe g, if one is due. Edge samples follow the codes at the time of the read.

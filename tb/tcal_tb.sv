@@ -1245,6 +1245,333 @@ module tcal_tb;
     end
   endtask
 
+  // READS WITH NO WRITE BEHIND THEM
+  realtime stream_until[8] = '{8{0.0}};
+  realtime stream_mark[8] = '{8{1.0e12}};
+  realtime strobe_rise[8] = '{8{0.0}};      // last rising edge of strobe 0
+  int fresh_delivered[8] = '{8{0}};         // reads due after stream_mark that reached the controller
+  int streams_running = 0;
+  int resets_running = 0;
+
+  for (genvar p = 0; p < 8; p++) begin : gen_stream
+    always @(posedge phy_rstrobe[p][0]) begin
+      strobe_rise[p] = $realtime;
+    end
+
+    always @(posedge clk_core) begin
+      if (ctl_rd_valid[p] === 1'b1 && ctl_rd_ready[p] === 1'b1 && phy[p].stream_words.exists(ctl_rd_data[p])) begin
+        if (phy[p].stream_words[ctl_rd_data[p]] >= stream_mark[p]) begin
+          fresh_delivered[p]++;
+        end
+      end
+    end
+  end
+
+  // The first time after t that lies phase_ns after a rising edge of strobe 0 of partition p.
+  function automatic realtime strobe_time(int p, realtime t, realtime phase_ns);
+    realtime period;
+    realtime rise;
+    period = tsv_ps / 1000.0;
+    rise = strobe_rise[p] + phase_ns;
+    if (rise <= t) begin
+      rise += $ceil((t - rise) / period) * period;
+    end
+    if (rise <= t) begin
+      rise += period;
+    end
+    return rise;
+  endfunction
+
+  // Time since the last rising edge of strobe 0 of partition p at t.
+  function automatic realtime strobe_offset(int p, realtime t);
+    realtime period;
+    realtime r;
+    period = tsv_ps / 1000.0;
+    r = t - strobe_rise[p];
+    return r - $floor(r / period) * period;
+  endfunction
+
+  task automatic read_stream(int p, realtime first_due);
+    #(first_due - $realtime);
+    while ($realtime <= stream_until[p]) begin
+      phy[p].stream_beat($realtime);
+      #(tsv_ps / 1000.0);
+    end
+    streams_running--;
+  endtask
+
+  // One read a TSV period from first_due on, until stream_until.
+  task automatic start_stream(int p, realtime first_due, realtime stop_time);
+    stream_until[p] = stop_time;
+    streams_running++;
+    fork
+      read_stream(p, first_due);
+    join_none
+  endtask
+
+  task automatic wait_streams();
+    bit busy;
+    busy = 1'b1;
+    while (busy) begin
+      @(posedge clk_core);
+      busy = streams_running > 0;
+      for (int p = 0; p < 8; p++) begin
+        if (phy[p].outq[0].size() != 0 || phy[p].outq[1].size() != 0) begin
+          busy = 1'b1;
+        end
+      end
+    end
+  endtask
+
+  task automatic clear_losses();
+    for (int p = 0; p < 8; p++) begin
+      write_raw(p, PREG_STATUS, 32'h0000_07FF);
+      write_raw(p, PREG_CTRL, 32'h3);
+    end
+  endtask
+
+  // UNPAIRED READ HALVES AT A DRAIN
+  // A sweep over no die only drains every partition and lets it go again. It must end within
+  // the bound even when a partition's last read left one half in a read FIFO.
+  int unpaired_bound_ns = 1000;
+
+  task automatic empty_sweep(string what);
+    logic [31:0] ctrl;
+    logic [31:0] status;
+    realtime start;
+    bit [7:0] stuck;
+    int first;
+    u_pkt.reg_write(8, TREG_SWEEP_DIES, 32'h0000_0001);
+    u_pkt.reg_write(8, TREG_SWEEP_MASK, 32'h0000_00FF);
+    sweeping = 1'b1;
+    u_pkt.reg_write(8, TREG_SWEEP_CTRL, 32'd1);
+    start = $realtime;
+    read_raw(8, TREG_SWEEP_CTRL, ctrl);
+    while (!(ctrl[1:0] == 2'b10) && $realtime - start < unpaired_bound_ns) begin
+      cycles(30);
+      read_raw(8, TREG_SWEEP_CTRL, ctrl);
+    end
+    if (ctrl[1:0] == 2'b10) begin
+      sweeping = 1'b0;
+      if (trace) begin
+        $display("%t: %s: sweep over no die done after %0.1f ns", $realtime, what, $realtime - start);
+      end
+      return;
+    end
+
+    // One more read on each partition still draining pairs with or discards what it holds.
+    stuck = '0;
+    first = -1;
+    for (int p = 0; p < 8; p++) begin
+      read_raw(p, PREG_STATUS, status);
+      if (status[ST_DRAINING]) begin
+        stuck[p] = 1'b1;
+        if (first < 0) begin
+          first = p;
+          fail($sformatf("%s: sweep over no die not done %0d ns after its start, SWEEP_CTRL %08h, STATUS of partition %0d %08h",
+                         what, unpaired_bound_ns, ctrl, p, status));
+        end
+        start_stream(p, $realtime + 0.3, $realtime + 0.5);
+      end
+    end
+    if (first < 0) begin
+      fail($sformatf("%s: sweep over no die not done %0d ns after its start, SWEEP_CTRL %08h, no partition draining", what,
+                     unpaired_bound_ns, ctrl));
+    end
+    $display("%t: %s: partitions %02h still draining %0d ns after the sweep start", $realtime, what, stuck, unpaired_bound_ns);
+    wait_streams();
+    start = $realtime;
+    while (!(ctrl[1:0] == 2'b10) && $realtime - start < unpaired_bound_ns) begin
+      cycles(30);
+      read_raw(8, TREG_SWEEP_CTRL, ctrl);
+    end
+    sweeping = 1'b0;
+    if (ctrl[1:0] != 2'b10) begin
+      fail($sformatf("%s: sweep over no die still not done after one more read, SWEEP_CTRL %08h", what, ctrl));
+    end
+  endtask
+
+  // Back in traffic, and STATUS.join_loss set exactly where LOSSES counts. Returns the partitions
+  // that counted a join loss with no read delivered after stream_mark.
+  task automatic check_after_drain(string what, output bit [7:0] lone);
+    logic [31:0] status;
+    logic [31:0] losses;
+    lone = '0;
+    for (int p = 0; p < 8; p++) begin
+      read_raw(p, PREG_STATUS, status);
+      read_raw(p, PREG_LOSSES, losses);
+      if (status[ST_DRAINING] || status[ST_SWEEP_MODE]) begin
+        fail($sformatf("%s: partition %0d STATUS %08h after its sweep ended", what, p, status));
+      end
+      if (status[ST_JOIN_LOSS] != (losses[15:0] != 16'd0)) begin
+        fail($sformatf("%s: partition %0d STATUS %08h and LOSSES %08h disagree on join losses", what, p, status, losses));
+      end
+      if (losses[15:0] != 16'd0 && fresh_delivered[p] == 0) begin
+        lone[p] = 1'b1;
+      end
+      if (trace) begin
+        $display("%t: %s: partition %0d STATUS %08h LOSSES %08h, %0d reads delivered", $realtime, what, p, status, losses,
+                 fresh_delivered[p]);
+      end
+    end
+  endtask
+
+  // Drops, then reads that end at stop_ns after ctl_rd_ready rises, on every partition.
+  task automatic drops_then_drain(int attempt, realtime stop_ns[8], realtime due_phase[8]);
+    string what;
+    realtime ready_time;
+    bit [7:0] lone;
+    logic [31:0] drops;
+    what = $sformatf("drops then drain, attempt %0d", attempt);
+    quiesce(8'hFF, 1'b0);
+    clear_losses();
+    for (int p = 0; p < 8; p++) begin
+      ctl[p].allow_loss = 1'b1;
+      ctl[p].stall_mode = 0;
+      phy[p].stream_words.delete();
+      start_stream(p, strobe_time(p, $realtime + 1.0, due_phase[p]), 1.0e12);
+    end
+    cycles(30);
+
+    // ready held at 0 between core edges, so that the controller model sees it in one order
+    #0.1;
+    for (int p = 0; p < 8; p++) begin
+      ctl[p].hold_ready = 1'b1;
+    end
+    cycles(90);
+    #0.1;
+    for (int p = 0; p < 8; p++) begin
+      ctl[p].hold_ready = 1'b0;
+    end
+    @(posedge clk_core);
+    ready_time = $realtime;
+    for (int p = 0; p < 8; p++) begin
+      stream_until[p] = ready_time + stop_ns[p];
+    end
+    wait_streams();
+    cycles(150);
+
+    for (int p = 0; p < 8; p++) begin
+      read_raw(p, PREG_DROPS, drops);
+      if (drops[15:0] == 16'd0 || drops[31:16] == 16'd0) begin
+        fail($sformatf("bench: %s: DROPS of partition %0d reads %08h after ctl%0d_rd_ready was held at 0", what, p, drops, p));
+      end
+    end
+    empty_sweep(what);
+    check_after_drain(what, lone);
+    for (int p = 0; p < 8; p++) begin
+      ctl[p].allow_loss = 1'b0;
+      rref[p].make_optional();
+    end
+  endtask
+
+  // Reads that end just after a reset release. Each partition's reads are placed in the frame of
+  // its own strobe 0 so that one strobe domain leaves reset a beat before the other: with the
+  // release between the rising edges of strobe 0 and strobe 1, a read due 0.35 ns after strobe 0
+  // rises is captured on strobe 1 first, and with the release after strobe 1 rises, a read due
+  // 0.85 ns after it is captured on strobe 0 first. The last reads fall 0.8 ns apart across the
+  // partitions, so that in at least one of them the last read leaves a half without its partner.
+  task automatic reads_across_reset(bit core, int attempt);
+    string what;
+    realtime period;
+    realtime release_time;
+    realtime length;
+    realtime due_phase[8];
+    realtime frame[8];
+    bit [7:0] lone;
+    what = $sformatf("reads across a PHY reset, attempt %0d", attempt);
+    if (core) begin
+      what = $sformatf("reads across a core reset, attempt %0d", attempt);
+    end
+    period = tsv_ps / 1000.0;
+    length = core ? 20.0 : 20 * period;
+    quiesce(8'hFF, 1'b0);
+    clear_losses();
+
+    // a core reset is released away from every strobe edge
+    release_time = $realtime + 60.0;
+    if (core) begin
+      realtime best;
+      realtime best_margin;
+      best = release_time;
+      best_margin = -1.0;
+      for (int k = 0; k < 100; k++) begin
+        realtime t;
+        realtime margin;
+        t = release_time + k * 0.01;
+        margin = period;
+        for (int p = 0; p < 8; p++) begin
+          realtime r;
+          r = strobe_offset(p, t);
+          margin = r < margin ? r : margin;
+          margin = period - r < margin ? period - r : margin;
+          margin = r > 0.6 && r - 0.6 < margin ? r - 0.6 : margin;
+          margin = r <= 0.6 && 0.6 - r < margin ? 0.6 - r : margin;
+        end
+        if (margin > best_margin) begin
+          best_margin = margin;
+          best = t;
+        end
+      end
+      release_time = best;
+    end
+
+    for (int p = 0; p < 8; p++) begin
+      realtime rise;
+      realtime r;
+      if (core) begin
+        r = strobe_offset(p, release_time);
+        rise = release_time - r;
+      end else begin
+        r = attempt % 2 ? 0.75 : 0.25;
+        rise = strobe_time(p, release_time, 0.0);
+      end
+      due_phase[p] = r < 0.6 ? 0.35 : 0.85;
+      frame[p] = core ? rise : rise + r;
+      ctl[p].allow_loss = 1'b1;
+      ctl[p].stall_mode = 0;
+      phy[p].stream_words.delete();
+      fresh_delivered[p] = 0;
+      stream_mark[p] = (core ? release_time : frame[p]) - length;
+      start_stream(p, strobe_time(p, $realtime + 1.0, due_phase[p]), rise + due_phase[p] + 0.8 * p - 0.55);
+    end
+
+    if (core) begin
+      #(release_time - length - $realtime);
+      core_reset(length, 1'b0);
+      wait_ready(8'hFF, 3000);
+    end else begin
+      for (int q = 0; q < 8; q++) begin
+        automatic int p = q;
+        automatic realtime at = frame[q] - length;
+        resets_running++;
+        fork
+          begin
+            #(at - $realtime);
+            phy_reset(p, length, 1'b0);
+            resets_running--;
+          end
+        join_none
+      end
+      while (resets_running > 0) begin
+        @(posedge clk_core);
+      end
+      wait_ready(8'hFF, 3000);
+    end
+    wait_streams();
+    cycles(150);
+    empty_sweep(what);
+    check_after_drain(what, lone);
+    if (lone == '0) begin
+      fail($sformatf("%s: no partition counts a join loss for the read half left without its partner", what));
+    end
+    for (int p = 0; p < 8; p++) begin
+      ctl[p].allow_loss = 1'b0;
+      rref[p].make_optional();
+      stream_mark[p] = 1.0e12;
+    end
+  endtask
+
   // TESTS
   task automatic test_workload();
     load_patterns();
@@ -1275,8 +1602,6 @@ module tcal_tb;
     end
     print_figures();
   endtask
-
-  int resets_running = 0;
 
   // Read beats joined before a PHY reset, with ready held at 0 until the stages are full and
   // returning after the reset, or with ready held at 1 and the reset in mid-stream.
@@ -1448,6 +1773,18 @@ module tcal_tb;
       write_raw(p, PREG_CTRL, 32'h3);
     end
     cycles(800);
+    final_checks(8'hFF, 1'b0);
+    for (int p = 0; p < 8; p++) begin
+      check_no_drops(p);
+    end
+
+    // reads ending just after a reset release, then a drain
+    reads_across_reset(1'b0, 0);
+    reads_across_reset(1'b0, 1);
+    reads_across_reset(1'b1, 0);
+    clear_losses();
+    traffic(8'hFF, 20, 1);
+    cycles(600);
     final_checks(8'hFF, 1'b0);
     for (int p = 0; p < 8; p++) begin
       check_no_drops(p);
@@ -1730,6 +2067,54 @@ module tcal_tb;
     for (int p = 0; p < 8; p++) begin
       check_no_drops(p);
     end
+
+    // Drops, then reads that end 9 to 14 ns after ctl_rd_ready rises, where the groups take
+    // beats again, a different time in each partition and attempt, with reads due in both
+    // halves of the strobe period.
+    for (int a = 0; a < 5; a++) begin
+      realtime stop_ns[8];
+      realtime due_phase[8];
+      for (int p = 0; p < 8; p++) begin
+        stop_ns[p] = 9.0 + a + 0.125 * p;
+        due_phase[p] = (a + p) % 2 ? 0.85 : 0.35;
+      end
+      drops_then_drain(a, stop_ns, due_phase);
+    end
+
+    // Lane 6 expected inverted in every word, against ERR_LIMIT 255 and 254, on the patterns
+    // loaded above. Seven codes keep the run short.
+    for (int w = 0; w < 256; w++) begin
+      logic [127:0] word;
+      word = pat.sram[0][w];
+      word[6] = ~word[6];
+      for (int part = 0; part < 4; part++) begin
+        void'(u_pkt.post_pat_write(1, w, part, word[32 * part +: 32]));
+      end
+    end
+    u_pkt.wait_all();
+    phy[3].perfect = 1'b1;
+    phy[4].perfect = 1'b1;
+    u_pkt.reg_write(3, PREG_ERR_LIMIT, 32'd255);
+    u_pkt.reg_write(4, PREG_ERR_LIMIT, 32'd254);
+    sweep_setup(2, 2, 2'b01, 40, 100, 10);
+    sweep_start(8'h18);
+    begin
+      logic [31:0] ctrl;
+      sweep_wait(ctrl);
+    end
+    check_saturated_lane(3, 2, 6, 40, 100, 1'b1);
+    check_saturated_lane(4, 2, 6, 40, 100, 1'b0);
+    sweep_finish(8'h18);
+    check_eye(8'h18, 100);
+    phy[3].perfect = 1'b0;
+    phy[4].perfect = 1'b0;
+    clear_losses();
+    traffic(8'hFF, 0, 1);
+    cycles(600);
+    final_checks(8'hFF, 1'b0);
+    for (int p = 0; p < 8; p++) begin
+      check_no_drops(p);
+    end
   endtask
 
   // Beats only where phy_wvalid is 1, repeats and idle clocks told apart, WSEL and WINV.
@@ -1769,6 +2154,44 @@ module tcal_tb;
     traffic(8'h02, 10, 0);
     cycles(400);
     final_checks(8'hFF, 1'b0);
+  endtask
+
+  // Record and centre code of a write lane that mismatched in all 256 beats of every step, so
+  // that its count saturated at 255.
+  task automatic check_saturated_lane(int p, int die, int lane, int first, int last, bit passes);
+    logic [63:0] rsp;
+    eye_record_t record;
+    eye_record_t want;
+    int centres;
+    u_pkt.txn(OP_EYE_RD, 4'(2 * p + eye_sram(lane)), eye_packet_addr(1'b0, die, lane), '0, PKT_DONE, '0, '0, rsp);
+    record = rsp[31:0];
+    want = '0;
+    want.written = 1'b1;
+    if (passes) begin
+      want.low = 8'(first);
+      want.high = 8'(last);
+      want.centre = 8'((first + last) / 2);
+    end else begin
+      want.no_eye = 1'b1;
+    end
+    if (record != want) begin
+      fail($sformatf("partition %0d, ERR_LIMIT %0d, lane %0d with 255 errors a step: record %08h, expected %08h", p,
+                     preg[p].err_limit, lane, record, want));
+    end
+    centres = 0;
+    for (int i = phy[p].sweep_start; i < phy[p].log.size(); i++) begin
+      if (phy[p].log[i].cmd.op == CMD_SET_LANE && phy[p].log[i].cmd.lane == {1'b1, 7'(lane)}) begin
+        centres++;
+        if (phy[p].log[i].cmd.code != want.centre) begin
+          fail($sformatf("partition %0d, ERR_LIMIT %0d, lane %0d with 255 errors a step: SET_LANE code %0d, expected %0d", p,
+                         preg[p].err_limit, lane, phy[p].log[i].cmd.code, want.centre));
+        end
+      end
+    end
+    if (centres != (passes ? 1 : 0)) begin
+      fail($sformatf("partition %0d, ERR_LIMIT %0d, lane %0d with 255 errors a step: %0d SET_LANE commands, expected %0d", p,
+                     preg[p].err_limit, lane, centres, passes ? 1 : 0));
+    end
   endtask
 
   // Drifting lanes are nudged in the table of the die that was read.
