@@ -255,6 +255,7 @@ module tcal_part #(
   logic         track_run;
   logic         write_path_empty;
   logic         read_path_empty;
+  logic         read_flush;
   logic         pattern_write;
   logic         pattern_frame;
   logic         pattern_full;
@@ -307,6 +308,7 @@ module tcal_part #(
     .invalid_step_event (invalid_step_event),
     .write_path_empty   (write_path_empty),
     .read_path_empty    (read_path_empty),
+    .read_flush         (read_flush),
     .pattern_write      (pattern_write),
     .pattern_frame      (pattern_frame),
     .pattern_full       (pattern_full),
@@ -703,6 +705,7 @@ module tcal_part #(
     .head1_pop   (head1_pop),
     .empty1      (read1_empty),
     .refuse1     (refuse1),
+    .flush       (read_flush),
     .hold        (hold),
     .loss_count  (join_losses),
     .out_valid   (join_valid),

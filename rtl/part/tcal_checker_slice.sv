@@ -27,6 +27,7 @@ module tcal_checker_slice #(
 
   logic [7:0]  budget [32];
   logic [31:0] failed;
+  logic        no_limit;
   logic [31:0] passed;
   logic [5:0]  turns;
   logic [7:0]  update_code;
@@ -71,8 +72,15 @@ module tcal_checker_slice #(
 
   // ERROR BUDGETS
   // Each lane starts the window with ERR_LIMIT errors to spend, and fails on
-  // one more. This gives the same result as a saturating count compared
+  // one more, unless ERR_LIMIT is 255: a count that saturates at 255 never
+  // exceeds it. This gives the same result as a saturating count compared
   // with the limit.
+  always_ff @(posedge clk) begin
+    if (frame) begin
+      no_limit <= (err_limit == 8'hFF);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < 32; i++) begin
       if (frame) begin
@@ -87,7 +95,7 @@ module tcal_checker_slice #(
     for (int i = 0; i < 32; i++) begin
       if (!rst_n || frame) begin
         failed[i] <= 1'b0;
-      end else if (sel_valid && sel_err[i] && (budget[i] == '0)) begin
+      end else if (sel_valid && sel_err[i] && (budget[i] == '0) && !no_limit) begin
         failed[i] <= 1'b1;
       end
     end

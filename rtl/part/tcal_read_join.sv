@@ -18,6 +18,7 @@ module tcal_read_join (
   input  logic         empty1,
   input  logic         refuse1,
 
+  input  logic         flush,
   output logic         hold,
   output logic [1:0]   loss_count,
 
@@ -39,13 +40,19 @@ module tcal_read_join (
   logic        out_free;
   logic        discard0;
   logic        discard1;
+  logic        lone0;
+  logic        lone1;
+  logic [1:0]  lone_settle;
 
   // HEAD DECISION
   // A distance of 1 to 7 means group 0 is behind, 9 to 15 group 1, and 8
-  // leaves no way to tell, so both heads go.
+  // leaves no way to tell, so both heads go. Under flush, a head whose
+  // partner FIFO has stayed empty for three cycles goes too.
   assign distance = head1_seq - head0_seq;
   assign out_free = !out_valid || out_ready;
   assign pair = head0_valid && head1_valid && (distance == 4'd0);
+  assign lone0 = head0_valid && empty1;
+  assign lone1 = head1_valid && empty0;
 
   always_comb begin
     discard0 = 1'b0;
@@ -58,6 +65,19 @@ module tcal_read_join (
     end else if (hold) begin
       discard0 = head0_valid;
       discard1 = head1_valid;
+    end else if (flush && (lone_settle == 2'd3)) begin
+      discard0 = lone0;
+      discard1 = lone1;
+    end
+  end
+
+  // LONE HEAD UNDER FLUSH
+  // Three cycles cover a partner whose pointer is still in its synchronizer.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !flush || !(lone0 || lone1)) begin
+      lone_settle <= '0;
+    end else if (lone_settle != 2'd3) begin
+      lone_settle <= lone_settle + 1'b1;
     end
   end
 

@@ -26,6 +26,7 @@ module tcal_sweep_ctrl (
 
   input  logic        write_path_empty,
   input  logic        read_path_empty,
+  output logic        read_flush,
 
   output logic        pattern_write,
   output logic        pattern_frame,
@@ -121,6 +122,10 @@ module tcal_sweep_ctrl (
   assign phy_down = !phy_rst_n || !tsv_ready;
   assign leave = (state != TRAFFIC) && phy_down;
   assign sweep_entry = (state == DRAIN_READ) && read_path_empty;
+  // Once DRAIN_WAIT has passed, a read half whose partner has not come is
+  // left over from a group that started a beat before the other: the join
+  // discards it, so that the read path can empty.
+  assign read_flush = (state == DRAIN_READ);
 
   // MODE FLAGS
   always_ff @(posedge clk) begin
