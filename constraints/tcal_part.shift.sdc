@@ -43,6 +43,13 @@ set_input_delay {*}$scan_outside -min 0 $functional_inputs
 set_output_delay {*}$scan_outside -max 2000 $functional_outputs
 set_output_delay {*}$scan_outside -min 0 $functional_outputs
 
+# PHY READ INPUTS
+# At the top these pass only their port buffer, and the top times them in shift from its own
+# registers' mean arrival, which at FF comes up to 57 ps ahead of a middle partition's. They hold
+# here against data 50 ps ahead of this partition's mean arrival, which with the flow's 22 ps hold
+# margin covers it. More costs their functional setup at SS, where a hold buffer is 2.5 times slower.
+set_input_delay {*}$scan_outside -min -50 [get_ports {phy_rdata* phy_redge* phy_rvalid* phy_rseq* phy_rdie*}]
+
 # RESETS
 # The resets are held released while shifting and reach only synchronizers, so they are
 # bounded by the scan period instead of its edges.
