@@ -505,23 +505,47 @@ proc ::short_hold_paths {margin scenes} {
 
 proc ::mend_hold {label} {
   set mended 0
+  set undone [dict create]
   for {set round 0} {$round < 3} {incr round} {
     set ends [dict create]
+    set holds [dict create]
     foreach path [::short_hold_paths $::env(ECO_HOLD_MARGIN) {fast shift_fast}] {
       set pin [get_property $path endpoint]
-      dict set ends [get_full_name $pin] $pin
+      set name [get_full_name $pin]
+      set slack [get_property $path slack]
+      if {![dict exists $holds $name] || $slack < [dict get $holds $name]} {
+        dict set holds $name $slack
+      }
+      dict set ends $name $pin
     }
     set changed 0
     set guarded 0
     dict for {name pin} $ends {
       set setup [find_timing_paths -scene slow -path_delay max -to $pin -sort_by_slack]
-      if {[llength $setup] && [get_property [lindex $setup 0] slack] < $::env(ECO_MEND_SETUP_GUARD)} {
+      if {[dict exists $undone $name] ||
+          ([llength $setup] && [get_property [lindex $setup 0] slack] < $::env(ECO_MEND_SETUP_GUARD))} {
         incr guarded
         continue
       }
       lassign [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] getLocation] x y
       insert_buffer -load_pins [list $pin] -buffer_cell $::env(ECO_MEND_CELL) \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      # A pad on a register input that already met hold, only short of the margin, is taken out again
+      # where it leaves the input's setup at SS under the last swaps' margin: on the layout after the
+      # read join mend, pads on write stage 6's controller inputs took 20 to 25 ps from ends that had
+      # 14 to 19 ps, and the swaps had no regular-threshold cell left on those paths to give it back.
+      set late [find_timing_paths -scene slow -path_delay max -to $pin -sort_by_slack]
+      if {[dict get $holds $name] >= 0 && [llength $late] &&
+          [get_property [lindex $late 0] slack] < $::env(ECO_FINAL_SETUP_MARGIN)} {
+        set pad [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -of_objects $pin] \
+          -filter "direction == output"]]
+        if {[llength $pad] == 1 && [get_property $pad ref_name] eq $::env(ECO_MEND_CELL)} {
+          remove_buffers [get_full_name $pad]
+          dict set undone $name 1
+          incr guarded
+          continue
+        }
+      }
       incr changed
     }
     incr mended $changed
@@ -530,7 +554,7 @@ proc ::mend_hold {label} {
       break
     }
   }
-  utl::info FLW 974 "$label: $mended delay buffers put at register inputs short of hold."
+  utl::info FLW 974 "$label: $mended delay buffers put at register inputs short of hold, [dict size $undone] taken out again for setup."
   return $mended
 }
 ::mend_hold "after the repair"
