@@ -209,7 +209,7 @@ reason = "a nudge's lane and code are held from its request until the synchroniz
 
 [[crossing]]
 scheme = "other"
-from = ["u_arbiter.u_request0_sync.q", "u_cmd_queue.u_wr_gray_sync.q", "u_select.sel_data", "u_write_cfg.dst_data"]
+from = ["u_select.sel_data", "u_arbiter.phy_cmd_code"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "these TSV-domain flops end scan chains 0 to 3 as the stitch orders them; scan_out carries data only in shift mode, where the scan clock alone runs"
