@@ -1010,6 +1010,29 @@ package tcal_bench_pkg;
       rref[part].push_optional(word);
     endfunction
 
+    // A read with no write behind it, its group 0 half due now and its group 1 half at due1.
+    function void split_beat(realtime now, realtime due1);
+      logic [127:0] word;
+      read_beat_t beat;
+      if (in_reset) begin
+        return;
+      end
+      word = rand128();
+      for (int g = 0; g < 2; g++) begin
+        beat.data = word[64 * g +: 64];
+        beat.edges = '0;
+        beat.toggle = 1'b0;
+        beat.loop = 1'b0;
+        beat.seq = seq[g];
+        beat.die = 3'd0;
+        beat.due = g ? due1 : now;
+        seq[g]++;
+        outq[g].push_back(beat);
+      end
+      stream_words[word] = now;
+      rref[part].push_optional(word);
+    endfunction
+
     // Next beat for strobe g, if one is due. Edge samples follow the codes at the time of the read.
     function bit next_beat(int g, realtime now, output read_beat_t beat);
       if (outq[g].size() > 0 && outq[g][0].due <= now) begin

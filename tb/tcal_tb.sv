@@ -1250,12 +1250,17 @@ module tcal_tb;
   realtime stream_mark[8] = '{8{1.0e12}};
   realtime strobe_rise[8] = '{8{0.0}};      // last rising edge of strobe 0
   int fresh_delivered[8] = '{8{0}};         // reads due after stream_mark that reached the controller
+  realtime wr_ready_fall[8] = '{8{0.0}};   // last falling edge of ctl<p>_wr_ready
   int streams_running = 0;
   int resets_running = 0;
 
   for (genvar p = 0; p < 8; p++) begin : gen_stream
     always @(posedge phy_rstrobe[p][0]) begin
       strobe_rise[p] = $realtime;
+    end
+
+    always @(negedge ctl_wr_ready[p]) begin
+      wr_ready_fall[p] = $realtime;
     end
 
     always @(posedge clk_core) begin
@@ -1335,7 +1340,7 @@ module tcal_tb;
   // the bound even when a partition's last read left one half in a read FIFO.
   int unpaired_bound_ns = 1000;
 
-  task automatic empty_sweep(string what);
+  task automatic empty_sweep(string what, realtime origin = -1.0);
     logic [31:0] ctrl;
     logic [31:0] status;
     realtime start;
@@ -1343,6 +1348,14 @@ module tcal_tb;
     int first;
     u_pkt.reg_write(8, TREG_SWEEP_DIES, 32'h0000_0001);
     u_pkt.reg_write(8, TREG_SWEEP_MASK, 32'h0000_00FF);
+
+    // start on a core edge a multiple of 3 cycles from origin
+    if (origin >= 0.0) begin
+      @(posedge clk_core);
+      while (int'(($realtime - origin) / (core_ps / 1000.0)) % 3 != 0) begin
+        @(posedge clk_core);
+      end
+    end
     sweeping = 1'b1;
     u_pkt.reg_write(8, TREG_SWEEP_CTRL, 32'd1);
     start = $realtime;
@@ -1568,6 +1581,97 @@ module tcal_tb;
     for (int p = 0; p < 8; p++) begin
       ctl[p].allow_loss = 1'b0;
       rref[p].make_optional();
+      stream_mark[p] = 1.0e12;
+    end
+  endtask
+
+  // READ HALF AT THE END OF DRAIN_WAIT
+  // The group 0 half of a read already waits at its FIFO head when its group 1 half is captured
+  // in the last 333 ps of DRAIN_WAIT. The pointer of that half leaves its synchronizer 3 cycles
+  // into the drain's last state, in time to pair, so the read must be delivered with no join
+  // loss. Not every strobe phase has an edge in that window, so DRAIN_WAIT is rotated from 12 to
+  // 14 over three attempts and only partitions with an edge in it get the read.
+  int drain_lag = 23;       // core cycles from the ctl<p>_wr_ready fall to the drain's last state, less DRAIN_WAIT
+  int late_half_checked = 0;
+  realtime late_half_origin = 0.0;
+
+  task automatic late_half_drain(int attempt);
+    string what;
+    realtime core;
+    realtime period;
+    realtime margin;
+    realtime wait_end[8];
+    realtime capture[8];
+    int drain_wait[8];
+    bit [7:0] armed;
+    bit [7:0] seen;
+    bit [7:0] lone;
+    what = $sformatf("read half at the end of DRAIN_WAIT, attempt %0d", attempt);
+    core = core_ps / 1000.0;
+    period = tsv_ps / 1000.0;
+    margin = 0.03;
+    quiesce(8'hFF, 1'b0);
+    clear_losses();
+    for (int p = 0; p < 8; p++) begin
+      drain_wait[p] = 12 + (p + attempt) % 3;
+      u_pkt.reg_write(p, PREG_DRAIN_WAIT, 32'(drain_wait[p]));
+      phy[p].stream_words.delete();
+      fresh_delivered[p] = 0;
+      stream_mark[p] = $realtime;
+      wr_ready_fall[p] = 0.0;
+      if (ctl_wr_ready[p] !== 1'b1) begin
+        fail($sformatf("bench: %s: ctl%0d_wr_ready is %b before the sweep", what, p, ctl_wr_ready[p]));
+      end
+    end
+
+    // Core and strobe edges line up again every 3 core cycles. Each sweep starts on the same one
+    // of those 3 cycles, so the rotation moves the end of DRAIN_WAIT through all 3 phases.
+    if (attempt == 0) begin
+      @(posedge clk_core);
+      late_half_origin = $realtime;
+    end
+
+    // group 1 half on the last strobe 1 edge in the window
+    armed = '0;
+    seen = '0;
+    fork
+      empty_sweep(what, late_half_origin);
+      repeat (300) begin
+        @(posedge clk_core);
+        for (int p = 0; p < 8; p++) begin
+          if (!seen[p] && wr_ready_fall[p] > 0.0) begin
+            seen[p] = 1'b1;
+            wait_end[p] = wr_ready_fall[p] + (drain_lag + drain_wait[p]) * core;
+            capture[p] = strobe_time(p, wait_end[p] - margin - period, 0.6);
+            if (capture[p] + period > wait_end[p] + core + margin && capture[p] < wait_end[p] - margin) begin
+              armed[p] = 1'b1;
+              phy[p].split_beat($realtime, capture[p] - period);
+            end
+          end
+        end
+      end
+    join
+    wait_streams();
+    cycles(100);
+
+    check_after_drain(what, lone);
+    for (int p = 0; p < 8; p++) begin
+      logic [31:0] losses;
+      if (!seen[p]) begin
+        fail($sformatf("bench: %s: ctl%0d_wr_ready never fell", what, p));
+      end
+      if (armed[p]) begin
+        late_half_checked++;
+        read_raw(p, PREG_LOSSES, losses);
+        if (fresh_delivered[p] != 1 || losses[15:0] != 16'd0) begin
+          fail($sformatf("%s: partition %0d delivered %0d of 1 read, LOSSES %08h, with its group 1 half captured %0.3f ns before DRAIN_WAIT %0d ended",
+                         what, p, fresh_delivered[p], losses, wait_end[p] - capture[p], drain_wait[p]));
+        end
+      end
+      if (trace) begin
+        $display("%t: %s: partition %0d, DRAIN_WAIT %0d ends at %0.3f, group 1 half %s", $realtime, what, p,
+                 drain_wait[p], wait_end[p], armed[p] ? $sformatf("captured at %0.3f", capture[p]) : "not sent");
+      end
       stream_mark[p] = 1.0e12;
     end
   endtask
@@ -2108,6 +2212,14 @@ module tcal_tb;
     check_eye(8'h18, 100);
     phy[3].perfect = 1'b0;
     phy[4].perfect = 1'b0;
+
+    for (int a = 0; a < 3; a++) begin
+      late_half_drain(a);
+    end
+    if (late_half_checked == 0) begin
+      fail("bench: no partition met the window for a read half at the end of DRAIN_WAIT");
+    end
+
     clear_losses();
     traffic(8'hFF, 0, 1);
     cycles(600);
