@@ -989,25 +989,7 @@ package tcal_bench_pkg;
 
     // A read with no write behind it, due now on both strobes. The PHY returns none in its own reset.
     function void stream_beat(realtime now);
-      logic [127:0] word;
-      read_beat_t beat;
-      if (in_reset) begin
-        return;
-      end
-      word = rand128();
-      for (int g = 0; g < 2; g++) begin
-        beat.data = word[64 * g +: 64];
-        beat.edges = '0;
-        beat.toggle = 1'b0;
-        beat.loop = 1'b0;
-        beat.seq = seq[g];
-        beat.die = 3'd0;
-        beat.due = now;
-        seq[g]++;
-        outq[g].push_back(beat);
-      end
-      stream_words[word] = now;
-      rref[part].push_optional(word);
+      split_beat(now, now);
     endfunction
 
     // A read with no write behind it, its group 0 half due now and its group 1 half at due1.
