@@ -602,3 +602,66 @@ Runs are those of ``runs/part_launch_1.rst`` and ``runs/top_launch_1.rst``.
        group's mux out of the partition would take about 60 ps from both
        arcs, and needs an RTL change that the plan does not make.
      - top sign-off, output_setup and output_hold; ``make write-window``
+
+Cases found after release 1.1
+-----------------------------
+
+These cases came from reports against release 1.1 and from the layout runs
+of release 1.2 (``runs/release_8.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 36 16
+
+   * - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - One group can take a read half whose partner the other group
+       refused or had not yet taken, after a drop, a PHY reset or a core
+       reset, since each group starts on its own strobe edge. The join
+       discarded an unpaired head only while it held the groups, so with
+       no more reads the half stayed, the read path never emptied and the
+       next ``DRAIN`` waited for good, holding the whole sweep.
+     - serious
+     - In the drain's last state, after ``DRAIN_WAIT``, a head whose
+       partner FIFO has stayed empty for three core cycles is discarded
+       and counted as a join loss.
+     - testbench runs ``drain`` and ``reset_traffic``
+   * - At ``ERR_LIMIT`` 255 a lane with an error in all 256 beats failed,
+       although its count saturates at 255. The error budget failed a lane
+       on the error that found it empty, which equals the saturating count
+       for every other limit.
+     - moderate
+     - At 255 no lane fails on its budget. The reference model saturates
+       its count too.
+     - testbench run ``drain``
+   * - The first layout after these changes padded each PHY read input
+       with three hold buffers, and the top missed shift hold at FF by
+       35.6 ps on partitions 4 and 5, whose registers come up to 57 ps
+       after the top's mean arrival there.
+     - serious
+     - The partition's shift constraints let these inputs change 50 ps
+       ahead of its mean arrival (specification, section Scan).
+     - top's final report in shift at FF; sign-off slack
+   * - The ECO padded register inputs that met hold but not its 8 ps margin
+       where their setup at SS kept 14 ps, and a pad costs 20 to 25 ps there.
+       On paths of low-threshold cells alone the last swaps could not give
+       it back, and clk_core ended 6.1 ps short of setup at SS.
+     - serious
+     - A pad on an input that met hold is taken out again where it leaves
+       setup under the last swaps' margin.
+     - top's final report; sign-off slack
+   * - The write groups' pending rows matched every output item of the top
+       at every corner, and the rows on the flow's final slack matched every
+       clock, so a miss elsewhere would have stood under their reason.
+     - serious
+     - The rows name the SS items and the forwarded clocks alone. ``make
+       output-groups`` fails on any other negative slack, and CI's flow
+       check on any clock that no row names.
+     - ``make output-groups-test``, ``make top-ci-slack-test``
+   * - CI ran no mutants at the top and held the top's layout to no
+       floorplan target but the macros' placement.
+     - moderate
+     - CI runs the top's mutants, and the floorplan check at the top.
+     - ``make ci``; ``make top-check-test``

@@ -1095,8 +1095,8 @@ Timing budgets at the ports
      - ``phy*_cmd*``
      - 360 ps out, of the partition's ``clk_tsv<p>``
      - partition p's ``phy_tsv_clk`` pin
-     - 610 ps including the TSV clock's insertion; slack +160.8 ps setup at
-       SS and +166.3 ps hold at FF (``release_7``)
+     - 610 ps including the TSV clock's insertion; slack +224.5 ps setup at
+       SS and +141.7 ps hold at FF (``release_8``)
    * - write groups
      - ``phy*_wdata*``, ``phy*_wvalid*``
      - within 30 ps of the group's ``clk_wfwd<p>_<g>``
@@ -1127,8 +1127,9 @@ while 1.05 times that insertion, plus 8 ps of hold uncertainty and about 10 ps
 of flop hold time, stays under 250 ps plus the short pin-to-flop delay. That
 caps the insertion at about 220 ps at SS. The strobe spine is therefore built
 short and is not let grow toward the 380 ps target. If it cannot stay under,
-the data paths get a matching delay. Setup has margin to spare, since data is
-stable until 750 ps.
+the data paths get a matching delay. Setup at SS leaves room for the hold
+padding that shift mode needs on these inputs (section Scan), and keeps
+9.8 ps after it.
 
 Read skew. Each lane's data-minus-strobe delay to its capture flop must lie
 within 40 ps of its group's mean. The spine and the equal pin-to-flop
@@ -1249,6 +1250,20 @@ and +30.1 and +33.4 ps into the top's registers at FF and SS, and flat
 timing passed in shift at both corners (hold +1.0 ps at FF). The cells
 change nothing in ``func``, where ``scan_mode`` holds the mux on
 ``clk_core``.
+
+Read inputs in shift. The hold padding on the PHY read inputs is the
+partition's own, since the top pads none of its PHY inputs (a pad there
+would move the functional read window). The top times these inputs in shift
+from its registers' mean arrival, which at FF comes up to 57 ps ahead of the
+registers of a middle partition, while the partition's own shift budgets
+count from its mean arrival. With no allowance the first layout after the
+read join mend padded each input with three buffers, and the top missed
+shift hold at FF by 35.6 ps on partitions 4 and 5. The partition's shift
+constraints therefore let these inputs change 50 ps ahead of its mean
+arrival, which with the flow's 22 ps hold margin covers the top's 57 ps.
+A hold buffer is about 2.5 times slower at SS than at FF, so the padding
+costs the inputs' functional setup: at 75 ps the partition missed read
+setup by 13.5 ps at SS, and at 50 ps it keeps 9.8 ps.
 
 Chain inputs. The top's own chains start on flops whose shift clock comes late
 against the mean arrival that the scan inputs count from, and they missed hold
