@@ -588,6 +588,7 @@ Runs are those of ``runs/part_launch_1.rst`` and ``runs/top_launch_1.rst``.
        into a launch flop stood 62.7 ps apart (derates and uncertainty
        included) against 60 ps. A third cell in the floorplan moved the
        whole placement, and core setup then missed by 9.2 ps.
+     - moderate
      - The ECO adds the third cell beside each launch pin. Flat, the launch
        flops come 9.7 ps after the other TSV registers at SS and 5.6 ps
        before them at FF, and the worst pair is 47.4 and 51.6 ps. The
