@@ -73,3 +73,10 @@ top_launch_7,top,working tree,6_final,3.4,,3.6,,,,flow's final report on partiti
 func_top_8,top,753079e,,,,,,,,sign-off bench gatesim coverage and mutants checks alone (-j 4): all pass; mutants 28 of 30 and 18 of 20 (survivors 0 12 95 104); lines 98.5% and branches 96.6%; the bench's runs 44 s together
 release_7,part,753079e,6_final,11.0,0.0,8.6,,0,8364,release run: make signoff from a clean clone with --record; SIGNOFF PASS (27 passed); layout equals part_launch_12; setup and hold figures are the write groups' (clk_core setup +16.0 ps)
 release_7,top,753079e,6_final,-1.9,-82.1,-2.6,,0,7988,release run: SIGNOFF FAIL (24 passed; clocks sdc exceptions and constrained in ERROR on the timing audit's 60-minute time-out; slack open under the write groups' tool rows only); layout equals top_launch_7; flat timing and the clock-tree report pass; hand-off failed on an unlisted file and passed at f16eec3
+rl8_trial_1,top,working tree,6_final,4.4,,6.2,,,,"new RTL (cf2b06a) on both levels with the constraints of release 1.1: flow's final report clk_core setup at SS and hold at FF; shift hold at FF -35.6 ps on partitions 4 and 5's PHY read inputs (runs/release_8.rst)"
+rl8_part_75,part,working tree,6_final,-13.5,-1141.8,43.1,,,,"PHY read inputs holding against data 75 ps ahead of the mean in shift: read setup at SS missed (clk_rstb0); not taken"
+rl8_part_50,part,working tree,6_final,9.8,0.0,43.7,,,,"read inputs at 50 ps (ba92981): every clock met; clk_core +11.4 ps; the release 1.2 partition layout"
+rl8_trial_3,top,working tree,6_final,-6.1,-33.8,6.8,,,,"on rl8_part_50: shift hold at FF +3.5 ps; clk_core setup missed at SS behind the ECO's hold pads on write stage 6's controller inputs"
+rl8_trial_4,top,working tree,6_final,5.3,0.0,4.3,,,,"the ECO's pad check (a62dec5): shift hold +1.0 ps at FF; the release 1.2 top layout"
+release_8,part,0856956,6_final,9.7,0.0,7.0,,0,8478,"release run: make signoff in a clean clone with --record; SIGNOFF PASS (26 passed, lock passed apart); layout equals rl8_part_50; setup is the PHY read inputs', hold the write groups' at SS"
+release_8,top,0856956,6_final,-1.4,,-5.1,,0,7782,"release run: SIGNOFF OPEN (27 passed; slack open under the write groups' tool rows only); layout equals rl8_trial_4; flat timing, clock trees and lane skew pass; write-window forecast fails as foretold"
