@@ -7,9 +7,12 @@ The sign-off's output_setup and output_hold items of a mode and corner cover eve
 so while a pending row stands on one of them, this table shows how each group of outputs other than
 the row's own fares. Negative slack fails, a FAIL line naming its group, mode, corner and slack, but
 in the write data and write valid groups in func mode at SS while signoff/pending holds the row of
-that item (tcal_top:slack:output_setup/func/SS, tcal_top:slack:output_hold/func/SS): those are
-printed, as OPEN. A missing table, an unparsed slack line, an output in no group or a group that no
-table times is an error, never a blank.
+that item (tcal_top:slack:output_setup/func/SS, tcal_top:slack:output_hold/func/SS) and the slack is
+no worse than the figure that the row lists for the group: those are printed, as OPEN. Each such row
+gives its figures in the words 'listed at func SS: write data -1.9 ps, write valid -0.6 ps'; a slack
+that, to 0.1 ps, lies below its row's figure fails, and so does a row that gives no figures. A missing
+table, an unparsed slack line, an output in no group or a group that no table times is an error,
+never a blank.
 """
 import argparse
 import fnmatch
@@ -33,16 +36,28 @@ PENDING_GROUPS = ["PHY write data", "PHY write valid"]
 PENDING_MODE = "func"
 PENDING_CORNER = "SS"
 PENDING_ITEMS = {"setup": "output_setup", "hold": "output_hold"}
+# The figures that a write groups' row lists, in ps: the worst slack that the row stands for
+LISTED = re.compile(r"listed at func SS: write data ([-+]?[0-9]+\.[0-9]) ps, write valid ([-+]?[0-9]+\.[0-9]) ps")
 
 
 def read_pending(path):
-    """The keys of signoff/pending's rows."""
-    keys = []
+    """signoff/pending's rows, each key with its reason."""
+    rows = {}
     if path and Path(path).is_file():
         for line in Path(path).read_text().splitlines():
             if line.strip() and not line.lstrip().startswith("#"):
-                keys.append(line.split()[0])
-    return keys
+                key, _, reason = line.strip().partition(" ")
+                rows[key] = reason.strip()
+    return rows
+
+
+def listed_figures(reason):
+    """The slack in ps that a write groups' row lists for each group, or None if it lists none."""
+    found = LISTED.findall(reason)
+    if len(found) != 1:
+        return None
+    data, valid = found[0]
+    return {"PHY write data": float(data), "PHY write valid": float(valid)}
 
 
 def matches(pattern, name):
@@ -136,11 +151,22 @@ def main():
                             misses.append((name, mode, corner, kind, worst[(name, kind)]))
                 print(f"{name:22} {mode:6} {corner:6} {values[0]:>9} {values[1]:>9}")
     failed = 0
-    # Negative slack fails but in the write groups at the mode and corner of their pending rows.
+    # Negative slack fails but in the write groups at the mode and corner of their pending rows, and
+    # there only while it is no worse than the figure that the row lists.
     for name, mode, corner, kind, slack in misses:
         row = pending_row(pending, kind, mode, corner)
         if name in PENDING_GROUPS and mode == PENDING_MODE and corner == PENDING_CORNER and row:
-            print(f"OPEN {name} {mode} {corner} {kind} {slack:+.1f} ps (pending: {row})")
+            figures = listed_figures(pending[row])
+            if figures is None:
+                print(f"FAIL {name} {mode} {corner} {kind} {slack:+.1f} ps: the pending row {row} lists no "
+                      f"figures ('listed at func SS: write data X ps, write valid Y ps')")
+                failed += 1
+            elif round(slack, 1) < figures[name]:
+                print(f"FAIL {name} {mode} {corner} {kind} {slack:+.1f} ps, worse than the {figures[name]:+.1f} ps "
+                      f"that the pending row {row} lists")
+                failed += 1
+            else:
+                print(f"OPEN {name} {mode} {corner} {kind} {slack:+.1f} ps, listed {figures[name]:+.1f} ps (pending: {row})")
         else:
             print(f"FAIL {name} {mode} {corner} {kind} {slack:+.1f} ps")
             failed += 1
