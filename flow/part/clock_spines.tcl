@@ -307,6 +307,95 @@ foreach group {0 1} {
     utl::info FLW 932 "Write group $group: [llength $sinks] pins on $::env(SPINE_SEGMENTS) segments from the launch mux, $index cells ahead of [$forward getName]."
 }
 
+# WRITE CELLS IN PLACE
+# Where the placer leaves the cells between a group's spine and its pins depends on where the
+# strip has room, and the strip is crowded with capture flops and the read inputs' hold buffers.
+# A forward cell 4 um from its pin, with its three pads apart, lengthens that group's clock arc by
+# about 3 ps at SS against its data arcs, and an inverter 3 um from its port buffer slows its lane
+# by up to 1.5 ps. So each forward cell stands at its pin with its pads beside it in chain order,
+# and each lane's port buffer under its launch flop in the lowest free row, with its inverter
+# beside it, all fixed, so that the chain's wires are short and alike in both groups and the
+# lanes' cells differ only in their wires to the flop and to the pin. The legalizer moves the
+# other cells around them. A cell takes the free stretch nearest its target among the fixed cells
+# and the flops, counting one row as much as one micron of sideways distance.
+set ::dbu [$block getDbUnitsPerMicron]
+set ::lane_rows [lrange [lsort -command {apply {{a b} {
+    expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}
+}}} [$block getRows]] 0 [expr {$::env(WRITE_CELL_ROWS) - 1}]]
+set straps [m3_strap_spans $block]
+set ::fixed_taken {}
+foreach row $::lane_rows {
+    set box [$row getBBox]
+    set spans $straps
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER} && ![[$inst getMaster] isSequential]} continue
+        set cell [$inst getBBox]
+        if {[$cell yMin] < [$box yMax] && [$cell yMax] > [$box yMin]} {
+            lappend spans [list [$cell xMin] [$cell xMax]]
+        }
+    }
+    dict set ::fixed_taken $row $spans
+}
+
+# fix_near inst x level: the inst fixed in the free stretch nearest x on the rows near row level
+proc fix_near {inst target level} {
+    set width [[$inst getMaster] getWidth]
+    set chosen {}
+    set index 0
+    foreach row $::lane_rows {
+        set gap [nearest_gap $row [dict get $::fixed_taken $row] $target $width]
+        if {[llength $gap]} {
+            set cost [expr {[lindex $gap 1] + abs($index - $level) * $::dbu}]
+            if {![llength $chosen] || $cost < [lindex $chosen 3]} {
+                set chosen [list $row $index [lindex $gap 0] $cost]
+            }
+        }
+        incr index
+    }
+    if {![llength $chosen]} {
+        utl::error FLW 939 "No room near the pins for [$inst getName]."
+    }
+    lassign $chosen row index x
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [[$row getBBox] yMin]
+    $inst setPlacementStatus FIRM
+    dict lappend ::fixed_taken $row [list $x [expr {$x + $width}]]
+    return $index
+}
+
+proc pin_center {bterm} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+foreach group {0 1} {
+    set bterm [$block findBTerm phy_wclk$group]
+    set forward [[driver_of [$bterm getNet]] getInst]
+    set previous $forward
+    set level [fix_near $forward [expr {[pin_center $bterm] - [[$forward getMaster] getWidth] / 2}] 0]
+    for {set index 0} {$index < [llength $::env(WRITE_CLOCK_CELLS)]} {incr index} {
+        set pad [$block findInst wclk${group}_pad$index]
+        set level [fix_near $pad [lindex [$previous getLocation] 0] $level]
+        set previous $pad
+    }
+    set lanes [lmap bterm [$block getBTerms] {
+        expr {[regexp "^phy_(wdata$group\\\[|wvalid$group\$)" [$bterm getName]] ? [list [pin_center $bterm] $bterm] : [continue]}
+    }]
+    foreach pair [lsort -integer -index 0 $lanes] {
+        lassign $pair x bterm
+        set buffer [[driver_of [$bterm getNet]] getInst]
+        set flop [launch_flop [$bterm getNet]]
+        set fbox [$flop getBBox]
+        set x [expr {([$fbox xMin] + [$fbox xMax]) / 2}]
+        set level [fix_near $buffer [expr {$x - [[$buffer getMaster] getWidth] / 2}] 0]
+        set inverter [[driver_of [[single_input $buffer] getNet]] getInst]
+        if {![[$inverter getMaster] isSequential]} {
+            fix_near $inverter [lindex [$buffer getLocation] 0] $level
+        }
+    }
+    utl::info FLW 940 "Write group $group: forward cell and [llength $::env(WRITE_CLOCK_CELLS)] pads fixed at the pin, [llength $lanes] lanes' buffers and inverters under their flops."
+}
+
 # READ GROUPS
 foreach group {0 1} {
     set flops {}

@@ -83,6 +83,9 @@ export SCAN_IN_DELAY_CELL = HB3xp67_ASAP7_75t_R
 # Cells of the forwarded clock between its spine and its forward cell, which takes the port
 # buffer's master. Their delay matches clock to output and inverter of the launch flops.
 export WRITE_CLOCK_CELLS = BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L
+# The forward cells and their pads, and the lanes' port buffers and inverters, stand fixed in the
+# lowest rows (clock_spines.tcl).
+export WRITE_CELL_ROWS = 12
 # The stock flow unsets SDC_FILE before the tree, so the constraints go under a name of their own.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl

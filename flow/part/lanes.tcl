@@ -65,3 +65,43 @@ proc capture_flops {net} {
     }
     return $flops
 }
+
+# The spans of the M3 supply straps, which cross every row of the strip: cells may not sit under them.
+proc m3_strap_spans {block} {
+    set straps {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox isVia] || [$sbox getWireShapeType] ne "STRIPE"} continue
+                if {[[$sbox getTechLayer] getName] eq "M3"} {
+                    lappend straps [list [$sbox xMin] [$sbox xMax]]
+                }
+            }
+        }
+    }
+    return [lsort -unique $straps]
+}
+
+# The start of the free stretch of at least width nearest to target, and its distance.
+proc nearest_gap {row spans target width} {
+    set box [$row getBBox]
+    set origin [$box xMin]
+    set site [[$row getSite] getWidth]
+    set best {}
+    set left $origin
+    foreach span [concat [lsort -integer -index 0 $spans] [list [list [$box xMax] [$box xMax]]]] {
+        lassign $span start end
+        set right $start
+        set x [expr {max($left, min($target, $right - $width))}]
+        set x [expr {$origin + (($x - $origin + $site - 1) / $site) * $site}]
+        if {$x + $width <= $right} {
+            set distance [expr {abs($x - $target)}]
+            if {![llength $best] || $distance < [lindex $best 1]} {
+                set best [list $x $distance]
+            }
+        }
+        set left [expr {max($left, $end)}]
+    }
+    return $best
+}
