@@ -4,7 +4,7 @@ BUILD := $(abspath build)
 
 include tools/tools.mk
 
-.PHONY: all part part-synth part-floorplan part-place part-cts part-grt part-route part-final part-abstract \
+.PHONY: all part part-synth part-floorplan part-place part-cts part-grt part-route part-eco part-final part-abstract \
         part-check part-check-test part-picture FORCE
 all: part
 
@@ -83,7 +83,9 @@ $(eval $(call stage_hash,cts,$(PART_STAMPS)/place.sha flow/part/clock_spines.tcl
 	flow/common/shift_mode.tcl $(PART_SHIFT_SDC)))
 $(eval $(call stage_hash,grt,$(PART_STAMPS)/cts.sha))
 $(eval $(call stage_hash,route,$(PART_STAMPS)/grt.sha))
-$(eval $(call stage_hash,final,$(PART_STAMPS)/route.sha flow/common/report_placed.tcl flow/part/report_groups.tcl \
+$(eval $(call stage_hash,eco,$(PART_STAMPS)/route.sha flow/part/eco.tcl flow/common/eco.tcl flow/common/extract.tcl \
+	$(PART_SDC) $(PART_SHIFT_SDC),$(PART_ECO_HOLD_MARGIN) $(PART_ECO_SETUP_GUARD) $(PART_ECO_DELAY_TWINS)))
+$(eval $(call stage_hash,final,$(PART_STAMPS)/eco.sha flow/common/report_placed.tcl flow/part/report_groups.tcl \
 	flow/common/extract.tcl))
 
 # SYNTHESIS
@@ -130,10 +132,32 @@ $(PART_STAMPS)/grt.done: $(PART_STAMPS)/grt.sha | $(PART_STAMPS)/cts.done
 
 $(PART_STAMPS)/route.done: $(PART_STAMPS)/route.sha | $(PART_STAMPS)/grt.done
 	$(PART_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(PART_RESULTS)/5_route.odb $(PART_RESULTS)/5_route_routed.odb
+	touch $@
+
+# ECO ON THE ROUTED PARTITION
+# PHY read inputs short of shift hold at FF on the extracted wires take delay cells in place of
+# buffers of the same footprint (flow/part/eco.tcl). It reads the routed database and writes the one
+# that the final stage takes.
+PART_ECO_HOLD_MARGIN ?= 3
+PART_ECO_SETUP_GUARD ?= 15
+PART_ECO_DELAY_TWINS ?= BUFx2_ASAP7_75t_R HB2xp67_ASAP7_75t_R BUFx3_ASAP7_75t_R HB3xp67_ASAP7_75t_R \
+	BUFx4_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+part-eco: $(PART_STAMPS)/eco.done
+
+$(PART_STAMPS)/eco.done: $(PART_STAMPS)/eco.sha | $(PART_STAMPS)/route.done
+	RESULTS_DIR=$(PART_RESULTS) REPORTS_DIR=$(PART_REPORTS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	ECO_SLOW_LIBS='$(PART_SLOW_LIBS)' ECO_FAST_LIBS='$(PART_FAST_LIBS)' ECO_SDC=$(abspath $(PART_SDC)) \
+	ECO_SHIFT_SDC=$(abspath $(PART_SHIFT_SDC)) ECO_HOLD_MARGIN=$(PART_ECO_HOLD_MARGIN) ECO_SETUP_GUARD=$(PART_ECO_SETUP_GUARD) \
+	ECO_DELAY_TWINS='$(PART_ECO_DELAY_TWINS)' NUM_CORES=$(NUM_CORES) EXTRACT_EXE=openroad \
+	EXTRACT_LEFS='$(PART_EXTRACT_LEFS)' EXTRACT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	$(PNR_EXE) -exit -threads $(NUM_CORES) flow/part/eco.tcl > $(PART_REPORTS)/5_4_eco.log 2>&1 \
+		|| (tail -20 $(PART_REPORTS)/5_4_eco.log; exit 1)
+	grep -E 'FLW-099[012]|Number of violations' $(PART_REPORTS)/5_4_eco.log | tail -16
 	touch $@
 
 # The sign-off reads the final layout as DEF and GDS at fixed paths.
-$(PART_STAMPS)/final.done: $(PART_STAMPS)/final.sha | $(PART_STAMPS)/route.done
+$(PART_STAMPS)/final.done: $(PART_STAMPS)/final.sha | $(PART_STAMPS)/eco.done
 	$(PART_FLOW) do-finish do-gds
 	EXTRACT_LEFS='$(PART_EXTRACT_LEFS)' EXTRACT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 		EXTRACT_DEF=$(PART_RESULTS)/6_final.def EXTRACT_SPEF=$(PART_FINAL_SPEF) \

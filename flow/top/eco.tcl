@@ -22,24 +22,7 @@ set_dont_use $::env(ECO_DONT_USE)
 # took 237 ps at SS for 68 ps at FF, and setup missed by 9.8 ps.
 set_dont_use [get_lib_cells -quiet */BUF*_ASAP7_75t_R]
 
-# EXTRACTED WIRES
-# The router's own extraction put the resistive trunk nets up to 37 ps early at FF against the
-# sign-off's, so the wires are extracted as the sign-off does, from a DEF of the database, by
-# flow/common/extract.tcl in the open timer. One set of rules serves every corner.
-proc ::eco_extract {name} {
-  set def $::env(REPORTS_DIR)/$name.def
-  set spef $::env(REPORTS_DIR)/$name.spef
-  write_def $def
-  exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef $::env(EXTRACT_EXE) -no_splash -no_init -threads $::env(NUM_CORES) \
-    -exit $::env(TOP_ROOT)/flow/common/extract.tcl > $::env(REPORTS_DIR)/$name.extract.log 2>@1
-  file delete $def
-  read_spef -name $name $spef
-  foreach scene {slow fast shift_slow shift_fast} {
-    if {$scene in [lmap known [sta::scenes] { $known name }]} {
-      read_spef -corner $scene $spef
-    }
-  }
-}
+source $::env(TOP_ROOT)/flow/common/eco.tcl
 
 proc ::eco_report {label} {
   foreach scene {slow fast shift_slow shift_fast} {
@@ -58,44 +41,7 @@ set_mode func
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 
-# EDITS ON THE ROUTED DATABASE
-# Tap buffers, hold cells and resized cells go in by placement alone. The nets whose pins they touch
-# lose their wires and are routed again around the rest.
 set block [ord::get_db_block]
-proc ::eco_begin {} {
-  set ::before [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set ::before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-  }
-  global_route -start_incremental
-}
-
-proc ::eco_route {name} {
-  detailed_placement
-  set touched [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    set cell [$inst getName]
-    if {[dict exists $::before $cell] && [dict get $::before $cell] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  dict for {net_name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  utl::info FLW 961 "$name: [dict size $touched] nets lose their wires for the ECO route."
-  global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/${name}_drc.rpt -verbose 1
-}
-
 remove_fillers
 ::eco_begin
 
@@ -643,14 +589,6 @@ proc ::path_candidates {path twin_proc} {
     }
   }
   return $candidates
-}
-
-# Gives a cell another master, keeping its don't-touch mark
-proc ::swap_master {cell inst master} {
-  set held [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  replace_cell $cell $master
-  $inst setDoNotTouch $held
 }
 
 # Gives a cell its low-threshold twin, and takes the twin back unless the worst path that each

@@ -113,7 +113,7 @@ $(eval $(call top_stage_hash,place,$(TOP_STAMPS)/floorplan.sha flow/top/report_p
 	flow/common/scan_stitch.tcl flow/common/spares.tcl flow/common/spares.mk flow/top/scan_enable.tcl flow/top/cells.tcl $(TOP_SHIFT_SDC)))
 $(eval $(call top_stage_hash,cts,$(TOP_STAMPS)/place.sha flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/top/taps.tcl flow/common/post_cts.tcl,$(PNR_TOP_CTS_ARGS) $(TOP_PART_CORE_INSERTION) $(TOP_SHIFT_DELAY_CELL) $(TOP_SHIFT_DELAY_COUNT) $(TOP_CTS_BUFFERS) $(TOP_CLUSTER_SLACK) $(TOP_CLUSTER_SPAN)))
 $(eval $(call top_stage_hash,route,$(TOP_STAMPS)/cts.sha))
-$(eval $(call top_stage_hash,eco,$(TOP_STAMPS)/route.sha flow/top/eco.tcl flow/top/taps.tcl flow/top/cells.tcl \
+$(eval $(call top_stage_hash,eco,$(TOP_STAMPS)/route.sha flow/top/eco.tcl flow/common/eco.tcl flow/top/taps.tcl flow/top/cells.tcl \
 	flow/common/extract.tcl $(TOP_SHIFT_SDC),$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_SWAP_HOLD_GUARD) $(TOP_ECO_MEND_SETUP_GUARD) $(TOP_ECO_MEND_CELL) $(TOP_ECO_SETUP_KEEP) $(TOP_ECO_LATE_SWAP_MARGIN) $(TOP_PART_CORE_INSERTION) $(TOP_ECO_TAP_ADD) $(TOP_ECO_TAP_STEP) $(TOP_ECO_LEAF_ADD) $(TOP_ECO_SCAN_SLEW) $(TOP_ECO_FINAL_SETUP_MARGIN) $(TOP_ECO_FINAL_HOLD_MARGIN) $(TOP_ECO_LAUNCH_FEED_ADD) $(TOP_ECO_LAUNCH_FEED_CELL)))
 $(eval $(call top_stage_hash,final,$(TOP_STAMPS)/eco.sha flow/top/final_report.tcl $(TOP_PART_GDS)))
 
