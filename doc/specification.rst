@@ -308,7 +308,11 @@ order. No tree builder runs on it. The launch flops are ``SDFHx4`` and drive
 only the lane's inverter and a buffer that carries the scan chain on. The
 forwarded clock passes three buffers, which match the flop's clock to output
 and inverter, and then its forward cell, which has the lanes' port-buffer
-master.
+master. Before the tree is built the forward cell stands fixed at its pin with
+the three buffers beside it in chain order, and each lane's port buffer
+stands fixed under its launch flop in the lowest free row, with the inverter
+beside it, so that neither arc depends on where the placer finds room in the
+crowded strip.
 
 At the top the three TSV clock pins of partition p hang on the port buffer of
 ``phy<p>_tsv_clk``, which stands under the partition's ``phy_tsv_clk`` pin.
@@ -1263,7 +1267,12 @@ constraints therefore let these inputs change 50 ps ahead of its mean
 arrival, which with the flow's 22 ps hold margin covers the top's 57 ps.
 A hold buffer is about 2.5 times slower at SS than at FF, so the padding
 costs the inputs' functional setup: at 75 ps the partition missed read
-setup by 13.5 ps at SS, and at 50 ps it keeps 9.8 ps.
+setup by 13.5 ps at SS, and at 50 ps it keeps 9.8 ps. The flow repairs this
+hold before detailed routing; an ECO stage on the routed partition
+(``make part-eco``) then gives each PHY read input still short of 3 ps of
+shift hold at FF, on the extracted wires, delay cells in place of buffers of
+the same footprint, from its capture flop back, while the input keeps 15 ps
+of setup at SS. No cell moves, and only those cells' nets are routed again.
 
 Chain inputs. The top's own chains start on flops whose shift clock comes late
 against the mean arrival that the scan inputs count from, and they missed hold

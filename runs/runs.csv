@@ -80,3 +80,14 @@ rl8_trial_3,top,working tree,6_final,-6.1,-33.8,6.8,,,,"on rl8_part_50: shift ho
 rl8_trial_4,top,working tree,6_final,5.3,0.0,4.3,,,,"the ECO's pad check (a62dec5): shift hold +1.0 ps at FF; the release 1.2 top layout"
 release_8,part,0856956,6_final,9.7,0.0,7.0,,0,8478,"release run: make signoff in a clean clone with --record; SIGNOFF PASS (26 passed, lock passed apart); layout equals rl8_part_50; setup is the PHY read inputs', hold the write groups' at SS"
 release_8,top,0856956,6_final,-1.4,,-5.1,,0,7782,"release run: SIGNOFF OPEN (27 passed; slack open under the write groups' tool rows only); layout equals rl8_trial_4; flat timing, clock trees and lane skew pass; write-window forecast fails as foretold"
+wc_trial_a,part,working tree,6_final,-2.5,,-1.3,,,,"forward chain and lanes' port buffers and inverters fixed at the pins: the top's final report with these views on release_8's routed top, worst write-group setup and hold at SS (group 0 -2.5/-0.2, group 1 -1.5/-1.3); runs/write_cells_1.rst"
+wc_trial_b,part,working tree,6_final,-1.6,,-2.2,,,,"port buffers under the launch flops in the lowest rows (9e5fba1): group 0 -1.6/-1.6, group 1 -1.1/-2.2, write valid hold -0.6; the release_9 and release_10 partition layout before its ECO"
+wc_trial_c,part,working tree,6_final,-2.5,,-1.3,,,,"port buffers beside the flops in any row: group 0 -0.8/-0.8, group 1 -2.5/-1.3; not taken"
+wc_trial_d,part,working tree,6_final,-1.0,,-3.2,,,,"C with even segment runs: group 0 -0.2/-3.2, group 1 -1.0/-1.1; not taken"
+wc_trial_e,part,working tree,6_final,-3.0,,-2.1,,,,"D with flops moved between segments by placement estimates: group 0 -3.0/-1.5, group 1 -1.1/-2.1; not taken"
+wc_trial_f,part,working tree,6_final,-6.4,,-0.4,,,,"flops placed again with inverter and buffer beside them: group 0 -3.0/-0.4, group 1 -6.4/-0.1; not taken"
+wc_trial_g,part,working tree,6_final,-5.2,,-1.0,,,,"A with six launch segments: group 0 -4.0/-1.0, group 1 -5.2/-0.8; not taken"
+wc_trial_h,part,working tree,6_final,-4.0,,-0.4,,,,"B with the PHY read inputs' shift budget at 56 ps: group 0 -4.0/-0.3, group 1 -3.8/-0.4; read setup at SS -3.5 ps in the flow's report (clk_rstb1); not taken"
+release_9,part,9e5fba1,6_final,9.0,0.0,-4.7,,0,8467,"make signoff in a clean clone with --record, stopped after the partition: SIGNOFF FAIL (26 passed; slack failed on hold/shift/FF -4.7 ps on eight PHY read inputs); layout equals wc_trial_b"
+release_9,top,9e5fba1,6_final,-1.6,,-2.3,,,,"top's layout beside the partition's sign-off; top's sign-off stopped; its slack check alone: 40 of 42 items pass, open only under the write groups' tool rows (-1.6 ps setup on 203 and -2.3 ps hold on 642 endpoints at SS)"
+wc_eco_1,part,d4ec063,6_final,9.0,,2.7,,0,,"the partition ECO on release_9's layout: 14 PHY read inputs took delay cells; the sign-off's slack check alone passes 36 of 36; write groups within 0.03 ps of wc_trial_b on release_9's top"
