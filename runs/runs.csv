@@ -91,3 +91,5 @@ wc_trial_h,part,working tree,6_final,-4.0,,-0.4,,,,"B with the PHY read inputs' 
 release_9,part,9e5fba1,6_final,9.0,0.0,-4.7,,0,8467,"make signoff in a clean clone with --record, stopped after the partition: SIGNOFF FAIL (26 passed; slack failed on hold/shift/FF -4.7 ps on eight PHY read inputs); layout equals wc_trial_b"
 release_9,top,9e5fba1,6_final,-1.6,,-2.3,,,,"top's layout beside the partition's sign-off; top's sign-off stopped; its slack check alone: 40 of 42 items pass, open only under the write groups' tool rows (-1.6 ps setup on 203 and -2.3 ps hold on 642 endpoints at SS)"
 wc_eco_1,part,d4ec063,6_final,9.0,,2.7,,0,,"the partition ECO on release_9's layout: 14 PHY read inputs took delay cells; the sign-off's slack check alone passes 36 of 36; write groups within 0.03 ps of wc_trial_b on release_9's top"
+release_10,part,d4ec063,6_final,9.0,0.0,2.7,,0,8467,"make signoff in a clean clone beside the lock folder with --record; SIGNOFF PASS (27 passed); layout equals wc_eco_1 (wc_trial_b with its 14 delay cells); setup is rec_ready's at SS, hold the PHY read inputs' in shift at FF"
+release_10,top,d4ec063,6_final,-1.6,,-2.3,,0,7926,"SIGNOFF FAIL (27 passed; clocks failed on port skew 34.2 ps at SS and 34.9 ps at FF against 33.3; slack open under the write groups' tool rows only); own clock-tree check fails (timed pair 123.0 ps at SS); lane skew and flat timing pass; write-window forecast fails as foretold"
