@@ -387,7 +387,12 @@ write-window forecast from these views gives +1.3 ps of setup and -1.2 ps of
 hold at SS and over 10 ps at FF (run ``part_launch_12``), and the top's
 sign-off -1.9 and -2.6 ps at SS, where its own port buffers cost about 2 ps
 a side more than the forecast allows; TT and FF pass (``top_launch_1``
-layout 7).
+layout 7). With the forwarded clock's cells and the lanes' cells fixed in
+place the forecast gives +2.6 and -1.1 ps at SS and the top's sign-off -1.6
+and -2.3 ps (run ``release_10``): the lanes then differ by under 1 ps in
+their own cells and wires, and most of the mismatch m is the four launch
+segments' arrivals at their flops, up to 1.4 ps apart in an order that
+changes with the layout.
 
 The partition's own check takes back the reconvergence pessimism of the
 path that lane and clock share after the launch pin, and keeps the 30 ps
@@ -1099,8 +1104,8 @@ Timing budgets at the ports
      - ``phy*_cmd*``
      - 360 ps out, of the partition's ``clk_tsv<p>``
      - partition p's ``phy_tsv_clk`` pin
-     - 610 ps including the TSV clock's insertion; slack +224.5 ps setup at
-       SS and +141.7 ps hold at FF (``release_8``)
+     - 610 ps including the TSV clock's insertion; slack +225.7 ps setup at
+       SS and +145.7 ps hold at FF (``release_10``)
    * - write groups
      - ``phy*_wdata*``, ``phy*_wvalid*``
      - within 30 ps of the group's ``clk_wfwd<p>_<g>``
