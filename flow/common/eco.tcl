@@ -1,5 +1,5 @@
 # ECO PROCEDURES
-# Shared by the ECO stages of the partition and the top, which edit a routed database.
+# Sourced by the ECO stages of the partition and the top, which edit a routed database.
 set ::eco_flow_dir [file dirname [file normalize [info script]]]
 
 # EXTRACTED WIRES
