@@ -175,6 +175,206 @@ foreach tap $::tap_nets {
     utl::info FLW 964 [format "%s: registers %.1f ps against %.1f ps at SS" $tap [::tap_arrival $tap] $target]
   }
 }
+
+# PORT REGISTERS AT BOTH CORNERS
+# The sign-off holds every register on a port path within 5% of the period (33.3 ps) of their mean
+# arrival, at each corner, where the taps above are balanced at SS alone and a leaf can stand apart
+# inside its tap. On release_10's layout the packet decoder's three leaves beside its tap led the
+# mean by up to 35 ps at FF (the tap's delay cells speed up at FF more than the trunk's wires do),
+# and four leaves of clk_north_4, which a BUFx8 fed 90 um east, lagged by up to 34 ps at SS. Each
+# leaf is measured here at SS and FF against the mean of all the taps' registers but the SRAMs. A
+# leaf that leads by more than ECO_PORT_SPREAD ps at either corner takes a delay buffer at its input,
+# unless one delay buffer (ECO_TAP_STEP ps at SS) would put it more than ECO_PORT_SPREAD ps late at
+# SS. For a leaf that lags by more, the highest buffer between it and its tap whose leaves all lag
+# takes another size (below); the wires stay, so their parasitics hold. The cells are routed and
+# extracted in a round of their own, before any repair, and the leaves measured again, for up to
+# ECO_PORT_ROUNDS rounds: on a trial of this step a delay buffer placed beside the packet decoder's
+# nearest leaf, which had hung on the tap's own net, gained 13 ps at SS and 8 ps at FF where 25 ps at
+# SS had been counted, and the leaf still led by 28.5 ps at FF.
+proc ::scene_arrival {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  if {![regexp {\(clk_core \^\) r -?[0-9.]+:(-?[0-9.]+)} $text -> late]} {
+    utl::error FLW 983 "no arrival of clk_core at [get_full_name $pin] in $scene"
+  }
+  return $late
+}
+# The registers behind a net, without the SRAMs, whose clock buffers are meant to run late
+proc ::port_registers {net} {
+  set block [ord::get_db_block]
+  set registers {}
+  foreach pin [::tap_registers $net] {
+    if {![[[$block findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]} {
+      lappend registers $pin
+    }
+  }
+  return $registers
+}
+proc ::port_means {} {
+  set means [dict create]
+  foreach scene {slow fast} {
+    set total 0.0
+    set count 0
+    foreach tap $::tap_nets {
+      foreach pin [::port_registers [get_nets $tap]] {
+        set total [expr {$total + [::scene_arrival $pin $scene]}]
+        incr count
+      }
+    }
+    dict set means $scene [expr {$total / $count}]
+  }
+  return $means
+}
+# The mean offset of the registers from the mean at each corner, as {slow fast}
+proc ::port_offsets {registers means} {
+  lmap scene {slow fast} {
+    set total 0.0
+    foreach pin $registers {
+      set total [expr {$total + [::scene_arrival $pin $scene]}]
+    }
+    expr {$total / [llength $registers] - [dict get $means $scene]}
+  }
+}
+# The worst offset of any of the registers at either corner
+proc ::port_worst {registers means} {
+  set worst 0.0
+  foreach scene {slow fast} {
+    foreach pin $registers {
+      set worst [expr {max($worst, abs([::scene_arrival $pin $scene] - [dict get $means $scene]))}]
+    }
+  }
+  return $worst
+}
+# The buffer that drives a pin, unless its net is the tap's own
+proc ::tree_parent {pin tap} {
+  set net [get_nets -of_objects $pin]
+  if {[get_full_name $net] eq $tap} {
+    return ""
+  }
+  return [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+}
+# The leaves that lead take a delay buffer, and the branches above the leaves that lag another size.
+# Run in a procedure of its own, since the ECO procedures keep global state.
+proc ::balance_port_registers {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set means [::port_means]
+  set spread $::env(ECO_PORT_SPREAD)
+  set added 0
+  set late_leaves {}
+  foreach tap $::tap_nets {
+    if {![llength [::port_registers [get_nets $tap]]]} {
+      continue
+    }
+    foreach leaf [::tap_leaves [get_nets $tap]] {
+      lassign $leaf pin registers
+      set registers [lmap register $registers {
+        set master [[$block findInst [get_full_name [get_cells -of_objects $register]]] getMaster]
+        expr {[$master isBlock] ? [continue] : $register}
+      }]
+      if {![llength $registers]} {
+        continue
+      }
+      lassign [::port_offsets $registers $means] slow fast
+      set name [get_full_name [get_cells -of_objects $pin]]
+      if {min($slow, $fast) < -$spread && $slow + $::env(ECO_TAP_STEP) <= $spread} {
+        set box [[$block findInst $name] getBBox]
+        set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+        insert_buffer -load_pins [get_pins [get_full_name $pin]] -buffer_cell $::delay_master -location $location \
+          -buffer_name clk_leaf_delay -net_name clk_leaf_delay_net
+        incr added
+        utl::info FLW 984 [format "%s: leaf %s %+.1f ps at SS, %+.1f ps at FF, 1 delay buffer added" \
+          $tap $name $slow $fast]
+      } elseif {max($slow, $fast) > $spread} {
+        lappend late_leaves [list $tap $name]
+        utl::info FLW 985 [format "%s: leaf %s %+.1f ps at SS, %+.1f ps at FF" $tap $name $slow $fast]
+      }
+    }
+  }
+  # The highest buffer above each lagging leaf whose leaves all lag
+  set late_names [lmap entry $late_leaves { lindex $entry 1 }]
+  set branches [dict create]
+  foreach entry $late_leaves {
+    lassign $entry tap name
+    set top $name
+    while {1} {
+      set parent [::tree_parent [get_pins -of_objects [get_cells $top] -filter "direction == input"] $tap]
+      if {$parent eq "" || [string match *_delay* [get_full_name $parent]]} {
+        break
+      }
+      set out [get_nets -of_objects [get_pins -of_objects $parent -filter "direction == output"]]
+      set all_late 1
+      foreach leaf [::tap_leaves $out] {
+        if {[get_full_name [get_cells -of_objects [lindex $leaf 0]]] ni $late_names} {
+          set all_late 0
+        }
+      }
+      if {!$all_late} {
+        break
+      }
+      set top [get_full_name $parent]
+    }
+    dict set branches $top $tap
+  }
+  # Each such buffer takes the size that brings its own registers nearest the mean at both corners, so
+  # long as the tap's other registers stay within ECO_PORT_SPREAD ps of it, or no further than before.
+  set resized 0
+  dict for {name tap} $branches {
+    set inst [$block findInst $name]
+    set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    set own [::port_registers [get_nets -of_objects $output]]
+    set own_names [lmap pin $own { get_full_name $pin }]
+    set others {}
+    foreach pin [::port_registers [get_nets $tap]] {
+      if {[get_full_name $pin] ni $own_names} {
+        lappend others $pin
+      }
+    }
+    set first [[$inst getMaster] getName]
+    set bound [expr {max($spread, [::port_worst $others $means])}]
+    set best [list $first [::port_worst $own $means]]
+    foreach master $::env(ECO_PORT_SIZES) {
+      ::swap_master $name $inst $master
+      set worst [::port_worst $own $means]
+      if {$worst < [lindex $best 1] && [::port_worst $others $means] <= $bound} {
+        set best [list $master $worst]
+      }
+    }
+    ::swap_master $name $inst [lindex $best 0]
+    if {[lindex $best 0] ne $first} {
+      incr resized
+    }
+    utl::info FLW 986 [format "%s: branch %s %s for %s, its %d registers within %.1f ps of the mean" $tap $name \
+      [lindex $best 0] $first [llength $own] [lindex $best 1]]
+  }
+  utl::info FLW 987 "$added delay buffers added and $resized branch buffers resized for the port registers."
+  return [expr {$added + $resized}]
+}
+proc ::report_port_registers {} {
+  set means [::port_means]
+  foreach scene {slow fast} {
+    set lead 0.0
+    set lag 0.0
+    foreach tap $::tap_nets {
+      foreach pin [::port_registers [get_nets $tap]] {
+        set offset [expr {[::scene_arrival $pin $scene] - [dict get $means $scene]}]
+        set lead [expr {min($lead, $offset)}]
+        set lag [expr {max($lag, $offset)}]
+      }
+    }
+    utl::info FLW 988 [format "registers at %s: mean %.1f ps, from %+.1f to %+.1f ps of it" $scene \
+      [dict get $means $scene] $lead $lag]
+  }
+}
+set ::last_round 5_4_eco_sizes
+for {set round 1} {$round <= $::env(ECO_PORT_ROUNDS)} {incr round} {
+  if {![::balance_port_registers]} {
+    break
+  }
+  ::tap_round 5_4_eco_ports_$round
+  set ::last_round 5_4_eco_ports_$round
+}
+::report_port_registers
+
 foreach tap $::tap_nets {
   set_dont_touch [get_cells -quiet "${tap}_buffer ${tap}_delay*"]
 }
@@ -194,8 +394,8 @@ set_propagated_clock [all_clocks]
 # Repair sees both modes at both corners. The taps are judged in the functional mode alone, since
 # a property such as a pin's arrival takes the latest scene of every mode.
 set_mode shift
-define_scene shift_slow -mode shift -liberty $::env(ECO_SLOW_LIBS) -spef 5_4_eco_sizes
-define_scene shift_fast -mode shift -liberty $::env(ECO_FAST_LIBS) -spef 5_4_eco_sizes
+define_scene shift_slow -mode shift -liberty $::env(ECO_SLOW_LIBS) -spef $::last_round
+define_scene shift_fast -mode shift -liberty $::env(ECO_FAST_LIBS) -spef $::last_round
 read_sdc -mode shift $::env(ECO_SHIFT_SDC)
 set_propagated_clock [all_clocks]
 # An output's budget counts from a reference register's clock pin. The router's timer takes that pin's
@@ -648,14 +848,14 @@ proc ::rvt_twin {cell} {
   }
   return [lindex [get_lib_cells -quiet */$twin] 0]
 }
-proc ::final_hold_swaps {} {
+proc ::final_hold_swaps {twin_proc} {
   set swapped 0
   foreach scene {fast shift_fast} {
     foreach path [::short_hold_paths $::env(ECO_FINAL_HOLD_MARGIN) $scene] {
       set end [get_property $path endpoint]
-      foreach candidate [::path_candidates $path ::rvt_twin] {
+      foreach candidate [::path_candidates $path $twin_proc] {
         lassign $candidate pin cell inst master
-        ::swap_master $cell $inst [::rvt_twin $cell]
+        ::swap_master $cell $inst [$twin_proc $cell]
         set late [find_timing_paths -scene slow -path_delay max -through $pin -sort_by_slack]
         if {[llength $late] && [get_property [lindex $late 0] slack] < $::env(ECO_FINAL_SETUP_MARGIN)} {
           ::swap_master $cell $inst [lindex [get_lib_cells */$master] 0]
@@ -671,8 +871,87 @@ proc ::final_hold_swaps {} {
   }
   return $swapped
 }
-set swapped [::final_hold_swaps]
+set swapped [::final_hold_swaps ::rvt_twin]
 utl::info FLW 979 "last hold ends: $swapped cells took their regular-threshold twin."
+
+# An end still short after that takes the drive strength of its scan register, of the same threshold,
+# that gives it the most hold at FF, so long as setup into the register at SS keeps
+# ECO_FINAL_SETUP_MARGIN ps and the paths from its output keep both margins. On a trial of the port
+# registers' balance a controller input into write stage 1 read +0.2 ps of shift hold at FF here and
+# -0.16 ps at the sign-off, with 23.4 ps of setup at SS and only regular-threshold cells on its path.
+# Its register as SDFHx1 in place of SDFHx2 read +2.1 ps; a BUFx2 pad left 1.6 ps of setup, and each
+# hold cell a size slower took 43 ps of it. A resized register is placed again and its nets routed and
+# extracted again.
+proc ::end_hold {pin} {
+  set worst ""
+  foreach scene {fast shift_fast} {
+    foreach path [find_timing_paths -scene $scene -path_delay min {*}$pin -sort_by_slack] {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+      break
+    }
+  }
+  return [expr {$worst eq "" ? 1e9 : $worst}]
+}
+proc ::end_setup {pin} {
+  set late [find_timing_paths -scene slow -path_delay max {*}$pin -sort_by_slack]
+  return [expr {[llength $late] ? [get_property [lindex $late 0] slack] : 1e9}]
+}
+proc ::resize_capture_registers {} {
+  set resized 0
+  set seen {}
+  foreach path [::short_hold_paths $::env(ECO_FINAL_HOLD_MARGIN) {fast shift_fast}] {
+    set end [get_property $path endpoint]
+    set cell [get_cells -of_objects $end]
+    set name [get_full_name $cell]
+    set first [get_property $cell ref_name]
+    set inst [[ord::get_db_block] findInst $name]
+    if {$name in $seen || [$inst isDoNotTouch] || ![regexp {^SDFHx[1-4]_ASAP7_75t_(R|L|SL)$} $first -> vt]} {
+      continue
+    }
+    lappend seen $name
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set best [list $first [::end_hold [list -to $end]]]
+    foreach size {1 2 3 4} {
+      set master SDFHx${size}_ASAP7_75t_$vt
+      if {$master eq $first || [get_lib_cells -quiet */$master] eq ""} {
+        continue
+      }
+      ::swap_master $name $inst $master
+      set hold [::end_hold [list -to $end]]
+      if {$hold > [lindex $best 1] && [::end_setup [list -to $end]] >= $::env(ECO_FINAL_SETUP_MARGIN) &&
+          [::end_setup [list -through $output]] >= $::env(ECO_FINAL_SETUP_MARGIN) &&
+          [::end_hold [list -through $output]] >= $::env(ECO_FINAL_HOLD_MARGIN)} {
+        set best [list $master $hold]
+      }
+    }
+    ::swap_master $name $inst [lindex $best 0]
+    if {[lindex $best 0] ne $first} {
+      incr resized
+      utl::info FLW 989 [format "last hold ends: %s %s for %s, hold %.1f ps at FF" $name [lindex $best 0] $first \
+        [lindex $best 1]]
+    }
+  }
+  return $resized
+}
+if {[llength [::short_hold_paths $::env(ECO_FINAL_HOLD_MARGIN) {fast shift_fast}]]} {
+  remove_fillers
+  ::eco_begin
+  set resized [::resize_capture_registers]
+  utl::info FLW 995 "last hold ends: $resized registers resized."
+  if {$resized} {
+    ::eco_route 5_4_eco_last
+  } else {
+    global_route -end_incremental
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  if {$resized} {
+    ::eco_extract 5_4_eco_last
+  }
+}
 write_db $results/5_route.odb
 ::eco_report "after the last swaps"
 

@@ -61,6 +61,11 @@ TOP_ECO_TAP_STEP ?= 25
 # ECO: a leaf of a tap's tree whose registers come more than this (ps) ahead of the tap's mean takes
 # one delay buffer for each TOP_ECO_TAP_STEP ps
 TOP_ECO_LEAF_ADD ?= 15
+# ECO: a leaf whose registers lead or lag the mean of all the taps' registers by more than this (ps)
+# at SS or FF takes a delay buffer, or the branch above it one of these sizes (eco.tcl)
+TOP_ECO_PORT_SPREAD ?= 20
+TOP_ECO_PORT_SIZES ?= $(TOP_CTS_BUFFERS)
+TOP_ECO_PORT_ROUNDS ?= 2
 # ECO: scan-enable buffers whose loads see more slew than this (ps) in shift at SS are sized up
 TOP_ECO_SCAN_SLEW ?= 250
 # ECO: last swaps on paths short of this setup at SS, each kept while its path keeps this hold at FF.
@@ -114,7 +119,7 @@ $(eval $(call top_stage_hash,place,$(TOP_STAMPS)/floorplan.sha flow/top/report_p
 $(eval $(call top_stage_hash,cts,$(TOP_STAMPS)/place.sha flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/top/taps.tcl flow/common/post_cts.tcl,$(PNR_TOP_CTS_ARGS) $(TOP_PART_CORE_INSERTION) $(TOP_SHIFT_DELAY_CELL) $(TOP_SHIFT_DELAY_COUNT) $(TOP_CTS_BUFFERS) $(TOP_CLUSTER_SLACK) $(TOP_CLUSTER_SPAN)))
 $(eval $(call top_stage_hash,route,$(TOP_STAMPS)/cts.sha))
 $(eval $(call top_stage_hash,eco,$(TOP_STAMPS)/route.sha flow/top/eco.tcl flow/common/eco.tcl flow/top/taps.tcl flow/top/cells.tcl \
-	flow/common/extract.tcl $(TOP_SHIFT_SDC),$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_SWAP_HOLD_GUARD) $(TOP_ECO_MEND_SETUP_GUARD) $(TOP_ECO_MEND_CELL) $(TOP_ECO_SETUP_KEEP) $(TOP_ECO_LATE_SWAP_MARGIN) $(TOP_PART_CORE_INSERTION) $(TOP_ECO_TAP_ADD) $(TOP_ECO_TAP_STEP) $(TOP_ECO_LEAF_ADD) $(TOP_ECO_SCAN_SLEW) $(TOP_ECO_FINAL_SETUP_MARGIN) $(TOP_ECO_FINAL_HOLD_MARGIN) $(TOP_ECO_LAUNCH_FEED_ADD) $(TOP_ECO_LAUNCH_FEED_CELL)))
+	flow/common/extract.tcl $(TOP_SHIFT_SDC),$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_SWAP_HOLD_GUARD) $(TOP_ECO_MEND_SETUP_GUARD) $(TOP_ECO_MEND_CELL) $(TOP_ECO_SETUP_KEEP) $(TOP_ECO_LATE_SWAP_MARGIN) $(TOP_PART_CORE_INSERTION) $(TOP_ECO_TAP_ADD) $(TOP_ECO_TAP_STEP) $(TOP_ECO_LEAF_ADD) $(TOP_ECO_PORT_SPREAD) $(TOP_ECO_PORT_SIZES) $(TOP_ECO_PORT_ROUNDS) $(TOP_ECO_SCAN_SLEW) $(TOP_ECO_FINAL_SETUP_MARGIN) $(TOP_ECO_FINAL_HOLD_MARGIN) $(TOP_ECO_LAUNCH_FEED_ADD) $(TOP_ECO_LAUNCH_FEED_CELL)))
 $(eval $(call top_stage_hash,final,$(TOP_STAMPS)/eco.sha flow/top/final_report.tcl $(TOP_PART_GDS)))
 
 # top_report stage,mode,sdc[,fast]: timing by clock at SS, or at FF, and in the functional mode at SS a
@@ -196,7 +201,8 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sha | $(TOP_STAMPS)/route.done
 	ECO_SLOW_LIBS='$(TOP_SLOW_LIBS) $(TOP_MACRO_SLOW_LIBS)' ECO_FAST_LIBS='$(TOP_FAST_LIBS) $(TOP_MACRO_FAST_LIBS)' \
 	ECO_SDC=$(TOP_RESULTS)/1_2_yosys.sdc ECO_SHIFT_SDC=$(abspath $(TOP_SHIFT_SDC)) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_SWAP_HOLD_GUARD=$(TOP_ECO_SWAP_HOLD_GUARD) \
 	ECO_MEND_SETUP_GUARD=$(TOP_ECO_MEND_SETUP_GUARD) ECO_MEND_CELL=$(TOP_ECO_MEND_CELL) ECO_SETUP_KEEP=$(TOP_ECO_SETUP_KEEP) ECO_LATE_SWAP_MARGIN=$(TOP_ECO_LATE_SWAP_MARGIN) \
-	ECO_TAP_ADD=$(TOP_ECO_TAP_ADD) ECO_TAP_STEP=$(TOP_ECO_TAP_STEP) ECO_LEAF_ADD=$(TOP_ECO_LEAF_ADD) ECO_SCAN_SLEW=$(TOP_ECO_SCAN_SLEW) \
+	ECO_TAP_ADD=$(TOP_ECO_TAP_ADD) ECO_TAP_STEP=$(TOP_ECO_TAP_STEP) ECO_LEAF_ADD=$(TOP_ECO_LEAF_ADD) \
+	ECO_PORT_SPREAD=$(TOP_ECO_PORT_SPREAD) ECO_PORT_SIZES='$(TOP_ECO_PORT_SIZES)' ECO_PORT_ROUNDS=$(TOP_ECO_PORT_ROUNDS) ECO_SCAN_SLEW=$(TOP_ECO_SCAN_SLEW) \
 	ECO_FINAL_SETUP_MARGIN=$(TOP_ECO_FINAL_SETUP_MARGIN) ECO_FINAL_HOLD_MARGIN=$(TOP_ECO_FINAL_HOLD_MARGIN) \
 	ECO_LAUNCH_FEED_ADD=$(TOP_ECO_LAUNCH_FEED_ADD) ECO_LAUNCH_FEED_CELL=$(TOP_ECO_LAUNCH_FEED_CELL) \
 	FILL_CELLS='$(TOP_FILL_CELLS)' ECO_DONT_USE='$(TOP_DONT_USE)' NUM_CORES=$(NUM_CORES) TOP_ROOT=$(abspath .) $(TOP_EXTRACT) \
