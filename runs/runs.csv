@@ -93,3 +93,8 @@ release_9,top,9e5fba1,6_final,-1.6,,-2.3,,,,"top's layout beside the partition's
 wc_eco_1,part,d4ec063,6_final,9.0,,2.7,,0,,"the partition ECO on release_9's layout: 14 PHY read inputs took delay cells; the sign-off's slack check alone passes 36 of 36; write groups within 0.03 ps of wc_trial_b on release_9's top"
 release_10,part,d4ec063,6_final,9.0,0.0,2.7,,0,8467,"make signoff in a clean clone beside the lock folder with --record; SIGNOFF PASS (27 passed); layout equals wc_eco_1 (wc_trial_b with its 14 delay cells); setup is rec_ready's at SS, hold the PHY read inputs' in shift at FF"
 release_10,top,d4ec063,6_final,-1.6,,-2.3,,0,7926,"SIGNOFF FAIL (27 passed; clocks failed on port skew 34.2 ps at SS and 34.9 ps at FF against 33.3; slack open under the write groups' tool rows only); own clock-tree check fails (timed pair 123.0 ps at SS); lane skew and flat timing pass; write-window forecast fails as foretold"
+port_trial_1,top,working tree,6_final,-1.6,,-2.3,,,,"release_10's routed top, ECO and final stages only: every leaf measured at SS and FF against the taps' registers' mean, early leaves delayed, the late branch's buffer sized, one round; port registers -16.5/+20.8 ps at SS and -28.8/+18.4 ps at FF (probe on the final extraction); sign-off slack alone: shift hold at FF -0.15 ps on a controller input into write stage 1, else open only under the write groups' tool rows"
+port_trial_2,top,working tree,6_final,-1.6,,-2.3,,,,"port_trial_1 with a second round (one more delay buffer on the decoder's nearest leaf): -15.5/+19.9 ps at SS, -23.8/+18.3 ps at FF; own clock-tree check passes (timed pair 108.3 ps at SS); sign-off slack alone: shift hold at FF -0.16 ps on the same input"
+port_trial_3,top,working tree,6_final,-1.6,,-2.3,,,,"port_trial_2 with the last hold ends' registers sized (five took SDFHx4); sign-off slack alone: setup +3.2 ps at SS, hold +5.5 ps at FF, shift hold +2.1 ps at FF, open only under the write groups' tool rows; final DEF equals release_11's"
+release_11,part,953d377,6_final,9.0,0.0,2.7,,0,8467,"make signoff in a clean clone beside the lock folder with --record; SIGNOFF PASS (27 passed); final DEF equals release_10's"
+release_11,top,953d377,6_final,-1.6,,-2.3,,0,7926,"SIGNOFF OPEN (28 passed; slack open under the write groups' tool rows only: -1.6 ps setup, -2.3 ps hold at SS, write valid -0.61 ps); port skew 19.8, 18.7 and 22.4 ps at SS, TT and FF; setup +3.2 ps at SS, hold +5.5 ps at FF, shift hold +2.1 ps at FF; own checks pass but the write-window forecast, which fails as foretold; final DEF equals port_trial_3"

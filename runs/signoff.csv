@@ -18,7 +18,7 @@ tcal_part,timed_endpoints,47484
 tcal_part,wire_length_um,264172
 tcal_top,bench_slices,1
 tcal_top,bench_sweep_step_tsv_clocks,1149.3
-tcal_top,cell_area_um2,7925.99
+tcal_top,cell_area_um2,7926.05
 tcal_top,core_area_um2,267630
 tcal_top,die_area_um2,267630
 tcal_top,excepted_endpoints,2384
@@ -27,7 +27,7 @@ tcal_top,hold_slack_ns,-0.002296
 tcal_top,max_delays_ns,2.1
 tcal_top,multicycles,-1
 tcal_top,period_ns,0.6666
-tcal_top,power_mw,446.293
+tcal_top,power_mw,446.317
 tcal_top,setup_slack_ns,-0.001614
 tcal_top,sweep_step_slice_clocks,1149.3
 tcal_top,synth_cells,25860
