@@ -666,3 +666,48 @@ of release 1.2 (``runs/release_8.rst``).
      - moderate
      - CI runs the top's mutants, and the floorplan check at the top.
      - ``make ci``; ``make top-check-test``
+
+Cases found after release 1.2
+-----------------------------
+
+These cases came from the sign-off of release 1.2 and from the runs that led
+to release 1.3 (``runs/write_cells_1.rst``, ``runs/port_skew_1.rst``,
+``runs/release_11.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 36 16
+
+   * - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - Release 1.2's partition left one write group's forward cell 4.4 um
+       from its pin, with its pads apart, and the top's write hold through
+       the views fell from -2.6 to -5.1 ps at SS.
+     - serious
+     - The forward cells and pads stand fixed at the pin, and each lane's
+       port buffer and inverter under its launch flop, before the tree.
+     - ``make output-groups`` against the pending rows' figures; top
+       sign-off, output_hold
+   * - On the new partition layout eight PHY read inputs missed shift hold
+       at FF by 4.7 ps after routing, their repair one buffer short.
+     - serious
+     - An ECO stage on the routed partition gives such inputs delay cells
+       in place of buffers of the same footprint.
+     - partition sign-off slack
+   * - The top's taps are balanced at SS alone; on the layout after the new
+       partition views, port registers lay 34.2 ps from their mean at SS
+       and 34.9 ps at FF, against 33.3 ps.
+     - serious
+     - The top's ECO measures each leaf at SS and FF against the mean, and
+       delays the leaves ahead of it or sizes the branch above those behind.
+     - top sign-off, clocks port_skew; ``make clock-tree-report``
+   * - The ECO read a controller input's shift hold at FF as +0.2 ps where
+       the sign-off read -0.16 ps, with only regular-threshold cells on its
+       path left to swap.
+     - moderate
+     - An input still short of the ECO's 2 ps margin takes the drive
+       strength of its scan register that holds it best, within the setup
+       guards.
+     - top sign-off slack, hold/shift/FF

@@ -535,14 +535,13 @@ static IR drop. It does not cover:
 * the SRAMs beyond their abstract, timing view and model.
 
 The partition is signed off (SIGNOFF PASS in the release runs ``release_1``
-to ``release_8``, and in ``release_10``), and none of its items is open. The
-top is not signed off. In ``release_10``, on the layout of commit
-``d4ec063``, which is not a release, the top gave SIGNOFF FAIL: its clocks
-check failed on port skew (registers on port paths 34.2 ps from the mean at
-SS and 34.9 ps at FF, against 33.3 ps), and slack failed only under rows of
-the sign-off's list of open items (``signoff/pending``). Release 1.2
-(``release_8``) gave SIGNOFF OPEN, with port skew met. The list holds these
-rows, with the figures of ``release_10``:
+to ``release_8``, and in ``release_10`` and ``release_11``), and none of its
+items is open. The top is not signed off. In ``release_11``, on the layout of
+commit ``953d377`` (release 1.3), the top gave SIGNOFF OPEN: slack failed
+only under rows of the sign-off's list of open items (``signoff/pending``),
+and every other check passed, port skew included (19.8, 18.7 and 22.4 ps at
+SS, TT and FF against 33.3 ps; ``release_10`` had failed it). The list holds
+these rows, with the figures of ``release_11``:
 
 .. list-table::
    :header-rows: 1
@@ -550,7 +549,7 @@ rows, with the figures of ``release_10``:
    * - row
      - what is open
    * - ``top_final_slack:clk_wfwd*``
-     - the flow's own report: ``clk_core`` setup met at SS (+3.9 ps); the
+     - the flow's own report: ``clk_core`` setup met at SS (+4.5 ps); the
        write groups through the partition's views
    * - ``top_final_hold:clk_wfwd*``
      - the flow's own report: hold met at every corner in both modes; the
@@ -562,12 +561,13 @@ rows, with the figures of ``release_10``:
        ``make lane-skew`` standing in (every lane within 3.5 ps of its
        forwarded clock at SS); the other outputs meet. The row lists the
        run's figures, and ``make output-groups`` fails on worse
-       (``runs/release_10.rst``)
+       (``runs/release_11.rst``)
    * - ``tcal_top:slack:output_hold/func/SS``
      - the same, -2.3 ps at SS and write valid -0.6 ps, TT and FF met
        (-5.1 ps in ``release_8``, -2.6 ps in ``release_7``, -11.3 ps at SS
        and -1.4 ps at TT in ``release_5``)
 
 The causes are in runs ``top_closure_1`` to ``top_closure_6``,
-``part_launch_1``, ``top_launch_1`` and ``write_cells_1``, and the latest
-whole run's figures in ``runs/release_10.rst`` and the README.
+``part_launch_1``, ``top_launch_1``, ``write_cells_1`` and ``port_skew_1``,
+and the latest whole run's figures in ``runs/release_11.rst`` and the
+README.

@@ -265,6 +265,18 @@ strip and 125 um down from the root at the middle of the north edge, about
   ``release_2``). Fed from a first repeater, half its missing delay is
   wire and half cells, and its port registers lay within 30.4 ps of the
   mean at every corner in trial layout 14 (run ``top_closure_3``).
+* The taps are balanced at SS alone, so a leaf can stand apart from the
+  port registers' mean at FF, or at SS inside its tap. On ``release_10``'s
+  top the decoder's three leaves beside its tap led the mean by up to
+  35 ps at FF, and four leaves that one BUFx8 fed 90 um east of their tap
+  lagged it by up to 34 ps at SS, against 33.3 ps
+  (``runs/port_skew_1.rst``). After the taps' sizes the ECO therefore
+  measures every leaf at SS and FF against the mean of all the taps'
+  registers (the SRAMs aside): a leaf more than 20 ps ahead takes a delay
+  buffer where it stays within 20 ps at SS, and the highest buffer above
+  leaves more than 20 ps behind takes the size that brings them nearest,
+  in up to two routed rounds. In ``release_11`` the port registers lay
+  within 19.8, 18.7 and 22.4 ps of their mean at SS, TT and FF.
 
 The skew of a timed pair between a partition and a stream stage or hub is
 the hardest target. The two share only the port buffer, root mux and root
@@ -389,10 +401,10 @@ sign-off -1.9 and -2.6 ps at SS, where its own port buffers cost about 2 ps
 a side more than the forecast allows; TT and FF pass (``top_launch_1``
 layout 7). With the forwarded clock's cells and the lanes' cells fixed in
 place the forecast gives +2.6 and -1.1 ps at SS and the top's sign-off -1.6
-and -2.3 ps (run ``release_10``): the lanes then differ by under 1 ps in
-their own cells and wires, and most of the mismatch m is the four launch
-segments' arrivals at their flops, up to 1.4 ps apart in an order that
-changes with the layout.
+and -2.3 ps (runs ``release_10`` and ``release_11``): the lanes then differ
+by under 1 ps in their own cells and wires, and most of the mismatch m is
+the four launch segments' arrivals at their flops, up to 1.4 ps apart in an
+order that changes with the layout.
 
 The partition's own check takes back the reconvergence pessimism of the
 path that lane and clock share after the launch pin, and keeps the 30 ps
@@ -1105,7 +1117,7 @@ Timing budgets at the ports
      - 360 ps out, of the partition's ``clk_tsv<p>``
      - partition p's ``phy_tsv_clk`` pin
      - 610 ps including the TSV clock's insertion; slack +225.7 ps setup at
-       SS and +145.7 ps hold at FF (``release_10``)
+       SS and +145.7 ps hold at FF (``release_10`` and ``release_11``)
    * - write groups
      - ``phy*_wdata*``, ``phy*_wvalid*``
      - within 30 ps of the group's ``clk_wfwd<p>_<g>``
